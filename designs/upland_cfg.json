@@ -1,0 +1,40 @@
+{
+  "top": "upland_cfg",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync2.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cfg_replica.sv",
+    "rtl/cfg_lane.sv",
+    "rtl/cfg_bank.sv",
+    "rtl/cfg_xbar.sv",
+    "rtl/cfg_seq.sv",
+    "rtl/cfg_log.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/cfg_ring_node.sv",
+    "rtl/upland_cfg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "upland_cfg_tb",
+    "files": ["tb/upland_cfg_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/cfg_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/upland_cfg.sdc"]},
+  "goal": {"figure": "bench_load_gbps", "claimed": 9.6},
+  "lineage": {"kind": "own", "documents": []}
+}

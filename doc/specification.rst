@@ -1,0 +1,406 @@
+.. ==========================================================================
+.. specification.rst : Upland-CFG functional specification
+.. ==========================================================================
+
+=====================================
+Upland-CFG configuration controller
+=====================================
+
+1 Design
+========
+
+Upland-CFG loads configuration frames into the four fabric quadrants of the
+FPGA and then scrubs them. It is built in sky130hd at 75 MHz as two levels.
+The partition ``cfg_lane`` is hardened once and placed four times. The top
+level ``upland_cfg`` holds the four lanes, four SRAM banks of 512 x 32 bits,
+the crossbars between them, the scrub sequencer, the error log and the
+register ring node.
+
+Lane ``i`` serves one quadrant and takes slot ``i`` of the stream. Lane 0
+serves the NW quadrant (ports ``qnw_*``), lane 1 NE, lane 2 SW and lane 3 SE.
+During a load each lane writes 64-word frames to its quadrant and computes a
+CRC-16 of each frame, which it stores as the frame's golden CRC in the banks.
+During a scrub each lane reads every frame of its quadrant back, recomputes
+the CRC and compares it with the golden value. A lane holds three lockstep
+replicas of its control logic, so a single upset in one replica is outvoted
+and repaired in the next cycle.
+
+The main figures are given in the following table.
+
+============================== ===================== ==========================
+Figure                         Value                 Note
+============================== ===================== ==========================
+Core clock ``clk``             75 MHz (13.333 ns)    scan shift 20 MHz
+Ring clock ``ring_clk``        20 MHz (50 ns)        asynchronous to ``clk``
+Stream                         128 bits per cycle    9.6 Gb/s at full rate
+Frames per quadrant            512                   9-bit frame address
+Words per frame                64                    32 bits each
+Bank entries                   2,048                 26 data + 6 check bits
+Golden lookup                  6 cycles              every lane, every bank
+Full device scrub              32,768 read cycles    plus pipeline latency
+============================== ===================== ==========================
+
+2 Units and data flow
+=====================
+
+2.1 Lane
+--------
+
+A lane contains three replicas ``u_rep0``, ``u_rep1`` and ``u_rep2`` of one
+module and a common part. Each replica holds a copy of the input buffer of
+``DEPTH`` words, the packet interpreter and the frame-address generator. The
+common part holds the quadrant port registers, the CRC-16 engine, the bank
+interface and the voters on every lane output.
+
+Every lane input pin fans out into three branches, one per replica, and each
+replica writes every accepted stream word into its own buffer copy. The
+replicas run in lockstep on the same inputs. Every replica state register
+(buffer pointers and occupancy, interpreter state, frames remaining, frame
+address, word index, mode, scrub read counters and the pipeline registers at
+the stage boundaries) feeds three majority voters, one in each replica. Each
+replica computes its next state from the outputs of its own voters in every
+cycle. A bit that is upset in one replica therefore never reaches the next
+state of any replica, and the upset register takes the voted value at the next
+clock edge.
+
+Each replica also compares its own registers with its voted state. When a
+replica differs in any bit, the lane reports a resynchronization of that
+replica, which the top counts and logs. A resynchronization takes exactly one
+cycle and stops no replica, so the lane never stalls for it and the buffer
+holds no backlog after it. Every replica that differs is repaired, two at once
+included. When all three replicas differ from the vote in the same cycle, the
+lane reports an uncorrectable replica disagreement and continues with the
+bitwise vote. Two replicas upset in the same bit outvote the third. That case
+lies outside the single-event fault model and is not detected.
+
+The stage boundaries of a replica are buffer read, header decode, address
+generation and frame-write output. The common quadrant port registers take the
+vote of the three replicas' frame-write outputs.
+
+2.2 Packet and frame format
+---------------------------
+
+The stream words of one lane form packets. A packet starts with a header
+word, which is followed by the data words of its frames. The header fields are
+given in the following table.
+
+============ ========= ==========================================================
+Bits         Field     Meaning
+============ ========= ==========================================================
+31:28        ``op``    4'h1 write frames, 4'h0 no operation; other values are
+                       reserved and are treated as no operation
+27:18        reserved  written as zero, ignored
+17:9         ``count`` number of frames minus one (1 to 512 frames)
+8:0          ``frame`` address of the first frame
+============ ========= ==========================================================
+
+A write-frames header is followed by ``64 * (count + 1)`` data words. The
+frames are written at consecutive frame addresses from ``frame`` on, with the
+address wrapping from 511 to 0. A no-operation header is a packet of one word.
+Within a frame, word ``w`` (0 to 63) is the ``w``-th data word of the frame.
+The lane accepts packets only in load mode (section 3.1).
+
+Every data word leaves the lane on the frame-write port (``fw_valid``,
+``fw_addr``, ``fw_word``, ``fw_data``) in stream order, one word per cycle,
+with a fixed latency from its acceptance on the stream. Header words are not
+forwarded.
+
+2.3 CRC-16
+----------
+
+The golden CRC of a frame is the CRC-16 with polynomial 0x1021, initial value
+0xFFFF, no reflection and no final inversion, computed over the 64 data words
+of the frame in word order, each word taken from bit 31 down to bit 0. During a
+load the CRC is computed over the words written to the quadrant, and during a
+scrub over the words read back.
+
+2.4 Bank entries
+----------------
+
+The bank entry of frame ``frame`` of lane ``lane`` lives in bank
+``frame[1:0]`` at row ``{lane[1:0], frame[8:2]}``. The 32-bit SRAM word holds the fields in the following table.
+
+============ ============== ===================================================
+Bits         Field          Meaning
+============ ============== ===================================================
+15:0         ``crc``        golden CRC of the frame
+19:16        reserved       written as zero
+20           ``loaded``     the frame has been loaded since the last core reset
+25:21        ``mismatches`` CRC mismatches seen in scrubs since the frame was
+                            loaded, saturating at 31
+31:26        ``check``      Hsiao SEC-DED check bits over bits 25:0
+============ ============== ===================================================
+
+The SEC-DED code is a Hsiao code. Data bit ``j`` (0 to 25) has the column
+``H[j]`` of six bits, where columns 0 to 19 are the 20 six-bit values of
+weight 3 in increasing numeric order (0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15,
+0x16, 0x19, 0x1A, 0x1C, 0x23, 0x25, 0x26, 0x29, 0x2A, 0x2C, 0x31, 0x32, 0x34,
+0x38) and columns 20 to 25 are the six values of weight 5 in increasing
+numeric order (0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E). Check bit ``k`` (stored
+in SRAM bit ``26 + k``) is the XOR of every data bit ``j`` whose column has bit
+``k`` set. On a read, the syndrome is the recomputed check XOR the stored
+check. A zero syndrome is a clean read. A syndrome of odd weight is corrected:
+it equals the column of the one data bit to invert, or has weight 1 when the
+error lies in a check bit. A nonzero syndrome of even weight is
+uncorrectable.
+
+2.5 Banks and crossbars
+-----------------------
+
+Reads use SRAM port 1 and writes port 0. Bank access is time-division
+multiplexed, so no two lanes meet on one bank and no arbiter is needed. A
+two-bit slot counter ``t`` lets lane ``i`` address bank ``(i + t) mod 4``
+at the top's request registers, and ``t`` advances by one in every cycle in
+which the bank logic's clock runs.
+
+The top tells each lane, one cycle ahead, which bank its request register may
+address. A request that the lane's request register holds in cycle ``c``
+must be for the bank that ``gl_rd_bank`` (or ``gl_wr_bank`` for a write)
+showed in cycle ``c - 1``. A lane therefore waits at most three cycles for
+its slot.
+
+The golden lookup runs through the fixed pipeline in the following table,
+which is the same for every lane and every bank. Edge ``n`` is the clock edge
+at the end of cycle ``c + n - 1`` for a request held in cycle ``c``.
+
+====== ====================================== ============================
+Edge   Register                               Place
+====== ====================================== ============================
+0      lane request register (``gl_rd_*``)    lane, inner end
+1      top request register of the bank       spine, beside the bank
+2      SRAM address (``clk1`` rising edge)    bank
+2.5    SRAM read data after the falling edge  bank
+3      read data register                     beside the bank's ``dout1``
+4      corrected data register (SEC-DED)      hub
+5      return register of the lane            hub
+6      lane capture register                  lane, inner end
+====== ====================================== ============================
+
+So ``gl_rd_valid``, ``gl_rd_data`` and ``gl_rd_uncorr`` are valid in cycle
+``c + 5`` for a request held in cycle ``c``, and the lane captures them at
+edge 6. The lookup takes exactly 6 cycles and meets the bound of the
+requirements.
+
+The write path encodes the SEC-DED code before a write register beside port
+0. A write request held in cycle ``c`` is written into the SRAM at a fixed
+latency of a few cycles, and ``wmask0`` is tied high because every write is a
+whole entry. When ``gl_wr_poison`` is set, the top inverts check bits 0 and 1
+after encoding, so the entry reads as uncorrectable (syndrome 0x03) until a
+load writes it again.
+
+Two lanes never share a row, and a lane reads an entry again only a full pass
+after it wrote it, so a read and a write never meet on one row in one cycle.
+
+2.6 Bank initialization
+-----------------------
+
+After a core reset the top writes every one of the 2,048 entries with the all
+zero code word, which is a valid code word of a frame that is not loaded. The
+four banks are written at once, one row per cycle, so initialization takes 512
+cycles. ``STATUS.INIT_DONE`` rises when it ends. Until then the lanes' run
+flags stay low and the stream is not accepted.
+
+3 Operation
+===========
+
+3.1 Modes
+---------
+
+The scrub sequencer puts the lanes in one of three modes, which the ring
+selects with ``CTRL.MODE`` (see the register map in the interface
+specification).
+
+Idle
+  The lanes' clocks are stopped. The stream is not accepted.
+
+Load
+  The lanes accept packets from the stream and write frames. At the end of
+  every frame the lane writes the frame's entry with the computed CRC as
+  golden, ``loaded`` set and ``mismatches`` zero, with no read.
+
+Scrub
+  Every lane reads its 512 frames back in address order, frame 0 first, one
+  word per cycle, with at most 8 read-backs outstanding. At the end of every
+  frame it reads the frame's entry. For a loaded frame with a clean or
+  corrected entry it compares the CRC. On a mismatch it increments
+  ``mismatches`` and reports a CRC mismatch with the new count. It then writes
+  the entry back. It skips the compare for a frame that is not loaded. When a
+  read reports ``gl_rd_uncorr``, the lane skips the compare and writes the
+  entry back with ``gl_wr_poison``. A pass ends when all four lanes have
+  written back the entry of frame 511.
+
+A change of ``CTRL.MODE`` takes effect as follows. From idle, the new mode
+starts at once. Load mode ends when every lane is idle (its buffer is empty,
+no packet is in progress and its last entry write is done). A scrub pass always
+runs to its end. In single-pass scrub mode (``MODE`` 2) the sequencer then
+returns to idle and sets ``MODE`` to 0. In continuous mode (``MODE`` 3) the next
+pass starts at once and runs until ``MODE`` is written with another value, which
+takes effect at the end of the current pass. Every completed pass increments
+``PASSES``.
+
+3.2 Stream flow control
+-----------------------
+
+The stream has one ``str_valid``, one ``str_ready`` and 128 data bits, and a
+word is accepted in every cycle in which both are high. Slot ``i`` (bits
+``32i+31:32i``) goes to lane ``i`` as ``in_valid`` and ``in_data``, with no
+register between the stream pins and the lanes. The top drives ``str_ready``
+from a register, which is the AND of the four lanes' ``in_room`` flags and
+their run flags. A lane raises ``in_room`` only in load mode, and only while
+its free buffer entries exceed the words that can still arrive once
+``in_room`` falls. The derivation of the threshold from the registers of the
+loop is given in section 3.3.
+
+3.3 Buffer threshold
+--------------------
+
+A word accepted in cycle ``n`` is written into every buffer copy at the end of
+cycle ``n`` and can be read from cycle ``n + 1`` on. The occupancy ``O`` is a
+voted register that counts the words written and not yet read. The loop from
+the buffer to the stream source and back has two more registers: the lane's
+``in_room`` register, which loads ``DEPTH - O >= 3`` from the occupancy of the
+cycle before the edge, and the top's ``str_ready`` register, which loads the
+AND of the four ``in_room`` one edge later.
+
+Let ``m`` be the first cycle in which fewer than three entries are free. Then
+``in_room`` is low from cycle ``m + 1`` and ``str_ready`` from cycle
+``m + 2``, so the words of cycles ``m`` and ``m + 1`` can still arrive. The
+occupancy then reaches at most ``DEPTH - 2 + 2 = DEPTH``. The threshold of
+three free entries is therefore the smallest that never writes a full buffer.
+The RTL asserts that no word is written into a full buffer copy.
+
+At full rate a word stays in the buffer for one cycle, so the occupancy is
+one. A hold of the buffer reads (see the ``HOLD`` registers) raises it by one
+word per cycle, and ``str_ready`` stays high while the occupancy stays at or
+below ``DEPTH - 3``. From full rate ``str_ready`` therefore stays high through
+a hold of up to ``DEPTH - 4`` cycles (12 cycles at ``DEPTH`` 16), and a hold of
+``DEPTH - 3`` cycles or more drops it. No word is lost in either case. At full
+rate the backlog of a hold drains only while the stream source pauses or
+``str_ready`` is low.
+
+3.4 Pause and resume
+--------------------
+
+``CTRL.PAUSE`` pauses a scrub. The sequencer asserts ``ctl_pause`` to every
+lane. Each lane finishes the frame whose reads it has started, stops issuing
+read-backs at that frame boundary, and raises ``sts_idle`` once no read-back,
+lookup or entry write is outstanding. When all four lanes are idle, the
+sequencer drops the run flags, and one cycle later it closes the lane gates,
+the bank logic's gate and the SRAM gates on the same edge, and sets
+``STATUS.PAUSED``. The slot counter runs on the bank logic's gated clock, so it
+stops too. Clearing ``CTRL.PAUSE`` opens the gates first and raises the run
+flags one cycle later, so no port takes a transfer while its logic is stopped.
+The scrub then goes on with the next frame. ``CTRL.PAUSE`` has no effect in idle
+or load mode. While paused, only the ring node, the sequencer, the register
+map, the error log, the root gates and the clock trunk up to them receive a
+running clock.
+
+3.5 Error log and counters
+--------------------------
+
+The error log is a FIFO of 16 records of 32 bits. A record is written for
+every event in the following table.
+
+====== ====================================== ================================
+Kind   Event                                  ``info`` field
+====== ====================================== ================================
+1      golden CRC mismatch in a scrub         new ``mismatches`` count
+2      uncorrectable bank read                syndrome
+3      corrected bank read                    syndrome
+4      replica resynchronization              mask of the replicas repaired
+5      uncorrectable replica disagreement     mask 3'b111
+====== ====================================== ================================
+
+A record holds ``{4'b0000, kind[3:0], lane[1:0], frame[8:0], 5'b00000,
+info[7:0]}`` from bit 31 down to bit 0. For kinds 4 and 5 ``frame`` is the
+voted frame address of the lane in the cycle the disagreement was seen. The
+log accepts one record per cycle. Records of events in different cycles are
+kept in event order. The order of records of one cycle is fixed (bank events
+by bank number, then lane events by lane number) but not part of this
+specification. When the log is full, a new record is dropped and
+``STATUS.LOG_OVERFLOW`` is set until it is cleared through ``LOG_CTRL``.
+
+Each lane has two 16-bit counters, saturating at 0xFFFF: the
+resynchronization counter counts the lane's kind 4 and kind 5 events, and the
+correction counter counts its corrected bank reads (kind 3). A core reset
+clears the log and the counters.
+
+3.6 Error injection
+-------------------
+
+Two injection registers let the ring exercise the redundancy and the SEC-DED
+code from the ports. They are specified with the register map in the interface
+specification.
+
+The replica injection inverts a chosen bit of the state vector of each chosen
+replica of one lane, at a chosen trigger: the cycle in which the replica
+writes word ``W`` of frame ``F`` (load mode), the cycle in which it decodes a
+header whose first frame is ``F`` (load mode, ``HEADER`` set), or the cycle in
+which it issues the read-back of word ``W`` of frame ``F`` (scrub mode). The
+injection repeats in the ``COUNT`` cycles that follow, so a repair in progress
+can be hit again. Every injected cycle in which at least one selected bit lies
+below ``STATE_W`` gives exactly one event of kind 4 (or kind 5 when all three
+replicas differ). Bits 0 to 31 of the state vector always exist
+(``STATE_W`` is at least 32). Selecting the same bit in two replicas is a
+double upset outside the fault model.
+
+The bank injection inverts chosen bits of the next code word that a lane
+writes to the entry of a chosen frame, after encoding and poisoning.
+
+The read hold stops the buffer reads of the chosen lanes for a chosen number
+of cycles in load mode, so the flow-control threshold can be tested.
+
+4 Clocks, resets and test
+=========================
+
+4.1 Clocks
+----------
+
+``clk`` clocks the lanes, the bank logic and the control logic. The top gates
+each lane's clock, the bank logic's clock and each bank's two SRAM clocks at
+the root with ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
+wrapper. Synthesis adds fine-grained gates on register enables at both levels.
+``ring_clk`` clocks the ring side of the ring node. The two clocks are
+asynchronous. Accesses cross through a request and acknowledge handshake with
+two-flop synchronizers (section 5 of the interface specification).
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. Each lane gets the synchronized core reset on its ``rst_n``.
+
+A core reset alone clears the lanes, the bank logic, the sequencer, the
+register map, the error log and the counters, and restarts the bank
+initialization, so every frame must be loaded again. ``CTRL`` returns to
+zero. The stream is not accepted from the assertion of ``rst_n`` until the
+initialization has ended and a load has been started. Read-backs outstanding
+at the reset are abandoned, and a read-back word that arrives while the lane
+has none outstanding is ignored. A ring access that is pending in the core at
+the reset is answered with status NO_REPLY, and the core side accepts no new
+request until it has seen the ring side's request low. The ring side runs on.
+
+A ring reset alone clears the ring side of the ring node. Bytes inside the
+node are lost, ``ring_out_valid`` stays low until bytes that entered after the
+reset leave, and a pending access is abandoned without a reply. The core runs
+on, and an access that the core had already performed keeps its effect.
+
+``rst_n`` must be held low for at least 4 cycles of ``clk`` and
+``ring_rst_n`` for at least 4 cycles of ``ring_clk``, with both clocks running.
+These lengths cover the synchronizers and the handshake. A ring reset of 4
+cycles (200 ns) lets the core side see the request fall and drop its
+acknowledge, which it does within 3 core cycles, before the ring side leaves
+reset.
+
+In ``test_mode`` both reset synchronizers are bypassed and every clock gate is
+enabled by ``scan_en``.
+
+4.3 Scan
+--------
+
+Full scan covers both levels. Each lane has four chains (one for each replica
+and one for the common logic, so that no chain net joins two replicas) of at
+most about 800 flops. The top has four core chains and one ``ring_clk`` chain.
+All 21 chains are brought to top ports. No chain ends on a synchronizer's
+first stage.

@@ -1,0 +1,30 @@
+# cfg_lane: the specification's limits for the hardened lane partition.
+# Port budgets are derived from the top's floorplan and kept in signoff/cfg_lane.toml.
+kind = "block"
+kit = "sky130hd"
+cells = 34000                      # twice the planned 17,000 cells of one lane
+
+[limits]
+ir_drop_pct = 1.0                  # the lane's share of the 3% static drop per rail
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
