@@ -85,8 +85,11 @@ word 0 first. ``Q_rb_req`` is high for one cycle with ``Q_rb_addr`` and
 ``Q_rb_word`` for every request. The quadrant returns the requested words in
 request order, each with a one-cycle ``Q_rb_valid`` and ``Q_rb_data``, at any
 latency of one cycle or more after the cycle of the request. The lane keeps at
-most 8 requests outstanding, so a quadrant that answers within 7 cycles keeps
-the scrub at one word per cycle. A returned word that arrives while the lane
+most 8 requests outstanding. It registers ``rb_valid`` before it counts the
+word as returned, and a request takes one more cycle to reach its output
+register, so a quadrant that answers within 5 cycles of the request keeps the
+scrub at one word per cycle. Each cycle of latency beyond 5 costs one cycle
+per 8 words. A returned word that arrives while the lane
 has no request outstanding is ignored, which happens only after a core reset
 has abandoned outstanding requests.
 
@@ -219,6 +222,9 @@ The node address of Upland-CFG is 0x10.
 Every byte, valid or not, leaves the node on ``ring_out_valid`` and
 ``ring_out_data`` exactly 8 ring cycles after it entered. Bytes of messages for
 other nodes, and runs of valid bytes that are not four long, leave unchanged.
+A run of three bytes or fewer starts no access. A run of five bytes or more
+breaks the message format: the node performs the access that its first four
+bytes describe and fills no byte.
 The node fills bytes 2 and 3 of a message addressed to it in place, so a reply
 occupies no extra ring cycles and never collides with passing bytes.
 
@@ -246,7 +252,7 @@ Value   Name           Meaning
 
 An access crosses to ``clk`` through a four-phase request and acknowledge
 handshake with two-flop synchronizers in each direction. The ring side raises
-its request after byte 2 has arrived and holds the register address, the write
+its request once byte 3 has arrived and holds the register address, the write
 data and the direction stable until it sees the acknowledge. The core side
 performs the access once on the rising edge of its synchronized request, holds
 the read data stable while its acknowledge is high, and lowers the acknowledge
@@ -254,8 +260,8 @@ after the request falls. After a core reset the core side accepts no request
 until it has seen the request low.
 
 An access is performed once, in the core cycle that sees the request. The
-ring side waits for the acknowledge until byte 3 must leave. If it has not
-arrived, byte 3 carries NO_REPLY and the ring side abandons the access, lowers
+ring side waits for the acknowledge until byte 2 must leave. If it has not
+arrived by then, byte 2 leaves unchanged, byte 3 carries NO_REPLY and the ring side abandons the access, lowers
 its request and waits for the acknowledge to be low before it starts another.
 
 The header of an access to this node must follow the header of the previous

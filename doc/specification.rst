@@ -74,7 +74,20 @@ bitwise vote. Two replicas upset in the same bit outvote the third. That case
 lies outside the single-event fault model and is not detected.
 
 The stage boundaries of a replica are buffer read, header decode, address
-generation and frame-write output. The common quadrant port registers take the
+generation and frame-write output.
+
+``DEPTH`` is 22. It was set from the first synthesis of the lane, where it
+brought the lane nearest the planned 17,000 cells (figures from
+``flow/common/synth.tcl`` at ss_100C_1v60, before scan insertion).
+
+======= ============ ============
+DEPTH   Lane cells   Flip-flops
+======= ============ ============
+16      15,254       2,411
+20      16,618       2,801
+22      17,088       2,993
+24      17,784       3,185
+======= ============ ============ The common quadrant port registers take the
 vote of the three replicas' frame-write outputs.
 
 2.2 Packet and frame format
@@ -273,7 +286,7 @@ At full rate a word stays in the buffer for one cycle, so the occupancy is
 one. A hold of the buffer reads (see the ``HOLD`` registers) raises it by one
 word per cycle, and ``str_ready`` stays high while the occupancy stays at or
 below ``DEPTH - 3``. From full rate ``str_ready`` therefore stays high through
-a hold of up to ``DEPTH - 4`` cycles (12 cycles at ``DEPTH`` 16), and a hold of
+a hold of up to ``DEPTH - 4`` cycles (18 cycles at ``DEPTH`` 22), and a hold of
 ``DEPTH - 3`` cycles or more drops it. No word is lost in either case. At full
 rate the backlog of a hold drains only while the stream source pauses or
 ``str_ready`` is low.
@@ -343,6 +356,31 @@ below ``STATE_W`` gives exactly one event of kind 4 (or kind 5 when all three
 replicas differ). Bits 0 to 31 of the state vector always exist
 (``STATE_W`` is at least 32). Selecting the same bit in two replicas is a
 double upset outside the fault model.
+
+The state vector of a replica at ``DEPTH`` 22 is given in the following
+table. Bit selects 0 to 63 all reach a voted register (``STATE_W`` is 64).
+
+======= ============================ ======= ============================
+Bits    Register                     Bits    Register
+======= ============================ ======= ============================
+4:0     write pointer                50      scrub pass active
+9:5     read pointer                 51      all read-backs issued
+14:10   occupancy                    52      buffer read register valid
+15      run                          53      decode register valid
+17:16   mode                         54      decode register is a header
+18      start                        55      output register: frame write
+19      pause                        56      output register: read-back
+20      hold                         57      idle
+21      packet in progress           58      done
+30:22   frames remaining             60:59   injection cycles left
+36:31   word index                   61      injection spent
+45:37   frame address                62      injection done
+49:46   read-backs outstanding       63      decode word index bit 0
+======= ============================ ======= ============================
+
+The data trigger is taken at the address-generation stage. A resynchronization
+is reported with the voted frame address of the cycle after the injected
+cycle, so an injection at word 63 reports the next frame.
 
 The bank injection inverts chosen bits of the next code word that a lane
 writes to the entry of a chosen frame, after encoding and poisoning.

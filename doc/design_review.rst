@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ==========================================================================
+
+=====================
+Plan review findings
+=====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Findings R1 to R10 came from that review and R11 to
+R14 from a second reading of the plan. Each finding is listed in the following
+table with its failing case, its severity, the fix and the test or run that
+covers it. The status column says whether that test or run has been run on
+the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - A resynchronization stalled all three replicas, so each one left a
+       backlog that never drained at full rate and the fourth of a load
+       dropped ``str_ready``.
+     - high
+     - Each replica computes its next state from its own voters in every
+       cycle, so a resynchronization takes one cycle and stalls nothing.
+     - bench run ``workload`` (injections spread through the full load in
+       every lane, ``str_ready`` checked, ``FIGURE load_gbps``)
+     - pending
+   * - R2
+     - With a two-entry threshold and registers in the loop, 17 words could
+       enter 16 entries.
+     - high
+     - ``in_room`` needs three free entries, derived in the specification,
+       section 3.3. The RTL asserts that no full buffer copy is written.
+     - bench run ``flow`` (read holds of ``DEPTH - 4`` and ``DEPTH - 3``
+       cycles and a long hold, assertion live)
+     - pending
+   * - R3
+     - Root clock gates stopped logic with transfers in flight (stream words,
+       read-backs, a lookup with a free-running slot counter).
+     - high
+     - ``str_ready`` includes the run flags. A pause waits for a frame boundary
+       and idle lanes, drops the run flags and closes the gates one cycle
+       later. The slot counter runs on the bank logic's gated clock. A resume
+       opens the gates before the run flags rise.
+     - bench runs ``pause`` (read-backs outstanding, many pause offsets
+       across the lookup stages) and ``reset_core`` (first word after reset);
+       slot assertions in the RTL
+     - pending
+   * - R4
+     - One clock tree, reset and input buffer tree drove all three replicas,
+       and flat synthesis merged their registers and voters.
+     - high
+     - Every lane pin fans out into one branch per replica. The replica
+       hierarchy is kept in synthesis, and replicas sit in fenced regions 20 um
+       apart.
+     - netlist check of distinct replicas (``make lane-check-replicas``);
+       placed-lane floorplan check; routed-lane separation script (not built
+       yet)
+     - pending
+   * - R5
+     - The lane was told the current slot, but the top sampled its request a
+       stage later, so every frame returned another frame's entry.
+     - medium
+     - ``gl_rd_bank`` and ``gl_wr_bank`` lead by the pipeline. Each top request
+       register asserts that the request's ``frame[1:0]`` is its bank.
+     - the assertion in every bench run, and the clean scrub of run
+       ``workload`` (no CRC mismatch logged)
+     - pending
+   * - R6
+     - An uncorrectable entry was written back with fresh check bits, so later
+       passes blamed the quadrant.
+     - medium
+     - The lane writes such an entry back with ``gl_wr_poison``, and the top
+       inverts two check bits.
+     - bench run ``bank_errors`` (double-bit injection over two passes, then a
+       reload)
+     - pending
+   * - R7
+     - Bank entries were read before they were written.
+     - medium
+     - The top initializes all 2,048 entries after reset, and scrub skips
+       frames that are not loaded.
+     - bench run ``partial`` (scrub of a partly loaded device); four-state
+       reset simulation (not built yet)
+     - pending
+   * - R8
+     - Upsets in different bits of two replicas looked like a three-way
+       disagreement, and no injection could reach a resynchronization in
+       progress or two replicas at once.
+     - medium
+     - Every replica that differs is repaired. The injection register takes a
+       replica mask, a bit for each replica, a frame and word trigger and a
+       repeat count.
+     - bench run ``inject`` (header, last word, repeat during a repair, two and
+       three replicas, scrub mode)
+     - pending
+   * - R9
+     - A 100 um spine could not carry the crossbar.
+     - high
+     - The spine is about 200 um wide, and the floorplan counts its nets
+       against the free tracks.
+     - track count in the floorplan description; global route with no
+       overflow (not run yet)
+     - pending
+   * - R10
+     - SRAM port 1 is not at one corner, and its inputs need 40 ps
+       transitions.
+     - low
+     - The top request register sits in the spine beside the bank with a
+       driver at each address pin. ``wmask0`` is tied high.
+     - electrical check at every corner and the lookup path's slack (not run
+       yet)
+     - pending
+   * - R11
+     - Two replicas reloading for ``R_SYNC`` cycles still voted with stale
+       state, so a load could write word 4 as word 5.
+     - high
+     - As R1: no replica stops, and every replica's next state comes from its
+       own voters in every cycle, so no replica ever votes with stale state.
+     - bench run ``inject`` (two replicas at once, and a repeat during the
+       repair)
+     - pending
+   * - R12
+     - Ring replies collided with passing bytes, and a second access during a
+       handshake was lost.
+     - high
+     - Every byte crosses the node with a fixed latency of 8 ring cycles, and
+       the node fills the reply bytes of a message in place. A second access
+       within 12 ring cycles is answered BUSY.
+     - bench run ``ring``
+     - pending
+   * - R13
+     - A core reset alone during a ring access could replay the access or hang
+       the node.
+     - high
+     - A core reset makes the pending access answer NO_REPLY, and the core
+       side accepts no request until it has seen the request low. Both minimum
+       reset lengths are specified.
+     - bench run ``reset_core`` (core reset with a ring access pending)
+     - pending
+   * - R14
+     - A supply feed at the north and south edges reached only the outermost
+       met5 straps, so the banks' current passed through the lanes' met4.
+     - medium
+     - Every met5 strap is fed at its west and east ends, and the top's IR
+       analysis uses exactly those points as sources.
+     - top power grid script; static IR run (not run yet)
+     - pending

@@ -1,0 +1,334 @@
+.. ==========================================================================
+.. floorplan.rst : upland_cfg floorplan, clocking and margins
+.. ==========================================================================
+
+=========================
+upland_cfg floorplan
+=========================
+
+1 Design
+========
+
+The die is set by the four SRAM banks, which form a 2x2 block in its middle.
+A vertical spine about 200 um wide parts the two banks of each row, and a
+horizontal hub band parts the two rows. The lanes lie in two rows against the
+north and south die edges, NW and NE in the north row and SW and SE in the
+south row, with a narrow plain channel between the two lanes of a row. The
+crossbar runs from the lanes' inner ends down the spines to the hub, which
+holds the lookup pipeline, the SEC-DED decoders, the slot counter, the
+sequencer, the error log and the register ring node.
+
+The floorplan is drawn in the following sketch.
+
+::
+
+    +------------------------- quadrant pins qnw / qne ------------------------+
+    |        +-------------------------++-------------------------+            |
+    |        |  u_lane_nw (N)          ||          u_lane_ne (FN) |            |
+    |        +---------------- inner ^ gap ^ inner ---------------+            |
+    |   - - - - - - - - - - - - - - - -  channel  - - - - - - - - - - - - - -  |
+    |  +------------------------+   spine   +------------------------+         |
+    |  | u_bank0 (FS)           |  request  |           u_bank1 (S)  |         |
+    |  +------ dout1 -----------+  registers+----------- dout1 ------+         |
+    W  ring in        read data, decode, return, sequencer, log, ring   ring out E
+    |  +------ dout1 -----------+           +----------- dout1 ------+         |
+    |  | u_bank2 (N)            |   spine   |           u_bank3 (FN) |         |
+    |  +------------------------+           +------------------------+         |
+    |   - - - - - - - - - - - - - - - -  channel  - - - - - - - - - - - - - -  |
+    |        +---------------- inner v gap v inner ---------------+            |
+    |        |  u_lane_sw (FS)         ||          u_lane_se (S)  |            |
+    |        +-------------------------++-------------------------+            |
+    +------------------------- quadrant pins qsw / qse ------------------------+
+
+Every size below is derived by ``flow/upland_cfg/floorplan.tcl`` from the
+outlines of the lane and the bank, which it reads from their LEFs, and from
+the settings in this section. The figures are those of run T1 (section 10).
+
+2 Sizes
+=======
+
+2.1 Settings
+------------
+
+The floorplan takes the settings in the following table. Each can be
+overridden by make with a variable of the name given.
+
+===================================== ========= ============================
+Setting                               Value     Variable
+===================================== ========= ============================
+Spine width                           200 um    ``TOP_FP_SPINE_UM``
+Hub height                            140 um    ``TOP_FP_HUB_UM``
+Channel between lane row and bank row 40 um     ``TOP_FP_CHANNEL_UM``
+Gap between the lanes of a row        20.24 um  ``TOP_FP_LANE_GAP_UM``
+Channel between die edge and bank     30 um     ``TOP_FP_SIDE_UM``
+Band between die edge and lane row    6 rows    ``TOP_FP_EDGE_ROWS``
+Halo around every macro               2 um      ``TOP_FP_HALO_UM``
+===================================== ========= ============================
+
+Every macro is placed on the 0.46 um site grid. Each bank's top edge, as
+placed, lies 0.8 um above a multiple of 6.9 um, because SRAMs placed so
+reached their pins without global-route overflow while offsets of 2.5 um and
+3.6 um overflowed. The lane rows start on a row boundary.
+
+2.2 Derived sizes
+-----------------
+
+The die width is twice the bank width plus the spine and the two side
+channels, rounded to the site grid. The lanes fit inside that width with
+room to spare. The die height adds up the two edge bands, the two lane
+rows, the two channels, the two bank rows and the hub, after each bank top
+edge has been moved to its grid line. The results are given in the following
+table.
+
+=========================== =================== ===========================
+Size                        Value (um)          Source
+=========================== =================== ===========================
+Bank                        683.10 x 416.54     SRAM LEF
+Lane                        644.92 x 429.76     lane abstract
+Die                         1626.10 x 1950.24   derived
+Spine                       199.64              setting, on the site grid
+Hub                         142.36              setting, bank tops on grid
+North channel               40.56               setting, bank tops on grid
+South channel               42.08               setting, bank tops on grid
+Lane gap                    20.24               setting
+Side channels (west, east)  30.36, 29.90        setting, on the site grid
+Edge bands                  16.32               6 rows of 2.72
+=========================== =================== ===========================
+
+The plan expected a lane of 720 x 480 um and a die of about 1,630 x 2,030 um.
+The lane's abstract is 75 um narrower and 50 um lower, so the die is 80 um
+lower, and the bank block still sets the width.
+
+3 Macros
+========
+
+Each bank's right edge faces the spine and its top edge, which carries
+``dout1``, ``addr1[1:0]`` and ``clk1``, faces the hub. Each lane's north
+edge faces its quadrant pins and its inner end faces the die centre. The
+macros are placed as in the following table (lower left corner as placed).
+
+=================== ============ ================ ==========================
+Instance            Orientation  Corner (um)      Facing
+=================== ============ ================ ==========================
+``u_bank0/u_sram``  FS (MX)      30.36, 1047.06   spine east, hub south
+``u_bank1/u_sram``  S (R180)     913.10, 1047.06  spine west, hub south
+``u_bank2/u_sram``  N (R0)       30.36, 488.16    spine east, hub north
+``u_bank3/u_sram``  FN (MY)      913.10, 488.16   spine west, hub north
+``u_lane_nw``       N (R0)       158.24, 1504.16  quadrant north, inner east
+``u_lane_ne``       FN (MY)      823.40, 1504.16  quadrant north, inner west
+``u_lane_sw``       FS (MX)      158.24, 16.32    quadrant south, inner east
+``u_lane_se``       S (R180)     823.40, 16.32    quadrant south, inner west
+=================== ============ ================ ==========================
+
+Port 1 of the SRAM is not at one corner. ``csb1`` lies at the hub end of the
+right edge, ``addr1[6:2]`` at its lane end and ``addr1[8:7]`` on the bottom
+edge next to the spine. The top request registers therefore lie in the
+spine along the bank, each beside the pin it drives (section 8). Port 0
+faces the lane row and the die's west or east edge.
+
+Rows are cut 2 um around every macro, and row pieces shorter than 14 um are
+removed, since such a piece gets no tap. Soft placement blockages cover both
+channels between lane rows and bank rows and both lane gaps. They keep the
+global placer out of the routes of the stream and the crossbar and leave them
+to repair buffers.
+
+4 Pins
+======
+
+The ports lie on the edges in the following table. Pins on the west and east
+edges are on met3 and those on the north and south edges on met2.
+
+================================================== ====== ===============================
+Ports                                              Edge   Place on the edge
+================================================== ====== ===============================
+``qnw_*``, ``qne_*``                               north  across from the lane's own pin
+``qsw_*``, ``qse_*``                               south  across from the lane's own pin
+``str_data[63:0]``                                 west   north channel, within 80 um
+``str_data[127:64]``                               west   south channel, within 80 um
+``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``   west   hub
+``scan_en``, ``test_mode``, ``scan_*``             west   hub
+``str_valid``, ``str_ready``, ``ring_in_*``        west   hub
+``ring_out_*``                                     east   hub
+================================================== ====== ===============================
+
+Each quadrant port is placed at the x of the lane pin that its net reaches,
+so the net and its port buffer take one straight met2 track through the
+edge band.
+
+5 Spine tracks
+==============
+
+A spine carries the bank and sequencer nets (``gl_*``, ``ctl_*``, ``sts_*``)
+of the two lanes of its row from their inner ends to the hub, and the read
+address nets (``addr1``, ``csb1``) of the two banks beside it. The banks
+block met1 to met4 on both sides, so these nets run on met2 and met4 only.
+Nets that reach several lanes, such as ``ctl_mode``, count once.
+
+The free tracks of the 199.64 um spine are 433 on met2 (0.46 um pitch) and
+216 on met4 (0.92 um pitch), less 64 met4 tracks under the 16 power straps
+of both nets that cross it (four tracks for each 1.6 um strap with its
+spacing). That leaves 585 tracks. Each spine carries 285 nets of the
+netlist of run T1, which is 48.7% of the free tracks and meets the 60% bound.
+
+6 Clocking and constraints
+==========================
+
+``clk`` and ``ring_clk`` enter on the west edge in the hub band. ``clk``
+feeds the root clock gates: ``u_cg_lane0`` to ``u_cg_lane3`` for the lanes,
+``u_cg_bank`` for the bank logic, and ``u_cg_sram_rd0`` to ``u_cg_sram_rd3``
+and ``u_cg_sram_wr0`` to ``u_cg_sram_wr3`` for each bank's ``clk1`` and
+``clk0``. ``ring_clk`` clocks the ring side of the ring node at the hub's
+west end. Both are timed through the integrated gate cells, so no generated
+clock is needed.
+
+The constraints are written per mode, ``func`` in
+``constraints/upland_cfg.sdc`` and ``shift`` in
+``constraints/upland_cfg_shift.sdc``. Each sets the two clocks, the mode's
+case analysis on ``test_mode`` and ``scan_en``, the derates, the port drive
+and load, and the port budgets of the specification, counted from the mean
+clock arrival. Crossings between ``clk`` and ``ring_clk`` and both resets are
+bounded by one core period with ``-ignore_clock_latency`` and have no hold
+check. The SRAM has a typical Liberty only, which is used at every corner
+with a derate of 10% on its arcs, so every figure through a bank is an
+estimate. Its 40 ps transition limit on ``addr*`` and ``wmask*`` is met by no
+kit cell. The flow reads a copy of the view that asks 350 ps there, which
+repair meets with a driver beside each pin, and sign-off holds the
+pins to the SDC's design limit of 0.75 ns.
+
+The placement flow releases the case analysis on ``test_mode`` and
+``scan_en``, so repair builds the trees of both nets and sees the scan
+paths, and reports in mode ``func`` after the repair.
+
+7 Power grid
+============
+
+The grid carries ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and
+``vssd1`` join them. Its layers are given in the following table.
+
+======== =========================== ==============================================
+Layer    Shape                       Connection
+======== =========================== ==============================================
+met1     0.48 um rails on the rows   to met4 straps
+met4     1.6 um, pitch 27.14 um      to met1 rails and met5 straps, vertical
+met5     1.6 um, pitch 27.2 um       across the full die width, horizontal
+met5     one pair in each edge band  the main pattern misses the 16.32 um bands
+======== =========================== ==============================================
+
+The met5 straps cross the lanes and the banks. Macro grids drop them onto
+the lanes' met4 supply stripes and onto the met4 sides of each SRAM's supply
+ring. Every met5 strap is fed at its west and east ends, where the chip grid
+meets it: 146 points on ``VPWR`` and 144 on ``VGND`` in run T1. The points
+are written to ``build/upland_cfg/power_sources.toml`` and copied into the
+sign-off configuration as its feed points.
+
+The top's share of the static drop is 2% of the supply per rail. A met5 strap
+of 1626 um by 1.6 um has 1016 squares of 0.0285 ohm, so 29 ohm end to end.
+Fed at both ends under an even load ``I``, its drop peaks in the middle at
+``I x 29 / 8``, so 36 mV (2% of 1.8 V) allows 10 mA for each strap, or about
+0.7 A for each rail over its 72 straps before met4, the vias and the rails
+take their part. No drop analysis has been run yet on the grid.
+
+8 Placement
+===========
+
+Global placement runs timing driven at a target density of 0.60. Before it,
+the registers of the lookup pipeline and of the ring are held in place
+beside the pins they serve, and they are legalized with the rest after it.
+They are found from those pins through buffers and inverters, so the script
+holds whatever the RTL names them. The groups are given in the following
+table.
+
+======================== ===================================== ==========
+Registers                Place                                 Count T1
+======================== ===================================== ==========
+Top request registers    6 um outside their bank's ``addr1``   40
+                         or ``csb1`` pin, in the spine
+Read data registers      6 um outside their ``dout1`` pin,     128
+                         in the hub
+Return registers         hub, at the mouth of their lane's     112
+                         spine, from 30 um inside the hub
+Ring input registers     hub, 25 um inside the west edge       9
+Ring output registers    hub, 25 um inside the east edge       9
+======================== ===================================== ==========
+
+The corrected data registers, the sequencer, the error log and the register
+map are left to the placer, which puts them in the hub. ``check_floorplan_top``
+holds them there.
+
+9 Lane port budgets
+===================
+
+The lane's port budgets are the external delays that the top allows at the
+lane's pins, at the slow corner and from the mean clock arrival. Run T1
+measured the top's side of each group at the lane pins, as the arrival of
+the worst path for a lane input and as the time the top takes after a lane
+output (its path, setup and uncertainty). The results are given in the
+following table, with ideal clocks at the top.
+
+======================== ===== ============ ============= ===========
+Lane port group          Dir   Planned (ns) Measured (ns) Margin (ns)
+======================== ===== ============ ============= ===========
+Quadrant ``fw_*``        out   8.0          7.52          0.48
+Read-back ``rb_*``       out   8.0          7.51          0.49
+Read-back ``rb_*``       in    8.0          7.97          0.03
+Stream ``in_*``          in    8.5          7.47          1.03
+Stream ``in_room``       out   9.0          2.79          6.21
+Bank read ``gl_rd_*``    in    9.0          5.11          3.89
+Bank read ``gl_rd_*``    out   9.0          3.53          5.47
+Bank write ``gl_wr_*``   in    9.0          4.48          4.52
+Bank write ``gl_wr_*``   out   9.0          3.23          5.77
+Sequencer ``ctl_*``      in    9.0          2.35          6.65
+Sequencer ``sts_*``      out   9.0          4.87          4.13
+======================== ===== ============ ============= ===========
+
+The read-back input is the tight one. ``rb_valid`` has an input capacitance
+of 0.141 pF in the lane's view, and the top spends 0.67 ns on its port
+buffer and the buffer that drives that load. A buffer at the lane's pin
+restores the margin.
+
+10 Run T1
+=========
+
+Run T1 is ``make top-place`` on the RTL of ``designs/upland_cfg.json``, with
+the lane's views written from the lane flow's placed database by
+``flow/upland_cfg/lane_views.tcl``. That database has no clock tree yet, so
+its views were written over a tree built in the same session and not saved
+(lane insertion 2.1 to 2.6 ns at the slow corner). Its figures are given in
+the following table.
+
+=================================== =========================================
+Figure                              Value
+=================================== =========================================
+Cells at synthesis (top only)       9,034 kit cells, 8,691 without buffers
+                                    and ties
+Flops, clock gates                  2,135 flops; 99 gates (13 root, 86 inferred)
+Scan domains                        2,009 flops on ``clk`` (4 chains of at
+                                    most 503), 126 on ``ring_clk``
+Placed cells                        23,763, of which 11,940 taps
+Standard-cell area                  140,974 um2, 16.1% of the rows
+Core utilization with the macros    75.3%
+Setup WNS, TNS (ss_100C_1v60, func) +1.203 ns, 0 ns
+Slew, capacitance, fanout           no violation
+=================================== =========================================
+
+The worst setup path runs from ``str_valid`` through the AND with
+``str_ready`` to every lane's ``in_valid``, with 1.20 ns of slack. The clocks
+are ideal at placement, and the SRAM and the lane are timed by estimated
+views, so these figures are estimates.
+
+11 Floorplan check
+==================
+
+``scripts/check_floorplan_top.tcl`` (``make top-check-floorplan``) reads the
+placed database and fails unless the bank orientations and positions, the
+pin edges of port 1, the bank grid lines, the spine width, the lane
+orientations and edges, the lane gaps of at most 30 um, the port edges and
+layers, the places of the pipeline and ring registers and the routing layers
+(met1 to met5 at the top, at most met4 inside the lane) are as planned. On
+run T1 it made 63 checks and all passed. ``make top-check-floorplan-bad``
+floorplans the same netlist with bank 0 in N instead of FS and runs the
+check, which failed it with these lines::
+
+    check_floorplan_top: FAIL u_bank0/u_sram is in R0, not MX
+    check_floorplan_top: FAIL u_bank0/u_sram has dout1 on its north edge, not facing the hub
+    check_floorplan_top: 59 checks on build/upland_cfg/bad/floorplan.odb, 2 failed

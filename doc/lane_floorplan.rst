@@ -1,0 +1,298 @@
+.. ==========================================================================
+.. lane_floorplan.rst : cfg_lane floorplan, budgets and flow
+.. ==========================================================================
+
+=========================
+cfg_lane floorplan
+=========================
+
+1 Design
+========
+
+The partition ``cfg_lane`` is hardened once and placed four times at the
+top: NW in orientation N, NE in FN, SW in FS and SE in S. One outline, one
+pin set and one power grid therefore serve all four placements, and the
+lane's north edge always faces its quadrant while the east end of its south
+edge (the inner end) faces the die centre.
+
+The three replicas ``u_rep0``, ``u_rep1`` and ``u_rep2`` lie in three
+vertical stripes, west to east. Each stripe is an exclusive fence that holds
+exactly its replica's cells, and the stripes are parted by keep-out channels
+at least 20 um wide in which no cell is placed. One ion strike can then
+upset cells of one replica only. The common logic lies in two bands along
+the full width, with no fence of its own. The placer draws the quadrant port
+registers and the output voters into the north band, toward their pins, and
+the stream, bank and sequencer port registers into the south band. The CRC
+engine, which takes both written and read-back words, is split between the
+bands in run L1.
+
+The floorplan is drawn in the following sketch, in orientation N.
+
+::
+
+                        fw_* and rb_* pins
+    +--------------------------------------------------------------+
+    |  north band: quadrant port, output voters, CRC               |
+    +-----------------+--+-----------------+--+--------------------+
+    |                 |  |                 |  |                    |
+    |     u_rep0      |ch|     u_rep1      |ch|      u_rep2        |
+    |                 |  |                 |  |                    |
+    +-----------------+--+-----------------+--+--------------------+
+    |  south band: stream, bank and sequencer ports                |
+    +--------------------------------------------------------------+
+                                        clock, test, stream, bank
+                                        and sequencer pins (inner end)
+
+2 Outline
+=========
+
+The outline is computed at the floorplan from the cell area ``A`` of the
+netlist after scan replacement, so the starting utilization of 50% counts
+the scan flops. The core is sized as follows.
+
+* The core area is ``A / 0.50``.
+* The core height is an even number of rows of 2.72 um, nearest to
+  ``sqrt(A / 0.50 / 1.5)``. An even row count puts a ground rail on both
+  core edges, so the rails are the same after a flip about the horizontal
+  axis (FS and S).
+* The core width is ``A / 0.50`` divided by the height, rounded to two sites
+  (0.92 um), which keeps the utilization within 0.1% of 50%.
+* The north and south margins are two rows (5.44 um). The east and west
+  margins are chosen so that the die is 1.5 times as wide as it is high.
+
+The sizes of run L1 (section 9) are given in the following table.
+
+=========================== ==================
+Figure                      Run L1
+=========================== ==================
+Cell area after scan        132,628 um2
+Core                        632.96 x 418.88 um
+Die                         644.92 x 429.76 um
+Aspect (die)                1.501
+Utilization at floorplan    50.02 %
+=========================== ==================
+
+3 Replica stripes
+=================
+
+The three stripes have the same width ``w``, which is the core width less
+two channels, divided by three and rounded down to the site grid. The
+channel width is 20 um rounded up to the site grid, 20.24 um. The stripes'
+height ``h`` gives them the same density as the bands, so that neither side
+of a fence edge crowds the other:
+
+    h = a W H / (C w + a W)
+
+where ``a`` is the cell area of the largest replica, ``C`` the common cell
+area and ``W`` by ``H`` the core. ``h`` is rounded up to whole rows, and the
+rest of the core height is shared between the north and south bands.
+
+The fences are odb regions of type EXCLUSIVE with one group each. The
+groups are filled by query, with every cell whose name starts with the
+replica's instance path. Each channel is a hard placement blockage, and the
+rows are cut at the channels, so that neither taps nor cells can be placed
+in them.
+
+Cells that the flow adds join groups by rule:
+
+* Every input port except ``clk`` drives one buffer for each group of its
+  loads (each replica and the common logic), placed in that group. The
+  port's own net then runs only to these buffers and is kept from repair,
+  which would otherwise share one buffer between groups.
+* An output buffer joins the group of the register that drives it.
+* A buffer that repair adds joins the group of the cell that drives its
+  net, traced back through other new buffers, before legalization. A net
+  from one replica to another therefore keeps its buffers in the driving
+  replica's fence.
+
+The clock net is left to the clock tree stage, which must build one branch
+per group from the pin.
+
+4 Pins
+======
+
+Pins are placed by query, one group per interface, with the bits of each
+bus in order. They lie on met2 and are at least two tracks apart. The edges
+are given in the following table.
+
+=================================== ============================================
+Interface                           Edge
+=================================== ============================================
+Frame write ``fw_*``                north
+Readback ``rb_*``                   north
+Clock, reset and test               south, inner end
+Stream slot ``in_*``                south, inner end
+Bank read ``gl_rd_*``               south, inner end
+Bank write ``gl_wr_*``              south, inner end
+Sequencer ``ctl_*``, ``sts_*``      south, inner end
+=================================== ============================================
+
+The inner end is the east 240 um of the south edge. About 200 pins lie
+there, at a mean pitch of about 1.2 um, which the spine between the top's
+banks takes on met2 and met4.
+
+5 Power grid
+============
+
+The grid has met1 rails of 0.48 um on every row and met4 stripes of 1.6 um
+that alternate between ``VPWR`` and ``VGND``. The met4 stripes are the
+lane's supply pins, and the top joins them with met5 straps. The lane
+routes signals on met1 to met4 only.
+
+A power stripe and the next ground stripe are half a pitch apart. The
+nominal pitch of 27.2 um is trimmed so that the core holds ``n + 1/2``
+pitches, with the first power stripe centred a quarter pitch from the
+core's west edge. Mirrored about the vertical axis (FN and S), every power
+stripe then falls on a power stripe and every ground stripe on a ground
+stripe, so the grid is the same in all four placements. Run L1 has
+23 stripe pairs at a pitch of 26.94 um.
+
+6 Port budgets
+==============
+
+The lane's port budgets are external delays at the slow corner, counted
+from the mean clock arrival at the lane's registers (``at_mean_arrival``).
+They follow from the top's requirements and its floorplan, as given in the
+following table, where the time left inside the lane is the period of
+13.333 ns less the budget and the setup uncertainty of 0.4 ns.
+
+============================= ========== ========== =============================================
+Ports                         Budget     Lane keeps Reason
+============================= ========== ========== =============================================
+``fw_*``, ``rb_*`` out and in 8.0 ns     4.93 ns    7.3 ns at the die pins, plus the top's port
+                                                    buffer and about 50 um of wire
+``in_valid``, ``in_data``     8.5 ns     4.43 ns    5.3 ns at the die pins, plus about 1.3 mm of
+                                                    buffered wire from the west edge
+``gl_*``, ``ctl_*``,          9.0 ns     3.93 ns    registered at both ends with one top hop of
+``sts_*`` out and in                                at most about 800 um
+``rst_n``, ``scan_en``,       5.33 ns    7.60 ns    not named by the requirements: 40% of the
+``test_mode``, ``scan_in``,                         period
+``scan_out``, ``in_room``
+============================= ========== ========== =============================================
+
+Every minimum delay is 0 ns. Every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Cells and
+nets are derated by 5% early and late.
+
+The constraints have three modes, chosen by ``LANE_MODE``. In ``func``,
+``clk`` has a period of 13.333 ns and case analysis holds ``scan_en`` and
+``test_mode`` at 0. In ``shift``, ``clk`` has a period of 50 ns, both test
+inputs are held at 1 and every port has 40% of the period (20 ns). The
+flow's own mode ``flow`` is ``func`` with the test inputs left free, so that
+placement and repair also see the shift paths. Sign-off reads ``func`` and
+``shift`` only.
+
+7 Flow
+======
+
+Each stage is one script, run by make, that reads the previous stage's
+database and writes its own. A stage runs again when the hash of its inputs
+changes (scripts, settings, constraints, RTL and the previous database),
+and never because of a file date. The stages are given in the following
+table.
+
+======================= ===================================== ===========================
+Target                  Script                                Output
+======================= ===================================== ===========================
+``lane-synth``          ``flow/common/synth.tcl`` (Yosys)     ``synth.v``
+``lane-scan``           ``flow/common/scan.tcl``              ``scan.odb``
+``lane-floorplan``      ``flow/cfg_lane/floorplan.tcl``       ``floorplan.odb``
+``lane-pdn``            ``flow/cfg_lane/pdn.tcl``             ``pdn.odb``
+``lane-place``          ``flow/cfg_lane/place.tcl``           ``placed.odb``, ``placed.def``
+``lane-report``         ``flow/cfg_lane/report.tcl``          ``reports/placed_func.txt``
+======================= ===================================== ===========================
+
+Synthesis keeps the hierarchy of ``cfg_replica`` and flattens the rest. It
+infers clock gates (``sky130_fd_sc_hd__sdlclkp_2``) on register enables of
+four or more flops, with SCE tied low, and maps with an ABC script for
+delay, Kogge-Stone carry chains and no full-adder cells. Flip-flops keep the
+names of their registers.
+
+The scan stage replaces every flip-flop ``sky130_fd_sc_hd__dfXXX_N`` by its
+twin ``sdfXXX_N`` and joins the SCE pins of the scan flops and the inferred
+clock gates to ``scan_en``. After global placement, the placement stage
+stitches four chains by location, one for each replica (``scan_in[0]`` to
+``scan_in[2]``) and one for the common logic (``scan_in[3]``), each along the
+rows from the south edge in alternating directions. No chain link joins two
+groups.
+
+Placement is timing driven with the resizer's changes kept virtual. Output
+buffers and ``repair_design`` follow the scan chains, and detailed placement
+legalizes every cell into its fence.
+
+8 Checks
+========
+
+``make ci-lane`` runs the flow through placement and fails on any of the
+checks in the following table.
+
+============================= ==========================================================
+Check                         Fails when
+============================= ==========================================================
+``lane-setup``                reading the SDC gives any message (a name that matches
+                              nothing), ``check_setup`` reports anything in mode
+                              ``func``, ``shift`` or ``flow``, ``check_placement`` fails,
+                              a supply pin is not on its net or ``check_power_grid``
+                              fails
+``lane-check-floorplan``      utilization at the floorplan is outside 50% +- 2, the
+                              die's aspect is outside 1.5 +- 0.02, two fences are less
+                              than 20 um apart, a cell lies outside its fence, in
+                              another fence or in a channel, a channel has no hard
+                              blockage, a pin is off its planned edge, a flip-flop has
+                              no scan, a chain link joins two groups, or any pin, wire
+                              or routing layer lies above met4
+``lane-check-replicas``       the replicas of the synthesized netlist differ in their
+                              registers, a replica's cell is driven by another
+                              replica's logic other than a register (through buffers or
+                              inverters of that replica at most), or a replica's voters
+                              do not read every voted register of all three replicas
+``lane-early``                ``signoff run --early`` on ``placed.odb`` fails
+============================= ==========================================================
+
+Each of the project's checks has been seen to fail on a bad input.
+``make lane-check-floorplan-bad`` builds the lane with 18 um channels
+(``LANE_CHANNEL_UM=18``) and requires ``check_floorplan_lane`` to fail, which
+it does on the separation of ``u_rep0`` from ``u_rep1`` and of ``u_rep1`` from
+``u_rep2`` (18.40 um). ``make lane-check-replicas-merged`` synthesizes the lane
+flat, folds the replicas' registers into ``u_rep0`` and requires
+``check_replicas`` to fail, which it does on the missing registers and voters
+of ``u_rep1`` and ``u_rep2``.
+
+9 Results
+=========
+
+Run L1 is ``make ci-lane`` from an empty build folder on the lane RTL at
+``DEPTH`` 16, with the stages and checks above. Its placement figures are
+given in the following table, at ss_100C_1v60 with ideal clocks, scan flops
+and clock gates, 5% derates and a setup uncertainty of 0.4 ns.
+
+=============================== ===================
+Figure                          Run L1
+=============================== ===================
+Cells after synthesis           15,254
+Flip-flops, clock gates         2,411, 54
+Cells after placement           15,806 and 3,343 taps
+Cell area after placement       138,666 um2
+Utilization after placement     52.30 %
+Setup WNS, TNS                  +0.643 ns, 0 ns
+Hold WNS (ideal clocks)         +0.010 ns
+Scan chains                     721, 721, 721 and 248 flops
+Time, synthesis to checks       3 min 11 s on 4 threads
+=============================== ===================
+
+The worst setup paths of run L1 start at ``fw_valid`` and end in the CRC
+registers and ``gl_wr_data`` after 21 to 27 cells, and from ``in_valid`` to
+the replicas' state registers after 9 or 10 cells.
+
+Trial synthesis of the same RTL at other depths gives the cell counts in the
+following table. Each word of depth adds about 290 cells.
+
+======= ========= ========== ==============
+DEPTH   Cells     Flops      Cell area
+======= ========= ========== ==============
+8       13,115    1,634      94,950 um2
+16      15,254    2,411      117,557 um2
+21      16,811    2,897      132,510 um2
+22      17,088    2,993      135,442 um2
+24      17,784    3,185      141,762 um2
+======= ========= ========== ==============

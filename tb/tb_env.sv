@@ -1,0 +1,1872 @@
+// ============================================================================
+// tb_env.sv : port agents, scoreboard and runs of the testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+package tb_env_pkg;
+
+  import cfg_model_pkg::*;
+  import tb_quadrant_pkg::*;
+  import tb_ring_pkg::*;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  data;
+    logic [15:0] tag;
+  } ring_slot_t;
+
+  class tb_env;
+
+    virtual tb_ports vif;
+
+    // ========================================================================
+    // Run options and agents
+    // ========================================================================
+    string          test_name;
+    int             seed;
+    int             max_errors;
+    real            period_ns;
+    real            deadline_ns;
+
+    cfg_model       model;
+    tb_quadrant     quadrant [4];
+    tb_ring_monitor ring;
+
+    int             errors;
+    bit             finished;
+    int             core_cycle;
+    int             ring_cycle;
+    event           core_tick;
+    event           ring_tick;
+
+    // Resets, applied by the clock processes after their samples
+    logic           core_reset_request;
+    logic           ring_reset_request;
+    bit             core_checks;
+    int             core_release_cycle;
+
+    // Stream source
+    logic [127:0]   stream [$];
+    logic [31:0]    lane_words [4][$];
+    bit             stream_enable;
+    bit             ready_forbidden;
+    int             accepted_words;
+    int             first_accept_cycle;
+    int             last_accept_cycle;
+    int             ready_low_cycles;
+    bit             count_ready_low;
+    bit             load_after_pass;
+    bit             scrub_after_load;
+
+    // Frame writes
+    int             fw_seen [4];
+    int             fw_gap [4];
+    int             fw_longest_gap [4];
+    int             fw_latency;
+    bit             latency_check;
+
+    // Scrub and pause
+    int             scrub_first_request;
+    int             scrub_last_answer;
+    bit             freeze_request;
+    bit             frozen;
+    logic [63:0]    frozen_ports [4];
+    int             freezes;
+
+    // Armed replica injection, as the bench knows it
+    bit             injection_armed;
+    int             injection_lane;
+    int             injection_frame;
+    int             injection_word;
+    bit             injection_header;
+    bit             injection_scrub;
+    int             injection_count;
+    logic [2:0]     injection_mask;
+    int             injection_hits;
+
+    // Ring master
+    ring_slot_t     ring_schedule [$];
+    int             header_cycle [int];
+    int             next_tag;
+    int             last_access_header;
+    int             ring_spacing;
+    int             workload_latency;
+    int             workload_latency_min;
+    bit             trace;
+
+    function new(virtual tb_ports ports, string test, int run_seed, int error_limit, real period);
+      vif = ports;
+      test_name = test;
+      seed = run_seed;
+      max_errors = error_limit;
+      period_ns = period;
+      deadline_ns = 2.0e6;
+      model = new();
+      ring = new();
+      for (int lane = 0; lane < 4; lane++)
+        quadrant[lane] = new(lane, $sformatf("quadrant %0d", lane));
+      errors = 0;
+      finished = 0;
+      core_cycle = 0;
+      ring_cycle = 0;
+      core_reset_request = 1'b0;
+      ring_reset_request = 1'b0;
+      core_checks = 0;
+      core_release_cycle = 0;
+      stream_enable = 1;
+      ready_forbidden = 1;
+      accepted_words = 0;
+      first_accept_cycle = 0;
+      last_accept_cycle = 0;
+      ready_low_cycles = 0;
+      count_ready_low = 0;
+      load_after_pass = 0;
+      scrub_after_load = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        fw_seen[lane] = 0;
+        fw_gap[lane] = 0;
+        fw_longest_gap[lane] = 0;
+      end
+      fw_latency = -1;
+      latency_check = 1;
+      scrub_first_request = -1;
+      scrub_last_answer = 0;
+      freeze_request = 0;
+      frozen = 0;
+      freezes = 0;
+      injection_armed = 0;
+      injection_hits = 0;
+      next_tag = 1;
+      last_access_header = -100;
+      ring_spacing = 12;
+      if (!$value$plusargs("latency=%d", workload_latency))
+        workload_latency = 5;
+      trace = $test$plusargs("trace");
+      if (!$value$plusargs("latency_min=%d", workload_latency_min))
+        workload_latency_min = 1;
+    endfunction
+
+    // ========================================================================
+    // Failure reporting
+    // ========================================================================
+    // The simulator ends only after the current time step, so nothing is printed after
+    // the verdict.
+    function void finish(string verdict);
+      if (finished)
+        return;
+      finished = 1;
+      $display("%s", verdict);
+      $finish;
+    endfunction
+
+    function void fail(string text);
+      if (finished)
+        return;
+      errors++;
+      $display("ERROR %0t core cycle %0d ring cycle %0d: %s", $realtime, core_cycle, ring_cycle, text);
+      if (errors + agent_errors() >= max_errors)
+        finish($sformatf("BENCH FAIL %s: %s", test_name, text));
+    endfunction
+
+    function string state_text();
+      string text;
+      text = $sformatf("core cycle %0d, ring cycle %0d, %0d stream words queued, scrub at", core_cycle,
+                       ring_cycle, stream.size());
+      for (int lane = 0; lane < 4; lane++)
+        text = {text, $sformatf(" %0d/%0d", quadrant[lane].next_frame, quadrant[lane].next_word)};
+      text = {text, $sformatf(", %0d passes, injection armed %0b", model.passes, injection_armed)};
+      return text;
+    endfunction
+
+    function int agent_errors();
+      int total = model.errors + ring.errors;
+      for (int lane = 0; lane < 4; lane++)
+        total += quadrant[lane].errors;
+      return total;
+    endfunction
+
+    function void check_agents();
+      if (agent_errors() > 0 && errors + agent_errors() >= max_errors)
+        finish($sformatf("BENCH FAIL %s: %0d errors in the port agents", test_name, agent_errors()));
+    endfunction
+
+    // ========================================================================
+    // Core clock step: samples in the middle of each cycle, then drives
+    // ========================================================================
+    function void core_step();
+      logic         valid;
+      logic [31:0]  data;
+      int           done_frame;
+      logic [15:0]  done_crc;
+      frame_write_t item;
+      logic [127:0] word;
+
+      core_cycle++;
+      model.now = core_cycle;
+
+      // Stream: a word moves in every cycle with valid and ready high
+      if (core_checks && vif.str_ready && ready_forbidden)
+        fail("str_ready is high while the stream must not be accepted");
+      if (count_ready_low && !vif.str_ready && stream.size() != 0)
+        ready_low_cycles++;
+      // While str_ready is low in a load the source offers garbage, which must not be taken.
+      if (stream_enable && stream.size() != 0 && !vif.str_ready && !ready_forbidden) begin
+        vif.str_valid = 1'($urandom);
+        vif.str_data = {$urandom, $urandom, $urandom, $urandom};
+      end else if (stream_enable && stream.size() != 0) begin
+        word = stream[0];
+        vif.str_valid = 1'b1;
+        vif.str_data = word;
+        if (vif.str_ready && vif.rst_n) begin
+          void'(stream.pop_front());
+          for (int lane = 0; lane < 4; lane++)
+            check_header_trigger(lane, word[32 * lane +: 32]);
+          for (int lane = 0; lane < 4; lane++)
+            model.accept(lane, word[32 * lane +: 32], core_cycle);
+          if (accepted_words == 0)
+            first_accept_cycle = core_cycle;
+          last_accept_cycle = core_cycle;
+          accepted_words++;
+        end
+      end else begin
+        vif.str_valid = 1'b0;
+        vif.str_data = {$urandom, $urandom, $urandom, $urandom};
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+
+        // Frame writes against the model
+        if (core_checks && vif.fw_valid[lane]) begin
+          if (model.writes[lane].size() == 0)
+            fail($sformatf("lane %0d wrote frame %0d word %0d with no word expected",
+                           lane, vif.fw_addr[lane], vif.fw_word[lane]));
+          else begin
+            item = model.writes[lane].pop_front();
+            if (vif.fw_addr[lane] !== item.frame || vif.fw_word[lane] !== item.word ||
+                vif.fw_data[lane] !== item.data)
+              fail($sformatf("lane %0d wrote frame %0d word %0d data 0x%08h, expected frame %0d word %0d data 0x%08h",
+                             lane, vif.fw_addr[lane], vif.fw_word[lane], vif.fw_data[lane],
+                             item.frame, item.word, item.data));
+            if (fw_latency < 0) begin
+              fw_latency = core_cycle - int'(item.cycle);
+              $display("NOTE frame-write latency %0d cycles from acceptance", fw_latency);
+            end else if (latency_check && core_cycle - int'(item.cycle) != fw_latency)
+              fail($sformatf("lane %0d frame-write latency %0d cycles, earlier %0d",
+                             lane, core_cycle - int'(item.cycle), fw_latency));
+            quadrant[lane].store(int'(item.frame), int'(item.word), item.data);
+            check_data_trigger(lane, int'(item.frame), int'(item.word));
+            fw_seen[lane]++;
+          end
+        end
+
+        if (vif.fw_valid[lane])
+          fw_gap[lane] = 0;
+        else begin
+          fw_gap[lane]++;
+          if (fw_gap[lane] > fw_longest_gap[lane])
+            fw_longest_gap[lane] = fw_gap[lane];
+        end
+
+        // Read-back requests, then the answer of this cycle
+        if (core_checks && vif.rb_req[lane]) begin
+          if (!model.lanes_idle())
+            fail($sformatf("lane %0d read back frame %0d before every lane ended its load",
+                           lane, vif.rb_addr[lane]));
+          if (scrub_first_request < 0)
+            scrub_first_request = core_cycle;
+          check_scrub_trigger(lane, int'(vif.rb_addr[lane]), int'(vif.rb_word[lane]));
+          quadrant[lane].request(core_cycle, int'(vif.rb_addr[lane]), int'(vif.rb_word[lane]));
+        end
+        if (quadrant[lane].answer(core_cycle, valid, data, done_frame, done_crc)) begin
+          model.scrub_frame(lane, done_frame, done_crc);
+          if (done_frame == FRAMES - 1)
+            scrub_last_answer = core_cycle;
+        end
+        if (load_after_pass && lane == 3 && !quadrant[0].scrub_allowed && !quadrant[1].scrub_allowed &&
+            !quadrant[2].scrub_allowed && !quadrant[3].scrub_allowed && quadrant[0].outstanding() == 0 &&
+            quadrant[1].outstanding() == 0 && quadrant[2].outstanding() == 0 && quadrant[3].outstanding() == 0) begin
+          load_after_pass = 0;
+          ready_forbidden = 0;
+        end
+        vif.rb_valid[lane] = valid;
+        vif.rb_data[lane] = data;
+
+        // Nothing at a quadrant port moves while the lanes are paused
+        if (frozen && core_checks && quadrant_ports(lane) !== frozen_ports[lane])
+          fail($sformatf("lane %0d quadrant port moved while paused", lane));
+      end
+
+      if (freeze_request) begin
+        freeze_request = 0;
+        frozen = 1;
+        freezes++;
+        for (int lane = 0; lane < 4; lane++) begin
+          frozen_ports[lane] = quadrant_ports(lane);
+          if (quadrant[lane].outstanding() != 0)
+            fail($sformatf("lane %0d paused with %0d read-backs outstanding",
+                           lane, quadrant[lane].outstanding()));
+          if (quadrant[lane].scrub_allowed && quadrant[lane].next_word != 0)
+            fail($sformatf("lane %0d paused inside frame %0d at word %0d",
+                           lane, quadrant[lane].next_frame, quadrant[lane].next_word));
+        end
+      end
+
+      // Core reset, asserted and released in the middle of a cycle
+      if (core_reset_request !== vif.rst_n) begin
+        vif.rst_n = core_reset_request;
+        if (!vif.rst_n)
+          apply_core_reset();
+        else
+          core_release_cycle = core_cycle;
+      end
+      if (!core_checks && vif.rst_n && core_release_cycle > 0 && core_cycle - core_release_cycle >= 2)
+        core_checks = 1;
+
+      check_agents();
+      -> core_tick;
+    endfunction
+
+    // Called 1 ns after each assertion: the resets act asynchronously.
+    function void check_core_in_reset();
+      if (vif.rst_n)
+        return;
+      if (vif.str_ready !== 1'b0)
+        fail("str_ready is not low at once when rst_n falls");
+      for (int lane = 0; lane < 4; lane++)
+        if (vif.fw_valid[lane] !== 1'b0 || vif.rb_req[lane] !== 1'b0)
+          fail($sformatf("lane %0d quadrant port is not idle at once when rst_n falls", lane));
+    endfunction
+
+    function void check_ring_in_reset();
+      if (!vif.ring_rst_n && vif.ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low at once when ring_rst_n falls");
+    endfunction
+
+    function logic [63:0] quadrant_ports(int lane);
+      return {vif.fw_valid[lane], vif.fw_addr[lane], vif.fw_word[lane], vif.fw_data[lane],
+              vif.rb_req[lane], vif.rb_addr[lane], vif.rb_word[lane]};
+    endfunction
+
+    // A core reset empties the design, so the bench forgets what was in flight.
+    function void apply_core_reset();
+      model.core_reset();
+      for (int lane = 0; lane < 4; lane++) begin
+        quadrant[lane].core_reset();
+        quadrant[lane].scrub_allowed = 0;
+      end
+      stream.delete();
+      ready_forbidden = 1;
+      load_after_pass = 0;
+      scrub_after_load = 0;
+      injection_armed = 0;
+      frozen = 0;
+    endfunction
+
+    // ========================================================================
+    // Replica injection triggers
+    // ========================================================================
+    // The record gives the voted frame address of the cycle that saw the upset, so near a
+    // frame boundary either neighbour is taken.
+    function void expect_injection_events(int frame, int word);
+      int position;
+      int frame_a;
+      int frame_b;
+      for (int i = 0; i <= injection_count; i++) begin
+        position = word + i;
+        frame_a = frame;
+        frame_b = frame;
+        if (injection_header)
+          frame_a = (frame + FRAMES - 1) % FRAMES;
+        else if (position >= WORDS - 3)
+          frame_b = (frame + 1) % FRAMES;
+        model.expect_replica_event(injection_lane, frame_a, frame_b, injection_mask);
+      end
+      injection_armed = 0;
+      injection_hits++;
+    endfunction
+
+    function void check_data_trigger(int lane, int frame, int word);
+      if (injection_armed && !injection_header && !injection_scrub && lane == injection_lane &&
+          frame == injection_frame && word == injection_word)
+        expect_injection_events(frame, word);
+    endfunction
+
+    function void check_scrub_trigger(int lane, int frame, int word);
+      if (injection_armed && injection_scrub && lane == injection_lane &&
+          frame == injection_frame && word == injection_word)
+        expect_injection_events(frame, word);
+    endfunction
+
+    function void check_header_trigger(int lane, logic [31:0] value);
+      if (injection_armed && injection_header && lane == injection_lane && !model.in_packet[lane] &&
+          value[31:28] == 4'h1 && int'(value[8:0]) == injection_frame)
+        expect_injection_events(injection_frame, 0);
+    endfunction
+
+    // ========================================================================
+    // Ring clock step
+    // ========================================================================
+    function void ring_step();
+      ring_slot_t slot;
+      ring_cycle++;
+      ring.observe(ring_cycle, vif.ring_out_valid, vif.ring_out_data);
+
+      if (ring_reset_request !== vif.ring_rst_n) begin
+        vif.ring_rst_n = ring_reset_request;
+        if (!vif.ring_rst_n)
+          ring.note_assert(ring_cycle);
+        else
+          ring.note_release(ring_cycle);
+      end
+
+      if (ring_schedule.size() != 0) begin
+        slot = ring_schedule.pop_front();
+        vif.ring_in_valid = slot.valid;
+        vif.ring_in_data = slot.valid ? slot.data : 8'($urandom);
+        if (slot.tag != 0)
+          header_cycle[int'(slot.tag)] = ring_cycle;
+      end else begin
+        vif.ring_in_valid = 1'b0;
+        vif.ring_in_data = 8'($urandom);
+      end
+      ring.record_input(ring_cycle, vif.ring_in_valid, vif.ring_in_data, vif.ring_rst_n);
+      -> ring_tick;
+    endfunction
+
+    // ========================================================================
+    // Waiting
+    // ========================================================================
+    task core_wait(int cycles);
+      repeat (cycles) @(core_tick);
+    endtask
+
+    task ring_wait(int cycles);
+      repeat (cycles) @(ring_tick);
+    endtask
+
+    // ========================================================================
+    // Ring master
+    // ========================================================================
+    function void ring_send(logic [7:0] bytes [$], output int tag);
+      tag = next_tag;
+      next_tag++;
+      foreach (bytes[i])
+        ring_schedule.push_back('{1'b1, bytes[i], (i == 0) ? 16'(tag) : 16'h0000});
+      ring_schedule.push_back('{1'b0, 8'h00, 16'h0000});
+    endfunction
+
+    task ring_header_cycle(int tag, output int cycle);
+      while (!header_cycle.exists(tag))
+        @(ring_tick);
+      cycle = header_cycle[tag];
+    endtask
+
+    // Sends an access once the spacing from the previous one allows.
+    task access_send(bit write, logic [7:0] address, logic [7:0] data, output int tag,
+                     input int spacing = -1);
+      logic [7:0] bytes [$];
+      int         cycle;
+      if (spacing < 0)
+        spacing = ring_spacing;
+      while (ring_cycle + 1 + ring_schedule.size() < last_access_header + spacing)
+        @(ring_tick);
+      bytes = '{{write, NODE_ADDRESS}, address, write ? data : 8'h00, 8'h00};
+      ring_send(bytes, tag);
+      ring_header_cycle(tag, cycle);
+      last_access_header = cycle;
+    endtask
+
+    // Status 0x00 means that no reply left the node.
+    task access_collect(int tag, output logic [7:0] rdata, output logic [7:0] status);
+      int cycle;
+      ring_header_cycle(tag, cycle);
+      while (ring_cycle < cycle + 3 + NODE_LATENCY)
+        @(ring_tick);
+      rdata = ring.reply_data(cycle + 2 + NODE_LATENCY);
+      status = ring.reply_valid(cycle + 3 + NODE_LATENCY) ? ring.reply_data(cycle + 3 + NODE_LATENCY) : 8'h00;
+      header_cycle.delete(tag);
+    endtask
+
+    task access(bit write, logic [7:0] address, logic [7:0] data,
+                output logic [7:0] rdata, output logic [7:0] status, input int spacing = -1);
+      int tag;
+      access_send(write, address, data, tag, spacing);
+      access_collect(tag, rdata, status);
+    endtask
+
+    task reg_write(logic [7:0] address, logic [7:0] data);
+      logic [7:0] rdata;
+      logic [7:0] status;
+      if (address == REG_CTRL)
+        before_ctrl_write(data);
+      access(1'b1, address, data, rdata, status);
+      if (trace)
+        $display("TRACE %0t write 0x%02h: 0x%02h status 0x%02h", $realtime, address, data, status);
+      if (status != ST_OK)
+        fail($sformatf("write of 0x%02h to register 0x%02h answered 0x%02h", data, address, status));
+      else if (rdata != data)
+        fail($sformatf("write of 0x%02h to register 0x%02h returned data 0x%02h", data, address, rdata));
+      if (address == REG_CTRL)
+        after_ctrl_write(data);
+    endtask
+
+    task reg_read(logic [7:0] address, output logic [7:0] data);
+      logic [7:0] status;
+      access(1'b0, address, 8'h00, data, status);
+      if (trace)
+        $display("TRACE %0t read 0x%02h: 0x%02h status 0x%02h", $realtime, address, data, status);
+      if (status != ST_OK)
+        fail($sformatf("read of register 0x%02h answered 0x%02h", address, status));
+    endtask
+
+    task reg_expect(logic [7:0] address, logic [7:0] value, logic [7:0] mask = 8'hFF);
+      logic [7:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("register 0x%02h reads 0x%02h, expected 0x%02h under mask 0x%02h",
+                       address, data, value, mask));
+    endtask
+
+    // Mode changes that the port checks follow
+    function void before_ctrl_write(logic [7:0] value);
+      if (value[1:0] == 2'd1 && quadrant[0].scrub_allowed)
+        load_after_pass = 1;
+      else if (value[1:0] == 2'd1)
+        ready_forbidden = 0;
+      if (value[1:0] >= 2'd2 && !quadrant[0].scrub_allowed) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          quadrant[lane].scrub_allowed = 1;
+          quadrant[lane].next_frame = 0;
+          quadrant[lane].next_word = 0;
+          quadrant[lane].passes_left = (value[1:0] == 2'd2) ? 1 : -1;
+        end
+        scrub_first_request = -1;
+      end
+      // Leaving continuous scrub ends the pass under way.
+      if (value[1:0] < 2'd2 && quadrant[0].scrub_allowed)
+        for (int lane = 0; lane < 4; lane++)
+          quadrant[lane].passes_left = 1;
+    endfunction
+
+    // A load under way ends when every lane is idle, and only then is str_ready low.
+    function void after_ctrl_write(logic [7:0] value);
+      if (value[1:0] != 2'd1 && !load_after_pass) begin
+        if (stream.size() != 0 || !model.lanes_idle())
+          scrub_after_load = 1;
+        else
+          ready_forbidden = 1;
+      end
+    endfunction
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+    // The reset is low for exactly the given number of rising edges.
+    task core_reset_pulse(int cycles);
+      @(core_tick);
+      core_reset_request = 1'b0;
+      core_wait(cycles);
+      core_reset_request = 1'b1;
+      core_wait(1);
+    endtask
+
+    // Returns in the cycle before the node takes its first byte again.
+    task ring_reset_pulse(int cycles);
+      @(ring_tick);
+      ring_reset_request = 1'b0;
+      ring_wait(cycles);
+      ring_reset_request = 1'b1;
+      ring_wait(2);
+      last_access_header = -100;
+    endtask
+
+    task wait_init();
+      logic [7:0] value;
+      int         polls = 0;
+      do begin
+        reg_read(REG_STATUS, value);
+        polls++;
+        if (polls > 40) begin
+          fail("STATUS.INIT_DONE did not rise");
+          return;
+        end
+      end while (!value[STATUS_INIT_DONE]);
+      // STATUS resets to zero and the lanes' clocks stay stopped in idle mode, so
+      // LANES_IDLE stays low until the first load.
+      if (value != 8'h01)
+        fail($sformatf("STATUS after initialization reads 0x%02h, expected 0x01", value));
+    endtask
+
+    // ========================================================================
+    // Stream
+    // ========================================================================
+    function void add_packet(int lane, int first_frame, int frames, logic [9:0] reserved = '0);
+      lane_words[lane].push_back(cfg_code::header_word(4'h1, frames - 1, first_frame, reserved));
+      for (int i = 0; i < frames * WORDS; i++)
+        lane_words[lane].push_back($urandom);
+    endfunction
+
+    // Lanes with fewer words are padded with no-operation headers.
+    function void queue_stream();
+      int longest = 0;
+      logic [127:0] value;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_words[lane].size() > longest)
+          longest = lane_words[lane].size();
+      for (int i = 0; i < longest; i++) begin
+        for (int lane = 0; lane < 4; lane++)
+          value[32 * lane +: 32] = (i < lane_words[lane].size()) ? lane_words[lane][i] : 32'h0000_0000;
+        stream.push_back(value);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        lane_words[lane].delete();
+    endfunction
+
+    task wait_load_done(int timeout_cycles = 200000);
+      int waited = 0;
+      while (stream.size() != 0 || !model.lanes_idle()) begin
+        @(core_tick);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("load did not finish: %0d stream words left, writes pending %0d %0d %0d %0d",
+                         stream.size(), model.writes[0].size(), model.writes[1].size(),
+                         model.writes[2].size(), model.writes[3].size()));
+          return;
+        end
+      end
+      core_wait(24);
+      if (scrub_after_load) begin
+        scrub_after_load = 0;
+        ready_forbidden = 1;
+      end
+    endtask
+
+    // ========================================================================
+    // Scrub
+    // ========================================================================
+    task wait_scrub_done(int timeout_cycles = 300000);
+      logic [7:0] value;
+      int         start = core_cycle;
+      do begin
+        reg_read(REG_STATUS, value);
+        if (core_cycle - start > timeout_cycles) begin
+          fail("scrub pass did not finish");
+          return;
+        end
+        if (!value[STATUS_SCRUB])
+          break;
+        drain_log();
+      end while (1);
+      for (int lane = 0; lane < 4; lane++)
+        if (quadrant[lane].scrub_allowed || quadrant[lane].outstanding() != 0)
+          fail($sformatf("scrub ended with lane %0d at frame %0d word %0d, %0d read-backs outstanding",
+                         lane, quadrant[lane].next_frame, quadrant[lane].next_word,
+                         quadrant[lane].outstanding()));
+    endtask
+
+    task wait_scrub_frame(int lane, int frame, int timeout_cycles = 200000);
+      int start = core_cycle;
+      while (quadrant[lane].next_frame < frame) begin
+        @(core_tick);
+        if (core_cycle - start > timeout_cycles) begin
+          fail($sformatf("scrub of lane %0d did not reach frame %0d", lane, frame));
+          return;
+        end
+      end
+    endtask
+
+    function void set_latency(int lane, int low, int high, int slow_from = WORDS,
+                              int slow_low = 16, int slow_high = 24, int slow_below = 0);
+      quadrant[lane].latency_min = low;
+      quadrant[lane].latency_max = high;
+      quadrant[lane].slow_from_word = slow_from;
+      quadrant[lane].slow_below_word = slow_below;
+      quadrant[lane].slow_min = slow_low;
+      quadrant[lane].slow_max = slow_high;
+    endfunction
+
+    // ========================================================================
+    // Error log and counters
+    // ========================================================================
+    task pop_record(output logic [31:0] record);
+      logic [7:0] value [4];
+      reg_read(REG_LOG0, value[0]);
+      if (value[0] == 8'h00) begin
+        record = '0;
+        return;
+      end
+      reg_read(REG_LOG1, value[1]);
+      reg_read(REG_LOG2, value[2]);
+      reg_read(REG_LOG3, value[3]);
+      record = {value[3], value[2], value[1], value[0]};
+    endtask
+
+    // A real record never has a zero info field, so LOG0 alone tells an empty log.
+    task drain_log(int limit = 64);
+      logic [31:0] record;
+      for (int i = 0; i < limit; i++) begin
+        pop_record(record);
+        if (record == '0)
+          return;
+        model.add_received(record);
+      end
+    endtask
+
+    task check_log(bit complete);
+      string report;
+      int    problems;
+      problems = model.match_log(complete, report);
+      if (problems != 0)
+        fail($sformatf("error log differs from the model in %0d records:%s", problems, report));
+    endtask
+
+    task check_counters();
+      logic [7:0] low;
+      logic [7:0] high;
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_read(8'(REG_RESYNC_LO + 4 * lane), low);
+        reg_read(8'(REG_RESYNC_HI + 4 * lane), high);
+        if ({high, low} != 16'(model.resync_count[lane]))
+          fail($sformatf("lane %0d resynchronization counter reads %0d, expected %0d",
+                         lane, {high, low}, model.resync_count[lane]));
+        reg_read(8'(REG_CORR_LO + 4 * lane), low);
+        reg_read(8'(REG_CORR_HI + 4 * lane), high);
+        if ({high, low} != 16'(model.corr_count[lane]))
+          fail($sformatf("lane %0d correction counter reads %0d, expected %0d",
+                         lane, {high, low}, model.corr_count[lane]));
+      end
+    endtask
+
+    // Drains the log and compares everything that the registers show with the model.
+    task check_all();
+      logic [7:0] value;
+      drain_log();
+      check_log(1);
+      check_counters();
+      reg_expect(REG_PASSES, 8'(model.passes));
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_LOG_OVERFLOW] || value[STATUS_LOG_NONEMPTY])
+        fail($sformatf("STATUS reads 0x%02h after the log was drained", value));
+    endtask
+
+    // ========================================================================
+    // Injections through the ring
+    // ========================================================================
+    // The trigger must lie far enough ahead that the arming write lands first.
+    task arm_injection(int lane, logic [2:0] mask, int bits [3], int frame, int word,
+                       bit header, int count, bit scrub);
+      reg_write(REG_INJR_LANE, {1'b0, mask, 2'b00, 2'(lane)});
+      for (int r = 0; r < 3; r++)
+        reg_write(8'(REG_INJR_BIT0 + r), 8'(bits[r]));
+      reg_write(REG_INJR_FRLO, 8'(frame));
+      reg_write(REG_INJR_FRHI, {7'b0, 1'(frame >> 8)});
+      reg_write(REG_INJR_WORD, 8'(word));
+      rearm_injection(lane, mask, frame, word, header, count, scrub);
+    endtask
+
+    task rearm_injection(int lane, logic [2:0] mask, int frame, int word, bit header,
+                         int count, bit scrub);
+      injection_lane = lane;
+      injection_mask = mask;
+      injection_frame = frame;
+      injection_word = word;
+      injection_header = header;
+      injection_scrub = scrub;
+      injection_count = count;
+      injection_armed = 1;
+      reg_write(REG_INJR_CTRL, {4'b0, 2'(count), header, 1'b1});
+    endtask
+
+    task wait_injection(int timeout_cycles = 100000);
+      int start = core_cycle;
+      while (injection_armed) begin
+        @(core_tick);
+        if (core_cycle - start > timeout_cycles) begin
+          fail("replica injection trigger never came");
+          return;
+        end
+      end
+      core_wait(8);
+      reg_expect(REG_INJR_CTRL, {4'b0, 2'(injection_count), injection_header, 1'b0});
+    endtask
+
+    // Different bits in every replica, inside the 32 bits that always exist
+    function void pick_bits(output int bits [3]);
+      bits[0] = $urandom_range(31, 0);
+      bits[1] = (bits[0] + $urandom_range(31, 1)) % 32;
+      bits[2] = $urandom_range(31, 0);
+      while (bits[2] == bits[0] || bits[2] == bits[1])
+        bits[2] = (bits[2] + 1) % 32;
+    endfunction
+
+    task arm_bank_injection(int lane, int frame, logic [31:0] mask);
+      for (int i = 0; i < 4; i++)
+        reg_write(8'(REG_INJB_MASK0 + i), mask[8 * i +: 8]);
+      reg_write(REG_INJB_LANE, 8'(lane));
+      reg_write(REG_INJB_FRLO, 8'(frame));
+      reg_write(REG_INJB_FRHI, {7'b0, 1'(frame >> 8)});
+      reg_write(REG_INJB_CTRL, 8'h01);
+      model.arm_bank(lane, frame, mask);
+    endtask
+
+    // ========================================================================
+    // Start and end of every run
+    // ========================================================================
+    // Both resets start together at time zero and end after their own length.
+    task start_run(int core_length = 4, int ring_length = 4);
+      int failures;
+      failures = cfg_code::self_test();
+      if (failures != 0)
+        fail($sformatf("reference model self-test failed %0d times", failures));
+      fork
+        begin
+          core_wait(core_length - 1);
+          core_reset_request = 1'b1;
+        end
+        begin
+          ring_wait(ring_length - 1);
+          ring_reset_request = 1'b1;
+        end
+      join
+      ring_wait(2);
+    endtask
+
+    task pass(string summary);
+      model.show_notes = 1;
+      check_all();
+      if (errors + agent_errors() != 0) begin
+        finish($sformatf("BENCH FAIL %s: %0d errors", test_name, errors + agent_errors()));
+        return;
+      end
+      if (finished)
+        return;
+      $display("NOTE %s", summary);
+      $display("NOTE largest read-back backlog %0d %0d %0d %0d", quadrant[0].max_outstanding,
+               quadrant[1].max_outstanding, quadrant[2].max_outstanding, quadrant[3].max_outstanding);
+      $display("NOTE %0d ring bytes passed unchanged, %0d replies", ring.passed_bytes, ring.replies);
+      $display("NOTE %0d log records read and matched", model.records_read);
+      finish("BENCH PASS");
+    endtask
+
+    task load_frames(int frames [4], int first [4]);
+      for (int lane = 0; lane < 4; lane++)
+        if (frames[lane] > 0)
+          add_packet(lane, first[lane], frames[lane]);
+      queue_stream();
+      wait_load_done();
+    endtask
+
+    // ========================================================================
+    // Run: sustained workload
+    // ========================================================================
+    task run_workload();
+      int          first [4];
+      int          bits [3];
+      int          lane;
+      int          index;
+      int          frame;
+      int          word;
+      logic [2:0]  mask;
+      int          count;
+      int          injections = 0;
+      real         gbps;
+
+      // The stream offers its first word before the load starts.
+      start_run();
+      wait_init();
+      reg_expect(REG_ID, ID_VALUE);
+      for (int l = 0; l < 4; l++) begin
+        first[l] = $urandom_range(FRAMES - 1, 0);
+        add_packet(l, first[l], FRAMES);
+        set_latency(l, workload_latency_min, workload_latency);
+        fw_seen[l] = 0;
+      end
+      queue_stream();
+      core_wait(20);
+      reg_write(REG_CTRL, 8'h01);
+      count_ready_low = 1;
+
+      // Replica upsets spread through the load, in every lane in turn
+      while (injections < 32) begin
+        lane = injections % 4;
+        index = fw_seen[lane] / WORDS + 8 + $urandom_range(3, 0);
+        if (index > FRAMES - 4)
+          break;
+        frame = (first[lane] + index) % FRAMES;
+        case (injections % 8)
+          3:       word = WORDS - 1;
+          5:       word = 0;
+          default: word = $urandom_range(58, 1);
+        endcase
+        case (injections % 6)
+          2:       mask = 3'b011;
+          4:       mask = 3'b110;
+          5:       mask = (injections == 17) ? 3'b111 : 3'b101;
+          default: mask = 3'(1 << (injections % 3));
+        endcase
+        count = $urandom_range(3, 0);
+        pick_bits(bits);
+        arm_injection(lane, mask, bits, frame, word, 1'b0, count, 1'b0);
+        wait_injection();
+        drain_log();
+        injections++;
+      end
+
+      wait_load_done();
+      count_ready_low = 0;
+      if (ready_low_cycles != 0)
+        fail($sformatf("str_ready fell in %0d cycles of the load", ready_low_cycles));
+      if (accepted_words != FRAMES * WORDS + 1)
+        fail($sformatf("%0d stream words accepted, expected %0d", accepted_words, FRAMES * WORDS + 1));
+      gbps = 128.0 * real'(accepted_words) / real'(last_accept_cycle - first_accept_cycle + 1) * 0.075;
+      $display("NOTE %0d replica injections, %0d triggered during the load", injections, injection_hits);
+      $display("FIGURE load_gbps %0.3f", gbps);
+      $display("FIGURE load_from_ns %0.1f", real'(first_accept_cycle) * period_ns);
+      $display("FIGURE load_to_ns %0.1f", real'(last_accept_cycle) * period_ns);
+      if (gbps < 9.6)
+        fail($sformatf("load rate %0.3f Gb/s is below 9.6", gbps));
+      reg_expect(REG_STATUS, 8'h43);
+
+      reg_write(REG_CTRL, 8'h02);
+      reg_expect(REG_STATUS, 8'h05, 8'h3F);
+      wait_scrub_done();
+      $display("FIGURE scrub_cycles %0d", scrub_last_answer - scrub_first_request + 1);
+      $display("FIGURE scrub_to_ns %0.1f", real'(scrub_last_answer) * period_ns);
+      reg_expect(REG_CTRL, 8'h00);
+      reg_expect(REG_STATUS, 8'h41);
+      pass($sformatf("workload: %0d words loaded, %0d injections, one pass", accepted_words, injections));
+    endtask
+
+    // ========================================================================
+    // Helpers of the runs
+    // ========================================================================
+    task wait_paused(int timeout_cycles = 20000);
+      logic [7:0] value;
+      int         start = core_cycle;
+      do begin
+        reg_read(REG_STATUS, value);
+        if (core_cycle - start > timeout_cycles) begin
+          fail("STATUS.PAUSED did not rise");
+          return;
+        end
+      end while (!value[STATUS_PAUSED]);
+      freeze_request = 1;
+      while (!frozen)
+        @(core_tick);
+    endtask
+
+    task wait_passes(int passes, int timeout_cycles = 200000);
+      int start = core_cycle;
+      while (model.passes < passes) begin
+        @(core_tick);
+        if (core_cycle - start > timeout_cycles) begin
+          fail($sformatf("scrub pass %0d did not end", passes));
+          return;
+        end
+      end
+    endtask
+
+    task wait_request(int lane, int frame, int word, int timeout_cycles = 100000);
+      int start = core_cycle;
+      while (quadrant[lane].next_frame * WORDS + quadrant[lane].next_word <= frame * WORDS + word) begin
+        @(core_tick);
+        if (core_cycle - start > timeout_cycles) begin
+          fail($sformatf("lane %0d did not request frame %0d word %0d", lane, frame, word));
+          return;
+        end
+      end
+    endtask
+
+    function void random_first(output int first [4]);
+      for (int lane = 0; lane < 4; lane++)
+        first[lane] = $urandom_range(FRAMES - 1, 0);
+    endfunction
+
+    // ========================================================================
+    // Run: scrub paused with the ring running
+    // ========================================================================
+    task run_idle();
+      int  first [4];
+      int  frames [4] = '{16, 16, 16, 16};
+      int  start;
+      real idle_from;
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 5);
+      load_frames(frames, first);
+
+      reg_write(REG_CTRL, 8'h03);
+      wait_scrub_frame(0, 40);
+      reg_write(REG_CTRL, 8'h07);
+      wait_paused();
+      idle_from = $realtime;
+
+      // Register traffic goes on while paused
+      start = core_cycle;
+      while (core_cycle - start < 3000) begin
+        reg_expect(REG_STATUS, 8'h0D, 8'h3F);
+        reg_expect(REG_ID, ID_VALUE);
+        reg_expect(REG_CTRL, 8'h07);
+        reg_expect(REG_PASSES, 8'h00);
+        check_counters();
+      end
+      $display("FIGURE idle_from_ns %0.1f", idle_from);
+      $display("FIGURE idle_to_ns %0.1f", $realtime);
+
+      frozen = 0;
+      reg_write(REG_CTRL, 8'h03);
+      reg_expect(REG_STATUS, 8'h05, 8'h0F);
+      wait_scrub_frame(0, 200);
+      reg_write(REG_CTRL, 8'h00);
+      wait_scrub_done();
+      reg_expect(REG_CTRL, 8'h00);
+      pass($sformatf("idle: paused for 3000 cycles, %0d frames per lane loaded", frames[0]));
+    endtask
+
+    // ========================================================================
+    // Run: pauses at many offsets, read-backs outstanding
+    // ========================================================================
+    task run_pause();
+      int first [4];
+      int lane;
+      int frame;
+      int word;
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+      for (int l = 0; l < 4; l++)
+        add_packet(l, first[l], 24);
+      queue_stream();
+
+      // PAUSE has no effect on a load
+      core_wait(300);
+      reg_write(REG_CTRL, 8'h05);
+      reg_expect(REG_STATUS, 8'h03, 8'h0F);
+      reg_expect(REG_CTRL, 8'h05);
+
+      wait_load_done();
+      reg_expect(REG_STATUS, 8'h03, 8'h0F);
+
+      // The last words of every frame answer slowly, so read-backs are outstanding at every
+      // frame boundary.
+      for (int l = 0; l < 4; l++)
+        set_latency(l, 1, 5, 56, 12, 30);
+      reg_write(REG_CTRL, 8'h02);
+      frame = 4;
+      for (int k = 0; k < 16; k++) begin
+        lane = k % 4;
+        word = (k * 23 + 40) % WORDS;
+        frame = quadrant[lane].next_frame + 1;
+        wait_request(lane, frame, word);
+        reg_write(REG_CTRL, 8'h06);
+        wait_paused();
+        ring_wait($urandom_range(20, 0));
+        reg_expect(REG_STATUS, 8'h0D, 8'h3F);
+        frozen = 0;
+        reg_write(REG_CTRL, 8'h02);
+      end
+
+      // A pause withdrawn in the next access, before or just after it took effect
+      for (int k = 0; k < 8; k++) begin
+        lane = k % 4;
+        word = (k * 29 + 50) % WORDS;
+        frame = quadrant[lane].next_frame + 1;
+        wait_request(lane, frame, word);
+        reg_write(REG_CTRL, 8'h06);
+        reg_write(REG_CTRL, 8'h02);
+        reg_expect(REG_STATUS, 8'h05, 8'h0F);
+      end
+      wait_scrub_done();
+      reg_expect(REG_CTRL, 8'h00);
+      pass($sformatf("pause: %0d pauses in one pass", freezes));
+    endtask
+
+    // ========================================================================
+    // Run: stream flow control around the buffer threshold
+    // ========================================================================
+    task hold_case(logic [3:0] lanes, int cycles, bit expect_drop);
+      logic [7:0] value;
+      stream_enable = 0;
+      core_wait(40);
+      stream_enable = 1;
+      core_wait(40);
+      reg_write(REG_HOLD_LANES, {4'b0, lanes});
+      ready_low_cycles = 0;
+      count_ready_low = 1;
+      for (int lane = 0; lane < 4; lane++)
+        fw_longest_gap[lane] = 0;
+      reg_write(REG_HOLD_CYCLES, 8'(cycles));
+      if (cycles > 100) begin
+        reg_read(REG_HOLD_CYCLES, value);
+        if (value == 8'h00 || value >= 8'(cycles))
+          fail($sformatf("HOLD_CYCLES reads %0d during a hold of %0d cycles", value, cycles));
+      end
+      core_wait(cycles + 40);
+      count_ready_low = 0;
+      if (expect_drop && ready_low_cycles == 0)
+        fail($sformatf("str_ready stayed high through a hold of %0d cycles", cycles));
+      if (!expect_drop && ready_low_cycles != 0)
+        fail($sformatf("str_ready fell for %0d cycles in a hold of %0d cycles", ready_low_cycles, cycles));
+      $display("NOTE hold of %0d cycles on lanes 0x%1h: str_ready low for %0d cycles, longest frame-write gaps %0d %0d %0d %0d",
+               cycles, lanes, ready_low_cycles, fw_longest_gap[0], fw_longest_gap[1],
+               fw_longest_gap[2], fw_longest_gap[3]);
+      // A held lane stops writing for exactly the hold, unless str_ready fell as well.
+      for (int lane = 0; lane < 4; lane++)
+        if (lanes[lane] && (fw_longest_gap[lane] < cycles ||
+                            (!expect_drop && fw_longest_gap[lane] != cycles)))
+          fail($sformatf("held lane %0d stopped writing for %0d cycles in a hold of %0d",
+                         lane, fw_longest_gap[lane], cycles));
+        else if (!lanes[lane] && fw_longest_gap[lane] >= cycles)
+          fail($sformatf("lane %0d, not held, stopped writing for %0d cycles", lane, fw_longest_gap[lane]));
+      reg_expect(REG_HOLD_CYCLES, 8'h00);
+    endtask
+
+    task run_flow();
+      int first [4];
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      latency_check = 0;
+      random_first(first);
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, first[lane], 48);
+      queue_stream();
+      while (fw_seen[0] < 300)
+        @(core_tick);
+
+      // Buffer depth 16: a hold of DEPTH - 4 is absorbed, DEPTH - 3 drops str_ready
+      hold_case(4'b0100, 12, 0);
+      hold_case(4'b0010, 13, 1);
+      hold_case(4'b1000, 12, 0);
+      hold_case(4'b0001, 14, 1);
+      hold_case(4'b1111, 200, 1);
+
+      wait_load_done();
+      if (accepted_words != 48 * WORDS + 1)
+        fail($sformatf("%0d stream words accepted, expected %0d", accepted_words, 48 * WORDS + 1));
+      pass("flow: holds of 12, 13, 14 and 200 cycles");
+    endtask
+
+    // ========================================================================
+    // Run: replica injections
+    // ========================================================================
+    task inject_load(int lane, logic [2:0] mask, int frame, int word, bit header, int count,
+                     int packet_first, int packet_frames, logic [9:0] reserved = '0);
+      int bits [3];
+      pick_bits(bits);
+      arm_injection(lane, mask, bits, frame, word, header, count, 0);
+      add_packet(lane, packet_first, packet_frames, reserved);
+      queue_stream();
+      wait_load_done();
+      wait_injection();
+      drain_log();
+    endtask
+
+    task run_inject();
+      int bits [3];
+      int base;
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+
+      // Every kind of trigger in every lane. A replica's trigger logic is outvoted by the
+      // other two, so each kind is also run with every single replica selected, which shows
+      // a replica that fails to trigger as an extra member of the event's mask.
+      for (int lane = 0; lane < 4; lane++) begin
+        base = 16 + 28 * lane;
+        inject_load(lane, 3'(1 << lane % 3), base + 1, 20, 0, 0, base, 4);
+        inject_load(lane, 3'(1 << (lane + 1) % 3), base + 5, WORDS - 1, 0, lane % 4, base + 4, 3);
+        add_packet(lane, base + 8, 2);
+        queue_stream();
+        wait_load_done();
+        inject_load(lane, 3'(1 << (lane + 2) % 3), base + 10, 0, 1, 0, base + 10, 2, 10'h2A5);
+        inject_load(lane, 3'b111, base + 12, 30, 0, 3, base + 12, 2);
+        inject_load(lane, 3'b111 ^ 3'(1 << lane % 3), base + 15, 10, 0, 2, base + 14, 2);
+        inject_load(lane, 3'b111, base + 17, 0, 1, 0, base + 17, 1);
+        inject_load(lane, 3'(1 << lane % 3), base + 18, 0, 1, 0, base + 18, 1);
+        inject_load(lane, 3'(1 << (lane + 1) % 3), base + 19, 0, 1, 1, base + 19, 1);
+        inject_load(lane, 3'(1 << (lane + 2) % 3), base + 21, 44, 0, 0, base + 20, 2);
+        inject_load(lane, 3'(1 << (lane + 1) % 3), base + 22, 2, 0, 1, base + 22, 1);
+      end
+
+      // Reserved operations are packets of one word
+      lane_words[3].push_back(32'h7123_4567);
+      lane_words[3].push_back(32'hF000_0000);
+      lane_words[3].push_back(32'h2000_1234);
+      add_packet(3, 170, 1);
+      lane_words[3].push_back(32'h0000_0000);
+      add_packet(3, 171, 1);
+      queue_stream();
+      wait_load_done();
+
+      // A trigger that never comes leaves the injection armed, and a write of zero disarms it
+      pick_bits(bits);
+      arm_injection(2, 3'b001, bits, 300, 5, 0, 0, 0);
+      add_packet(2, 160, 2);
+      queue_stream();
+      wait_load_done();
+      reg_expect(REG_INJR_CTRL, 8'h01);
+      injection_armed = 0;
+      reg_write(REG_INJR_CTRL, 8'h00);
+      reg_expect(REG_INJR_CTRL, 8'h00);
+      add_packet(2, 299, 3);
+      queue_stream();
+      wait_load_done();
+
+      // A second arming replaces the first
+      pick_bits(bits);
+      arm_injection(2, 3'b010, bits, 400, 8, 0, 0, 0);
+      inject_load(2, 3'b001, 181, 7, 0, 1, 180, 2);
+      add_packet(2, 400, 1);
+      queue_stream();
+      wait_load_done();
+
+      drain_log();
+      check_log(1);
+      check_counters();
+
+      // Scrub mode, triggered by read-back requests, in every lane and replica
+      reg_write(REG_CTRL, 8'h02);
+      for (int lane = 0; lane < 4; lane++) begin
+        pick_bits(bits);
+        arm_injection(lane, 3'b111, bits, 30 + 100 * lane, 5 + lane, 0, lane % 4, 1);
+        wait_injection();
+        for (int replica = 0; replica < 3; replica++) begin
+          pick_bits(bits);
+          arm_injection(lane, 3'(1 << replica), bits, 50 + 100 * lane + 15 * replica,
+                        (replica == 2) ? 61 : 17 * replica, 0, replica, 1);
+          wait_injection();
+        end
+        drain_log();
+      end
+      check_log(1);
+      wait_scrub_done();
+      pass($sformatf("inject: %0d injections triggered", injection_hits));
+    endtask
+
+    // ========================================================================
+    // Run: bank errors over several passes
+    // ========================================================================
+    task bank_load(int lane, int frame, logic [31:0] mask);
+      arm_bank_injection(lane, frame, mask);
+      add_packet(lane, frame, 1);
+      queue_stream();
+      wait_load_done();
+    endtask
+
+    task run_bank();
+      int data_bit;
+      int other_bit;
+
+      // Armed during the bank initialization, which it must leave alone
+      start_run();
+      data_bit = $urandom_range(25, 0);
+      arm_bank_injection(3, 305, 32'h1 << data_bit);
+      wait_init();
+      reg_expect(REG_INJB_CTRL, 8'h01);
+      reg_write(REG_CTRL, 8'h01);
+      add_packet(3, 304, 3);
+      queue_stream();
+      wait_load_done();
+      reg_expect(REG_INJB_CTRL, 8'h00);
+
+      // In every bank: one data bit, two bits, one check bit, each in a load write
+      for (int bank = 0; bank < 4; bank++) begin
+        data_bit = $urandom_range(25, 0);
+        bank_load((bank + 1) % 4, 20 + bank, 32'h1 << data_bit);
+        data_bit = $urandom_range(31, 0);
+        other_bit = (data_bit + $urandom_range(31, 1)) % 32;
+        bank_load(bank, 8 + bank, (32'h1 << data_bit) | (32'h1 << other_bit));
+        bank_load((bank + 2) % 4, 12 + bank, 32'h1 << (26 + $urandom_range(5, 0)));
+      end
+
+      // A second arming replaces the first
+      arm_bank_injection(0, 40, 32'h1 << 3);
+      arm_bank_injection(0, 41, 32'h1 << 5);
+      add_packet(0, 40, 2);
+      queue_stream();
+      wait_load_done();
+
+      // Continuous scrub, with one more flip in the first write-back of a frame never loaded
+      reg_write(REG_CTRL, 8'h03);
+      arm_bank_injection(2, 302, 32'h1 << $urandom_range(25, 0));
+      wait_passes(1);
+      drain_log();
+      check_log(1);
+      check_counters();
+      wait_scrub_frame(0, 320);
+      reg_write(REG_CTRL, 8'h00);
+      wait_scrub_done();
+      check_all();
+
+      // Reload the poisoned frames, then a clean pass
+      reg_write(REG_CTRL, 8'h01);
+      for (int bank = 0; bank < 4; bank++)
+        add_packet(bank, 8 + bank, 1);
+      queue_stream();
+      wait_load_done();
+      reg_write(REG_CTRL, 8'h02);
+      wait_scrub_done();
+      pass("bank: single, double and check-bit flips in every bank over three passes");
+    endtask
+
+    // ========================================================================
+    // Run: partly loaded device and CRC mismatches
+    // ========================================================================
+    task run_partial();
+      int frames [4] = '{10, 32, 16, 6};
+      int first [4] = '{0, 100, 500, 255};
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      load_frames(frames, first);
+      quadrant[1].set_corrupt(105, 17, 32'h0000_0100);
+      quadrant[2].set_corrupt(2, WORDS - 1, 32'h8000_0000);
+      quadrant[3].set_corrupt(256, 31, 32'h0004_0000);
+
+      // The first word of every frame answers slowly, so the lanes wait after each frame end.
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 4, WORDS, 12, 20, 1);
+      reg_write(REG_CTRL, 8'h03);
+      wait_scrub_frame(0, 6);
+      quadrant[0].set_corrupt(3, 0, 32'h0000_0001);
+      wait_passes(1);
+      drain_log();
+      check_log(1);
+      reg_expect(REG_PASSES, 8'h01);
+      // Load mode written during a pass starts when the pass ends
+      wait_scrub_frame(0, 200);
+      reg_write(REG_CTRL, 8'h01);
+      reg_expect(REG_STATUS, 8'h05, 8'h0F);
+      wait_scrub_done();
+      reg_expect(REG_STATUS, 8'h03, 8'h0F);
+      reg_expect(REG_CTRL, 8'h01);
+      frames = '{0, 0, 0, 2};
+      first = '{0, 0, 0, 7};
+      load_frames(frames, first);
+      pass("partial: mismatch counts 1 then 2 over two passes, then a load");
+    endtask
+
+    // ========================================================================
+    // Run: mode changes while a load or a pass is under way
+    // ========================================================================
+    task run_modes();
+      int         first [4];
+      logic [7:0] value;
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+
+      // Scrub mode written in the middle of a packet waits for the end of the load
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, first[lane], 24);
+      queue_stream();
+      core_wait(200);
+      reg_write(REG_CTRL, 8'h02);
+      if (stream.size() == 0)
+        fail("the load ended before scrub mode was written");
+      reg_read(REG_STATUS, value);
+      $display("NOTE STATUS 0x%02h after scrub mode was written during a load", value);
+      wait_load_done(20000);
+      wait_scrub_frame(0, 30, 20000);
+      wait_scrub_done();
+      reg_expect(REG_CTRL, 8'h00);
+      pass("modes: scrub mode written during a load");
+    endtask
+
+    // ========================================================================
+    // Run: scrub rate against the read-back latency
+    // ========================================================================
+    // Full rate holds up to a latency of 5, and every cycle beyond costs one cycle per 8 words.
+    task check_rate(int latency, int from_frame, int to_frame);
+      int expected;
+      int seen;
+      expected = (to_frame - from_frame) * WORDS;
+      if (latency > 5)
+        expected += (to_frame - from_frame) * WORDS / 8 * (latency - 5);
+      for (int lane = 0; lane < 4; lane++) begin
+        seen = quadrant[lane].frame_start[to_frame] - quadrant[lane].frame_start[from_frame];
+        $display("NOTE lane %0d latency %0d: frames %0d to %0d in %0d cycles, expected %0d",
+                 lane, latency, from_frame, to_frame, seen, expected);
+        if (seen < expected - 2 || seen > expected + 8)
+          fail($sformatf("lane %0d read frames %0d to %0d in %0d cycles at latency %0d, expected %0d",
+                         lane, from_frame, to_frame, seen, latency, expected));
+      end
+    endtask
+
+    task run_rate();
+      int first [4];
+      int frames [4] = '{8, 8, 8, 8};
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+      load_frames(frames, first);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 5, 5);
+      reg_write(REG_CTRL, 8'h02);
+      wait_scrub_frame(0, 100);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 7, 7);
+      wait_scrub_frame(0, 200);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 6, 6);
+      wait_scrub_frame(0, 300);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 4);
+      check_rate(5, 10, 90);
+      check_rate(7, 110, 190);
+      check_rate(6, 210, 290);
+      wait_scrub_done();
+      pass("rate: read-back latencies 5, 7 and 6 in one pass");
+    endtask
+
+    // ========================================================================
+    // Run: register ring protocol
+    // ========================================================================
+    task run_ring();
+      logic [7:0]  rdata;
+      logic [7:0]  status;
+      logic [7:0]  value;
+      logic [7:0]  bytes [$];
+      logic [7:0]  unmapped [12] = '{8'h09, 8'h0C, 8'h0F, 8'h2A, 8'h2F, 8'h38, 8'h3F, 8'h40,
+                                     8'h7F, 8'h80, 8'hC8, 8'hFF};
+      logic [31:0] record;
+      int          tag;
+      int          second;
+      int          bits [3];
+      int          frlo;
+      string       busy_at;
+
+      start_run();
+      wait_init();
+
+      // Reset values, high bytes before their low bytes
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_CTRL, 8'h00);
+      reg_expect(REG_PASSES, 8'h00);
+      for (int a = REG_LOG1; a <= REG_LOG3; a++)
+        reg_expect(8'(a), 8'h00);
+      for (int lane = 0; lane < 4; lane++)
+        for (int a = 3; a >= 0; a -= 2) begin
+          reg_expect(8'(REG_RESYNC_LO + 4 * lane + a), 8'h00);
+          reg_expect(8'(REG_RESYNC_LO + 4 * lane + a - 1), 8'h00);
+        end
+      for (int a = 8'h20; a <= 8'h29; a++)
+        reg_expect(8'(a), 8'h00);
+      for (int a = 8'h30; a <= 8'h37; a++)
+        reg_expect(8'(a), 8'h00);
+
+      // Read-only registers ignore writes
+      reg_write(REG_ID, 8'h00);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_write(REG_STATUS, 8'hFE);
+      reg_expect(REG_STATUS, 8'h01, 8'h3F);
+      reg_write(REG_PASSES, 8'h5A);
+      reg_expect(REG_PASSES, 8'h00);
+      reg_write(REG_RESYNC_LO, 8'h33);
+      reg_expect(REG_RESYNC_LO, 8'h00);
+
+      // Reserved bits read as zero
+      reg_write(REG_INJR_LANE, 8'hFF);
+      reg_expect(REG_INJR_LANE, 8'h73);
+      for (int r = 0; r < 3; r++) begin
+        reg_write(8'(REG_INJR_BIT0 + r), 8'hFF);
+        reg_expect(8'(REG_INJR_BIT0 + r), 8'h3F);
+      end
+      reg_write(REG_INJR_FRLO, 8'hFF);
+      reg_expect(REG_INJR_FRLO, 8'hFF);
+      reg_write(REG_INJR_FRHI, 8'hFF);
+      reg_expect(REG_INJR_FRHI, 8'h01);
+      reg_write(REG_INJR_WORD, 8'hFF);
+      reg_expect(REG_INJR_WORD, 8'h3F);
+      reg_write(REG_HOLD_LANES, 8'hFF);
+      reg_expect(REG_HOLD_LANES, 8'h0F);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(8'(REG_INJB_MASK0 + i), 8'(8'hA5 ^ (8'h33 * i)));
+        reg_expect(8'(REG_INJB_MASK0 + i), 8'(8'hA5 ^ (8'h33 * i)));
+      end
+      reg_write(REG_INJB_LANE, 8'hFF);
+      reg_expect(REG_INJB_LANE, 8'h03);
+      reg_write(REG_INJB_FRLO, 8'hFF);
+      reg_expect(REG_INJB_FRLO, 8'hFF);
+      reg_write(REG_INJB_FRHI, 8'hFF);
+      reg_expect(REG_INJB_FRHI, 8'h01);
+      reg_expect(REG_INJR_LANE, 8'h73);
+      reg_expect(REG_INJR_FRLO, 8'hFF);
+      reg_expect(REG_INJR_WORD, 8'h3F);
+      reg_expect(REG_HOLD_LANES, 8'h0F);
+      reg_expect(REG_INJB_MASK0, 8'hA5);
+      reg_expect(REG_INJB_LANE, 8'h03);
+      reg_expect(REG_HOLD_CYCLES, 8'h00);
+      reg_expect(REG_INJR_CTRL, 8'h00);
+      reg_expect(REG_INJB_CTRL, 8'h00);
+      for (int a = 8'h20; a <= 8'h28; a++)
+        if (a != REG_INJR_CTRL)
+          reg_write(8'(a), 8'h00);
+      for (int a = 8'h30; a <= 8'h36; a++)
+        reg_write(8'(a), 8'h00);
+
+      // PAUSE has no effect in idle mode
+      reg_write(REG_CTRL, 8'h04);
+      ring_wait(20);
+      reg_expect(REG_STATUS, 8'h01, 8'h3F);
+      reg_write(REG_CTRL, 8'h00);
+
+      // Unmapped addresses
+      foreach (unmapped[i]) begin
+        access(1'b0, unmapped[i], 8'h00, rdata, status);
+        if (status != ST_UNMAPPED || rdata != 8'h00)
+          fail($sformatf("read of unmapped 0x%02h answered 0x%02h with data 0x%02h", unmapped[i], status, rdata));
+        access(1'b1, unmapped[i], 8'h55, rdata, status);
+        if (status != ST_UNMAPPED)
+          fail($sformatf("write of unmapped 0x%02h answered 0x%02h", unmapped[i], status));
+      end
+
+      // Messages for other nodes pass back to back, and runs that are not four bytes long pass
+      // unchanged even when they name this node.
+      for (int i = 0; i < 24; i++) begin
+        bytes = '{8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom)};
+        if (bytes[0][6:0] == NODE_ADDRESS)
+          bytes[0][0] = ~bytes[0][0];
+        ring_send(bytes, tag);
+      end
+      for (int length = 1; length <= 6; length++)
+        if (length != 4) begin
+          bytes.delete();
+          bytes.push_back({1'b0, NODE_ADDRESS});
+          for (int i = 1; i < length; i++)
+            bytes.push_back(8'h00);
+          ring_send(bytes, tag);
+          ring_wait(16);
+        end
+      while (ring_schedule.size() != 0)
+        @(ring_tick);
+      last_access_header = ring_cycle;
+      access_send(1'b0, REG_ID, 8'h00, tag);
+      for (int i = 0; i < 3; i++) begin
+        bytes = '{8'h11, 8'($urandom), 8'($urandom), 8'($urandom)};
+        ring_send(bytes, second);
+      end
+      access_collect(tag, rdata, status);
+      if (status != ST_OK || rdata != ID_VALUE)
+        fail($sformatf("read of ID among other traffic answered 0x%02h with 0x%02h", status, rdata));
+
+      // BUSY when the next access comes too early
+      reg_write(REG_INJR_WORD, 8'h00);
+      access_send(1'b1, REG_INJR_WORD, 8'h11, tag);
+      access_send(1'b1, REG_INJR_WORD, 8'h22, second, 5);
+      access_collect(tag, rdata, status);
+      if (status != ST_OK)
+        fail($sformatf("first of two close writes answered 0x%02h", status));
+      access_collect(second, rdata, status);
+      if (status != ST_BUSY)
+        fail($sformatf("write 5 ring cycles after another answered 0x%02h, expected BUSY", status));
+      ring_wait(14);
+      reg_expect(REG_INJR_WORD, 8'h11);
+
+      // Spacings from 6 to 12 cycles: BUSY means not performed, 12 cycles must succeed
+      frlo = 0;
+      busy_at = "";
+      reg_write(REG_INJR_FRLO, 8'h00);
+      for (int spacing = 6; spacing <= 12; spacing++) begin
+        ring_wait(14);
+        access_send(1'b1, REG_INJR_WORD, 8'(spacing), tag);
+        access_send(1'b1, REG_INJR_FRLO, 8'(spacing), second, spacing);
+        access_collect(tag, rdata, status);
+        if (status != ST_OK)
+          fail($sformatf("write before a spacing of %0d answered 0x%02h", spacing, status));
+        access_collect(second, rdata, status);
+        if (status == ST_OK)
+          frlo = spacing;
+        else if (status == ST_BUSY && spacing < 12)
+          busy_at = {busy_at, $sformatf(" %0d", spacing)};
+        else
+          fail($sformatf("write at a spacing of %0d answered 0x%02h", spacing, status));
+        ring_wait(14);
+        reg_expect(REG_INJR_FRLO, 8'(frlo));
+      end
+      $display("NOTE accesses answered BUSY at spacings:%s", busy_at);
+
+      // Log overflow and counter latching: 67 injections of 4 events each in lane 0
+      reg_write(REG_CTRL, 8'h01);
+      pick_bits(bits);
+      arm_injection(0, 3'b001, bits, 5, 10, 0, 3, 0);
+      add_packet(0, 5, 1);
+      queue_stream();
+      wait_load_done();
+      wait_injection();
+      for (int i = 1; i < 67; i++) begin
+        rearm_injection(0, 3'b001, 5, 10, 0, 3, 0);
+        add_packet(0, 5, 1);
+        queue_stream();
+        wait_load_done();
+        wait_injection();
+        if (i == 59)
+          reg_expect(REG_RESYNC_LO, 8'hF0);
+      end
+      // The high byte stays as latched at 240 events while other counters are read
+      reg_expect(REG_STATUS, 8'h33, 8'h3F);
+      reg_expect(REG_CORR_LO, 8'h00);
+      reg_expect(REG_CORR_HI, 8'h00);
+      reg_expect(8'(REG_RESYNC_LO + 4), 8'h00);
+      reg_expect(REG_RESYNC_HI, 8'h00);
+      reg_expect(REG_RESYNC_HI, 8'h00);
+      reg_expect(REG_RESYNC_LO, 8'h0C);
+      reg_expect(REG_RESYNC_HI, 8'h01);
+      reg_expect(8'(REG_RESYNC_HI + 4), 8'h00);
+      reg_write(REG_LOG_CTRL, 8'h00);
+      reg_expect(REG_STATUS, 8'h20, 8'h20);
+      for (int i = 0; i < LOG_DEPTH; i++) begin
+        pop_record(record);
+        if (record != cfg_code::log_record(KIND_RESYNC, 0, 5, 8'h01))
+          fail($sformatf("record %0d of a full log is %s", i, cfg_code::record_text(record)));
+      end
+      reg_expect(REG_LOG0, 8'h00);
+      reg_expect(REG_LOG1, 8'h00);
+      reg_expect(REG_LOG2, 8'h00);
+      reg_expect(REG_LOG3, 8'h00);
+      reg_expect(REG_STATUS, 8'h23, 8'h3F);
+      reg_write(REG_LOG_CTRL, 8'h01);
+      reg_expect(REG_STATUS, 8'h03, 8'h3F);
+      model.clear_log();
+
+      // The log takes records again, and a write to LOG0 pops nothing
+      rearm_injection(0, 3'b001, 5, 10, 0, 0, 0);
+      add_packet(0, 5, 1);
+      queue_stream();
+      wait_load_done();
+      wait_injection();
+      reg_write(REG_LOG0, 8'h00);
+      reg_expect(REG_STATUS, 8'h13, 8'h3F);
+      pass("ring: registers, unmapped, pass-through, BUSY, log overflow and counter latching");
+    endtask
+
+    // ========================================================================
+    // Run: resets of each domain, alone and together
+    // ========================================================================
+    task ring_reset_lost(int cycles);
+      int         tag;
+      logic [7:0] rdata;
+      logic [7:0] status;
+      @(ring_tick);
+      ring_reset_request = 1'b0;
+      ring_wait(cycles - 1);
+      ring_schedule.delete();
+      ring_reset_request = 1'b1;
+      ring_send('{{1'b1, NODE_ADDRESS}, REG_INJR_FRHI, 8'h01, 8'h00}, tag);
+      last_access_header = -100;
+      ring_wait(2);
+      reg_expect(REG_ID, ID_VALUE);
+      access_collect(tag, rdata, status);
+      if (status != 8'h00)
+        fail($sformatf("message in the first ring cycle after the reset answered 0x%02h", status));
+      reg_expect(REG_INJR_FRHI, 8'h00);
+    endtask
+
+    task run_resets();
+      int         first [4];
+      int         frames [4] = '{20, 20, 20, 20};
+      int         tag;
+      int         cycle;
+      int         lost;
+      logic [7:0] rdata;
+      logic [7:0] status;
+      logic [7:0] previous;
+      logic [7:0] bytes [$];
+      int         answered_ok = 0;
+      int         answered_none = 0;
+
+      // Both resets at their minimum length from the start. The stream offers a word from the
+      // first cycle, and a ring message starts in the first ring cycle after the release.
+      if (cfg_code::self_test() != 0)
+        fail("reference model self-test failed");
+      random_first(first);
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, first[lane], 20);
+      queue_stream();
+      fork
+        begin
+          core_wait(3);
+          core_reset_request = 1'b1;
+        end
+        begin
+          ring_wait(3);
+          ring_reset_request = 1'b1;
+          ring_send('{{1'b1, NODE_ADDRESS}, REG_INJR_WORD, 8'h2A, 8'h00}, lost);
+          access_send(1'b0, REG_ID, 8'h00, tag);
+        end
+      join
+      access_collect(tag, rdata, status);
+      if (status != ST_OK || rdata != ID_VALUE)
+        fail($sformatf("message right after the ring reset answered 0x%02h with 0x%02h", status, rdata));
+      access_collect(lost, rdata, status);
+      if (status != 8'h00)
+        fail($sformatf("message in the first ring cycle after the reset answered 0x%02h", status));
+      wait_init();
+      reg_expect(REG_INJR_WORD, 8'h00);
+      if (accepted_words != 0)
+        fail("stream words were accepted before a load");
+
+      // Ring resets during ring traffic and pending accesses leave the load running
+      reg_write(REG_CTRL, 8'h01);
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, (first[lane] + 20) % FRAMES, 80);
+      queue_stream();
+      core_wait(100);
+      ready_low_cycles = 0;
+      count_ready_low = 1;
+      for (int i = 0; i < 12; i++) begin
+        bytes = '{8'h2F, 8'($urandom), 8'($urandom), 8'($urandom)};
+        ring_send(bytes, cycle);
+      end
+      ring_wait(20);
+      ring_reset_pulse(4);
+      while (ring_schedule.size() != 0)
+        @(ring_tick);
+      ring_reset_lost(4);
+      previous = 8'h00;
+      for (int k = 2; k <= 11; k++) begin
+        access_send(1'b1, REG_INJR_FRLO, 8'(k), tag);
+        ring_header_cycle(tag, cycle);
+        while (ring_cycle < cycle + k)
+          @(ring_tick);
+        ring_reset_pulse(4);
+        header_cycle.delete(tag);
+        reg_read(REG_INJR_FRLO, rdata);
+        if (rdata != 8'(k) && rdata != previous)
+          fail($sformatf("INJR_FRLO reads 0x%02h after a ring reset cut its write of 0x%02h", rdata, k));
+        previous = rdata;
+      end
+      count_ready_low = 0;
+      if (ready_low_cycles != 0)
+        fail($sformatf("str_ready fell for %0d cycles while the ring was reset", ready_low_cycles));
+      if (stream.size() == 0)
+        fail("the load ended before the core reset");
+
+      // Core reset in the middle of the load: the ring keeps working
+      @(core_tick);
+      core_reset_request = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        bytes = '{8'h6E, 8'($urandom), 8'($urandom), 8'($urandom)};
+        ring_send(bytes, cycle);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, first[lane], 20);
+      queue_stream();
+      access(1'b0, REG_ID, 8'h00, rdata, status);
+      if (status != ST_NO_REPLY)
+        fail($sformatf("read during a core reset answered 0x%02h, expected NO_REPLY", status));
+      while (core_cycle - core_release_cycle < 60)
+        @(core_tick);
+      core_reset_request = 1'b1;
+      core_wait(1);
+      reg_expect(REG_ID, ID_VALUE);
+      wait_init();
+      reg_expect(REG_CTRL, 8'h00);
+      check_all();
+      if (fw_seen[0] == 0)
+        fail("no frame was written before the core reset");
+
+      // Core resets of minimum length cut pending accesses in every core cycle of the handshake
+      for (int k = 0; k < 12; k++) begin
+        access_send(1'b0, REG_ID, 8'h00, tag);
+        ring_header_cycle(tag, cycle);
+        while (ring_cycle < cycle + 2)
+          @(ring_tick);
+        core_wait(k);
+        core_reset_pulse(4);
+        access_collect(tag, rdata, status);
+        if (status == ST_OK && rdata == ID_VALUE)
+          answered_ok++;
+        else if (status == ST_NO_REPLY)
+          answered_none++;
+        else
+          fail($sformatf("read cut by a core reset %0d cycles in answered 0x%02h with 0x%02h", k, status, rdata));
+        reg_expect(REG_ID, ID_VALUE);
+      end
+      $display("NOTE accesses cut by a core reset: %0d answered OK, %0d NO_REPLY", answered_ok, answered_none);
+      wait_init();
+
+      // Core reset in the middle of a scrub, with slow read-backs outstanding
+      reg_write(REG_CTRL, 8'h01);
+      load_frames(frames, first);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 18, 24);
+      reg_write(REG_CTRL, 8'h02);
+      wait_scrub_frame(0, 3);
+      if (quadrant[0].outstanding() == 0)
+        fail("no read-back outstanding at the core reset");
+      core_reset_pulse(4);
+      wait_init();
+      check_all();
+
+      // A full pass after the reset, with two ring resets while it runs. Frames loaded only
+      // before the reset read back corrupted and must not be compared.
+      for (int lane = 0; lane < 4; lane++) begin
+        set_latency(lane, 1, 5);
+        quadrant[lane].set_corrupt((first[lane] + 60) % FRAMES, 9, 32'h0001_0000);
+      end
+      reg_write(REG_CTRL, 8'h01);
+      load_frames(frames, first);
+      reg_write(REG_CTRL, 8'h02);
+      wait_scrub_frame(0, 100);
+      ring_reset_pulse(4);
+      reg_expect(REG_STATUS, 8'h05, 8'h0F);
+      wait_scrub_frame(0, 300);
+      ring_reset_lost(4);
+      wait_scrub_done();
+      check_all();
+
+      // Test mode with scan disabled bypasses the reset synchronizers and changes nothing else
+      @(core_tick);
+      vif.test_mode = 1'b1;
+      ring_reset_pulse(4);
+      ring_wait(2);
+      reg_expect(REG_ID, ID_VALUE);
+      core_reset_pulse(4);
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      frames = '{2, 2, 2, 2};
+      load_frames(frames, first);
+      reg_expect(REG_STATUS, 8'h43);
+      @(core_tick);
+      vif.test_mode = 1'b0;
+      pass("resets: both together, ring alone, core alone, at minimum length, test mode");
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+    task run();
+      void'($urandom(seed));
+      case (test_name)
+        "workload": begin deadline_ns = 1.6e6; run_workload(); end
+        "idle":     begin deadline_ns = 1.2e6; run_idle(); end
+        "pause":    begin deadline_ns = 1.6e6; run_pause(); end
+        "flow":     begin deadline_ns = 0.4e6; run_flow(); end
+        "inject":   begin deadline_ns = 1.2e6; run_inject(); end
+        "bank":     begin deadline_ns = 2.0e6; run_bank(); end
+        "partial":  begin deadline_ns = 1.2e6; run_partial(); end
+        "ring":     begin deadline_ns = 1.0e6; run_ring(); end
+        "modes":    begin deadline_ns = 1.2e6; run_modes(); end
+        "rate":     begin deadline_ns = 1.0e6; run_rate(); end
+        "resets":   begin deadline_ns = 1.2e6; run_resets(); end
+        default: finish($sformatf("BENCH FAIL unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
