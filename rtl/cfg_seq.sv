@@ -71,6 +71,7 @@ module cfg_seq (
     SEQ_IDLE,
     SEQ_OPEN,
     SEQ_LOAD,
+    SEQ_DRAIN,
     SEQ_START,
     SEQ_CLEAR,
     SEQ_SCRUB,
@@ -88,11 +89,13 @@ module cfg_seq (
   logic       all_done;
   logic [1:0] pass_mode;
   logic       pass_again;
+  logic       load_leave;
 
   assign all_idle   = (lane_idle == 4'hF);
   assign all_done   = (lane_done == 4'hF);
   assign lanes_idle = all_idle;
   assign settled    = (settle == SETTLE);
+  assign load_leave = (ctrl_mode != MODE_LOAD) && settled && all_idle;
 
   // A continuous pass that was switched to single mode is followed by one
   // more pass, after which the scrub ends
@@ -150,12 +153,29 @@ module cfg_seq (
           state   <= (ctl_mode == LANE_LOAD) ? SEQ_LOAD : SEQ_START;
         end
 
+        // A mode write ends the load only between packets. The stream
+        // stops while the lanes are seen idle, and a word that arrived just
+        // before shows as a busy lane after the settle time, which returns
+        // the sequencer to the load.
         SEQ_LOAD: begin
           if (ctrl_mode == MODE_LOAD) begin
+            settle <= 3'd0;
+          end else if (load_leave) begin
+            state  <= SEQ_DRAIN;
+            settle <= 3'd0;
+          end
+        end
+
+        SEQ_DRAIN: begin
+          if (ctrl_mode == MODE_LOAD) begin
+            state  <= SEQ_LOAD;
             settle <= 3'd0;
           end else if (settled && all_idle) begin
             state   <= SEQ_CLOSE;
             ctl_run <= 1'b0;
+          end else if (settled) begin
+            state  <= SEQ_LOAD;
+            settle <= 3'd0;
           end
         end
 
@@ -257,13 +277,13 @@ module cfg_seq (
   // Stream ready
   //----------------------------------------------------------------------------
 
-  // Load mode keeps ctl_run high, and a mode write stops the stream at once
-  // so that the lanes can drain before the load ends
+  // Load mode keeps the stream open until a mode write finds every lane
+  // idle between packets
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       str_ready <= 1'b0;
     end else begin
-      str_ready <= (state == SEQ_LOAD) && (ctrl_mode == MODE_LOAD) && (in_room == 4'hF);
+      str_ready <= (state == SEQ_LOAD) && !load_leave && (in_room == 4'hF);
     end
   end
 
@@ -300,7 +320,7 @@ module cfg_seq (
   //----------------------------------------------------------------------------
 
   a_legal_state: assert property (@(posedge clk) disable iff (!rst_n)
-    state inside {SEQ_INIT, SEQ_IDLE, SEQ_OPEN, SEQ_LOAD, SEQ_START, SEQ_CLEAR, SEQ_SCRUB,
+    state inside {SEQ_INIT, SEQ_IDLE, SEQ_OPEN, SEQ_LOAD, SEQ_DRAIN, SEQ_START, SEQ_CLEAR, SEQ_SCRUB,
                   SEQ_PAUSING, SEQ_HALT, SEQ_PAUSED, SEQ_RESUME, SEQ_CLOSE});
 
   // Gates open a cycle before run rises and close a cycle after it falls

@@ -2,6 +2,12 @@
 include = "signoff/cfg_lane.limits.toml"
 design  = "designs/cfg_lane.json"
 
+# The lane is tested where it stands, by the top's testbench, whose RTL holds
+# the banks.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
 [files]
 synth = "build/cfg_lane/synth.v"
 odb   = "build/cfg_lane/final.odb"

@@ -61,6 +61,8 @@ package cfg_model_pkg;
   localparam int FRAMES                = 512;
   localparam int WORDS                 = 64;
   localparam int LOG_DEPTH             = 16;
+  localparam int BUFFER_DEPTH          = 22;
+  localparam int STATE_W               = 64;
   localparam int ORDER_SLACK           = 64;
 
   typedef struct packed {

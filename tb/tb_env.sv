@@ -27,6 +27,9 @@ package tb_env_pkg;
     int             max_errors;
     real            period_ns;
     real            deadline_ns;
+    int             workload_latency;
+    int             workload_latency_min;
+    bit             trace;
 
     cfg_model       model;
     tb_quadrant     quadrant [4];
@@ -90,9 +93,6 @@ package tb_env_pkg;
     int             next_tag;
     int             last_access_header;
     int             ring_spacing;
-    int             workload_latency;
-    int             workload_latency_min;
-    bit             trace;
 
     function new(virtual tb_ports ports, string test, int run_seed, int error_limit, real period);
       vif = ports;
@@ -365,9 +365,12 @@ package tb_env_pkg;
     // ========================================================================
     // Replica injection triggers
     // ========================================================================
-    // The record gives the voted frame address of the cycle that saw the upset, so near a
-    // frame boundary either neighbour is taken.
-    function void expect_injection_events(int frame, int word);
+    // A record gives the voted frame address of the cycle after the injected cycle. In a
+    // load that is the frame of the next word, so an upset at word 63 reports the next
+    // frame. For a header and in scrub mode it is not specified, so near a frame boundary
+    // either neighbour is taken, and a header may report the address register before the
+    // header loads it.
+    function void expect_injection_events(int frame, int word, int address = frame);
       int position;
       int frame_a;
       int frame_b;
@@ -376,8 +379,11 @@ package tb_env_pkg;
         frame_a = frame;
         frame_b = frame;
         if (injection_header)
-          frame_a = (frame + FRAMES - 1) % FRAMES;
-        else if (position >= WORDS - 3)
+          frame_a = address;
+        else if (!injection_scrub && position >= WORDS - 1) begin
+          frame_a = (frame + 1) % FRAMES;
+          frame_b = frame_a;
+        end else if (injection_scrub && position >= WORDS - 3)
           frame_b = (frame + 1) % FRAMES;
         model.expect_replica_event(injection_lane, frame_a, frame_b, injection_mask);
       end
@@ -400,7 +406,7 @@ package tb_env_pkg;
     function void check_header_trigger(int lane, logic [31:0] value);
       if (injection_armed && injection_header && lane == injection_lane && !model.in_packet[lane] &&
           value[31:28] == 4'h1 && int'(value[8:0]) == injection_frame)
-        expect_injection_events(injection_frame, 0);
+        expect_injection_events(injection_frame, 0, model.frame[lane]);
     endfunction
 
     // ========================================================================
@@ -484,6 +490,8 @@ package tb_env_pkg;
         @(ring_tick);
       rdata = ring.reply_data(cycle + 2 + NODE_LATENCY);
       status = ring.reply_valid(cycle + 3 + NODE_LATENCY) ? ring.reply_data(cycle + 3 + NODE_LATENCY) : 8'h00;
+      if (status == ST_NO_REPLY && rdata !== ring.sent_data(cycle + 2))
+        fail($sformatf("NO_REPLY with byte 2 changed from 0x%02h to 0x%02h", ring.sent_data(cycle + 2), rdata));
       header_cycle.delete(tag);
     endtask
 
@@ -790,13 +798,13 @@ package tb_env_pkg;
       reg_expect(REG_INJR_CTRL, {4'b0, 2'(injection_count), injection_header, 1'b0});
     endtask
 
-    // Different bits in every replica, inside the 32 bits that always exist
+    // Different bits in every replica, all below STATE_W
     function void pick_bits(output int bits [3]);
-      bits[0] = $urandom_range(31, 0);
-      bits[1] = (bits[0] + $urandom_range(31, 1)) % 32;
-      bits[2] = $urandom_range(31, 0);
+      bits[0] = $urandom_range(STATE_W - 1, 0);
+      bits[1] = (bits[0] + $urandom_range(STATE_W - 1, 1)) % STATE_W;
+      bits[2] = $urandom_range(STATE_W - 1, 0);
       while (bits[2] == bits[0] || bits[2] == bits[1])
-        bits[2] = (bits[2] + 1) % 32;
+        bits[2] = (bits[2] + 1) % STATE_W;
     endfunction
 
     task arm_bank_injection(int lane, int frame, logic [31:0] mask);
@@ -1140,17 +1148,18 @@ package tb_env_pkg;
       while (fw_seen[0] < 300)
         @(core_tick);
 
-      // Buffer depth 16: a hold of DEPTH - 4 is absorbed, DEPTH - 3 drops str_ready
-      hold_case(4'b0100, 12, 0);
-      hold_case(4'b0010, 13, 1);
-      hold_case(4'b1000, 12, 0);
-      hold_case(4'b0001, 14, 1);
+      // A hold of DEPTH - 4 cycles is absorbed, one of DEPTH - 3 drops str_ready
+      hold_case(4'b0100, BUFFER_DEPTH - 4, 0);
+      hold_case(4'b0010, BUFFER_DEPTH - 3, 1);
+      hold_case(4'b1000, BUFFER_DEPTH - 4, 0);
+      hold_case(4'b0001, BUFFER_DEPTH - 2, 1);
       hold_case(4'b1111, 200, 1);
 
       wait_load_done();
       if (accepted_words != 48 * WORDS + 1)
         fail($sformatf("%0d stream words accepted, expected %0d", accepted_words, 48 * WORDS + 1));
-      pass("flow: holds of 12, 13, 14 and 200 cycles");
+      pass($sformatf("flow: holds of %0d, %0d, %0d and 200 cycles", BUFFER_DEPTH - 4, BUFFER_DEPTH - 3,
+                     BUFFER_DEPTH - 2));
     endtask
 
     // ========================================================================
@@ -1324,9 +1333,12 @@ package tb_env_pkg;
       int frames [4] = '{10, 32, 16, 6};
       int first [4] = '{0, 100, 500, 255};
 
+      // A bank injection whose mask is itself a code word rewrites the entry cleanly, here
+      // to 30 mismatches, so the count saturates at 31 within two passes.
       start_run();
       wait_init();
       reg_write(REG_CTRL, 8'h01);
+      arm_bank_injection(3, 256, cfg_code::hsiao_encode(cfg_code::entry_data(16'h0000, 1'b0, 30)));
       load_frames(frames, first);
       quadrant[1].set_corrupt(105, 17, 32'h0000_0100);
       quadrant[2].set_corrupt(2, WORDS - 1, 32'h8000_0000);
@@ -1352,7 +1364,7 @@ package tb_env_pkg;
       frames = '{0, 0, 0, 2};
       first = '{0, 0, 0, 7};
       load_frames(frames, first);
-      pass("partial: mismatch counts 1 then 2 over two passes, then a load");
+      pass("partial: mismatch counts 1 then 2, and 31 twice, over two passes, then a load");
     endtask
 
     // ========================================================================
@@ -1542,14 +1554,19 @@ package tb_env_pkg;
           bytes[0][0] = ~bytes[0][0];
         ring_send(bytes, tag);
       end
+      // Runs of up to three bytes start no access, and longer runs perform the access of
+      // their first four bytes without a reply.
+      reg_write(REG_INJR_WORD, 8'h00);
       for (int length = 1; length <= 6; length++)
         if (length != 4) begin
-          bytes.delete();
-          bytes.push_back({1'b0, NODE_ADDRESS});
-          for (int i = 1; i < length; i++)
-            bytes.push_back(8'h00);
+          bytes = '{{1'b1, NODE_ADDRESS}, REG_INJR_WORD, 8'(length), 8'h00, 8'h5A, 8'hA5};
+          while (bytes.size() > length)
+            void'(bytes.pop_back());
+          ring_wait(14);
           ring_send(bytes, tag);
-          ring_wait(16);
+          ring_wait(14);
+          last_access_header = ring_cycle;
+          reg_expect(REG_INJR_WORD, (length > 4) ? 8'(length) : 8'h00);
         end
       while (ring_schedule.size() != 0)
         @(ring_tick);
@@ -1779,11 +1796,12 @@ package tb_env_pkg;
       if (fw_seen[0] == 0)
         fail("no frame was written before the core reset");
 
-      // Core resets of minimum length cut pending accesses in every core cycle of the handshake
+      // Core resets of minimum length cut pending accesses in every core cycle of the handshake,
+      // counted from the ring cycle of byte 3.
       for (int k = 0; k < 12; k++) begin
         access_send(1'b0, REG_ID, 8'h00, tag);
         ring_header_cycle(tag, cycle);
-        while (ring_cycle < cycle + 2)
+        while (ring_cycle < cycle + 3)
           @(ring_tick);
         core_wait(k);
         core_reset_pulse(4);

@@ -139,6 +139,10 @@ package tb_ring_pkg;
         passed_bytes++;
     endfunction
 
+    function logic [7:0] sent_data(int cycle);
+      return in_data[cycle % HISTORY];
+    endfunction
+
     function bit reply_valid(int cycle);
       return out_valid[cycle % HISTORY];
     endfunction

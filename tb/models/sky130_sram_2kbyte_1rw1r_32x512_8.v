@@ -75,7 +75,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       write_time = $realtime;
       write_row = addr0;
       if (read_time == $realtime && read_row == addr0)
-        $error("%m: write and read of row %0d in one cycle", addr0);
+        $error("write and read of row %0d in one cycle", addr0);
     end
     if (!csb0 && web0)
       dout0 <= #1 unknown_word(1'b0);
@@ -102,7 +102,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       read_time = $realtime;
       read_row = addr1;
       if (write_time == $realtime && write_row == addr1)
-        $error("%m: write and read of row %0d in one cycle", addr1);
+        $error("write and read of row %0d in one cycle", addr1);
       dout1 <= #1 unknown_word(1'b0);
     end
   end
