@@ -265,9 +265,11 @@ arrived by then, byte 2 leaves unchanged, byte 3 carries NO_REPLY and the ring s
 its request and waits for the acknowledge to be low before it starts another.
 
 The header of an access to this node must follow the header of the previous
-access to this node by at least 12 ring cycles. An access that arrives
-earlier finds the handshake busy and is answered BUSY. Messages for other
-nodes may be sent back to back.
+access to this node by at least 12 ring cycles, and is then always performed.
+An access that arrives earlier is either performed or answered BUSY and not
+performed, depending on the phase of the two clocks. An access within 5 ring
+cycles is always answered BUSY. No access is performed twice or lost without
+a status. Messages for other nodes may be sent back to back.
 
 5.5 Resets
 ----------
@@ -338,6 +340,9 @@ Address Name               Access Reset    Fields
 ``STATUS.LOAD`` is high in load mode, ``STATUS.SCRUB`` while a scrub pass
 runs or is paused, and ``STATUS.PAUSED`` while the lane and bank gates are
 closed by a pause. ``LANES_IDLE`` is the AND of the four lanes' ``sts_idle``.
+The lanes' status registers keep their reset value while their clocks are
+stopped, so ``LANES_IDLE`` reads 0 after a core reset until the lanes have
+first run, and ``STATUS`` reads 0x01 once the initialization has ended.
 
 6.1 Replica injection
 ---------------------

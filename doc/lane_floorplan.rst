@@ -22,9 +22,9 @@ at least 20 um wide in which no cell is placed. One ion strike can then
 upset cells of one replica only. The common logic lies in two bands along
 the full width, with no fence of its own. The placer draws the quadrant port
 registers and the output voters into the north band, toward their pins, and
-the stream, bank and sequencer port registers into the south band. The CRC
-engine, which takes both written and read-back words, is split between the
-bands in run L1.
+the stream, bank and sequencer port registers into the south band. In run
+L2 the CRC registers lie in the north band and the checker's copy of the
+golden CRC (``check_crc``) mostly in the south band.
 
 The floorplan is drawn in the following sketch, in orientation N.
 
@@ -60,16 +60,18 @@ the scan flops. The core is sized as follows.
 * The north and south margins are two rows (5.44 um). The east and west
   margins are chosen so that the die is 1.5 times as wide as it is high.
 
-The sizes of run L1 (section 9) are given in the following table.
+The sizes of run L2 (section 9) are given in the following table.
 
 =========================== ==================
-Figure                      Run L1
+Figure                      Run L2
 =========================== ==================
-Cell area after scan        132,628 um2
-Core                        632.96 x 418.88 um
-Die                         644.92 x 429.76 um
-Aspect (die)                1.501
-Utilization at floorplan    50.02 %
+Cell area after scan        154,155 um2
+Core                        682.64 x 451.52 um
+Die                         693.68 x 462.40 um
+Aspect (die)                1.500
+Utilization at floorplan    50.01 %
+Stripe (fence) height       418.88 um
+Band height                 16.32 um each
 =========================== ==================
 
 3 Replica stripes
@@ -144,8 +146,8 @@ nominal pitch of 27.2 um is trimmed so that the core holds ``n + 1/2``
 pitches, with the first power stripe centred a quarter pitch from the
 core's west edge. Mirrored about the vertical axis (FN and S), every power
 stripe then falls on a power stripe and every ground stripe on a ground
-stripe, so the grid is the same in all four placements. Run L1 has
-23 stripe pairs at a pitch of 26.94 um.
+stripe, so the grid is the same in all four placements. Run L2 has
+25 stripe pairs at a pitch of 26.78 um.
 
 6 Port budgets
 ==============
@@ -169,6 +171,17 @@ Ports                         Budget     Lane keeps Reason
 ``test_mode``, ``scan_in``,                         period
 ``scan_out``, ``in_room``
 ============================= ========== ========== =============================================
+
+The requirements set 7.3 ns at the die pins for the quadrant ports. The
+top's port buffer and about 50 um of wire between a lane's north edge and
+the die edge are allowed 0.7 ns at the slow corner, which gives 8.0 ns at the
+lane. The stream's 5.3 ns at the west die pins leaves 3.2 ns for about
+1.3 mm of buffered wire to the farthest lane's inner end, which gives 8.5 ns.
+The bank and sequencer ports run between registers at both levels. A budget
+of 9.0 ns each way leaves the top 9.0 ns, less its register's clock-to-output
+or setup time, for one hop of at most about 800 um, and leaves the lane
+3.93 ns for its register and the wire to its pin, or for the logic from
+``gl_rd_bank`` and ``gl_wr_bank`` to the request registers' load enable.
 
 Every minimum delay is 0 ns. Every input is driven by
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Cells and
@@ -249,43 +262,50 @@ Check                         Fails when
 ``lane-early``                ``signoff run --early`` on ``placed.odb`` fails
 ============================= ==========================================================
 
-Each of the project's checks has been seen to fail on a bad input.
-``make lane-check-floorplan-bad`` builds the lane with 18 um channels
-(``LANE_CHANNEL_UM=18``) and requires ``check_floorplan_lane`` to fail, which
-it does on the separation of ``u_rep0`` from ``u_rep1`` and of ``u_rep1`` from
-``u_rep2`` (18.40 um). ``make lane-check-replicas-merged`` synthesizes the lane
-flat, folds the replicas' registers into ``u_rep0`` and requires
-``check_replicas`` to fail, which it does on the missing registers and voters
-of ``u_rep1`` and ``u_rep2``.
+Each of these scripts has been seen to fail on a bad input, on the RTL of
+run L2. ``make lane-setup-bad`` adds a port that the lane lacks
+(``ctl_missing``) to the control inputs' delays, and the setup check fails on
+the message ``port 'ctl_missing' not found``. ``make lane-check-floorplan-bad``
+builds the lane with 18 um channels (``LANE_CHANNEL_UM=18``), and
+``check_floorplan_lane`` fails on the separation of ``u_rep0`` from ``u_rep1``
+and of ``u_rep1`` from ``u_rep2`` (18.40 um).
+``make lane-check-replicas-merged`` synthesizes the lane flat, where opt_merge
+alone leaves 1,109 of the replicas' 2,745 register bits, folds the rest into
+``u_rep0``, and ``check_replicas`` fails on the missing registers and voters of
+``u_rep1`` and ``u_rep2``.
 
 9 Results
 =========
 
-Run L1 is ``make ci-lane`` from an empty build folder on the lane RTL at
-``DEPTH`` 16, with the stages and checks above. Its placement figures are
+Each run is ``make ci-lane`` from an empty build folder, followed by
+``make lane-report``. Run L1 took the lane RTL at ``DEPTH`` 16 before it was
+committed, and run L2 the committed RTL at ``DEPTH`` 22. Their figures are
 given in the following table, at ss_100C_1v60 with ideal clocks, scan flops
 and clock gates, 5% derates and a setup uncertainty of 0.4 ns.
 
-=============================== ===================
-Figure                          Run L1
-=============================== ===================
-Cells after synthesis           15,254
-Flip-flops, clock gates         2,411, 54
-Cells after placement           15,806 and 3,343 taps
-Cell area after placement       138,666 um2
-Utilization after placement     52.30 %
-Setup WNS, TNS                  +0.643 ns, 0 ns
-Hold WNS (ideal clocks)         +0.010 ns
-Scan chains                     721, 721, 721 and 248 flops
-Time, synthesis to checks       3 min 11 s on 4 threads
-=============================== ===================
+=============================== ====================== ======================
+Figure                          Run L1                 Run L2
+=============================== ====================== ======================
+Cells after synthesis           15,254                 17,088
+Flip-flops, clock gates         2,411, 54              2,993, 72
+Cell area after synthesis       117,557 um2            135,442 um2
+Cells after placement           15,806 and 3,343 taps  17,639 and 3,857 taps
+Cell area after placement       138,666 um2            160,326 um2
+Utilization after placement     52.30 %                52.02 %
+Setup WNS, TNS                  +0.643 ns, 0 ns        +0.520 ns, 0 ns
+Hold WNS (ideal clocks)         +0.010 ns              +0.130 ns
+Scan chains (flops)             721, 721, 721, 248     915, 915, 915, 248
+Checks and early sign-off       pass                   pass, SIGNOFF PARTIAL
+Time, synthesis to checks       3 min 11 s             4 min 12 s
+=============================== ====================== ======================
 
-The worst setup paths of run L1 start at ``fw_valid`` and end in the CRC
-registers and ``gl_wr_data`` after 21 to 27 cells, and from ``in_valid`` to
-the replicas' state registers after 9 or 10 cells.
+In run L2 the worst setup paths run from ``in_valid`` to the replicas'
+buffer state registers (``state[2]`` to ``state[4]``) through 8 to 12 cells,
+with 0.52 ns to spare. In run L1 they ran from ``fw_valid`` through the CRC
+to ``gl_wr_data`` and the CRC registers, through 21 to 27 cells.
 
-Trial synthesis of the same RTL at other depths gives the cell counts in the
-following table. Each word of depth adds about 290 cells.
+Trial synthesis of the RTL of run L1 at other depths gives the cell counts
+in the following table. Each word of depth adds about 290 cells.
 
 ======= ========= ========== ==============
 DEPTH   Cells     Flops      Cell area
@@ -296,3 +316,6 @@ DEPTH   Cells     Flops      Cell area
 22      17,088    2,993      135,442 um2
 24      17,784    3,185      141,762 um2
 ======= ========= ========== ==============
+
+The replicas' chains hold 915 flops each at ``DEPTH`` 22, more than the
+planned 800.

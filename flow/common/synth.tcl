@@ -24,6 +24,7 @@ set gate_min      [setting SYNTH_CLOCK_GATE_MIN 4]
 set netlist       [setting SYNTH_OUT]
 set report_dir    [setting SYNTH_REPORTS]
 set dont_use      [setting SYNTH_DONT_USE ""]
+set parameters    [setting SYNTH_PARAMETERS ""]
 
 file mkdir $report_dir [file dirname $netlist]
 
@@ -35,7 +36,7 @@ set handle [open $design_json]
 set design [json::json2dict [read $handle]]
 close $handle
 
-set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top]
+set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --threads 4 --top $top]
 if {[dict exists $design inc]} {
     foreach dir [dict get $design inc] { lappend slang_args -I $dir }
 }
@@ -43,6 +44,10 @@ if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
     foreach define [dict get $design defines] { lappend slang_args -D $define }
 }
 foreach module $black_boxes { lappend slang_args --blackboxed-module $module }
+
+# Parameter overrides serve trial synthesis only, such as a sweep of a
+# buffer depth. The committed flow synthesizes the RTL's defaults.
+foreach parameter $parameters { lappend slang_args -G $parameter }
 
 read_liberty -lib $liberty
 foreach lib $extra_libs { read_liberty -lib $lib }

@@ -1,0 +1,228 @@
+#==============================================================================
+# place.tcl : cfg_lane port branches, placement, scan chains and repair
+#==============================================================================
+
+source flow/cfg_lane/settings.tcl
+
+read_db $build_dir/pdn.odb
+read_liberty $kit_slow_lib
+set ::env(LANE_MODE) $sdc_mode
+read_sdc $sdc_file
+kit_wire_rc
+set_dont_use $kit_dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc group_name {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} { return common }
+    return [$group getName]
+}
+
+proc safe_name {name} { return [string map {[ _ ] {} / _} $name] }
+
+# Give each group of loads on a port's net a buffer of its own, placed in
+# that group, so that no cell inside the lane is shared between replicas.
+proc branch_port {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} return
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { dict lappend loads [group_name [$iterm getInst]] $iterm }
+    }
+    if {![dict size $loads]} return
+    set master [$::db findMaster $::branch_buffer]
+    set port [safe_name [$bterm getName]]
+    dict for {label iterms} $loads {
+        set buffer [odb::dbInst_create $::block $master ${port}_in_$label]
+        set branch [odb::dbNet_create $::block ${port}_$label]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        if {$label ne "common"} { [$::block findGroup $label] addInst $buffer }
+
+        # Ports branched after global placement get their buffer at the
+        # middle of its loads.
+        set placed 0
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {![$inst isPlaced]} continue
+            lassign [$inst getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr placed
+        }
+        if {$placed == [llength $iterms]} {
+            $buffer setLocation [expr {$x / $placed}] [expr {$y / $placed}]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    # The port's own net only runs to the branch buffers and is left alone by
+    # repair, which would otherwise share a buffer between groups.
+    set_dont_touch [get_nets [$net getName]]
+}
+
+proc instance_names {} {
+    set names {}
+    foreach inst [$::block getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+# Buffers added by repair join the group of the cell that drives their net,
+# traced back through other new buffers, before legalization.
+proc adopt_new_cells {before} {
+    set pending {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $before [$inst getName]]} { dict set pending $inst 1 }
+    }
+    set count [dict size $pending]
+    while {[dict size $pending]} {
+        set waiting {}
+        dict for {inst unused} $pending {
+            set driver ""
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach source [[$iterm getNet] getITerms] {
+                    if {[$source isOutputSignal]} { set driver [$source getInst] }
+                }
+            }
+            if {$driver ne "" && $driver ne $inst && [dict exists $pending $driver]} {
+                dict set waiting $inst 1
+            } elseif {$driver ne "" && [$driver getGroup] ne "NULL"} {
+                [$driver getGroup] addInst $inst
+            }
+        }
+        if {[dict size $waiting] == [dict size $pending]} { error "place: new cells drive each other in a loop" }
+        set pending $waiting
+    }
+    return $count
+}
+
+#------------------------------------------------------------------------------
+# Input branches
+#------------------------------------------------------------------------------
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] eq "clk"} continue
+    branch_port $bterm
+}
+
+#------------------------------------------------------------------------------
+# Global placement
+#------------------------------------------------------------------------------
+
+# The placer's timing repair adds buffers that join no group.
+set before [instance_names]
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+puts "place: [adopt_new_cells $before] cells from timing-driven placement"
+
+#------------------------------------------------------------------------------
+# Scan chains
+#------------------------------------------------------------------------------
+
+# One chain per replica and one for the common logic, each ordered along the
+# rows from the south edge, alternating direction at every row.
+set chains [list u_rep0 u_rep1 u_rep2 common]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    dict lappend flops [group_name $inst] $inst
+}
+
+set tie_nets {}
+set index 0
+foreach chain $chains {
+    if {![dict exists $flops $chain]} { error "place: no scan flops in $chain" }
+    set rows {}
+    foreach inst [dict get $flops $chain] {
+        lassign [$inst getLocation] x y
+        dict lappend rows [expr {int(round($y / ($kit_row_height * [$block getDbUnitsPerMicron])))}] [list $x $inst]
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set line [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$forward} { set line [lreverse $line] }
+        foreach entry $line { lappend order [lindex $entry 1] }
+        set forward [expr {!$forward}]
+    }
+
+    set scan_in  [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_in_$index]
+        $scan_in connect $previous
+    }
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [safe_name [$inst getName]]_q]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+        lappend tie_nets $old
+        $scan_out disconnect
+    }
+    $scan_out connect $previous
+    branch_port $scan_in
+    puts "place: chain $index ($chain) holds [llength $order] flops"
+    incr index
+}
+
+# A tie that held scan_out low and now drives nothing is removed.
+foreach net [lsort -unique $tie_nets] {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set used 0
+        foreach pin [$inst getITerms] {
+            set other [$pin getNet]
+            if {[$pin isOutputSignal] && $other ne "NULL" && $other ne $net} { set used 1 }
+        }
+        if {$used} continue
+        foreach pin [$inst getITerms] { if {[$pin getNet] ne "NULL"} { $pin disconnect } }
+        odb::dbInst_destroy $inst
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+
+#------------------------------------------------------------------------------
+# Output buffers and repair
+#------------------------------------------------------------------------------
+
+set before [instance_names]
+buffer_ports -outputs -buffer_cell $port_buffer
+puts "place: [adopt_new_cells $before] output buffers"
+
+set before [instance_names]
+repair_design
+puts "place: [adopt_new_cells $before] cells from repair_design"
+
+global_connect
+
+#------------------------------------------------------------------------------
+# Legalization
+#------------------------------------------------------------------------------
+
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Database
+#------------------------------------------------------------------------------
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v

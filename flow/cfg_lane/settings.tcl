@@ -1,0 +1,68 @@
+#==============================================================================
+# settings.tcl : cfg_lane flow settings by stage
+#==============================================================================
+
+source flow/common/kit.tcl
+
+# A setting can be overridden by an environment variable of the same name,
+# which make passes from its command line.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set design         cfg_lane
+set build_dir      [setting LANE_BUILD_DIR build/cfg_lane]
+set threads        4
+set_thread_count   $threads
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+set utilization       [setting LANE_UTILIZATION 0.50]
+set aspect            [setting LANE_ASPECT 1.5]
+set core_margin_um    [setting LANE_CORE_MARGIN_UM 5.44]
+set channel_um        [setting LANE_CHANNEL_UM 20.0]
+set replicas          {u_rep0 u_rep1 u_rep2}
+set north_band_share  [setting LANE_NORTH_BAND_SHARE 0.5]
+set top_layer         met4
+set pin_layer_h       met3
+set pin_layer_v       met2
+set pin_min_distance  2
+set south_pin_span_um [setting LANE_SOUTH_PIN_SPAN_UM 240.0]
+
+set north_pins {
+    fw_valid fw_addr* fw_word* fw_data*
+    rb_req rb_addr* rb_word* rb_valid rb_data*
+}
+
+# South pins by interface, in order from the inner end.
+set south_pins {
+    clock  {clk rst_n scan_en test_mode scan_in* scan_out*}
+    stream {in_valid in_data* in_room}
+    read   {gl_rd_req gl_rd_frame* gl_rd_bank* gl_rd_valid gl_rd_data* gl_rd_uncorr}
+    write  {gl_wr_req gl_wr_frame* gl_wr_data* gl_wr_poison gl_wr_bank*}
+    control {ctl_*}
+    status {sts_*}
+}
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set power_net      VPWR
+set ground_net     VGND
+set rail_width     0.48
+set stripe_width   1.6
+set stripe_pitch   [setting LANE_STRIPE_PITCH_UM 27.2]
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density  [setting LANE_PLACE_DENSITY 0.60]
+set branch_buffer  sky130_fd_sc_hd__buf_4
+set port_buffer    sky130_fd_sc_hd__buf_4
+set sdc_file       [setting LANE_SDC constraints/cfg_lane.sdc]
+set sdc_mode       flow
