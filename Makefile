@@ -9,9 +9,8 @@ OPENROAD     := openroad -threads 4 -no_init -exit
 KIT_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export TMPDIR := /tmp
 
-.PHONY: ci
-
-ci: ci-lane ci-top
+# The test command of continuous integration is 'make ci' (flow/ci.mk).
+.DEFAULT_GOAL := ci
 
 #==============================================================================
 # Lane
@@ -190,3 +189,4 @@ lane-clean:
 #==============================================================================
 
 include flow/upland_cfg.mk
+include flow/ci.mk

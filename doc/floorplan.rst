@@ -66,9 +66,9 @@ Halo around every macro               2 um      ``TOP_FP_HALO_UM``
 ===================================== ========= ============================
 
 Every macro is placed on the 0.46 um site grid. Each bank's top edge, as
-placed, lies 0.8 um above a multiple of 6.9 um, because SRAMs placed so
-reached their pins without global-route overflow while offsets of 2.5 um and
-3.6 um overflowed. The lane rows start on a row boundary.
+placed, lies 0.8 um above a multiple of 6.9 um, an offset at which the router
+is known to reach the SRAM's top-edge pins on sky130 without global-route
+overflow. The lane rows start on a row boundary.
 
 2.2 Derived sizes
 -----------------
@@ -84,20 +84,20 @@ table.
 Size                        Value (um)          Source
 =========================== =================== ===========================
 Bank                        683.10 x 416.54     SRAM LEF
-Lane                        644.92 x 429.76     lane abstract
-Die                         1626.10 x 1950.24   derived
+Lane                        693.68 x 462.40     lane abstract
+Die                         1626.10 x 2010.08   derived
 Spine                       199.64              setting, on the site grid
 Hub                         142.36              setting, bank tops on grid
-North channel               40.56               setting, bank tops on grid
-South channel               42.08               setting, bank tops on grid
+North channel               40.16               setting, bank tops on grid
+South channel               37.04               setting, bank tops on grid
 Lane gap                    20.24               setting
 Side channels (west, east)  30.36, 29.90        setting, on the site grid
 Edge bands                  16.32               6 rows of 2.72
 =========================== =================== ===========================
 
-The plan expected a lane of 720 x 480 um and a die of about 1,630 x 2,030 um.
-The lane's abstract is 75 um narrower and 50 um lower, so the die is 80 um
-lower, and the bank block still sets the width.
+A lane of 720 x 480 um and a die of about 1,630 x 2,030 um were expected
+before the lane was laid out. The lane's abstract is 26 um narrower and 18 um
+lower, so the die is 20 um lower, and the bank block still sets the width.
 
 3 Macros
 ========
@@ -110,13 +110,13 @@ macros are placed as in the following table (lower left corner as placed).
 =================== ============ ================ ==========================
 Instance            Orientation  Corner (um)      Facing
 =================== ============ ================ ==========================
-``u_bank0/u_sram``  FS (MX)      30.36, 1047.06   spine east, hub south
-``u_bank1/u_sram``  S (R180)     913.10, 1047.06  spine west, hub south
-``u_bank2/u_sram``  N (R0)       30.36, 488.16    spine east, hub north
-``u_bank3/u_sram``  FN (MY)      913.10, 488.16   spine west, hub north
-``u_lane_nw``       N (R0)       158.24, 1504.16  quadrant north, inner east
-``u_lane_ne``       FN (MY)      823.40, 1504.16  quadrant north, inner west
-``u_lane_sw``       FS (MX)      158.24, 16.32    quadrant south, inner east
+``u_bank0/u_sram``  FS (MX)      30.36, 1074.66   spine east, hub south
+``u_bank1/u_sram``  S (R180)     913.10, 1074.66  spine west, hub south
+``u_bank2/u_sram``  N (R0)       30.36, 515.76    spine east, hub north
+``u_bank3/u_sram``  FN (MY)      913.10, 515.76   spine west, hub north
+``u_lane_nw``       N (R0)       109.48, 1531.36  quadrant north, inner east
+``u_lane_ne``       FN (MY)      823.40, 1531.36  quadrant north, inner west
+``u_lane_sw``       FS (MX)      109.48, 16.32    quadrant south, inner east
 ``u_lane_se``       S (R180)     823.40, 16.32    quadrant south, inner west
 =================== ============ ================ ==========================
 
@@ -166,7 +166,7 @@ Nets that reach several lanes, such as ``ctl_mode``, count once.
 
 The free tracks of the 199.64 um spine are 433 on met2 (0.46 um pitch) and
 216 on met4 (0.92 um pitch), less 64 met4 tracks under the 16 power straps
-of both nets that cross it (four tracks for each 1.6 um strap with its
+of both nets that run down it (four tracks for each 1.6 um strap with its
 spacing). That leaves 585 tracks. Each spine carries 285 nets of the
 netlist of run T1, which is 48.7% of the free tracks and meets the 60% bound.
 
@@ -210,22 +210,25 @@ Layer    Shape                       Connection
 ======== =========================== ==============================================
 met1     0.48 um rails on the rows   to met4 straps
 met4     1.6 um, pitch 27.14 um      to met1 rails and met5 straps, vertical
-met5     1.6 um, pitch 27.2 um       across the full die width, horizontal
-met5     one pair in each edge band  the main pattern misses the 16.32 um bands
+met5     1.6 um, pitch 13.6 um       across the full die width, horizontal
 ======== =========================== ==============================================
 
-The met5 straps cross the lanes and the banks. Macro grids drop them onto
-the lanes' met4 supply stripes and onto the met4 sides of each SRAM's supply
-ring. Every met5 strap is fed at its west and east ends, where the chip grid
-meets it: 146 points on ``VPWR`` and 144 on ``VGND`` in run T1. The points
-are written to ``build/upland_cfg/power_sources.toml`` and copied into the
-sign-off configuration as its feed points.
+The two nets alternate every 6.8 um on met5, so each 14.32 um band between
+the die edge and a lane row, which holds rows for the quadrant port buffers,
+has a strap of each net. With a pitch of 27.2 um the bands missed one net and
+the grid generator could not connect their rails (PDN-0179). The met5 straps
+cross the lanes and the banks. Macro grids drop them onto the lanes' met4
+supply stripes and onto the met4 sides of each SRAM's supply ring. Every met5
+strap is fed at its west and east ends, where the chip grid meets it: 294
+points on ``VPWR`` and 296 on ``VGND`` in run T1, all 0.8 um inside the die
+edge. The points are written to ``build/upland_cfg/power_sources.toml`` and
+copied into the sign-off configuration as its feed points.
 
 The top's share of the static drop is 2% of the supply per rail. A met5 strap
 of 1626 um by 1.6 um has 1016 squares of 0.0285 ohm, so 29 ohm end to end.
 Fed at both ends under an even load ``I``, its drop peaks in the middle at
 ``I x 29 / 8``, so 36 mV (2% of 1.8 V) allows 10 mA for each strap, or about
-0.7 A for each rail over its 72 straps before met4, the vias and the rails
+1.4 A for each rail over its 147 straps before met4, the vias and the rails
 take their part. No drop analysis has been run yet on the grid.
 
 8 Placement
@@ -242,7 +245,7 @@ table.
 Registers                Place                                 Count T1
 ======================== ===================================== ==========
 Top request registers    6 um outside their bank's ``addr1``   40
-                         or ``csb1`` pin, in the spine
+                         or ``csb1`` pin, along the spine
 Read data registers      6 um outside their ``dout1`` pin,     128
                          in the hub
 Return registers         hub, at the mouth of their lane's     112
@@ -252,37 +255,39 @@ Ring output registers    hub, 25 um inside the east edge       9
 ======================== ===================================== ==========
 
 The corrected data registers, the sequencer, the error log and the register
-map are left to the placer, which puts them in the hub. ``check_floorplan_top``
-holds them there.
+map are left to the placer, which puts them in the hub.
+``check_floorplan_top`` fails if a corrected data register lies outside it.
 
 9 Lane port budgets
 ===================
 
 The lane's port budgets are the external delays that the top allows at the
-lane's pins, at the slow corner and from the mean clock arrival. Run T1
-measured the top's side of each group at the lane pins, as the arrival of
-the worst path for a lane input and as the time the top takes after a lane
-output (its path, setup and uncertainty). The results are given in the
-following table, with ideal clocks at the top.
+lane's pins, at the slow corner and from the mean clock arrival. Ports
+without a budget of their own (``in_room``, ``rst_n``) take 40% of the
+period. Run T1 measured the top's side of each group at the lane pins, as the
+arrival of the worst path for a lane input and as the time the top takes
+after a lane output (its path, setup and uncertainty). The results are given
+in the following table, with ideal clocks at the top.
 
 ======================== ===== ============ ============= ===========
 Lane port group          Dir   Planned (ns) Measured (ns) Margin (ns)
 ======================== ===== ============ ============= ===========
 Quadrant ``fw_*``        out   8.0          7.52          0.48
 Read-back ``rb_*``       out   8.0          7.51          0.49
-Read-back ``rb_*``       in    8.0          7.97          0.03
-Stream ``in_*``          in    8.5          7.47          1.03
-Stream ``in_room``       out   9.0          2.79          6.21
-Bank read ``gl_rd_*``    in    9.0          5.11          3.89
-Bank read ``gl_rd_*``    out   9.0          3.53          5.47
-Bank write ``gl_wr_*``   in    9.0          4.48          4.52
-Bank write ``gl_wr_*``   out   9.0          3.23          5.77
+Read-back ``rb_*``       in    8.0          7.93          0.07
+Stream ``in_*``          in    8.5          7.68          0.82
+Stream ``in_room``       out   5.33         2.91          2.42
+Bank read ``gl_rd_*``    in    9.0          4.49          4.51
+Bank read ``gl_rd_*``    out   9.0          3.36          5.64
+Bank write ``gl_wr_*``   in    9.0          3.95          5.05
+Bank write ``gl_wr_*``   out   9.0          3.13          5.87
 Sequencer ``ctl_*``      in    9.0          2.35          6.65
-Sequencer ``sts_*``      out   9.0          4.87          4.13
+Sequencer ``sts_*``      out   9.0          4.28          4.72
+Reset ``rst_n``          in    5.33         2.77          2.56
 ======================== ===== ============ ============= ===========
 
 The read-back input is the tight one. ``rb_valid`` has an input capacitance
-of 0.141 pF in the lane's view, and the top spends 0.67 ns on its port
+of 0.158 pF in the lane's view, and the top spends 0.63 ns on its port
 buffer and the buffer that drives that load. A buffer at the lane's pin
 restores the margin.
 
@@ -293,26 +298,26 @@ Run T1 is ``make top-place`` on the RTL of ``designs/upland_cfg.json``, with
 the lane's views written from the lane flow's placed database by
 ``flow/upland_cfg/lane_views.tcl``. That database has no clock tree yet, so
 its views were written over a tree built in the same session and not saved
-(lane insertion 2.1 to 2.6 ns at the slow corner). Its figures are given in
+(lane insertion 2.2 to 2.8 ns at the slow corner). Its figures are given in
 the following table.
 
 =================================== =========================================
 Figure                              Value
 =================================== =========================================
-Cells at synthesis (top only)       9,034 kit cells, 8,691 without buffers
+Cells at synthesis (top only)       9,234 kit cells, 8,890 without buffers
                                     and ties
-Flops, clock gates                  2,135 flops; 99 gates (13 root, 86 inferred)
-Scan domains                        2,009 flops on ``clk`` (4 chains of at
+Flops, clock gates                  2,136 flops; 99 gates (13 root, 86 inferred)
+Scan domains                        2,010 flops on ``clk`` (4 chains of at
                                     most 503), 126 on ``ring_clk``
-Placed cells                        23,763, of which 11,940 taps
-Standard-cell area                  140,974 um2, 16.1% of the rows
-Core utilization with the macros    75.3%
-Setup WNS, TNS (ss_100C_1v60, func) +1.203 ns, 0 ns
+Placed cells                        22,727, of which 10,723 taps
+Standard-cell area                  140,022 um2, 17.5% of the rows
+Core utilization with the macros    78.4%
+Setup WNS, TNS (ss_100C_1v60, func) +0.644 ns, 0 ns
 Slew, capacitance, fanout           no violation
 =================================== =========================================
 
 The worst setup path runs from ``str_valid`` through the AND with
-``str_ready`` to every lane's ``in_valid``, with 1.20 ns of slack. The clocks
+``str_ready`` to every lane's ``in_valid``, with 0.64 ns of slack. The clocks
 are ideal at placement, and the SRAM and the lane are timed by estimated
 views, so these figures are estimates.
 
@@ -325,10 +330,12 @@ pin edges of port 1, the bank grid lines, the spine width, the lane
 orientations and edges, the lane gaps of at most 30 um, the port edges and
 layers, the places of the pipeline and ring registers and the routing layers
 (met1 to met5 at the top, at most met4 inside the lane) are as planned. On
-run T1 it made 63 checks and all passed. ``make top-check-floorplan-bad``
-floorplans the same netlist with bank 0 in N instead of FS and runs the
-check, which failed it with these lines::
+run T1 it made 67 checks and all passed. On a database whose cells are not
+placed yet it skips the register places and says so.
+
+``make top-check-floorplan-bad`` floorplans the same netlist with bank 0 in
+N instead of FS and runs the check, which failed it with these lines::
 
     check_floorplan_top: FAIL u_bank0/u_sram is in R0, not MX
     check_floorplan_top: FAIL u_bank0/u_sram has dout1 on its north edge, not facing the hub
-    check_floorplan_top: 59 checks on build/upland_cfg/bad/floorplan.odb, 2 failed
+    check_floorplan_top: 63 checks on build/upland_cfg/bad/floorplan.odb, 2 failed
