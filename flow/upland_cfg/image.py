@@ -2,6 +2,7 @@
 # image.py : picture of the placed top
 #==============================================================================
 # klayout -zz -r flow/upland_cfg/image.py -rd def_path=DEF -rd lef_paths=LEF,LEF -rd png_path=PNG
+# optional: -rd png_width=W -rd png_height=H (default 1600 x 2000)
 
 import pya
 
@@ -37,5 +38,7 @@ while not layer.at_end():
         node.dither_pattern = 1 if node.source_layer == 15 else 0
     layer.next()
 view.zoom_fit()
-view.save_image(png_path, 1600, 2000)
+width = int(globals().get("png_width", 1600))
+height = int(globals().get("png_height", 2000))
+view.save_image(png_path, width, height)
 print("image: wrote " + png_path)

@@ -1,0 +1,20 @@
+# Runs
+
+Every run that decided something is listed in the following table, newest
+last. Slacks are at ss_100C_1v60 in mode `func` with 5% OCV and 400 ps setup
+uncertainty, with ideal clocks before the clock tree. A dash marks a figure
+that the stage does not give. The commit is the one whose files reproduce
+the run.
+
+| Run | Commit | Level | Stage reached | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| L0 | before d9f1d3b | cfg_lane, DEPTH 16 (early RTL) | placed | -1.518, then -0.528 | -6.583, then -2.711 | - | - | - | - | [L0](L0_lane_fence_repair.rst) |
+| L1 | before d9f1d3b | cfg_lane, DEPTH 16 | placed | +0.643 | 0 | +0.010 | - | - | 138,666 | [L2](L2_lane_depth.rst) |
+| D1 | ddd6353 | cfg_lane | synthesis, DEPTH 16 to 24 | - | - | - | - | - | 117,556 to 141,762 | [L2](L2_lane_depth.rst) |
+| L2 | d9f1d3b | cfg_lane, DEPTH 22 | placed, early sign-off PARTIAL | +0.520 | 0 | +0.130 | - | - | 160,326 | [L2](L2_lane_depth.rst) |
+| B1 | ddd6353 | upland_cfg RTL | bench, 11 of 12 runs pass | - | - | - | - | - | - | [B1](B1_bench_modes.rst) |
+| B2 | 3f49519 | both levels, RTL | bench, 12 of 12 runs pass | - | - | - | - | - | - | [B1](B1_bench_modes.rst) |
+| M1 | 3f49519 | both levels, RTL | mutants | - | - | - | - | - | - | [M1](M1_mutants.rst) |
+| T1 | 846c4a7 | upland_cfg on estimated lane views | placed, early sign-off PARTIAL | +0.644 | 0 | - | - | - | 140,022 | [T1](T1_top_placed.rst) |
+
+Pictures of the placed levels from runs L2 and T1 are in `img/`.
