@@ -13,8 +13,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Findings R1 to R10 came from that review and R11 to
 R14 from a second reading of the plan. Each finding is listed in the following
 table with its failing case, its severity, the fix and the test or run that
-covers it. The status column says whether that test or run has been run on
-the current design.
+covers it. The status column gives the result of that test or run on the
+current design, with the run of ``runs/README.md`` that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ the current design.
        cycle, so a resynchronization takes one cycle and stalls nothing.
      - bench run ``workload`` (injections spread through the full load in
        every lane, ``str_ready`` checked, ``FIGURE load_gbps``)
-     - pending
+     - passes (B2)
    * - R2
      - With a two-entry threshold and registers in the loop, 17 words could
        enter 16 entries.
@@ -44,7 +44,7 @@ the current design.
        section 3.3. The RTL asserts that no full buffer copy is written.
      - bench run ``flow`` (read holds of ``DEPTH - 4`` and ``DEPTH - 3``
        cycles and a long hold, assertion live)
-     - pending
+     - passes (B2)
    * - R3
      - Root clock gates stopped logic with transfers in flight (stream words,
        read-backs, a lookup with a free-running slot counter).
@@ -54,9 +54,9 @@ the current design.
        later. The slot counter runs on the bank logic's gated clock. A resume
        opens the gates before the run flags rise.
      - bench runs ``pause`` (read-backs outstanding, many pause offsets
-       across the lookup stages) and ``reset_core`` (first word after reset);
+       across the lookup stages) and ``resets`` (first word after reset);
        slot assertions in the RTL
-     - pending
+     - passes (B2)
    * - R4
      - One clock tree, reset and input buffer tree drove all three replicas,
        and flat synthesis merged their registers and voters.
@@ -67,7 +67,7 @@ the current design.
      - netlist check of distinct replicas (``make lane-check-replicas``);
        placed-lane floorplan check; routed-lane separation script (not built
        yet)
-     - pending
+     - netlist check and placed-lane check pass (L2); routed check open
    * - R5
      - The lane was told the current slot, but the top sampled its request a
        stage later, so every frame returned another frame's entry.
@@ -76,16 +76,16 @@ the current design.
        register asserts that the request's ``frame[1:0]`` is its bank.
      - the assertion in every bench run, and the clean scrub of run
        ``workload`` (no CRC mismatch logged)
-     - pending
+     - passes (B2)
    * - R6
      - An uncorrectable entry was written back with fresh check bits, so later
        passes blamed the quadrant.
      - medium
      - The lane writes such an entry back with ``gl_wr_poison``, and the top
        inverts two check bits.
-     - bench run ``bank_errors`` (double-bit injection over two passes, then a
+     - bench run ``bank`` (double-bit injection over two passes, then a
        reload)
-     - pending
+     - passes (B2)
    * - R7
      - Bank entries were read before they were written.
      - medium
@@ -93,7 +93,7 @@ the current design.
        frames that are not loaded.
      - bench run ``partial`` (scrub of a partly loaded device); four-state
        reset simulation (not built yet)
-     - pending
+     - bench passes (B2); four-state simulation open
    * - R8
      - Upsets in different bits of two replicas looked like a three-way
        disagreement, and no injection could reach a resynchronization in
@@ -104,7 +104,7 @@ the current design.
        repeat count.
      - bench run ``inject`` (header, last word, repeat during a repair, two and
        three replicas, scrub mode)
-     - pending
+     - passes (B2)
    * - R9
      - A 100 um spine could not carry the crossbar.
      - high
@@ -112,7 +112,7 @@ the current design.
        against the free tracks.
      - track count in the floorplan description; global route with no
        overflow (not run yet)
-     - pending
+     - 48.7% of free tracks (T1); global route open
    * - R10
      - SRAM port 1 is not at one corner, and its inputs need 40 ps
        transitions.
@@ -121,7 +121,7 @@ the current design.
        driver at each address pin. ``wmask0`` is tied high.
      - electrical check at every corner and the lookup path's slack (not run
        yet)
-     - pending
+     - open
    * - R11
      - Two replicas reloading for ``R_SYNC`` cycles still voted with stale
        state, so a load could write word 4 as word 5.
@@ -130,7 +130,7 @@ the current design.
        own voters in every cycle, so no replica ever votes with stale state.
      - bench run ``inject`` (two replicas at once, and a repeat during the
        repair)
-     - pending
+     - passes (B2)
    * - R12
      - Ring replies collided with passing bytes, and a second access during a
        handshake was lost.
@@ -139,7 +139,7 @@ the current design.
        the node fills the reply bytes of a message in place. A second access
        within 12 ring cycles is answered BUSY.
      - bench run ``ring``
-     - pending
+     - passes (B2)
    * - R13
      - A core reset alone during a ring access could replay the access or hang
        the node.
@@ -147,8 +147,8 @@ the current design.
      - A core reset makes the pending access answer NO_REPLY, and the core
        side accepts no request until it has seen the request low. Both minimum
        reset lengths are specified.
-     - bench run ``reset_core`` (core reset with a ring access pending)
-     - pending
+     - bench run ``resets`` (core reset with a ring access pending)
+     - passes (B2)
    * - R14
      - A supply feed at the north and south edges reached only the outermost
        met5 straps, so the banks' current passed through the lanes' met4.
@@ -156,4 +156,4 @@ the current design.
      - Every met5 strap is fed at its west and east ends, and the top's IR
        analysis uses exactly those points as sources.
      - top power grid script; static IR run (not run yet)
-     - pending
+     - grid fed at both ends of every strap (T1); IR run open
