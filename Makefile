@@ -190,3 +190,4 @@ lane-clean:
 
 include flow/upland_cfg.mk
 include flow/ci.mk
+include flow/checks.mk

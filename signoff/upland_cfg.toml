@@ -635,3 +635,15 @@ sources.VGND = [
     ["met5", 0.80, 3.40],
     ["met5", 1625.30, 3.40],
 ]
+
+# Unreachable coverage points. Each is the default arm of a case over an
+# enumerated state register that no input can drive to an unused code.
+[[coverage.exclude]]
+module = "cfg_seq"
+text   = ["default: begin"]
+reason = "state is written only with the 13 codes of seq_state_t, so the 3 unused codes of its 4 bits never occur after reset"
+
+[[coverage.exclude]]
+module = "cfg_ring_node"
+text   = ["default: begin"]
+reason = "hs_state is written only with HS_IDLE, HS_WAIT and HS_RELEASE, so the fourth code of its 2 bits never occurs after reset"
