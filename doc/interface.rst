@@ -389,7 +389,9 @@ in one cycle                                   lane, and a lane rereads an entry
                                                the RTL asserts it
 A read and a write of one bank, other rows     both are performed in that cycle
 Events of several lanes or banks in one cycle  all are logged, in a fixed order
-                                               that is not specified
+                                               that is not specified, unless both
+                                               batch registers are in use
+                                               (specification, section 3.5)
 An event when the log is full                  dropped, ``LOG_OVERFLOW`` set
 Pop of an empty log                            record reads as zero
 A ring access during another's handshake       answered BUSY, not performed

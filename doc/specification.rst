@@ -327,11 +327,15 @@ Kind   Event                                  ``info`` field
 A record holds ``{4'b0000, kind[3:0], lane[1:0], frame[8:0], 5'b00000,
 info[7:0]}`` from bit 31 down to bit 0. For kinds 4 and 5 ``frame`` is the
 voted frame address of the lane in the cycle the disagreement was seen. The
-log accepts one record per cycle. Records of events in different cycles are
-kept in event order. The order of records of one cycle is fixed (bank events
-by bank number, then lane events by lane number) but not part of this
-specification. When the log is full, a new record is dropped and
-``STATUS.LOG_OVERFLOW`` is set until it is cleared through ``LOG_CTRL``.
+log takes the events of one cycle into one of two batch registers and
+writes one record per cycle from them into the FIFO. Records of events in
+different cycles are kept in event order. The order of records of one cycle
+is fixed (bank events by bank number, then lane events by lane number) but
+not part of this specification. When the FIFO is full, a new record is
+dropped and ``STATUS.LOG_OVERFLOW`` is set until it is cleared through
+``LOG_CTRL``. Events that arrive while both batch registers are still in use
+are dropped in the same way. That needs a burst over consecutive cycles, such
+as three events in one cycle followed by events in each of the next two.
 
 Each lane has two 16-bit counters, saturating at 0xFFFF: the
 resynchronization counter counts the lane's kind 4 and kind 5 events, and the
