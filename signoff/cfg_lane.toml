@@ -69,3 +69,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops replace the flip-flops after synthesis, and the chains are stitched by location after global placement. The RTL leaves scan_in unread and ties scan_out low."
+
+# test_mode reaches no cell of the lane: the reset synchronizer and the root
+# clock gate that it controls sit at the top, and scan uses scan_en alone
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane's reset synchronizer and root clock gate are at the top, which takes test_mode itself; the port keeps the lane's test interface the same as the plan's"

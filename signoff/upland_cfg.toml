@@ -647,3 +647,33 @@ reason = "state is written only with the 13 codes of seq_state_t, so the 3 unuse
 module = "cfg_ring_node"
 text   = ["default: begin"]
 reason = "hs_state is written only with HS_IDLE, HS_WAIT and HS_RELEASE, so the fourth code of its 2 bits never occurs after reset"
+
+# Clock-domain crossings of the register ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_req", "ring_ack"]
+reason = "request and acknowledge of the four-phase ring access handshake; each is a level that stays until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_addr", "ring_wdata", "ring_write"]
+reason = "held stable by the ring side while ring_req is high; the core takes them on the rising edge of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_rdata", "ring_unmapped"]
+reason = "held stable by the core while ring_ack is high; the ring side takes them once its synchronized acknowledge is high"
+
+# Asynchronous resets, released through their synchronizers; test_mode
+# bypasses them, so these entries hold in mode func only
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through u_rst_ring"
