@@ -403,9 +403,12 @@ package cfg_model_pkg;
     // ------------------------------------------------------------------
     // Replica events
     // ------------------------------------------------------------------
-    function void expect_replica_event(int lane, int frame_a, int frame_b, logic [2:0] mask);
-      add_expected(mask == 3'b111 ? KIND_DISAGREE : KIND_RESYNC, lane, frame_a, frame_b,
-                   {5'b00000, mask});
+    // An event left out of the record list is checked by its mask alone.
+    function void expect_replica_event(int lane, int frame_a, int frame_b, logic [2:0] mask,
+                                       bit listed = 1);
+      if (listed)
+        add_expected(mask == 3'b111 ? KIND_DISAGREE : KIND_RESYNC, lane, frame_a, frame_b,
+                     {5'b00000, mask});
       if (resync_count[lane] < 16'hFFFF)
         resync_count[lane]++;
     endfunction

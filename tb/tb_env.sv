@@ -58,6 +58,9 @@ package tb_env_pkg;
     int             last_accept_cycle;
     int             ready_low_cycles;
     bit             count_ready_low;
+    int             gap_after;
+    int             gap_cycles;
+    int             gap_left;
     bit             load_after_pass;
     bit             scrub_after_load;
 
@@ -86,6 +89,8 @@ package tb_env_pkg;
     int             injection_count;
     logic [2:0]     injection_mask;
     int             injection_hits;
+    bit             masks_only;
+    logic [2:0]     mask_queue [$];
 
     // Ring master
     ring_slot_t     ring_schedule [$];
@@ -93,6 +98,8 @@ package tb_env_pkg;
     int             next_tag;
     int             last_access_header;
     int             ring_spacing;
+    int             written [int];
+    int             resync_latched [4];
 
     function new(virtual tb_ports ports, string test, int run_seed, int error_limit, real period);
       vif = ports;
@@ -120,6 +127,9 @@ package tb_env_pkg;
       last_accept_cycle = 0;
       ready_low_cycles = 0;
       count_ready_low = 0;
+      gap_after = -1;
+      gap_cycles = 0;
+      gap_left = 0;
       load_after_pass = 0;
       scrub_after_load = 0;
       for (int lane = 0; lane < 4; lane++) begin
@@ -136,6 +146,7 @@ package tb_env_pkg;
       freezes = 0;
       injection_armed = 0;
       injection_hits = 0;
+      masks_only = 0;
       next_tag = 1;
       last_access_header = -100;
       ring_spacing = 12;
@@ -210,7 +221,11 @@ package tb_env_pkg;
       if (count_ready_low && !vif.str_ready && stream.size() != 0)
         ready_low_cycles++;
       // While str_ready is low in a load the source offers garbage, which must not be taken.
-      if (stream_enable && stream.size() != 0 && !vif.str_ready && !ready_forbidden) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        vif.str_valid = 1'b0;
+        vif.str_data = {$urandom, $urandom, $urandom, $urandom};
+      end else if (stream_enable && stream.size() != 0 && !vif.str_ready && !ready_forbidden) begin
         vif.str_valid = 1'($urandom);
         vif.str_data = {$urandom, $urandom, $urandom, $urandom};
       end else if (stream_enable && stream.size() != 0) begin
@@ -227,6 +242,8 @@ package tb_env_pkg;
             first_accept_cycle = core_cycle;
           last_accept_cycle = core_cycle;
           accepted_words++;
+          if (accepted_words == gap_after)
+            gap_left = gap_cycles;
         end
       end else begin
         vif.str_valid = 1'b0;
@@ -359,6 +376,9 @@ package tb_env_pkg;
       load_after_pass = 0;
       scrub_after_load = 0;
       injection_armed = 0;
+      mask_queue.delete();
+      written.delete();
+      gap_left = 0;
       frozen = 0;
     endfunction
 
@@ -385,7 +405,9 @@ package tb_env_pkg;
           frame_b = frame_a;
         end else if (injection_scrub && position >= WORDS - 3)
           frame_b = (frame + 1) % FRAMES;
-        model.expect_replica_event(injection_lane, frame_a, frame_b, injection_mask);
+        model.expect_replica_event(injection_lane, frame_a, frame_b, injection_mask, !masks_only);
+        if (masks_only)
+          mask_queue.push_back(injection_mask);
       end
       injection_armed = 0;
       injection_hits++;
@@ -510,6 +532,8 @@ package tb_env_pkg;
       access(1'b1, address, data, rdata, status);
       if (trace)
         $display("TRACE %0t write 0x%02h: 0x%02h status 0x%02h", $realtime, address, data, status);
+      if (status == ST_OK)
+        written[int'(address)] = int'(data);
       if (status != ST_OK)
         fail($sformatf("write of 0x%02h to register 0x%02h answered 0x%02h", data, address, status));
       else if (rdata != data)
@@ -672,10 +696,14 @@ package tb_env_pkg;
                          quadrant[lane].outstanding()));
     endtask
 
-    task wait_scrub_frame(int lane, int frame, int timeout_cycles = 200000);
+    // With drain set, the log is read while waiting, so that it cannot overflow.
+    task wait_scrub_frame(int lane, int frame, int timeout_cycles = 200000, bit drain = 0);
       int start = core_cycle;
       while (quadrant[lane].next_frame < frame) begin
-        @(core_tick);
+        if (drain)
+          drain_log();
+        else
+          @(core_tick);
         if (core_cycle - start > timeout_cycles) begin
           fail($sformatf("scrub of lane %0d did not reach frame %0d", lane, frame));
           return;
@@ -733,6 +761,7 @@ package tb_env_pkg;
       logic [7:0] high;
       for (int lane = 0; lane < 4; lane++) begin
         reg_read(8'(REG_RESYNC_LO + 4 * lane), low);
+        resync_latched[lane] = model.resync_count[lane] >> 8;
         reg_read(8'(REG_RESYNC_HI + 4 * lane), high);
         if ({high, low} != 16'(model.resync_count[lane]))
           fail($sformatf("lane %0d resynchronization counter reads %0d, expected %0d",
@@ -815,6 +844,162 @@ package tb_env_pkg;
       reg_write(REG_INJB_FRHI, {7'b0, 1'(frame >> 8)});
       reg_write(REG_INJB_CTRL, 8'h01);
       model.arm_bank(lane, frame, mask);
+    endtask
+
+    // ========================================================================
+    // Short injections, checked by the event masks alone
+    // ========================================================================
+    task reg_update(logic [7:0] address, logic [7:0] data);
+      if (written.exists(int'(address)) && written[int'(address)] == int'(data))
+        return;
+      reg_write(address, data);
+    endtask
+
+    // LOG0 alone pops a record and returns its info field, which holds the mask.
+    task check_masks();
+      logic [7:0] value;
+      while (mask_queue.size() != 0) begin
+        reg_read(REG_LOG0, value);
+        if (value !== {5'b00000, mask_queue[0]})
+          fail($sformatf("lane %0d replica event with info 0x%02h, expected mask 0x%02h",
+                         injection_lane, value, mask_queue[0]));
+        void'(mask_queue.pop_front());
+      end
+    endtask
+
+    // The frame is sent only once the injection is armed, so its trigger word is the first
+    // that the injection can see.
+    task quick_injection(int lane, logic [2:0] mask, int bits [3], int frame, int word, int count);
+      int start;
+      reg_update(REG_INJR_LANE, {1'b0, mask, 2'b00, 2'(lane)});
+      for (int r = 0; r < 3; r++)
+        if (mask[r])
+          reg_update(8'(REG_INJR_BIT0 + r), 8'(bits[r]));
+      reg_update(REG_INJR_FRLO, 8'(frame));
+      reg_update(REG_INJR_FRHI, {7'b0, 1'(frame >> 8)});
+      reg_update(REG_INJR_WORD, 8'(word));
+      rearm_injection(lane, mask, frame, word, 1'b0, count, 1'b0);
+      add_packet(lane, frame, 1);
+      queue_stream();
+      start = core_cycle;
+      while (injection_armed) begin
+        @(core_tick);
+        if (core_cycle - start > 4000) begin
+          fail($sformatf("lane %0d injection at frame %0d word %0d never triggered", lane, frame, word));
+          return;
+        end
+      end
+      core_wait(count + 8);
+      check_masks();
+    endtask
+
+    // Pairs of replicas whose bit selects differ in select bit k alone, each replica once with
+    // that bit set and once with it clear. A select bit that sticks makes both replicas upset
+    // the same bit, which outvotes the third.
+    task select_pairs(int lane, int frame);
+      int bits [3];
+      int first;
+      int second;
+      masks_only = 1;
+      written.delete();
+      for (int k = 0; k < 6; k++)
+        for (int r = 0; r < 3; r++) begin
+          first = r;
+          second = (r + 1) % 3;
+          bits[first] = $urandom_range(STATE_W - 1, 0) | (1 << k);
+          bits[second] = bits[first] & ~(1 << k);
+          bits[3 - first - second] = 0;
+          quick_injection(lane, 3'(1 << first) | 3'(1 << second), bits, frame, 10, 0);
+        end
+      reg_expect(REG_LOG0, 8'h00);
+      masks_only = 0;
+    endtask
+
+    // Every state bit of one lane, in every replica or in one replica chosen by the bit. The
+    // injection covers two or more cycles, so bits that toggle every word (read pointer,
+    // decode word index) are hit at both values.
+    task sweep_bits(int lane, bit every_replica, int frame, int word, int count,
+                    int latch_after = -1);
+      int bits [3];
+      int done = 0;
+      masks_only = 1;
+      written.delete();
+      for (int r = 0; r < 3; r++)
+        for (int b = 0; b < STATE_W; b++)
+          if (every_replica || (b + lane) % 3 == r) begin
+            bits = '{0, 0, 0};
+            bits[r] = b;
+            quick_injection(lane, 3'(1 << r), bits, frame, word, count);
+            done++;
+            if (done == latch_after)
+              resync_low(lane);
+          end
+      reg_expect(REG_LOG0, 8'h00);
+      masks_only = 0;
+    endtask
+
+    // A low byte read latches the high byte, which must then read back unchanged until the
+    // next low byte read of the same lane, whatever is read in between.
+    task resync_low(int lane);
+      reg_expect(8'(REG_RESYNC_LO + 4 * lane), 8'(model.resync_count[lane]));
+      resync_latched[lane] = model.resync_count[lane] >> 8;
+    endtask
+
+    task resync_latch_expect(int lane);
+      reg_expect(8'(REG_RESYNC_HI + 4 * lane), 8'(resync_latched[lane]));
+    endtask
+
+    task corr_expect(int lane);
+      reg_expect(8'(REG_CORR_LO + 4 * lane), 8'(model.corr_count[lane]));
+      reg_expect(8'(REG_CORR_HI + 4 * lane), 8'(model.corr_count[lane] >> 8));
+    endtask
+
+    // ========================================================================
+    // Frames with chosen words
+    // ========================================================================
+    function void add_frame(int lane, int frame, logic [31:0] words [WORDS]);
+      lane_words[lane].push_back(cfg_code::header_word(4'h1, 0, frame));
+      for (int w = 0; w < WORDS; w++)
+        lane_words[lane].push_back(words[w]);
+    endfunction
+
+    // A code word mask that turns the golden CRC of the words into that of the words with
+    // the flips applied. The two CRCs take separate loops because Verilator 5.046 drops the
+    // first of two CRC calls in one loop body.
+    function logic [31:0] matching_mask(logic [31:0] words [WORDS], logic [31:0] flips [WORDS]);
+      logic [15:0] loaded_crc;
+      logic [15:0] returned_crc;
+      loaded_crc = 16'hFFFF;
+      returned_crc = 16'hFFFF;
+      for (int w = 0; w < WORDS; w++)
+        loaded_crc = cfg_code::crc16_word(loaded_crc, words[w]);
+      for (int w = 0; w < WORDS; w++)
+        returned_crc = cfg_code::crc16_word(returned_crc, words[w] ^ flips[w]);
+      return cfg_code::hsiao_encode({10'b0, loaded_crc ^ returned_crc});
+    endfunction
+
+    // Loads a frame whose golden CRC a bank injection turns into the CRC of the words as the
+    // quadrant will return them. The mask is a code word, so the entry stays clean, and the
+    // scrub must then find no mismatch although four words differ.
+    task load_matched_frame(int lane, int frame);
+      logic [31:0] words [WORDS];
+      logic [31:0] flips [WORDS];
+      int          positions [4];
+
+      positions = '{0, $urandom_range(31, 1), $urandom_range(62, 32), WORDS - 1};
+      for (int w = 0; w < WORDS; w++) begin
+        words[w] = $urandom;
+        flips[w] = '0;
+      end
+      foreach (positions[i])
+        flips[positions[i]] = $urandom | 32'h0000_0001 << $urandom_range(31, 0);
+
+      arm_bank_injection(lane, frame, matching_mask(words, flips));
+      add_frame(lane, frame, words);
+      queue_stream();
+      wait_load_done();
+      foreach (positions[i])
+        quadrant[lane].set_corrupt(frame, positions[i], flips[positions[i]]);
     endtask
 
     // ========================================================================
@@ -963,10 +1148,13 @@ package tb_env_pkg;
         @(core_tick);
     endtask
 
-    task wait_passes(int passes, int timeout_cycles = 200000);
+    task wait_passes(int passes, int timeout_cycles = 200000, bit drain = 0);
       int start = core_cycle;
       while (model.passes < passes) begin
-        @(core_tick);
+        if (drain)
+          drain_log();
+        else
+          @(core_tick);
         if (core_cycle - start > timeout_cycles) begin
           fail($sformatf("scrub pass %0d did not end", passes));
           return;
@@ -1180,6 +1368,7 @@ package tb_env_pkg;
     task run_inject();
       int bits [3];
       int base;
+      int frame;
 
       start_run();
       wait_init();
@@ -1241,6 +1430,60 @@ package tb_env_pkg;
       check_log(1);
       check_counters();
 
+      // Bit selects that differ in one select bit, in every lane
+      for (int lane = 0; lane < 4; lane++)
+        select_pairs(lane, 256 + lane);
+
+      // Every state bit in every replica of lane 0, which takes its count past 256
+      resync_low(0);
+      sweep_bits(0, 1, 341, 21, 1);
+      corr_expect(0);
+      resync_latch_expect(0);
+      check_counters();
+
+      // The stream stops for 40 cycles right after the trigger word or header
+      for (int replica = 0; replica < 3; replica++) begin
+        pick_bits(bits);
+        arm_injection(0, 3'(1 << replica), bits, 200 + replica, 30, 0, replica, 0);
+        gap_after = accepted_words + 32;
+        gap_cycles = 40;
+        add_packet(0, 200 + replica, 1);
+        queue_stream();
+        wait_load_done();
+        wait_injection();
+        pick_bits(bits);
+        arm_injection(0, 3'(1 << replica), bits, 210 + replica, 0, 1, 2 - replica, 0);
+        gap_after = accepted_words + 1;
+        add_packet(0, 210 + replica, 1);
+        queue_stream();
+        wait_load_done();
+        wait_injection();
+      end
+      gap_after = -1;
+      drain_log();
+      check_log(1);
+
+      // One-word packets that carry the trigger frame, before and after a write of that frame.
+      // Whichever header the trigger takes, the arming gives exactly one event.
+      pick_bits(bits);
+      reg_write(REG_INJR_LANE, {1'b0, 3'b100, 2'b00, 2'd0});
+      reg_write(8'(REG_INJR_BIT0 + 2), 8'(bits[2]));
+      reg_write(REG_INJR_FRLO, 8'd220);
+      reg_write(REG_INJR_FRHI, 8'h00);
+      reg_write(REG_INJR_CTRL, 8'h03);
+      for (int i = 0; i < 8; i++)
+        lane_words[0].push_back(cfg_code::header_word((i % 2) ? 4'h0 : 4'h7, 0, 220));
+      add_packet(0, 220, 1);
+      for (int i = 0; i < 8; i++)
+        lane_words[0].push_back(cfg_code::header_word(4'h0, 0, 220));
+      queue_stream();
+      wait_load_done();
+      reg_expect(REG_INJR_CTRL, 8'h02);
+      model.expect_replica_event(0, 220, 220, 3'b100, 0);
+      mask_queue.push_back(3'b100);
+      check_masks();
+      reg_expect(REG_LOG0, 8'h00);
+
       // Scrub mode, triggered by read-back requests, in every lane and replica
       reg_write(REG_CTRL, 8'h02);
       for (int lane = 0; lane < 4; lane++) begin
@@ -1255,6 +1498,18 @@ package tb_env_pkg;
         end
         drain_log();
       end
+
+      // Read-backs held at the limit of 8 outstanding when the trigger comes
+      for (int replica = 0; replica < 3; replica++) begin
+        frame = quadrant[0].next_frame + 12;
+        pick_bits(bits);
+        arm_injection(0, 3'(1 << replica), bits, frame, 20, 0, 2 * (replica % 2), 1);
+        wait_scrub_frame(0, frame);
+        set_latency(0, 20, 24);
+        wait_injection();
+        set_latency(0, 1, 7);
+      end
+      drain_log();
       check_log(1);
       wait_scrub_done();
       pass($sformatf("inject: %0d injections triggered", injection_hits));
@@ -1332,6 +1587,11 @@ package tb_env_pkg;
     task run_partial();
       int frames [4] = '{10, 32, 16, 6};
       int first [4] = '{0, 100, 500, 255};
+      int flip_lane  [16] = '{0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3};
+      int flip_frame [16] = '{0, 5, 9, 100, 112, 118, 131, 511, 510, 0, 3, 255, 257, 258, 259, 260};
+      int flip_word  [16] = '{0, 31, 62, 0, 5, 40, 63, 63, 17, 0, 63, 0, 63, 1, 32, 62};
+      int matched [4] = '{12, 140, 20, 270};
+      int position;
 
       // A bank injection whose mask is itself a code word rewrites the entry cleanly, here
       // to 30 mismatches, so the count saturates at 31 within two passes.
@@ -1344,18 +1604,31 @@ package tb_env_pkg;
       quadrant[2].set_corrupt(2, WORDS - 1, 32'h8000_0000);
       quadrant[3].set_corrupt(256, 31, 32'h0004_0000);
 
+      // One flipped bit in the first, a middle or the last word of many frames, in five
+      // consecutive frames of lane 3 and in the last frame of lane 2. A flip in the last word
+      // is put in its upper half, away from the last 16 bits that enter the CRC.
+      foreach (flip_lane[i]) begin
+        position = (flip_word[i] == WORDS - 1) ? $urandom_range(31, 16) : $urandom_range(31, 0);
+        quadrant[flip_lane[i]].set_corrupt(flip_frame[i], flip_word[i], 32'h1 << position);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        load_matched_frame(lane, matched[lane]);
+
       // The first word of every frame answers slowly, so the lanes wait after each frame end.
       for (int lane = 0; lane < 4; lane++)
         set_latency(lane, 1, 4, WORDS, 12, 20, 1);
       reg_write(REG_CTRL, 8'h03);
       wait_scrub_frame(0, 6);
       quadrant[0].set_corrupt(3, 0, 32'h0000_0001);
-      wait_passes(1);
+      wait_passes(1, 200000, 1);
       drain_log();
       check_log(1);
       reg_expect(REG_PASSES, 8'h01);
+      // The second pass answers at once in lanes 2 and 3, so their frames follow back to back.
+      set_latency(2, 1, 1);
+      set_latency(3, 1, 2);
       // Load mode written during a pass starts when the pass ends
-      wait_scrub_frame(0, 200);
+      wait_scrub_frame(0, 200, 200000, 1);
       reg_write(REG_CTRL, 8'h01);
       reg_expect(REG_STATUS, 8'h05, 8'h0F);
       wait_scrub_done();
@@ -1364,7 +1637,7 @@ package tb_env_pkg;
       frames = '{0, 0, 0, 2};
       first = '{0, 0, 0, 7};
       load_frames(frames, first);
-      pass("partial: mismatch counts 1 then 2, and 31 twice, over two passes, then a load");
+      pass("partial: 20 mismatching frames over two passes, 31 twice, four matched frames, then a load");
     endtask
 
     // ========================================================================
@@ -1372,6 +1645,7 @@ package tb_env_pkg;
     // ========================================================================
     task run_modes();
       int         first [4];
+      int         last [4];
       logic [7:0] value;
 
       start_run();
@@ -1393,7 +1667,33 @@ package tb_env_pkg;
       wait_scrub_frame(0, 30, 20000);
       wait_scrub_done();
       reg_expect(REG_CTRL, 8'h00);
-      pass("modes: scrub mode written during a load");
+
+      // Idle mode written during the last packet of a load. The gates close only after the
+      // last entry write, which the next pass must find: the last frame of every lane reads
+      // back changed, and lane 1's entry carries a flip to correct. Lane 2 loads frame 511,
+      // and lane 0 answers slowly at the end of the pass, so lane 2 waits at the end of its
+      // pass for the others. The frames differ between lanes, so that the events of the pass
+      // never come in a burst that the log may drop.
+      last = '{100, 200, FRAMES - 2, 300};
+      reg_write(REG_CTRL, 8'h01);
+      arm_bank_injection(1, last[1] + 1, 32'h1 << $urandom_range(25, 0));
+      for (int lane = 0; lane < 4; lane++)
+        add_packet(lane, last[lane], 2);
+      queue_stream();
+      core_wait(40);
+      reg_write(REG_CTRL, 8'h00);
+      if (stream.size() == 0)
+        fail("the load ended before idle mode was written");
+      wait_load_done(20000);
+      reg_expect(REG_STATUS, 8'h01, 8'h0F);
+      for (int lane = 0; lane < 4; lane++)
+        quadrant[lane].set_corrupt(last[lane] + 1, WORDS - 1, 32'h0001_0000 << $urandom_range(15, 0));
+      reg_write(REG_CTRL, 8'h02);
+      wait_scrub_frame(0, FRAMES - 8);
+      set_latency(0, 20, 24);
+      wait_scrub_done();
+      reg_expect(REG_CTRL, 8'h00);
+      pass("modes: scrub and idle mode written during a load");
     endtask
 
     // ========================================================================
@@ -1667,6 +1967,33 @@ package tb_env_pkg;
       wait_injection();
       reg_write(REG_LOG0, 8'h00);
       reg_expect(REG_STATUS, 8'h13, 8'h3F);
+
+      // Lanes 1 to 3 pass 256 events, with their low bytes read at 128. The latched high
+      // bytes are then read in three orders, with other counter reads in between.
+      drain_log();
+      for (int lane = 1; lane < 4; lane++)
+        sweep_bits(lane, 0, 170, 42, 3, 32);
+      reg_expect(8'(REG_CORR_LO + 4), 8'(model.corr_count[1]));
+      resync_latch_expect(1);
+      reg_expect(8'(REG_CORR_HI + 4), 8'(model.corr_count[1] >> 8));
+      resync_latch_expect(1);
+      resync_low(1);
+      resync_latch_expect(1);
+
+      resync_latch_expect(2);
+      resync_low(0);
+      corr_expect(0);
+      resync_latch_expect(2);
+      resync_low(2);
+      corr_expect(2);
+      resync_latch_expect(2);
+
+      reg_expect(8'(REG_CORR_HI + 12), 8'(model.corr_count[3] >> 8));
+      reg_expect(8'(REG_CORR_LO + 12), 8'(model.corr_count[3]));
+      resync_low(1);
+      resync_latch_expect(3);
+      resync_low(3);
+      resync_latch_expect(3);
       pass("ring: registers, unmapped, pass-through, BUSY, log overflow and counter latching");
     endtask
 
@@ -1874,11 +2201,11 @@ package tb_env_pkg;
         "idle":     begin deadline_ns = 1.2e6; run_idle(); end
         "pause":    begin deadline_ns = 1.6e6; run_pause(); end
         "flow":     begin deadline_ns = 0.4e6; run_flow(); end
-        "inject":   begin deadline_ns = 1.2e6; run_inject(); end
+        "inject":   begin deadline_ns = 3.0e6; run_inject(); end
         "bank":     begin deadline_ns = 2.0e6; run_bank(); end
-        "partial":  begin deadline_ns = 1.2e6; run_partial(); end
-        "ring":     begin deadline_ns = 1.0e6; run_ring(); end
-        "modes":    begin deadline_ns = 1.2e6; run_modes(); end
+        "partial":  begin deadline_ns = 1.8e6; run_partial(); end
+        "ring":     begin deadline_ns = 2.0e6; run_ring(); end
+        "modes":    begin deadline_ns = 1.8e6; run_modes(); end
         "rate":     begin deadline_ns = 1.0e6; run_rate(); end
         "resets":   begin deadline_ns = 1.2e6; run_resets(); end
         default: finish($sformatf("BENCH FAIL unknown test %s", test_name));
