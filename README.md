@@ -38,8 +38,8 @@ Liberty, so they are estimates.
 | Channel between lanes | at most 30 um | 20.24 um | T1, 846c4a7 |
 | Spine tracks | under 60% | 48.7% (counted from pins) | T1, 846c4a7 |
 | Die outline | set at RTL freeze | 1626.10 x 2010.08 um at placement, not frozen | T1, 846c4a7 |
-| Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, HEAD of this table |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, HEAD of this table |
+| Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
 | Idle power ratio | at most 15% | not measured | - |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | not measured | - |
 | Sign-off | SIGNOFF PASS at both levels | not run; only early sign-off (PARTIAL, no failing item) | L2, T1 |

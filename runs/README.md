@@ -16,7 +16,7 @@ the run.
 | B2 | 3f49519 | both levels, RTL | bench, 12 of 12 runs pass | - | - | - | - | - | - | [B1](B1_bench_modes.rst) |
 | M1 | 3f49519 | both levels, RTL | mutants | - | - | - | - | - | - | [M1](M1_mutants.rst) |
 | T1 | 846c4a7 | upland_cfg on estimated lane views | placed, early sign-off PARTIAL | +0.644 | 0 | - | - | - | 140,022 | [T1](T1_top_placed.rst) |
-| M2 | after 62c8983 | both levels, RTL | mutants with the extended bench | - | - | - | - | - | - | [M1](M1_mutants.rst) |
-| C1 | after 62c8983 | both levels, RTL | coverage | - | - | - | - | - | - | [M1](M1_mutants.rst) |
+| M2 | 0605c75 | both levels, RTL | mutants with the extended bench | - | - | - | - | - | - | [M1](M1_mutants.rst) |
+| C1 | 0605c75 | both levels, RTL | coverage | - | - | - | - | - | - | [M1](M1_mutants.rst) |
 
 Pictures of the placed levels from runs L2 and T1 are in `img/`.
