@@ -77,9 +77,16 @@ first miss:
    targets (`scripts/check_floorplan_lane.tcl`), checks that synthesis kept the
    three replicas distinct (`scripts/check_replicas.py`), and runs
    `signoff run --early` on the placed lane,
-3. the setup and replica checks on their bad inputs, which must fail,
+3. the setup, replica, four-state reset and scan shift checks on their bad
+   inputs, which must fail,
 4. the top's synthesis and `signoff run --early` on its netlist
-   (`make ci-top`).
+   (`make ci-top`),
+5. coverage at both levels (`signoff run --only coverage`), the four-state
+   reset simulation of the top in Icarus (`make check-reset-x`) and the scan
+   shift simulation through the placed lane's four chains
+   (`make check-scan-lane`).
+
+A clean run takes about 15 minutes on this machine.
 
 The stages of each level are make targets, each saving a database under
 `build/LEVEL/`. `build/` should be a link to a cache folder outside the
