@@ -191,3 +191,4 @@ lane-clean:
 include flow/upland_cfg.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/cfg_lane_back.mk

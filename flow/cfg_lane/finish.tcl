@@ -1,0 +1,77 @@
+#==============================================================================
+# finish.tcl : cfg_lane antenna closure, fill and final database
+#==============================================================================
+
+source flow/cfg_lane/back_settings.tcl
+
+read_stage route {slow fast}
+set start [clock seconds]
+file mkdir $build_dir/reports
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+
+# Diodes may go on the ports' own nets, which repair must otherwise leave
+# alone.
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept $net
+        $net setDoNotTouch 0
+    }
+}
+
+set violations [check_antennas -report_file $build_dir/reports/antenna_route.rpt]
+set round 0
+
+# Each round of repair needs another detailed route, which only redoes the
+# nets that it touched.
+while {$violations && $round < $antenna_rounds} {
+    incr round
+    set before [instance_names]
+    repair_antennas $diode_cell -ratio_margin $antenna_margin_pct -diode_only
+    puts "finish: round $round, [adopt_by_region $before] diodes for $violations nets"
+    global_connect
+    detailed_route -output_drc $build_dir/reports/finish_drc.rpt \
+        -droute_end_iter $route_iterations -verbose 1
+    set violations [check_antennas -report_file $build_dir/reports/antenna_final.rpt]
+}
+puts "finish: $violations antenna violations after $round repair rounds"
+foreach net $kept { $net setDoNotTouch 1 }
+
+#------------------------------------------------------------------------------
+# Fill
+#------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+
+#------------------------------------------------------------------------------
+# Database
+#------------------------------------------------------------------------------
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+if {[catch {check_placement -verbose} message]} {
+    puts "finish: check_placement failed: $message"
+}
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+# The platform's extraction rules give one set of parasitics for both
+# corners, close to but not the same as sign-off's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+report_cells finish
+report_slacks finish {slow fast}
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $build_dir/reports/final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build_dir/reports/final_hold.txt
+puts "finish: [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,65 @@
+#==============================================================================
+# global_route.tcl : cfg_lane global routing and timing repair
+#==============================================================================
+
+source flow/cfg_lane/back_settings.tcl
+
+read_stage cts {slow fast}
+set start [clock seconds]
+file mkdir $build_dir/reports
+
+#------------------------------------------------------------------------------
+# Global routing
+#------------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_slacks global_route {slow fast}
+report_checks -path_delay max -scenes slow -group_path_count 10 -unique_paths_to_endpoint \
+    -fields {slew capacitance fanout} -digits 3 > $build_dir/reports/global_route_setup.txt
+
+#------------------------------------------------------------------------------
+# Repair on routed wire lengths
+#------------------------------------------------------------------------------
+
+# Nets between the north and south bands run over a fence height of wire,
+# which the placement estimate undercounts, so slew and timing are repaired
+# again on the global routes.
+set before [instance_names]
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+puts "global_route: [adopt_new_cells $before] cells from repair"
+global_connect
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+# Antennas are repaired after detailed routing only. Repair here reroutes
+# every touched net through the congested middle fence, which did not end
+# in 17 minutes.
+estimate_parasitics -global_routing
+report_cells global_route
+report_slacks global_route {slow fast}
+report_checks -path_delay max -scenes slow -group_path_count 5 \
+    -fields {slew capacitance fanout} -digits 3 > $build_dir/reports/global_route_repaired.txt
+puts "global_route: [expr {[clock seconds] - $start}] s"
+
+#------------------------------------------------------------------------------
+# Database
+#------------------------------------------------------------------------------
+
+write_db $build_dir/global_route.odb
+write_guides $build_dir/global_route.guide

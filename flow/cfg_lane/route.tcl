@@ -1,0 +1,17 @@
+#==============================================================================
+# route.tcl : cfg_lane detailed routing
+#==============================================================================
+
+source flow/cfg_lane/back_settings.tcl
+
+read_db $build_dir/global_route.odb
+set start [clock seconds]
+file mkdir $build_dir/reports
+
+read_guides $build_dir/global_route.guide
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
+puts "route: [expr {[clock seconds] - $start}] s"
+
+write_db $build_dir/route.odb

@@ -1,0 +1,39 @@
+#==============================================================================
+# views.tcl : cfg_lane abstract LEF and Liberty, one corner
+#==============================================================================
+
+source flow/cfg_lane/back_settings.tcl
+
+set corner   [setting LANE_VIEW_CORNER slow]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_db $build_dir/final.odb
+read_liberty [dict get $corner_libs $corner]
+
+# A driving cell on the ports would be counted into every arc of the model,
+# so the views are written from a copy of the constraints without it.
+set source [open $sdc_file]
+set text [read $source]
+close $source
+set view_sdc $view_dir/cfg_lane_views.sdc
+set copy [open $view_sdc w]
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    puts $copy $line
+}
+close $copy
+
+set ::env(LANE_MODE) func
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+
+set name [dict get $corner_names $corner]
+write_timing_model -library_name cfg_lane_$name -cell_name $design $view_dir/cfg_lane_$name.lib
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/cfg_lane.lef
+}
+puts "views: wrote the $name view"

@@ -1,0 +1,94 @@
+#==============================================================================
+# cfg_lane_back.mk : lane clock tree, routing, GDS, views and sign-off
+#==============================================================================
+
+LANE_BACK_OPENROAD := openroad -threads 6 -no_init -exit
+LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
+LANE_VIEW_CORNERS  := slow typical fast
+LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
+
+# Settings that a run may override on make's command line, such as a short
+# detailed route (LANE_ROUTE_ITERATIONS=3)
+LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES))),$(name)=$($(name)))
+$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES)),$(eval export $(name)))
+
+.PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff \
+        lane-separation lane-separation-bad
+
+# $(call lane_back_openroad,SCRIPT,LOG): a stage in its own session, with its log
+define lane_back_openroad
+	@mkdir -p $(LANE_LOGS)
+	$(LANE_BACK_OPENROAD) $(1) > $(LANE_LOGS)/$(2).log 2>&1 || { tail -30 $(LANE_LOGS)/$(2).log; exit 1; }
+	@grep '^$(2):' $(LANE_LOGS)/$(2).log
+endef
+
+#------------------------------------------------------------------------------
+# Stages
+#------------------------------------------------------------------------------
+
+$(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,))
+$(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,))
+$(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/route.odb,$(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,gds,$(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def,))
+$(eval $(call lane_stamp,views,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_BUILD)/final.odb constraints/cfg_lane.sdc,))
+
+$(LANE_BUILD)/cts.odb: $(LANE_STAMPS)/cts.sha
+	$(call lane_back_openroad,$(LANE_FLOW)/cts.tcl,cts)
+
+$(LANE_BUILD)/global_route.odb: $(LANE_STAMPS)/global_route.sha
+	$(call lane_back_openroad,$(LANE_FLOW)/global_route.tcl,global_route)
+
+$(LANE_BUILD)/route.odb: $(LANE_STAMPS)/route.sha
+	$(call lane_back_openroad,$(LANE_FLOW)/route.tcl,route)
+
+$(LANE_BUILD)/final.odb: $(LANE_STAMPS)/finish.sha
+	$(call lane_back_openroad,$(LANE_FLOW)/finish.tcl,finish)
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/final.odb
+
+$(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.sha
+	@mkdir -p $(LANE_LOGS)
+	$(PYTHON_EXE) $(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def $@ cfg_lane > $(LANE_LOGS)/gds.log 2>&1 || { tail -30 $(LANE_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(LANE_LOGS)/gds.log
+
+# One corner per session: with several loaded, every view takes the slow
+# corner's clock-to-output.
+$(LANE_BUILD)/views/cfg_lane.lef: $(LANE_STAMPS)/views.sha
+	@mkdir -p $(LANE_LOGS)
+	@for corner in $(LANE_VIEW_CORNERS); do \
+	  LANE_VIEW_CORNER=$$corner $(LANE_BACK_OPENROAD) $(LANE_FLOW)/views.tcl > $(LANE_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(LANE_LOGS)/views_$$corner.log; \
+	done
+
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-global-route: $(LANE_BUILD)/global_route.odb
+lane-route: $(LANE_BUILD)/route.odb
+lane-final: $(LANE_BUILD)/final.odb
+lane-gds: $(LANE_BUILD)/final.gds
+lane-views: $(LANE_BUILD)/views/cfg_lane.lef
+
+#------------------------------------------------------------------------------
+# Checks and sign-off
+#------------------------------------------------------------------------------
+
+lane-separation: $(LANE_BUILD)/final.odb
+	$(call lane_back_openroad,scripts/check_separation_lane.tcl,check_separation_lane)
+
+# The check must fail on a lane with one u_rep1 flop moved into u_rep0's fence.
+lane-separation-bad: $(LANE_BUILD)/final.odb
+	@mkdir -p $(LANE_BUILD)/separation_bad
+	LANE_SEPARATION_SOURCE=$(LANE_BUILD)/final.odb LANE_SEPARATION_DB=$(LANE_BUILD)/separation_bad/moved.odb \
+	$(LANE_BACK_OPENROAD) tests/cases/separation_bad/move_cell.tcl > $(LANE_BUILD)/separation_bad/move_cell.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/separation_bad/move_cell.log; exit 1; }
+	@grep '^move_cell:' $(LANE_BUILD)/separation_bad/move_cell.log
+	@if LANE_SEPARATION_DB=$(LANE_BUILD)/separation_bad/moved.odb $(LANE_BACK_OPENROAD) scripts/check_separation_lane.tcl \
+	    > $(LANE_BUILD)/separation_bad/check_separation_lane.log 2>&1; then \
+	  grep '^check_separation_lane:' $(LANE_BUILD)/separation_bad/check_separation_lane.log; \
+	  echo "check_separation_lane passed a lane with a u_rep1 cell in u_rep0's fence"; exit 1; \
+	else grep '^check_separation_lane:' $(LANE_BUILD)/separation_bad/check_separation_lane.log; \
+	  echo "check_separation_lane failed the bad lane, as it must"; fi
+
+lane-signoff: $(LANE_BUILD)/final.gds $(LANE_BUILD)/views/cfg_lane.lef
+	signoff run signoff/cfg_lane.toml --out $(LANE_SIGNOFF_OUT)
