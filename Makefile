@@ -192,3 +192,4 @@ include flow/upland_cfg.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/cfg_lane_back.mk
+include flow/upland_cfg_back.mk

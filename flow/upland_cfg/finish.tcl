@@ -1,0 +1,103 @@
+#==============================================================================
+# finish.tcl : antenna closure, fill and final database of the top
+#==============================================================================
+
+source flow/upland_cfg/setup.tcl
+
+set sdc_file [setting TOP_SDC constraints/upland_cfg.sdc]
+set lane_views [setting TOP_LANE_VIEWS $views_dir]
+set report_dir $build_dir/finish
+file mkdir $report_dir
+set start [clock seconds]
+
+read_db [setting TOP_INPUT $build_dir/route.odb]
+
+set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+define_corners {*}[dict keys $corners]
+dict for {scene name} $corners {
+    read_liberty -corner $scene [dict get $corner_lib $name]
+    read_liberty -corner $scene $views_dir/${sram_master}_flow.lib
+    read_liberty -corner $scene $lane_views/${lane_master}_$name.lib
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+kit_wire_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+
+# A round of repair costs another detailed route, which redoes only the
+# nets that it touched.
+set violations [check_antennas -report_file $report_dir/antenna_route.rpt]
+puts "finish: $violations antenna violations after detailed routing"
+set rounds [setting TOP_ANTENNA_ROUNDS 2]
+set round 0
+while {$violations && $round < $rounds} {
+    incr round
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $report_dir/drc_round$round.rpt \
+        -droute_end_iter 64 -verbose 1
+    set violations [check_antennas -report_file $report_dir/antenna_round$round.rpt]
+    puts "finish: $violations antenna violations after repair round $round"
+}
+
+#------------------------------------------------------------------------------
+# Fill
+#------------------------------------------------------------------------------
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Database
+#------------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+set output [setting TOP_OUTPUT $build_dir/final.odb]
+write_def [file rootname $output].def
+write_verilog [file rootname $output].v
+stage_done finish $output
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+# The platform's extraction rules give one set of parasitics for both
+# corners, near sign-off's but not equal to them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    puts [format "finish: %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns" $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene $handle max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $handle min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -digits 3 > $report_dir/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 3 > $report_dir/hold_$scene.rpt
+}
+report_clock_skew -setup > $report_dir/skew.rpt
+report_clock_skew -hold >> $report_dir/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name eq $kit_tap_cell || [string match *__fill_* $name]} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+puts [format "finish: %d cells without taps and fill, %.0f um2" $cells $area]
+puts "finish: [expr {[clock seconds] - $start}] s"

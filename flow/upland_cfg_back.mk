@@ -1,0 +1,66 @@
+#==============================================================================
+# upland_cfg_back.mk : top clock tree, routing, GDS and sign-off
+#==============================================================================
+
+TOP_BACK_OPENROAD := openroad -threads 4 -no_init -exit
+TOP_SIGNOFF_OUT   ?= build/signoff/upland_cfg
+TOP_LANE_GDS      := build/cfg_lane/final.gds
+TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
+
+# The lane's final views replace the estimated ones once the lane flow has
+# written them.
+TOP_LANE_VIEWS    := $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib),build/cfg_lane/views,$(TOP_VIEWS))
+export TOP_LANE_VIEWS
+
+.PHONY: top-cts top-groute top-route top-final top-gds top-signoff
+
+# $(call top_back_openroad,SCRIPT,STAGE): a stage in its own session and log
+define top_back_openroad
+	$(TOP_BACK_OPENROAD) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
+	@grep '^$(2):' $(TOP_BUILD)/$(2).log
+endef
+
+#------------------------------------------------------------------------------
+# Stages
+#------------------------------------------------------------------------------
+
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/placed.odb constraints/upland_cfg.sdc,$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/cts.odb,$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/global_route.odb,))
+$(eval $(call top_stamp,finish,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp,gds,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(wildcard $(TOP_LANE_GDS)),))
+
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.md5 $(TOP_BUILD)/placed.odb
+	$(call top_back_openroad,$(TOP_FLOW)/cts.tcl,cts)
+
+$(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.md5 $(TOP_BUILD)/cts.odb
+	$(call top_back_openroad,$(TOP_FLOW)/global_route.tcl,global_route)
+
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.md5 $(TOP_BUILD)/global_route.odb
+	$(call top_back_openroad,$(TOP_FLOW)/route.tcl,route)
+
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/finish.md5 $(TOP_BUILD)/route.odb
+	$(call top_back_openroad,$(TOP_FLOW)/finish.tcl,finish)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
+
+# The lane's GDS is merged when the lane flow has streamed it. Without it
+# the top stops at its DEF.
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.md5 $(TOP_BUILD)/final.def
+	@test -f $(TOP_LANE_GDS) || { echo "gds: $(TOP_LANE_GDS) is missing, the top ends at $(TOP_BUILD)/final.def"; exit 1; }
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $@ upland_cfg $(TOP_SRAM_GDS) $(TOP_LANE_GDS) \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/gds.log; exit 1; }
+	@grep '^gds:' $(TOP_BUILD)/gds.log
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/upland_cfg.toml --out $(TOP_SIGNOFF_OUT)
