@@ -19,5 +19,6 @@ the run.
 | M2 | 0605c75 | both levels, RTL | mutants with the extended bench | - | - | - | - | - | - | [M1](M1_mutants.rst) |
 | C1 | 0605c75 | both levels, RTL | coverage | - | - | - | - | - | - | [M1](M1_mutants.rst) |
 | L3 | f26544c | cfg_lane | clock tree, global route; detailed route stopped | -0.630 (global route) | -1.265 | +0.388 slow, +0.096 fast | 1,189 | 63,724 markers | 177,655 | [L3](L3_lane_route.rst) |
+| T2 | 8f11701 | upland_cfg on estimated lane views | clock tree, global route; detailed route stopped | +0.072 (global route) | 0 | +0.224 slow, +0.015 fast | 4,698 | 6,350 markers | 144,039 | [T2](T2_top_route.rst) |
 
 Pictures of the placed levels from runs L2 and T1 are in `img/`.
