@@ -67,7 +67,7 @@ current design, with the run of ``runs/README.md`` that gave it.
      - netlist check of distinct replicas (``make lane-check-replicas``);
        placed-lane floorplan check; routed-lane separation script (not built
        yet)
-     - netlist check and placed-lane check pass (L2); routed check open
+     - netlist check and placed-lane check pass (L2); separation script passes on the lane's clock-tree database (L3); routed lane open
    * - R5
      - The lane was told the current slot, but the top sampled its request a
        stage later, so every frame returned another frame's entry.
@@ -112,7 +112,7 @@ current design, with the run of ``runs/README.md`` that gave it.
        against the free tracks.
      - track count in the floorplan description; global route with no
        overflow (not run yet)
-     - 48.7% of free tracks (T1); global route open
+     - 48.7% of free tracks (T1); the spine routes at global route, but the channels feeding it overflow (T2)
    * - R10
      - SRAM port 1 is not at one corner, and its inputs need 40 ps
        transitions.

@@ -13,8 +13,10 @@ log and the register ring node.
 
 ![Placed top level](runs/img/upland_cfg_placed_small.png)
 
-The design is **not signed off**. It is placed at both levels; clock tree,
-routing, GDS and the sign-off run have not been done yet.
+The design is **not signed off**. Both levels are placed at 75 MHz and have
+a clock tree, but neither routes yet: the lane's middle replica and the top's
+channels between the lane rows and the bank rows overflow (runs L3 and T2).
+No GDS, hand-off view or full sign-off run exists yet.
 
 ## Targets and results
 
@@ -42,6 +44,8 @@ Liberty, so they are estimates.
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
 | Idle power ratio | at most 15% | not measured | - |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | not measured | - |
+| Routing, lane | no overflow, no DRC marker | global route overflow 1,189; detailed route stopped at 63,724 markers | L3, f26544c |
+| Routing, top | no overflow, no DRC marker | global route overflow 4,698; detailed route stopped at 6,350 markers | T2, 8f11701 |
 | Sign-off | SIGNOFF PASS at both levels | not run; only early sign-off (PARTIAL, no failing item) | L2, T1 |
 
 ## Documents
@@ -94,13 +98,17 @@ checkout.
 
 ## Open items
 
-The design is placed at both levels. Clock trees, routing, GDS, the
-hand-off views and a full `signoff run` have not been done, so nothing is
-signed off. `signoff/pending` lists the misses that the runs so far have
-shown. The following items are open:
+Both levels have a clock tree and a global route, with overflow. Routing,
+GDS, the hand-off views and a full `signoff run` have not been done, so
+nothing is signed off. `signoff/pending` lists the misses that the runs so
+far have shown. The following items are open:
 
-* clock trees with one branch per replica, routing, GDS and the full sign-off
-  of both levels,
+* routing of the lane, whose middle replica carries the voter nets of the
+  other two (run L3), and of the top, whose channels cannot carry the
+  crossbar to the spine (run T2); then GDS, views and the full sign-off of
+  both levels,
+* the lane's replica scan chains hold 915 flops, above the planned 800,
+  because of the buffer depth of 22 words,
 * the project's own checks that need a routed database: flat timing across
   both levels, the lookup bound from the routed netlist, replica separation
   on the routed lane, the idle power ratio, scan shift through every chain
