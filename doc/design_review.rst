@@ -14,7 +14,7 @@ requirements and the plan. Findings R1 to R10 came from that review and R11 to
 R14 from a second reading of the plan. Each finding is listed in the following
 table with its failing case, its severity, the fix and the test or run that
 covers it. The status column gives the result of that test or run on the
-current design, with the run of ``runs/README.md`` that gave it.
+current design, with the run of the run table that gave it.
 
 .. list-table::
    :header-rows: 1
