@@ -16,15 +16,23 @@ lane's north edge always faces its quadrant while the east end of its south
 edge (the inner end) faces the die centre.
 
 The three replicas ``u_rep0``, ``u_rep1`` and ``u_rep2`` lie in three
-vertical stripes, west to east. Each stripe is an exclusive fence that holds
-exactly its replica's cells, and the stripes are parted by keep-out channels
-at least 20 um wide in which no cell is placed. One ion strike can then
-upset cells of one replica only. The common logic lies in two bands along
-the full width, with no fence of its own. The placer draws the quadrant port
-registers and the output voters into the north band, toward their pins, and
-the stream, bank and sequencer port registers into the south band. In run
-L2 the CRC registers lie in the north band and the checker's copy of the
-golden CRC (``check_crc``) mostly in the south band.
+stripes stacked from north to south. Each stripe is an exclusive fence that
+holds exactly its replica's cells, and the stripes are parted by keep-out
+channels at least 20 um wide in which no cell is placed. One ion strike can
+then upset cells of one replica only. The common logic has no fence of its
+own. It lies in a band along the north edge, a band along the south edge
+and a column at the inner end that joins the two bands. The placer draws the
+quadrant port registers, the output voters and the CRC into the north band
+and the column, and the stream, bank and sequencer port registers into the
+column's south end, toward their pins.
+
+Every voted bit of a replica is read by a voter in each of the three
+stripes, so about 540 voter nets run from stripe to stripe. Stacked stripes
+put these nets on met2 and met4, which run north-south and have about twice
+the tracks of met3 across the same length of fence edge. Side-by-side
+stripes, as first planned, put them on met3 across the middle stripe, which
+overflowed in run L3. The column lets common paths between the bands run
+through common logic, with repeaters, instead of across the fences.
 
 The floorplan is drawn in the following sketch, in orientation N.
 
@@ -33,12 +41,18 @@ The floorplan is drawn in the following sketch, in orientation N.
                         fw_* and rb_* pins
     +--------------------------------------------------------------+
     |  north band: quadrant port, output voters, CRC               |
-    +-----------------+--+-----------------+--+--------------------+
-    |                 |  |                 |  |                    |
-    |     u_rep0      |ch|     u_rep1      |ch|      u_rep2        |
-    |                 |  |                 |  |                    |
-    +-----------------+--+-----------------+--+--------------------+
-    |  south band: stream, bank and sequencer ports                |
+    +-------------------------------------------------------+------+
+    |                      u_rep0                           |      |
+    +-------------------------------------------------------+      |
+    |                      channel                          |      |
+    +-------------------------------------------------------+ col- |
+    |                      u_rep1                           | umn  |
+    +-------------------------------------------------------+      |
+    |                      channel                          |      |
+    +-------------------------------------------------------+      |
+    |                      u_rep2                           |      |
+    +-------------------------------------------------------+------+
+    |  south band                                                  |
     +--------------------------------------------------------------+
                                         clock, test, stream, bank
                                         and sequencer pins (inner end)
@@ -60,40 +74,49 @@ the scan flops. The core is sized as follows.
 * The north and south margins are two rows (5.44 um). The east and west
   margins are chosen so that the die is 1.5 times as wide as it is high.
 
-The sizes of run L2 (section 9) are given in the following table.
+The sizes of runs L2 and L4 (section 9), which have the same netlist, are
+given in the following table.
 
 =========================== ==================
-Figure                      Run L2
+Figure                      Runs L2 and L4
 =========================== ==================
 Cell area after scan        154,155 um2
 Core                        682.64 x 451.52 um
 Die                         693.68 x 462.40 um
 Aspect (die)                1.500
 Utilization at floorplan    50.01 %
-Stripe (fence) height       418.88 um
-Band height                 16.32 um each
 =========================== ==================
 
 3 Replica stripes
 =================
 
-The three stripes have the same width ``w``, which is the core width less
-two channels, divided by three and rounded down to the site grid. The
-channel width is 20 um rounded up to the site grid, 20.24 um. The stripes'
-height ``h`` gives them the same density as the bands, so that neither side
-of a fence edge crowds the other:
+The three stripes have the same height ``h`` and span the core width less
+the column. The channels are 20 um rounded up to whole rows, 21.76 um, and
+the column is 20 um rounded up to two sites, 20.24 um. Each band is four
+rows high, and rows that the stripes leave over go to the north band:
 
-    h = a W H / (C w + a W)
+    h = floor((H - 2 b - 2 c) / 3), in whole rows
 
-where ``a`` is the cell area of the largest replica, ``C`` the common cell
-area and ``W`` by ``H`` the core. ``h`` is rounded up to whole rows, and the
-rest of the core height is shared between the north and south bands.
+where ``H`` is the core height, ``b`` the band height and ``c`` the
+channel. With these sizes the common logic sits at about the stripes'
+density, as given in the following table for run L4.
+
+=========================== ==================
+Figure                      Run L4
+=========================== ==================
+Stripe (fence)              662.40 x 127.84 um
+Channels                    662.40 x 21.76 um
+Column                      20.24 um wide
+North band, south band      13.60 um, 10.88 um
+Replica density             55.7 to 56.1 %
+Common density              48.8 %
+=========================== ==================
 
 The fences are odb regions of type EXCLUSIVE with one group each. The
 groups are filled by query, with every cell whose name starts with the
 replica's instance path. Each channel is a hard placement blockage, and the
-rows are cut at the channels, so that neither taps nor cells can be placed
-in them.
+rows in a channel keep only their piece in the column, so that neither taps
+nor cells can be placed in them.
 
 Cells that the flow adds join groups by rule:
 

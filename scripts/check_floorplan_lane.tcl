@@ -112,7 +112,7 @@ foreach replica $replicas {
     dict set fences $replica [lindex $boxes 0]
 }
 
-# Separation of every pair, and the channels between fences side by side
+# Separation of every pair, and the channels between neighbouring fences
 set names [dict keys $fences]
 for {set i 0} {$i < [llength $names]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
@@ -136,6 +136,12 @@ foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
     lassign $left  ax0 ay0 ax1 ay1
     lassign $right bx0 by0 bx1 by1
     if {$bx0 > $ax1} { lappend channels [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]] }
+}
+set ordered [lsort -integer -index 1 [dict values $fences]]
+foreach lower [lrange $ordered 0 end-1] upper [lrange $ordered 1 end] {
+    lassign $lower ax0 ay0 ax1 ay1
+    lassign $upper bx0 by0 bx1 by1
+    if {$by0 > $ay1} { lappend channels [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0] }
 }
 
 #------------------------------------------------------------------------------
@@ -184,7 +190,7 @@ foreach inst [$block getInsts] {
                 }
             }
         }
-        if {$member ne "" && ![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $type]} {
+        if {$member ne "" && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $type]} {
             set problem "was added to group $member but is a $type"
         } elseif {!$from_port && $member ne $driver_group} {
             set problem "was added to group '$member' but its driver is in group '$driver_group'"

@@ -57,9 +57,14 @@ puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um
 # Replica stripes
 #------------------------------------------------------------------------------
 
-# Three stripes of equal width across the core, parted by two keep-out
-# channels. The stripes' height gives them the same density as the common
-# bands above and below, which take the rest of the logic.
+# Three stripes of equal height stacked north to south, parted by two
+# keep-out channels of whole rows. Voter nets between the stripes then run
+# north-south on met2 and met4, the two layers with room across a fence.
+# The common logic takes a band along the north edge, a band along the south
+# edge and a column at the inner end that joins them, so common paths
+# between the bands get repeaters and never cross a fence. The bands and the
+# column are sized to hold the common logic at about the stripes' density,
+# and rows left over go to the north band.
 set members {}
 set replica_area 0.0
 foreach replica $replicas {
@@ -74,72 +79,69 @@ foreach replica $replicas {
 set common_area [expr {$cell_area - [area_um2 [concat {*}[dict values $members]]]}]
 
 set stripes  [llength $replicas]
-set channel  [snap_up $channel_um $kit_site_width]
-set stripe_w [expr {floor(($core_w - ($stripes - 1) * $channel) / $stripes / $kit_site_width) * $kit_site_width}]
-set stripe_h [expr {$replica_area * $core_w * $core_h / ($common_area * $stripe_w + $replica_area * $core_w)}]
-set stripe_h [snap_up $stripe_h $kit_row_height]
-set bands_h  [expr {$core_h - $stripe_h}]
-set south_h  [snap [expr {$bands_h * (1.0 - $north_band_share)}] $kit_row_height]
-set stripe_y0 [expr {$margin_y + $south_h}]
-set stripe_y1 [expr {$stripe_y0 + $stripe_h}]
+set channel  [snap_up $channel_um $kit_row_height]
+set column_w [snap_up $column_um [expr {2 * $kit_site_width}]]
+set stripe_w [expr {$core_w - $column_w}]
+set band_h   [expr {$band_rows * $kit_row_height}]
+set stripe_rows [expr {int(floor(($core_h - 2 * $band_h - ($stripes - 1) * $channel) / $stripes / $kit_row_height + 1e-6))}]
+set stripe_h [expr {$stripe_rows * $kit_row_height}]
+set south_h  $band_h
+set north_h  [expr {$core_h - $south_h - $stripes * $stripe_h - ($stripes - 1) * $channel}]
+set stripes_x0 $margin_x
+set stripes_x1 [expr {$margin_x + $stripe_w}]
+set stripes_y0 [expr {$margin_y + $south_h}]
+set stripes_y1 [expr {$stripes_y0 + $stripes * $stripe_h + ($stripes - 1) * $channel}]
 
+# u_rep0 takes the north stripe
 set channels {}
 set index 0
 foreach replica $replicas {
-    set x0 [expr {$margin_x + $index * ($stripe_w + $channel)}]
-    set last [expr {$index == $stripes - 1}]
-    set x1 [expr {$last ? $margin_x + $core_w : $x0 + $stripe_w}]
+    set y1 [expr {$stripes_y1 - $index * ($stripe_h + $channel)}]
+    set y0 [expr {$y1 - $stripe_h}]
     set region [odb::dbRegion_create $block ${replica}_fence]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [to_dbu $x0] [to_dbu $stripe_y0] [to_dbu $x1] [to_dbu $stripe_y1]
+    odb::dbBox_create $region [to_dbu $stripes_x0] [to_dbu $y0] [to_dbu $stripes_x1] [to_dbu $y1]
     set group [odb::dbGroup_create $region $replica]
     foreach inst [dict get $members $replica] { $group addInst $inst }
     puts [format "floorplan: %s fence %.2f %.2f %.2f %.2f, %d cells, density %.1f%%" $replica \
-        $x0 $stripe_y0 $x1 $stripe_y1 [llength [dict get $members $replica]] \
-        [expr {100.0 * [area_um2 [dict get $members $replica]] / (($x1 - $x0) * $stripe_h)}]]
+        $stripes_x0 $y0 $stripes_x1 $y1 [llength [dict get $members $replica]] \
+        [expr {100.0 * [area_um2 [dict get $members $replica]] / ($stripe_w * $stripe_h)}]]
 
-    if {!$last} {
-        set channel_x0 [expr {$x0 + $stripe_w}]
-        set channel_x1 [expr {$channel_x0 + $channel}]
-        odb::dbBlockage_create $block [to_dbu $channel_x0] [to_dbu $stripe_y0] [to_dbu $channel_x1] [to_dbu $stripe_y1]
-        lappend channels [to_dbu $channel_x0] [to_dbu $channel_x1]
-        puts [format "floorplan: keep-out channel %.2f %.2f %.2f %.2f" $channel_x0 $stripe_y0 $channel_x1 $stripe_y1]
+    if {$index < $stripes - 1} {
+        set channel_y1 $y0
+        set channel_y0 [expr {$y0 - $channel}]
+        odb::dbBlockage_create $block [to_dbu $stripes_x0] [to_dbu $channel_y0] [to_dbu $stripes_x1] [to_dbu $channel_y1]
+        lappend channels [to_dbu $channel_y0] [to_dbu $channel_y1]
+        puts [format "floorplan: keep-out channel %.2f %.2f %.2f %.2f" $stripes_x0 $channel_y0 $stripes_x1 $channel_y1]
     }
     incr index
 }
 
-set band_density [expr {100.0 * $common_area / ($core_w * ($core_h - $stripe_h))}]
-puts [format "floorplan: common bands %.2f um south, %.2f um north, density %.1f%%" \
-    $south_h [expr {$core_h - $south_h - $stripe_h}] $band_density]
+set common_free [expr {$core_w * $core_h - $stripes * $stripe_w * $stripe_h - ($stripes - 1) * $stripe_w * $channel}]
+puts [format "floorplan: common bands %.2f um south, %.2f um north, column %.2f um, density %.1f%%" \
+    $south_h $north_h $column_w [expr {100.0 * $common_area / $common_free}]]
 
 #------------------------------------------------------------------------------
 # Rows and taps
 #------------------------------------------------------------------------------
 
-# Rows beside the stripes are cut at the channels, so that no tap or cell
-# can be placed in them.
-set site_dbu [to_dbu $kit_site_width]
+# Rows in a channel keep only their piece in the common column, so that no
+# tap or cell can be placed in the channel.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < [to_dbu $stripe_y0] || [$box yMax] > [to_dbu $stripe_y1]} continue
+    set inside 0
+    foreach {channel_y0 channel_y1} $channels {
+        if {[$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} { set inside 1 }
+    }
+    if {!$inside} continue
     set name   [$row getName]
     set site   [$row getSite]
     set orient [$row getOrient]
     set y      [$box yMin]
-    set starts [list [$box xMin]]
-    set ends   {}
-    foreach {channel_x0 channel_x1} $channels {
-        lappend ends $channel_x0
-        lappend starts $channel_x1
-    }
-    lappend ends [$box xMax]
+    set start  [to_dbu $stripes_x1]
     odb::dbRow_destroy $row
-    set part 0
-    foreach start $starts end $ends {
-        odb::dbRow_create $block ${name}_$part $site $start $y $orient HORIZONTAL \
-            [expr {($end - $start) / $site_dbu}] $site_dbu
-        incr part
-    }
+    odb::dbRow_create $block ${name}_column $site $start $y $orient HORIZONTAL \
+        [expr {([$box xMax] - $start) / [to_dbu $kit_site_width]}] [to_dbu $kit_site_width]
 }
 
 tapcell -distance 14 -tapcell_master $kit_tap_cell

@@ -29,9 +29,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -unique_paths_to
 # Repair on routed wire lengths
 #------------------------------------------------------------------------------
 
-# Nets between the north and south bands run over a fence height of wire,
-# which the placement estimate undercounts, so slew and timing are repaired
-# again on the global routes.
+# Voter nets run over a stripe height of wire, which the placement estimate
+# undercounts, so slew and timing are repaired again on the global routes.
 set before [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
@@ -47,9 +46,9 @@ global_route -end_incremental -congestion_iterations 30 -allow_congestion \
 # Reports
 #------------------------------------------------------------------------------
 
-# Antennas are repaired after detailed routing only. Repair here reroutes
-# every touched net through the congested middle fence, which did not end
-# in 17 minutes.
+# Antennas are repaired after detailed routing. Diodes inserted here need an
+# incremental global route without overflow, which failed on the lane with
+# GRT-0232 after 185 diodes in run L4.
 estimate_parasitics -global_routing
 report_cells global_route
 report_slacks global_route {slow fast}

@@ -24,8 +24,9 @@ set utilization       [setting LANE_UTILIZATION 0.50]
 set aspect            [setting LANE_ASPECT 1.5]
 set core_margin_um    [setting LANE_CORE_MARGIN_UM 5.44]
 set channel_um        [setting LANE_CHANNEL_UM 20.0]
+set column_um         [setting LANE_COLUMN_UM 20.0]
+set band_rows         [setting LANE_BAND_ROWS 4]
 set replicas          {u_rep0 u_rep1 u_rep2}
-set north_band_share  [setting LANE_NORTH_BAND_SHARE 0.5]
 set top_layer         met4
 set pin_layer_h       met3
 set pin_layer_v       met2
