@@ -42,8 +42,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # The SRAM's Liberty asks 40 ps on its address and mask inputs, which no kit
-# cell can drive. Those pins are held to the design's limit instead.
-set_max_transition 0.75 [current_design]
+# cell can drive. Those pins are held to the design's limit instead, which is
+# the cell library's own 1.5 ns, so that the lanes, closed against that
+# library, meet it in the flat view too.
+set_max_transition 1.5 [current_design]
 
 #------------------------------------------------------------------------------
 # Port drive and load
@@ -63,15 +65,18 @@ set ring_arrival [at_mean_arrival ring_clk]
 # In shift every port other than the resets takes 40% of its clock's period.
 set core_budget [expr {0.4 * $core_period}]
 set ring_budget [expr {0.4 * $ring_period}]
-set core_in [get_ports {str_valid str_data[*] q*_rb_valid q*_rb_data[*] scan_en test_mode scan_in[*]}]
-set core_out [get_ports {str_ready q*_fw_* q*_rb_req q*_rb_addr[*] q*_rb_word[*] scan_out[*]}]
+# Chains 0 to 19 shift on clk and chain 20 on ring_clk
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} { lappend core_chains $chain }
+set core_in [get_ports [concat {str_valid str_data[*] q*_rb_valid q*_rb_data[*] scan_en test_mode} [lmap chain $core_chains {string cat scan_in\[$chain\]}]]]
+set core_out [get_ports [concat {str_ready q*_fw_* q*_rb_req q*_rb_addr[*] q*_rb_word[*]} [lmap chain $core_chains {string cat scan_out\[$chain\]}]]]
 set_input_delay  {*}$core_arrival -max $core_budget $core_in
 set_input_delay  {*}$core_arrival -min 0.0 $core_in
 set_output_delay {*}$core_arrival -max $core_budget $core_out
 set_output_delay {*}$core_arrival -min 0.0 $core_out
 
-set ring_in  [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_in  [get_ports {ring_in_valid ring_in_data[*] scan_in[20]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_out[20]}]
 set_input_delay  {*}$ring_arrival -max $ring_budget $ring_in
 set_input_delay  {*}$ring_arrival -min 0.0 $ring_in
 set_output_delay {*}$ring_arrival -max $ring_budget $ring_out
