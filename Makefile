@@ -194,3 +194,4 @@ include flow/checks.mk
 include flow/cfg_lane_back.mk
 include flow/upland_cfg_back.mk
 include flow/checks_flat.mk
+include flow/checks_power.mk

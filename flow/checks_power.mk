@@ -1,0 +1,18 @@
+#==============================================================================
+# checks_power.mk : idle to sustained power ratio
+#==============================================================================
+
+IDLE_POWER_TOP_DB  ?= $(TOP_BUILD)/final.odb
+IDLE_POWER_LANE_DB ?= $(LANE_BUILD)/final.odb
+
+.PHONY: check-idle-power check-idle-power-bad
+
+# The check reads the databases as they stand and never builds them; the
+# script fails on a missing one.
+check-idle-power:
+	scripts/idle_power.sh --out build/idle_power/run \
+	  --top-database $(IDLE_POWER_TOP_DB) --lane-database $(IDLE_POWER_LANE_DB)
+
+# The check must fail on an idle window whose lanes keep their clock.
+check-idle-power-bad:
+	tests/cases/idle_power_bad/run.sh $(IDLE_POWER_TOP_DB) $(IDLE_POWER_LANE_DB)
