@@ -195,3 +195,4 @@ include flow/cfg_lane_back.mk
 include flow/upland_cfg_back.mk
 include flow/checks_flat.mk
 include flow/checks_power.mk
+include flow/checks_scan.mk
