@@ -6,7 +6,7 @@ TOP_BUILD    := build/upland_cfg
 TOP_FLOW     := flow/upland_cfg
 TOP_VIEWS    := $(TOP_BUILD)/views
 TOP_STAMPS   := $(TOP_BUILD)/stamps
-TOP_OPENROAD := openroad -threads 4 -no_init -exit
+TOP_OPENROAD := openroad -threads 6 -no_init -exit
 TOP_PYTHON   := python3
 KIT_SRAM     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -17,9 +17,11 @@ TOP_JSON     ?= designs/upland_cfg.json
 TOP_RTL      := $(shell $(TOP_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON) 2>/dev/null)
 
 # The lane enters as the abstract and timing views of the lane flow's placed
-# database. LANE_VIEWS=planned gives the planned outline and pins instead.
+# database. LANE_VIEWS=planned gives the planned outline and pins instead,
+# and LANE_VIEWS=final the views that the lane flow writes to build/cfg_lane/views.
 LANE_DB      ?= build/cfg_lane/placed.odb
 LANE_VIEWS   ?= abstract
+LANE_FINAL   := build/cfg_lane/views
 
 # Floorplan settings that a run may override, such as a check's bad input
 TOP_FLOORPLAN_VARS := $(foreach name,$(filter TOP_FP_%,$(.VARIABLES)),$(name)=$($(name)))
@@ -28,7 +30,7 @@ export TOP_BUILD TOP_VIEWS TOP_FLOORPLAN_VARS
 $(foreach name,$(filter TOP_FP_%,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-early top-check-floorplan \
-        top-check-floorplan-bad ci-top top-clean top-always
+        top-check-floorplan-bad top-check-scan top-check-scan-bad ci-top top-clean top-always
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -51,7 +53,8 @@ top-always:
 #------------------------------------------------------------------------------
 
 $(eval $(call top_stamp,views,$(TOP_FLOW)/kit_views.sh $(TOP_FLOW)/lane_standin.tcl $(TOP_FLOW)/lane_views.tcl \
-  $(TOP_FLOW)/setup.tcl $(if $(filter abstract,$(LANE_VIEWS)),$(LANE_DB) constraints/cfg_lane.sdc),$(LANE_VIEWS)))
+  $(TOP_FLOW)/setup.tcl $(if $(filter abstract,$(LANE_VIEWS)),$(LANE_DB) constraints/cfg_lane.sdc) \
+  $(if $(filter final,$(LANE_VIEWS)),$(wildcard $(LANE_FINAL)/cfg_lane.lef $(LANE_FINAL)/cfg_lane_*.lib)),$(LANE_VIEWS)))
 
 $(TOP_VIEWS)/done: $(TOP_STAMPS)/views.md5
 	@mkdir -p $(TOP_VIEWS)
@@ -61,6 +64,10 @@ ifeq ($(LANE_VIEWS),abstract)
 	  LANE_DB=$(LANE_DB) LANE_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/lane_views.tcl \
 	    > $(TOP_VIEWS)/lane_views_$$corner.log 2>&1 || exit 1; \
 	done
+else ifeq ($(LANE_VIEWS),final)
+	@mkdir -p $(TOP_VIEWS)/lane
+	cp $(LANE_FINAL)/cfg_lane.lef $(LANE_FINAL)/cfg_lane_ss_100C_1v60.lib $(LANE_FINAL)/cfg_lane_tt_025C_1v80.lib \
+	  $(LANE_FINAL)/cfg_lane_ff_n40C_1v95.lib $(TOP_VIEWS)/lane/
 else
 	tclsh $(TOP_FLOW)/lane_standin.tcl $(TOP_VIEWS)/lane
 endif
@@ -99,7 +106,7 @@ TOP_IMAGE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd
 $(eval $(call top_stamp,scan,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_BUILD)/synth.v $(TOP_VIEWS)/done,))
 $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_BUILD)/scan.odb,$(TOP_FLOORPLAN_VARS)))
 $(eval $(call top_stamp,pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floorplan.odb,))
-$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/image.py $(TOP_BUILD)/pdn.odb constraints/upland_cfg.sdc,))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/image.py $(TOP_BUILD)/pdn.odb constraints/upland_cfg.sdc,))
 
 $(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.md5 $(TOP_BUILD)/synth.v $(TOP_VIEWS)/done
 	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/scan.log 2>&1 || { tail -20 $(TOP_BUILD)/scan.log; exit 1; }
@@ -115,7 +122,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_STAMPS)/pdn.md5 $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.md5 $(TOP_BUILD)/pdn.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
-	grep '^place:' $(TOP_BUILD)/place.log
+	grep '^place:\|^chains:' $(TOP_BUILD)/place.log
 	klayout -zz -r $(TOP_FLOW)/image.py -rd def_path=$(TOP_BUILD)/placed.def -rd png_path=$(TOP_BUILD)/placed.png \
 	  -rd lef_paths=$(subst $(TOP_SPACE),$(TOP_COMMA),$(abspath $(TOP_IMAGE_LEFS))) > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
@@ -148,6 +155,19 @@ top-check-floorplan-bad: $(TOP_BUILD)/scan.odb
 	  echo "check_floorplan_top passed a floorplan with bank 0 in N"; exit 1; \
 	else grep '^check_floorplan_top:' $(TOP_BUILD)/bad/check_floorplan.log; \
 	  echo "check_floorplan_top failed the bad floorplan, as it must"; fi
+
+# Chain lengths and scan inputs of a database, placed.odb unless given
+TOP_SCAN_DB ?= $(TOP_BUILD)/placed.odb
+top-check-scan: $(TOP_SCAN_DB)
+	TOP_DB=$(TOP_SCAN_DB) $(TOP_OPENROAD) $(TOP_FLOW)/scan_chains.tcl > $(TOP_BUILD)/scan_chains.log 2>&1; \
+	  status=$$?; grep '^scan_chains:' $(TOP_BUILD)/scan_chains.log; exit $$status
+
+# The check must fail on the database before the chains are stitched.
+top-check-scan-bad: $(TOP_BUILD)/scan.odb
+	@if TOP_DB=$(TOP_BUILD)/scan.odb $(TOP_OPENROAD) $(TOP_FLOW)/scan_chains.tcl > $(TOP_BUILD)/scan_chains_bad.log 2>&1; then \
+	  grep '^scan_chains:' $(TOP_BUILD)/scan_chains_bad.log; echo "scan_chains passed the unstitched database"; exit 1; \
+	else grep '^scan_chains:' $(TOP_BUILD)/scan_chains_bad.log | tail -8; \
+	  echo "scan_chains failed the unstitched database, as it must"; fi
 
 ci-top: top-synth top-early
 

@@ -2,7 +2,7 @@
 # upland_cfg_back.mk : top clock tree, routing, GDS and sign-off
 #==============================================================================
 
-TOP_BACK_OPENROAD := openroad -threads 4 -no_init -exit
+TOP_BACK_OPENROAD := openroad -threads 6 -no_init -exit
 TOP_SIGNOFF_OUT   ?= build/signoff/upland_cfg
 TOP_LANE_GDS      := build/cfg_lane/final.gds
 TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
@@ -12,7 +12,7 @@ TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
 TOP_LANE_VIEWS    := $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib),build/cfg_lane/views,$(TOP_VIEWS))
 export TOP_LANE_VIEWS
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-signoff
+.PHONY: top-cts top-groute top-route top-final top-gds top-eco top-clock-slew top-signoff
 
 # $(call top_back_openroad,SCRIPT,STAGE): a stage in its own session and log
 define top_back_openroad
@@ -57,6 +57,31 @@ top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
+
+#------------------------------------------------------------------------------
+# Repair on sign-off's parasitics
+#------------------------------------------------------------------------------
+
+# The flow's estimates missed the stream path by 0.3 ns against sign-off's
+# extraction. A round of repair reads sign-off's parasitics of final.odb,
+# as in make top-eco TOP_SPEF_DIR=build/signoff/RUN/parasitics, and writes
+# eco/final.odb, which then replaces final.odb by hand.
+top-eco: $(TOP_BUILD)/final.odb
+	@test -n "$(TOP_SPEF_DIR)" || { echo "eco: give TOP_SPEF_DIR"; exit 1; }
+	TOP_SPEF_DIR=$(TOP_SPEF_DIR) $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+	@grep '^eco:' $(TOP_BUILD)/eco.log
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+# Clock pin slew at the typical corner, on cts.odb unless given
+TOP_SLEW_DB ?= $(TOP_BUILD)/cts.odb
+top-clock-slew: $(TOP_SLEW_DB)
+	TOP_DB=$(TOP_SLEW_DB) $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clock_slew.tcl > $(TOP_BUILD)/clock_slew.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/clock_slew.log; exit 1; }
+	@grep '^clock_slew:' $(TOP_BUILD)/clock_slew.log
 
 #------------------------------------------------------------------------------
 # Sign-off

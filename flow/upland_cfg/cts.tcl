@@ -128,9 +128,13 @@ legalize
 # Clock trees
 #------------------------------------------------------------------------------
 
+# Sign-off holds clock pins to 150 ps at the typical corner. Leaf clusters
+# of at most 10 sinks within 60 um behind a clkbuf_8 meet it, where the
+# default clusters behind a clkbuf_4 reached 200 to 400 ps.
 clock_tree_synthesis -clk_nets $clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -apply_ndr none -dont_use_dummy_load
 global_connect
 legalize
 
@@ -244,6 +248,72 @@ proc centre {pins} {
     return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
 }
 
+# Each lane root gate drives several hundred microns of wire to its lane's
+# clock pin. A clkbuf_16 beside the gate and another 8 um outside the lane
+# pin keep the slew at the pin under 150 ps at the typical corner.
+foreach index {0 1 2 3} lane {u_lane_nw u_lane_ne u_lane_sw u_lane_se} {
+    set gate [$block findInst u_cg_lane$index/u_cell]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_pins u_cg_lane$index/u_cell/GCLK]] \
+        -location [location_of $gate] -buffer_name clk_lane_driver_$index -net_name clk_lane_driver_${index}_net
+    set pin [[$block findInst $lane] findITerm clk]
+    set box [$pin getBBox]
+    set outward [expr {[$box yMin] <= [[[$block findInst $lane] getBBox] yMin] ? -8.0 : 8.0}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_pins $lane/clk]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + $outward}]] \
+        -buffer_name clk_lane_pin_$index -net_name clk_lane_pin_${index}_net
+}
+
+# An SRAM gate's clock runs to the macro's pin, which for port 0 lies on the
+# bank's outer edge, up to 800 um away. A clkbuf_16 beside the gate drives
+# it, and the delay cells that balance the pin go beside the pin after it.
+foreach bank {0 1 2 3} {
+    foreach gate {rd wr} {
+        set name u_cg_sram_$gate$bank
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_pins $name/u_cell/GCLK]] \
+            -location [location_of [$block findInst $name/u_cell]] -buffer_name clk_sram_driver_$gate$bank \
+            -net_name clk_sram_driver_$gate${bank}_net
+    }
+}
+
+# The tree leaves some sparse flops, such as the request registers along
+# the spine, on leaves that span several hundred microns, where a clkbuf_8
+# misses 150 ps. Such a leaf is cut into 120 um tiles, each behind a
+# clkbuf_8 of its own at its centre.
+set tile [expr {round(120.0 * $dbu)}]
+set wide {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![string match *__sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$leaf || [llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 200.0 * $dbu} { lappend wide [$net getName] }
+}
+set tiled 0
+foreach name $wide {
+    set tiles {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $pin
+    }
+    if {[dict size $tiles] < 2} continue
+    dict for {key pins} $tiles {
+        incr tiled
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $name] -load_pins $pins \
+            -location [centre $pins] -buffer_name clk_tile_$tiled -net_name clk_tile_${tiled}_net
+    }
+}
+puts "cts: [llength $wide] leaves over 200 um, $tiled tile buffers"
+estimate_parasitics -placement
+
 set target [expr {[lane_arrival] + $insertion}]
 set tolerance 0.15
 puts [format "cts: balance target %.3f ns, the lanes' flops" $target]
@@ -289,7 +359,7 @@ proc driver_input {pin} {
     return [get_pins -of_objects [get_cells -of_objects $output] -filter "direction == input"]
 }
 
-# An early leaf first gets a clkbuf_4 beside its flops, which keeps their
+# An early leaf first gets a clkbuf_8 beside its flops, which keeps their
 # clock slew, and then one delay cell a round ahead of that buffer. Late
 # leaves are left as they are.
 set heads {}
@@ -304,7 +374,7 @@ for {set round 1} {$round <= 8} {incr round} {
             add_ahead [driver_input $flop] [chain_cell $deficit] [location_of $driver]
         } else {
             incr added
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $flop] \
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets -of_objects $flop] \
                 -location [centre $pins] -buffer_name clk_balance_$added -net_name clk_balance_${added}_net
             dict set heads [[driver_of $flop] getName] 1
         }

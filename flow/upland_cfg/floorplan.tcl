@@ -25,16 +25,17 @@ set lane_height [um [$lane_master_db getHeight]]
 set bank_width [um [$bank_master_db getWidth]]
 set bank_height [um [$bank_master_db getHeight]]
 
-set spine_um    [setting TOP_FP_SPINE_UM 200.0]
+set spine_um    [setting TOP_FP_SPINE_UM 320.0]
 set hub_um      [setting TOP_FP_HUB_UM 140.0]
 set lane_gap_um [setting TOP_FP_LANE_GAP_UM 20.24]
-set channel_um  [setting TOP_FP_CHANNEL_UM 40.0]
-set side_um     [setting TOP_FP_SIDE_UM 30.0]
+set channel_um  [setting TOP_FP_CHANNEL_UM 120.0]
+set side_um     [setting TOP_FP_SIDE_UM 50.0]
 set halo_um     [setting TOP_FP_HALO_UM 2.0]
 
-# Six rows between the die edge and each lane row hold the quadrant port
-# buffers and leave room for a pair of met5 straps.
-set edge_rows [setting TOP_FP_EDGE_ROWS 6]
+# Ten rows between the die edge and each lane row hold the quadrant port
+# buffers and leave room for met5 straps of both nets. With six, global
+# routing overflowed among the buffers.
+set edge_rows [setting TOP_FP_EDGE_ROWS 10]
 set edge_um [expr {$edge_rows * $kit_row_height}]
 
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the router
@@ -169,14 +170,17 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 # Spine tracks
 #------------------------------------------------------------------------------
 
-# A spine carries the bank and sequencer nets of the two lanes of its row to
-# the hub, and the read address nets of the two banks beside it, on met2 and
-# met4 only.
+# A spine carries every net from the inner ends of the two lanes of its row
+# to the hub (all but in_data, which comes from the west edge), and the read
+# address nets of the two banks beside it, on met2 and met4 only. The side
+# channels carry the port-0 nets of the banks from the hub. What the logic
+# placed in the spine routes locally must fit in the rest.
 set spine_x0 [expr {$left_bank_x + $bank_width}]
 set spine_x1 $right_bank_x
 set spine_width [expr {$spine_x1 - $spine_x0}]
-set crossbar_pins {gl_* ctl_* sts_*}
+set crossbar_pins {gl_* ctl_* sts_* in_valid in_room scan_* clk rst_n test_mode}
 set bank_pins {addr1* csb1}
+set port0_pins {addr0* csb0 web0 clk0 din0* dout0* wmask0*}
 
 proc net_count {insts patterns} {
     set nets {}
@@ -208,6 +212,97 @@ foreach {row lanes banks} $spine_rows {
     lappend spine_report $row $nets $share
     puts [format "floorplan: %s spine %.2f um, %d nets on %d free met2/met4 tracks (%.1f%%)" $row $spine_width $nets $free_tracks $share]
     if {$share >= 60.0} { error "floorplan: the $row spine is $share% full, over 60%" }
+}
+
+set side_width $left_bank_x
+set side_tracks [expr {int($side_width / $met2_pitch) + int($side_width / $met4_pitch) \
+    - 2 * int(ceil($side_width / $strap_pitch)) * int(ceil(($strap_width + 0.3) / $met4_pitch + 1))}]
+set side_nets [net_count {u_bank0/u_sram} $port0_pins]
+set side_share [expr {100.0 * $side_nets / $side_tracks}]
+puts [format "floorplan: side channel %.2f um, %d port-0 nets of a bank on %d free met2/met4 tracks (%.1f%%)" \
+    $side_width $side_nets $side_tracks $side_share]
+if {$side_share >= 60.0} { error "floorplan: the side channel is $side_share% full, over 60%" }
+
+#------------------------------------------------------------------------------
+# Channel tracks
+#------------------------------------------------------------------------------
+
+# A channel carries sideways every lane pin of its row that lies beside the
+# spine rather than over it, the stream from the west edge to the lanes'
+# in_data pins, and the nets of the port-0 pins that face it, from the side
+# channel. The count is the most nets that cross one vertical line in it.
+# Pins hold met1 around the taps and repair buffers in the channel rows, so
+# half of the free met1 tracks are counted (6 of 8 in a row, clear of the
+# rails), with met3 and the met5 tracks between the straps.
+set met3_pitch 0.68
+set met1_share [expr {0.5 * 6.0 / 8.0 / 0.34}]
+set met5_share [expr {1.0 / 6.8}]
+set tracks_per_um [expr {1.0 / $met3_pitch + $met1_share + $met5_share}]
+
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc channel_demand {lanes banks stream_pattern} {
+    global spine_x0 spine_x1
+    set spans {}
+    foreach name $lanes {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![regexp {^(gl_|ctl_|sts_|in_)} $pin]} continue
+            set x [pin_x $iterm]
+            if {$x < $spine_x0} { lappend spans [list $x $spine_x0] }
+            if {$x > $spine_x1} { lappend spans [list $spine_x1 $x] }
+        }
+    }
+    foreach name [ports {*}$stream_pattern] {
+        foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+            if {[string match u_lane_* [[$iterm getInst] getName]]} { lappend spans [list 0.0 [pin_x $iterm]] }
+        }
+    }
+    foreach {name side} $banks {
+        set inst [$::block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![regexp {^(din0|dout0|wmask0|addr0)} [[$iterm getMTerm] getName]]} continue
+            set box [$iterm getBBox]
+            set ibox [$inst getBBox]
+            if {[$box yMax] < [$ibox yMax] && [$box yMin] > [$ibox yMin]} continue
+            set x [pin_x $iterm]
+            lappend spans [expr {$side eq "west" ? [list [um [$ibox xMin]] $x] : [list $x [um [$ibox xMax]]]}]
+        }
+    }
+    set worst 0
+    set worst_x 0
+    foreach span $spans {
+        foreach edge $span {
+            set x [expr {$edge + 0.1}]
+            set count 0
+            foreach other $spans { if {[lindex $other 0] < $x && $x < [lindex $other 1]} { incr count } }
+            if {$count > $worst} { set worst $count; set worst_x $x }
+        }
+    }
+    return [list $worst $worst_x]
+}
+
+set channel_rows [list \
+    north [expr {$north_lane_y - $high_bank_top}] {u_lane_nw u_lane_ne} {u_bank0/u_sram west u_bank1/u_sram east} \
+        [list {str_data\[[0-9]\]} {str_data\[[1-5][0-9]\]} {str_data\[6[0-3]\]}] \
+    south [expr {$low_bank_y - $south_lane_y - $lane_height}] {u_lane_sw u_lane_se} {u_bank2/u_sram west u_bank3/u_sram east} \
+        [list {str_data\[6[4-9]\]} {str_data\[[7-9][0-9]\]} {str_data\[1[0-2][0-9]\]}]]
+set channel_report {}
+foreach {row height lanes banks stream} $channel_rows {
+    lassign [channel_demand $lanes $banks $stream] nets at_x
+    set tracks [expr {int($height * $tracks_per_um)}]
+    set share [expr {100.0 * $nets / $tracks}]
+    lappend channel_report $row $nets $tracks $share
+    puts [format "floorplan: %s channel %.2f um, %d nets across x = %.1f um on %d tracks (%.1f%%)" \
+        $row $height $nets $at_x $tracks $share]
+    if {$share >= 60.0} { error "floorplan: the $row channel is $share% full, over 60%" }
 }
 
 #------------------------------------------------------------------------------
@@ -242,8 +337,14 @@ foreach {label value} [list \
     "cell area (um2)"         [format %.0f $cell_area] \
     "row utilization (%)"     [format %.1f [expr {100.0 * $cell_area / $row_area}]] \
     "spine free tracks"       $free_tracks \
+    "side channel nets"       $side_nets \
+    "side channel tracks"     $side_tracks \
     "north spine nets"        [lindex $spine_report 1] \
     "south spine nets"        [lindex $spine_report 4] \
+    "north channel nets"      [lindex $channel_report 1] \
+    "north channel tracks"    [lindex $channel_report 2] \
+    "south channel nets"      [lindex $channel_report 5] \
+    "south channel tracks"    [lindex $channel_report 6] \
     ] {
     puts $report [format "%-24s %s" $label $value]
     puts [format "floorplan: %-24s %s" $label $value]

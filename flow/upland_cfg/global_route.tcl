@@ -43,13 +43,14 @@ proc report_slacks {stage} {
 # Global routing
 #------------------------------------------------------------------------------
 
-# The write path crosses from the lanes' inner ends to the banks' outer
-# edges through the channels alone, which are short of horizontal tracks,
-# so the adjustments stay low.
+# With met1 at 0.15, detailed routing stalled at 10,000 markers, most of
+# them met1 shorts. With met1 at 0.5 and met2 at 0.3, the edge bands full
+# of quadrant port buffers overflowed. These lie between.
 set_routing_layers -signal met1-met5 -clock met3-met5
-foreach {layer adjustment} {met1 0.15 met2 0.10 met3 0.05 met4 0.05 met5 0.0} {
+foreach {layer adjustment} [setting TOP_GRT_ADJUSTMENTS {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.0}] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $report_dir/congestion.rpt
 global_route -congestion_iterations [setting TOP_GRT_ITERATIONS 30] -allow_congestion -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 
@@ -88,11 +89,15 @@ report_slacks global_route
 # congested route each repair round reroutes for many minutes, so a run can
 # leave the repair to the routed database (TOP_GRT_ANTENNA_ITERATIONS=0).
 set antenna_iterations [setting TOP_GRT_ANTENNA_ITERATIONS 5]
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 if {$antenna_iterations > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations $antenna_iterations -ratio_margin 30
 }
 global_connect
-set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# Diodes landed beside tie cells inside their padding, so the cells are
+# legalized again before the check.
+detailed_placement
 check_placement -verbose
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 puts "global_route: $antennas antenna violations left after repair"

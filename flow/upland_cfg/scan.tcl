@@ -92,29 +92,7 @@ foreach net [$block getNets] {
 # Chain domains
 #------------------------------------------------------------------------------
 
-# Chains 16 to 19 take the flops on clk, chain 20 those on ring_clk. Each
-# flop's domain follows its clock pin back to a port.
-proc clock_port {pin} {
-    set seen {}
-    while {1} {
-        set net [$pin getNet]
-        if {$net eq "NULL"} { return "" }
-        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq "" || [lsearch $seen $driver] >= 0} { return "" }
-        lappend seen $driver
-        set inst [$driver getInst]
-        set next ""
-        foreach name {CLK A A_N} {
-            set input [$inst findITerm $name]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next $input; break }
-        }
-        if {$next eq ""} { return "" }
-        set pin $next
-    }
-}
-
+# Chains 16 to 19 take the flops on clk, chain 20 those on ring_clk.
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match *__sdf* [[$inst getMaster] getName]]} continue

@@ -16,7 +16,7 @@ set views_dir   [setting TOP_VIEWS $build_dir/views]
 set corner      [setting TOP_CORNER ss_100C_1v60]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set lane_master cfg_lane
-set_thread_count 4
+set_thread_count 6
 
 set corner_lib [dict create \
     ss_100C_1v60 $kit_slow_lib \
@@ -38,6 +38,29 @@ proc read_views {} {
     read_lef $views_dir/$sram_master.lef
     read_lef $views_dir/$lane_master.lef
     read_views_liberty
+}
+
+# The port whose clock reaches a pin, traced back through buffers,
+# inverters and clock gates
+proc clock_port {pin} {
+    set seen {}
+    while {1} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || [lsearch $seen $driver] >= 0} { return "" }
+        lappend seen $driver
+        set inst [$driver getInst]
+        set next ""
+        foreach name {CLK A A_N} {
+            set input [$inst findITerm $name]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next $input; break }
+        }
+        if {$next eq ""} { return "" }
+        set pin $next
+    }
 }
 
 proc stage_done {stage database} {

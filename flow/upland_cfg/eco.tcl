@@ -1,0 +1,137 @@
+#==============================================================================
+# eco.tcl : timing repair of the routed top on extracted parasitics
+#==============================================================================
+
+source flow/upland_cfg/setup.tcl
+
+set sdc_file [setting TOP_SDC constraints/upland_cfg.sdc]
+set lane_views [setting TOP_LANE_VIEWS $views_dir]
+set spef_dir [setting TOP_SPEF_DIR ""]
+set report_dir $build_dir/eco
+file mkdir $report_dir
+set start [clock seconds]
+if {$spef_dir eq ""} { error "eco: TOP_SPEF_DIR names no folder of extracted parasitics" }
+
+read_db [setting TOP_INPUT $build_dir/final.odb]
+
+set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+define_corners {*}[dict keys $corners]
+dict for {scene name} $corners {
+    read_liberty -corner $scene [dict get $corner_lib $name]
+    read_liberty -corner $scene $views_dir/${sram_master}_flow.lib
+    read_liberty -corner $scene $lane_views/${lane_master}_$name.lib
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+kit_wire_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Sign-off's own extraction of the routed top, one file a corner
+dict for {scene name} $corners {
+    read_spef -corner $scene $spef_dir/$name.spef
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc report_slacks {stage} {
+    foreach scene {slow fast} {
+        set handle [sta::find_scene $scene]
+        puts [format "%s: %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns" $stage $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
+    }
+}
+report_slacks eco
+
+#------------------------------------------------------------------------------
+# Repair
+#------------------------------------------------------------------------------
+
+# Each cell's master and place before repair, to find the nets it touches
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+
+# The port-0 nets run from the hub around a bank, up to 1,200 um, and one
+# reached 1.52 ns at the macro pin, which repair_design left. A driver that
+# gives more than 1 ns there becomes a buf_16.
+set upsized 0
+foreach pin [get_pins -quiet {u_bank*/u_sram/din0* u_bank*/u_sram/addr0* u_bank*/u_sram/wmask0* u_bank*/u_sram/csb0 u_bank*/u_sram/web0}] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < 1.0} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![string match *__buf_* [get_property $cell ref_name]]} continue
+    replace_cell $cell sky130_fd_sc_hd__buf_16
+    incr upsized
+}
+puts "eco: $upsized port-0 drivers upsized"
+foreach {layer adjustment} {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
+repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $report_dir/drc.rpt]} {
+    set handle [open $report_dir/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "eco: $markers router violations"
+
+#------------------------------------------------------------------------------
+# Antennas and fill
+#------------------------------------------------------------------------------
+
+report_slacks eco
+set violations [check_antennas -report_file $report_dir/antenna.rpt]
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1
+    set violations [check_antennas -report_file $report_dir/antenna_round$round.rpt]
+}
+puts "eco: $violations antenna violations"
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+set output [setting TOP_OUTPUT $report_dir/final.odb]
+write_def [file rootname $output].def
+write_verilog [file rootname $output].v
+puts "eco: [expr {[clock seconds] - $start}] s"
+stage_done eco $output
