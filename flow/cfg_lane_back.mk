@@ -12,7 +12,7 @@ LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES))),$(name)=$($(name)))
 $(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES)),$(eval export $(name)))
 
-.PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-signoff \
+.PHONY: lane-views-early lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
         lane-separation lane-separation-bad
 
 # $(call lane_back_openroad,SCRIPT,LOG): a stage in its own session, with its log
@@ -29,7 +29,8 @@ endef
 $(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,))
 $(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,))
 $(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_BACK_VARS)))
-$(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/route.odb,$(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb constraints/cfg_lane.sdc,$(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_BACK_VARS)))
 $(eval $(call lane_stamp,gds,$(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def,))
 $(eval $(call lane_stamp,views,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_BUILD)/final.odb constraints/cfg_lane.sdc,))
 
@@ -41,6 +42,9 @@ $(LANE_BUILD)/global_route.odb: $(LANE_STAMPS)/global_route.sha
 
 $(LANE_BUILD)/route.odb: $(LANE_STAMPS)/route.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/route.tcl,route)
+
+$(LANE_BUILD)/eco.odb: $(LANE_STAMPS)/eco.sha
+	$(call lane_back_openroad,$(LANE_FLOW)/eco.tcl,eco)
 
 $(LANE_BUILD)/final.odb: $(LANE_STAMPS)/finish.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/finish.tcl,finish)
@@ -62,9 +66,25 @@ $(LANE_BUILD)/views/cfg_lane.lef: $(LANE_STAMPS)/views.sha
 	  grep '^views:' $(LANE_LOGS)/views_$$corner.log; \
 	done
 
+# Views of the lane after global route, with estimated wires, let the top
+# start ahead of the lane's detailed route. Same outline and pins as the
+# final views.
+$(eval $(call lane_stamp,views_early,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_BUILD)/global_route.odb constraints/cfg_lane.sdc,))
+
+$(LANE_BUILD)/views_early/cfg_lane.lef: $(LANE_STAMPS)/views_early.sha
+	@mkdir -p $(LANE_LOGS) $(LANE_BUILD)/views_early
+	@for corner in $(LANE_VIEW_CORNERS); do \
+	  LANE_VIEW_CORNER=$$corner LANE_VIEW_DB=$(LANE_BUILD)/global_route.odb LANE_VIEW_PARASITICS=estimate \
+	  LANE_VIEW_DIR=$(LANE_BUILD)/views_early $(LANE_BACK_OPENROAD) $(LANE_FLOW)/views.tcl > $(LANE_LOGS)/views_early_$$corner.log 2>&1 \
+	    || { tail -30 $(LANE_LOGS)/views_early_$$corner.log; exit 1; }; \
+	  grep '^views:' $(LANE_LOGS)/views_early_$$corner.log; \
+	done
+
+lane-views-early: $(LANE_BUILD)/views_early/cfg_lane.lef
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-global-route: $(LANE_BUILD)/global_route.odb
 lane-route: $(LANE_BUILD)/route.odb
+lane-eco: $(LANE_BUILD)/eco.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-gds: $(LANE_BUILD)/final.gds
 lane-views: $(LANE_BUILD)/views/cfg_lane.lef

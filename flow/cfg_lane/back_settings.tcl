@@ -35,7 +35,7 @@ set hold_margin_ns     [setting LANE_HOLD_MARGIN_NS 0.10]
 
 set signal_layers      met1-$top_layer
 set clock_layers       met3-$top_layer
-set layer_adjustments  {met1 0.10 met2 0.10 met3 0.05 met4 0.05}
+set layer_adjustments  {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set route_iterations   [setting LANE_ROUTE_ITERATIONS 64]
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin_pct 30

@@ -4,7 +4,7 @@
 
 source flow/cfg_lane/back_settings.tcl
 
-read_stage route {slow fast}
+read_stage eco {slow fast}
 set start [clock seconds]
 file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -31,16 +31,27 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -unique_paths_to
 
 # Voter nets run over a stripe height of wire, which the placement estimate
 # undercounts, so slew and timing are repaired again on the global routes.
+# Legalizing the repair's new cells moves them, so the repair runs again on
+# the rerouted nets.
 set before [instance_names]
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
-puts "global_route: [adopt_new_cells $before] cells from repair"
-global_connect
 global_route -start_incremental
+repair_design
 legalize
-global_route -end_incremental -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin_ns
+    repair_timing -hold -hold_margin $hold_margin_ns
+    puts "global_route: round $round, [adopt_new_cells $before] cells from repair"
+    set before [instance_names]
+    global_connect
+    legalize
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    report_slacks global_route_round_$round {slow fast}
+}
 
 #------------------------------------------------------------------------------
 # Reports

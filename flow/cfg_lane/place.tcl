@@ -120,7 +120,11 @@ foreach bterm [$block getBTerms] {
 
 # The placer's timing repair adds buffers that join no group.
 set before [instance_names]
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+if {$place_routability} {
+    global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+} else {
+    global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+}
 puts "place: [adopt_new_cells $before] cells from timing-driven placement"
 
 #------------------------------------------------------------------------------

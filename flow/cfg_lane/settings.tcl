@@ -63,6 +63,7 @@ set stripe_pitch   [setting LANE_STRIPE_PITCH_UM 27.2]
 #------------------------------------------------------------------------------
 
 set place_density  [setting LANE_PLACE_DENSITY 0.60]
+set place_routability [setting LANE_PLACE_ROUTABILITY 0]
 set branch_buffer  sky130_fd_sc_hd__buf_4
 set port_buffer    sky130_fd_sc_hd__buf_4
 set sdc_file       [setting LANE_SDC constraints/cfg_lane.sdc]

@@ -5,10 +5,10 @@
 source flow/cfg_lane/back_settings.tcl
 
 set corner   [setting LANE_VIEW_CORNER slow]
-set view_dir $build_dir/views
+set view_dir [setting LANE_VIEW_DIR $build_dir/views]
 file mkdir $view_dir
 
-read_db $build_dir/final.odb
+read_db [setting LANE_VIEW_DB $build_dir/final.odb]
 read_liberty [dict get $corner_libs $corner]
 
 # A driving cell on the ports would be counted into every arc of the model,
@@ -28,8 +28,15 @@ set ::env(LANE_MODE) func
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# Views written ahead of routing, from the clock tree's database, rest on
+# estimated wires.
+if {[setting LANE_VIEW_PARASITICS extract] eq "estimate"} {
+    kit_wire_rc
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+}
 
 set name [dict get $corner_names $corner]
 write_timing_model -library_name cfg_lane_$name -cell_name $design $view_dir/cfg_lane_$name.lib
