@@ -9,8 +9,8 @@ LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
 # Settings that a run may override on make's command line, such as a short
 # detailed route (LANE_ROUTE_ITERATIONS=3)
-LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES))),$(name)=$($(name)))
-$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS,$(.VARIABLES)),$(eval export $(name)))
+LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO,$(.VARIABLES))),$(name)=$($(name)))
+$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-views-early lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
         lane-separation lane-separation-bad

@@ -21,11 +21,13 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/upland_cfg/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# The top is placed with the flow's antenna copy of the lane's LEF, and timed
+# with the routed lane's own views.
 [[macro]]
 name = "cfg_lane"
 lef  = "build/upland_cfg/views/cfg_lane.lef"
 gds  = "build/cfg_lane/final.gds"
-lib  = { slow = "build/upland_cfg/views/cfg_lane_ss_100C_1v60.lib", typical = "build/upland_cfg/views/cfg_lane_tt_025C_1v80.lib", fast = "build/upland_cfg/views/cfg_lane_ff_n40C_1v95.lib" }
+lib  = { slow = "build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib", typical = "build/cfg_lane/views/cfg_lane_tt_025C_1v80.lib", fast = "build/cfg_lane/views/cfg_lane_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
 name   = ["u_bank*/u_sram/addr0*", "u_bank*/u_sram/addr1*", "u_bank*/u_sram/wmask0*"]
@@ -42,598 +44,708 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 # here whenever the grid changes.
 [power]
 sources.VPWR = [
+    ["met5", 0.80, 2376.60],
+    ["met5", 1785.38, 2376.60],
+    ["met5", 0.80, 2363.00],
+    ["met5", 1785.38, 2363.00],
+    ["met5", 0.80, 2349.40],
+    ["met5", 1785.38, 2349.40],
+    ["met5", 0.80, 2335.80],
+    ["met5", 1785.38, 2335.80],
+    ["met5", 0.80, 2322.20],
+    ["met5", 1785.38, 2322.20],
+    ["met5", 0.80, 2308.60],
+    ["met5", 1785.38, 2308.60],
+    ["met5", 0.80, 2295.00],
+    ["met5", 1785.38, 2295.00],
+    ["met5", 0.80, 2281.40],
+    ["met5", 1785.38, 2281.40],
+    ["met5", 0.80, 2267.80],
+    ["met5", 1785.38, 2267.80],
+    ["met5", 0.80, 2254.20],
+    ["met5", 1785.38, 2254.20],
+    ["met5", 0.80, 2240.60],
+    ["met5", 1785.38, 2240.60],
+    ["met5", 0.80, 2227.00],
+    ["met5", 1785.38, 2227.00],
+    ["met5", 0.80, 2213.40],
+    ["met5", 1785.38, 2213.40],
+    ["met5", 0.80, 2199.80],
+    ["met5", 1785.38, 2199.80],
+    ["met5", 0.80, 2186.20],
+    ["met5", 1785.38, 2186.20],
+    ["met5", 0.80, 2172.60],
+    ["met5", 1785.38, 2172.60],
+    ["met5", 0.80, 2159.00],
+    ["met5", 1785.38, 2159.00],
+    ["met5", 0.80, 2145.40],
+    ["met5", 1785.38, 2145.40],
+    ["met5", 0.80, 2131.80],
+    ["met5", 1785.38, 2131.80],
+    ["met5", 0.80, 2118.20],
+    ["met5", 1785.38, 2118.20],
+    ["met5", 0.80, 2104.60],
+    ["met5", 1785.38, 2104.60],
+    ["met5", 0.80, 2091.00],
+    ["met5", 1785.38, 2091.00],
+    ["met5", 0.80, 2077.40],
+    ["met5", 1785.38, 2077.40],
+    ["met5", 0.80, 2063.80],
+    ["met5", 1785.38, 2063.80],
+    ["met5", 0.80, 2050.20],
+    ["met5", 1785.38, 2050.20],
+    ["met5", 0.80, 2036.60],
+    ["met5", 1785.38, 2036.60],
+    ["met5", 0.80, 2023.00],
+    ["met5", 1785.38, 2023.00],
+    ["met5", 0.80, 2009.40],
+    ["met5", 1785.38, 2009.40],
     ["met5", 0.80, 1995.80],
-    ["met5", 1625.30, 1995.80],
+    ["met5", 1785.38, 1995.80],
     ["met5", 0.80, 1982.20],
-    ["met5", 1625.30, 1982.20],
+    ["met5", 1785.38, 1982.20],
     ["met5", 0.80, 1968.60],
-    ["met5", 1625.30, 1968.60],
+    ["met5", 1785.38, 1968.60],
     ["met5", 0.80, 1955.00],
-    ["met5", 1625.30, 1955.00],
+    ["met5", 1785.38, 1955.00],
     ["met5", 0.80, 1941.40],
-    ["met5", 1625.30, 1941.40],
+    ["met5", 1785.38, 1941.40],
     ["met5", 0.80, 1927.80],
-    ["met5", 1625.30, 1927.80],
+    ["met5", 1785.38, 1927.80],
     ["met5", 0.80, 1914.20],
-    ["met5", 1625.30, 1914.20],
+    ["met5", 1785.38, 1914.20],
     ["met5", 0.80, 1900.60],
-    ["met5", 1625.30, 1900.60],
+    ["met5", 1785.38, 1900.60],
     ["met5", 0.80, 1887.00],
-    ["met5", 1625.30, 1887.00],
+    ["met5", 1785.38, 1887.00],
     ["met5", 0.80, 1873.40],
-    ["met5", 1625.30, 1873.40],
+    ["met5", 1785.38, 1873.40],
     ["met5", 0.80, 1859.80],
-    ["met5", 1625.30, 1859.80],
+    ["met5", 1785.38, 1859.80],
     ["met5", 0.80, 1846.20],
-    ["met5", 1625.30, 1846.20],
+    ["met5", 1785.38, 1846.20],
     ["met5", 0.80, 1832.60],
-    ["met5", 1625.30, 1832.60],
+    ["met5", 1785.38, 1832.60],
     ["met5", 0.80, 1819.00],
-    ["met5", 1625.30, 1819.00],
+    ["met5", 1785.38, 1819.00],
     ["met5", 0.80, 1805.40],
-    ["met5", 1625.30, 1805.40],
+    ["met5", 1785.38, 1805.40],
     ["met5", 0.80, 1791.80],
-    ["met5", 1625.30, 1791.80],
+    ["met5", 1785.38, 1791.80],
     ["met5", 0.80, 1778.20],
-    ["met5", 1625.30, 1778.20],
+    ["met5", 1785.38, 1778.20],
     ["met5", 0.80, 1764.60],
-    ["met5", 1625.30, 1764.60],
+    ["met5", 1785.38, 1764.60],
     ["met5", 0.80, 1751.00],
-    ["met5", 1625.30, 1751.00],
+    ["met5", 1785.38, 1751.00],
     ["met5", 0.80, 1737.40],
-    ["met5", 1625.30, 1737.40],
+    ["met5", 1785.38, 1737.40],
     ["met5", 0.80, 1723.80],
-    ["met5", 1625.30, 1723.80],
+    ["met5", 1785.38, 1723.80],
     ["met5", 0.80, 1710.20],
-    ["met5", 1625.30, 1710.20],
+    ["met5", 1785.38, 1710.20],
     ["met5", 0.80, 1696.60],
-    ["met5", 1625.30, 1696.60],
+    ["met5", 1785.38, 1696.60],
     ["met5", 0.80, 1683.00],
-    ["met5", 1625.30, 1683.00],
+    ["met5", 1785.38, 1683.00],
     ["met5", 0.80, 1669.40],
-    ["met5", 1625.30, 1669.40],
+    ["met5", 1785.38, 1669.40],
     ["met5", 0.80, 1655.80],
-    ["met5", 1625.30, 1655.80],
+    ["met5", 1785.38, 1655.80],
     ["met5", 0.80, 1642.20],
-    ["met5", 1625.30, 1642.20],
+    ["met5", 1785.38, 1642.20],
     ["met5", 0.80, 1628.60],
-    ["met5", 1625.30, 1628.60],
+    ["met5", 1785.38, 1628.60],
     ["met5", 0.80, 1615.00],
-    ["met5", 1625.30, 1615.00],
+    ["met5", 1785.38, 1615.00],
     ["met5", 0.80, 1601.40],
-    ["met5", 1625.30, 1601.40],
+    ["met5", 1785.38, 1601.40],
     ["met5", 0.80, 1587.80],
-    ["met5", 1625.30, 1587.80],
+    ["met5", 1785.38, 1587.80],
     ["met5", 0.80, 1574.20],
-    ["met5", 1625.30, 1574.20],
+    ["met5", 1785.38, 1574.20],
     ["met5", 0.80, 1560.60],
-    ["met5", 1625.30, 1560.60],
+    ["met5", 1785.38, 1560.60],
     ["met5", 0.80, 1547.00],
-    ["met5", 1625.30, 1547.00],
+    ["met5", 1785.38, 1547.00],
     ["met5", 0.80, 1533.40],
-    ["met5", 1625.30, 1533.40],
+    ["met5", 1785.38, 1533.40],
     ["met5", 0.80, 1519.80],
-    ["met5", 1625.30, 1519.80],
+    ["met5", 1785.38, 1519.80],
     ["met5", 0.80, 1506.20],
-    ["met5", 1625.30, 1506.20],
+    ["met5", 1785.38, 1506.20],
     ["met5", 0.80, 1492.60],
-    ["met5", 1625.30, 1492.60],
+    ["met5", 1785.38, 1492.60],
     ["met5", 0.80, 1479.00],
-    ["met5", 1625.30, 1479.00],
+    ["met5", 1785.38, 1479.00],
     ["met5", 0.80, 1465.40],
-    ["met5", 1625.30, 1465.40],
+    ["met5", 1785.38, 1465.40],
     ["met5", 0.80, 1451.80],
-    ["met5", 1625.30, 1451.80],
+    ["met5", 1785.38, 1451.80],
     ["met5", 0.80, 1438.20],
-    ["met5", 1625.30, 1438.20],
+    ["met5", 1785.38, 1438.20],
     ["met5", 0.80, 1424.60],
-    ["met5", 1625.30, 1424.60],
+    ["met5", 1785.38, 1424.60],
     ["met5", 0.80, 1411.00],
-    ["met5", 1625.30, 1411.00],
+    ["met5", 1785.38, 1411.00],
     ["met5", 0.80, 1397.40],
-    ["met5", 1625.30, 1397.40],
+    ["met5", 1785.38, 1397.40],
     ["met5", 0.80, 1383.80],
-    ["met5", 1625.30, 1383.80],
+    ["met5", 1785.38, 1383.80],
     ["met5", 0.80, 1370.20],
-    ["met5", 1625.30, 1370.20],
+    ["met5", 1785.38, 1370.20],
     ["met5", 0.80, 1356.60],
-    ["met5", 1625.30, 1356.60],
+    ["met5", 1785.38, 1356.60],
     ["met5", 0.80, 1343.00],
-    ["met5", 1625.30, 1343.00],
+    ["met5", 1785.38, 1343.00],
     ["met5", 0.80, 1329.40],
-    ["met5", 1625.30, 1329.40],
+    ["met5", 1785.38, 1329.40],
     ["met5", 0.80, 1315.80],
-    ["met5", 1625.30, 1315.80],
+    ["met5", 1785.38, 1315.80],
     ["met5", 0.80, 1302.20],
-    ["met5", 1625.30, 1302.20],
+    ["met5", 1785.38, 1302.20],
     ["met5", 0.80, 1288.60],
-    ["met5", 1625.30, 1288.60],
+    ["met5", 1785.38, 1288.60],
     ["met5", 0.80, 1275.00],
-    ["met5", 1625.30, 1275.00],
+    ["met5", 1785.38, 1275.00],
     ["met5", 0.80, 1261.40],
-    ["met5", 1625.30, 1261.40],
+    ["met5", 1785.38, 1261.40],
     ["met5", 0.80, 1247.80],
-    ["met5", 1625.30, 1247.80],
+    ["met5", 1785.38, 1247.80],
     ["met5", 0.80, 1234.20],
-    ["met5", 1625.30, 1234.20],
+    ["met5", 1785.38, 1234.20],
     ["met5", 0.80, 1220.60],
-    ["met5", 1625.30, 1220.60],
+    ["met5", 1785.38, 1220.60],
     ["met5", 0.80, 1207.00],
-    ["met5", 1625.30, 1207.00],
+    ["met5", 1785.38, 1207.00],
     ["met5", 0.80, 1193.40],
-    ["met5", 1625.30, 1193.40],
+    ["met5", 1785.38, 1193.40],
     ["met5", 0.80, 1179.80],
-    ["met5", 1625.30, 1179.80],
+    ["met5", 1785.38, 1179.80],
     ["met5", 0.80, 1166.20],
-    ["met5", 1625.30, 1166.20],
+    ["met5", 1785.38, 1166.20],
     ["met5", 0.80, 1152.60],
-    ["met5", 1625.30, 1152.60],
+    ["met5", 1785.38, 1152.60],
     ["met5", 0.80, 1139.00],
-    ["met5", 1625.30, 1139.00],
+    ["met5", 1785.38, 1139.00],
     ["met5", 0.80, 1125.40],
-    ["met5", 1625.30, 1125.40],
+    ["met5", 1785.38, 1125.40],
     ["met5", 0.80, 1111.80],
-    ["met5", 1625.30, 1111.80],
+    ["met5", 1785.38, 1111.80],
     ["met5", 0.80, 1098.20],
-    ["met5", 1625.30, 1098.20],
+    ["met5", 1785.38, 1098.20],
     ["met5", 0.80, 1084.60],
-    ["met5", 1625.30, 1084.60],
+    ["met5", 1785.38, 1084.60],
     ["met5", 0.80, 1071.00],
-    ["met5", 1625.30, 1071.00],
+    ["met5", 1785.38, 1071.00],
     ["met5", 0.80, 1057.40],
-    ["met5", 1625.30, 1057.40],
+    ["met5", 1785.38, 1057.40],
     ["met5", 0.80, 1043.80],
-    ["met5", 1625.30, 1043.80],
+    ["met5", 1785.38, 1043.80],
     ["met5", 0.80, 1030.20],
-    ["met5", 1625.30, 1030.20],
+    ["met5", 1785.38, 1030.20],
     ["met5", 0.80, 1016.60],
-    ["met5", 1625.30, 1016.60],
+    ["met5", 1785.38, 1016.60],
     ["met5", 0.80, 1003.00],
-    ["met5", 1625.30, 1003.00],
+    ["met5", 1785.38, 1003.00],
     ["met5", 0.80, 989.40],
-    ["met5", 1625.30, 989.40],
+    ["met5", 1785.38, 989.40],
     ["met5", 0.80, 975.80],
-    ["met5", 1625.30, 975.80],
+    ["met5", 1785.38, 975.80],
     ["met5", 0.80, 962.20],
-    ["met5", 1625.30, 962.20],
+    ["met5", 1785.38, 962.20],
     ["met5", 0.80, 948.60],
-    ["met5", 1625.30, 948.60],
+    ["met5", 1785.38, 948.60],
     ["met5", 0.80, 935.00],
-    ["met5", 1625.30, 935.00],
+    ["met5", 1785.38, 935.00],
     ["met5", 0.80, 921.40],
-    ["met5", 1625.30, 921.40],
+    ["met5", 1785.38, 921.40],
     ["met5", 0.80, 907.80],
-    ["met5", 1625.30, 907.80],
+    ["met5", 1785.38, 907.80],
     ["met5", 0.80, 894.20],
-    ["met5", 1625.30, 894.20],
+    ["met5", 1785.38, 894.20],
     ["met5", 0.80, 880.60],
-    ["met5", 1625.30, 880.60],
+    ["met5", 1785.38, 880.60],
     ["met5", 0.80, 867.00],
-    ["met5", 1625.30, 867.00],
+    ["met5", 1785.38, 867.00],
     ["met5", 0.80, 853.40],
-    ["met5", 1625.30, 853.40],
+    ["met5", 1785.38, 853.40],
     ["met5", 0.80, 839.80],
-    ["met5", 1625.30, 839.80],
+    ["met5", 1785.38, 839.80],
     ["met5", 0.80, 826.20],
-    ["met5", 1625.30, 826.20],
+    ["met5", 1785.38, 826.20],
     ["met5", 0.80, 812.60],
-    ["met5", 1625.30, 812.60],
+    ["met5", 1785.38, 812.60],
     ["met5", 0.80, 799.00],
-    ["met5", 1625.30, 799.00],
+    ["met5", 1785.38, 799.00],
     ["met5", 0.80, 785.40],
-    ["met5", 1625.30, 785.40],
+    ["met5", 1785.38, 785.40],
     ["met5", 0.80, 771.80],
-    ["met5", 1625.30, 771.80],
+    ["met5", 1785.38, 771.80],
     ["met5", 0.80, 758.20],
-    ["met5", 1625.30, 758.20],
+    ["met5", 1785.38, 758.20],
     ["met5", 0.80, 744.60],
-    ["met5", 1625.30, 744.60],
+    ["met5", 1785.38, 744.60],
     ["met5", 0.80, 731.00],
-    ["met5", 1625.30, 731.00],
+    ["met5", 1785.38, 731.00],
     ["met5", 0.80, 717.40],
-    ["met5", 1625.30, 717.40],
+    ["met5", 1785.38, 717.40],
     ["met5", 0.80, 703.80],
-    ["met5", 1625.30, 703.80],
+    ["met5", 1785.38, 703.80],
     ["met5", 0.80, 690.20],
-    ["met5", 1625.30, 690.20],
+    ["met5", 1785.38, 690.20],
     ["met5", 0.80, 676.60],
-    ["met5", 1625.30, 676.60],
+    ["met5", 1785.38, 676.60],
     ["met5", 0.80, 663.00],
-    ["met5", 1625.30, 663.00],
+    ["met5", 1785.38, 663.00],
     ["met5", 0.80, 649.40],
-    ["met5", 1625.30, 649.40],
+    ["met5", 1785.38, 649.40],
     ["met5", 0.80, 635.80],
-    ["met5", 1625.30, 635.80],
+    ["met5", 1785.38, 635.80],
     ["met5", 0.80, 622.20],
-    ["met5", 1625.30, 622.20],
+    ["met5", 1785.38, 622.20],
     ["met5", 0.80, 608.60],
-    ["met5", 1625.30, 608.60],
+    ["met5", 1785.38, 608.60],
     ["met5", 0.80, 595.00],
-    ["met5", 1625.30, 595.00],
+    ["met5", 1785.38, 595.00],
     ["met5", 0.80, 581.40],
-    ["met5", 1625.30, 581.40],
+    ["met5", 1785.38, 581.40],
     ["met5", 0.80, 567.80],
-    ["met5", 1625.30, 567.80],
+    ["met5", 1785.38, 567.80],
     ["met5", 0.80, 554.20],
-    ["met5", 1625.30, 554.20],
+    ["met5", 1785.38, 554.20],
     ["met5", 0.80, 540.60],
-    ["met5", 1625.30, 540.60],
+    ["met5", 1785.38, 540.60],
     ["met5", 0.80, 527.00],
-    ["met5", 1625.30, 527.00],
+    ["met5", 1785.38, 527.00],
     ["met5", 0.80, 513.40],
-    ["met5", 1625.30, 513.40],
+    ["met5", 1785.38, 513.40],
     ["met5", 0.80, 499.80],
-    ["met5", 1625.30, 499.80],
+    ["met5", 1785.38, 499.80],
     ["met5", 0.80, 486.20],
-    ["met5", 1625.30, 486.20],
+    ["met5", 1785.38, 486.20],
     ["met5", 0.80, 472.60],
-    ["met5", 1625.30, 472.60],
+    ["met5", 1785.38, 472.60],
     ["met5", 0.80, 459.00],
-    ["met5", 1625.30, 459.00],
+    ["met5", 1785.38, 459.00],
     ["met5", 0.80, 445.40],
-    ["met5", 1625.30, 445.40],
+    ["met5", 1785.38, 445.40],
     ["met5", 0.80, 431.80],
-    ["met5", 1625.30, 431.80],
+    ["met5", 1785.38, 431.80],
     ["met5", 0.80, 418.20],
-    ["met5", 1625.30, 418.20],
+    ["met5", 1785.38, 418.20],
     ["met5", 0.80, 404.60],
-    ["met5", 1625.30, 404.60],
+    ["met5", 1785.38, 404.60],
     ["met5", 0.80, 391.00],
-    ["met5", 1625.30, 391.00],
+    ["met5", 1785.38, 391.00],
     ["met5", 0.80, 377.40],
-    ["met5", 1625.30, 377.40],
+    ["met5", 1785.38, 377.40],
     ["met5", 0.80, 363.80],
-    ["met5", 1625.30, 363.80],
+    ["met5", 1785.38, 363.80],
     ["met5", 0.80, 350.20],
-    ["met5", 1625.30, 350.20],
+    ["met5", 1785.38, 350.20],
     ["met5", 0.80, 336.60],
-    ["met5", 1625.30, 336.60],
+    ["met5", 1785.38, 336.60],
     ["met5", 0.80, 323.00],
-    ["met5", 1625.30, 323.00],
+    ["met5", 1785.38, 323.00],
     ["met5", 0.80, 309.40],
-    ["met5", 1625.30, 309.40],
+    ["met5", 1785.38, 309.40],
     ["met5", 0.80, 295.80],
-    ["met5", 1625.30, 295.80],
+    ["met5", 1785.38, 295.80],
     ["met5", 0.80, 282.20],
-    ["met5", 1625.30, 282.20],
+    ["met5", 1785.38, 282.20],
     ["met5", 0.80, 268.60],
-    ["met5", 1625.30, 268.60],
+    ["met5", 1785.38, 268.60],
     ["met5", 0.80, 255.00],
-    ["met5", 1625.30, 255.00],
+    ["met5", 1785.38, 255.00],
     ["met5", 0.80, 241.40],
-    ["met5", 1625.30, 241.40],
+    ["met5", 1785.38, 241.40],
     ["met5", 0.80, 227.80],
-    ["met5", 1625.30, 227.80],
+    ["met5", 1785.38, 227.80],
     ["met5", 0.80, 214.20],
-    ["met5", 1625.30, 214.20],
+    ["met5", 1785.38, 214.20],
     ["met5", 0.80, 200.60],
-    ["met5", 1625.30, 200.60],
+    ["met5", 1785.38, 200.60],
     ["met5", 0.80, 187.00],
-    ["met5", 1625.30, 187.00],
+    ["met5", 1785.38, 187.00],
     ["met5", 0.80, 173.40],
-    ["met5", 1625.30, 173.40],
+    ["met5", 1785.38, 173.40],
     ["met5", 0.80, 159.80],
-    ["met5", 1625.30, 159.80],
+    ["met5", 1785.38, 159.80],
     ["met5", 0.80, 146.20],
-    ["met5", 1625.30, 146.20],
+    ["met5", 1785.38, 146.20],
     ["met5", 0.80, 132.60],
-    ["met5", 1625.30, 132.60],
+    ["met5", 1785.38, 132.60],
     ["met5", 0.80, 119.00],
-    ["met5", 1625.30, 119.00],
+    ["met5", 1785.38, 119.00],
     ["met5", 0.80, 105.40],
-    ["met5", 1625.30, 105.40],
+    ["met5", 1785.38, 105.40],
     ["met5", 0.80, 91.80],
-    ["met5", 1625.30, 91.80],
+    ["met5", 1785.38, 91.80],
     ["met5", 0.80, 78.20],
-    ["met5", 1625.30, 78.20],
+    ["met5", 1785.38, 78.20],
     ["met5", 0.80, 64.60],
-    ["met5", 1625.30, 64.60],
+    ["met5", 1785.38, 64.60],
     ["met5", 0.80, 51.00],
-    ["met5", 1625.30, 51.00],
+    ["met5", 1785.38, 51.00],
     ["met5", 0.80, 37.40],
-    ["met5", 1625.30, 37.40],
+    ["met5", 1785.38, 37.40],
     ["met5", 0.80, 23.80],
-    ["met5", 1625.30, 23.80],
+    ["met5", 1785.38, 23.80],
     ["met5", 0.80, 10.20],
-    ["met5", 1625.30, 10.20],
+    ["met5", 1785.38, 10.20],
 ]
 sources.VGND = [
+    ["met5", 0.80, 2369.80],
+    ["met5", 1785.38, 2369.80],
+    ["met5", 0.80, 2356.20],
+    ["met5", 1785.38, 2356.20],
+    ["met5", 0.80, 2342.60],
+    ["met5", 1785.38, 2342.60],
+    ["met5", 0.80, 2329.00],
+    ["met5", 1785.38, 2329.00],
+    ["met5", 0.80, 2315.40],
+    ["met5", 1785.38, 2315.40],
+    ["met5", 0.80, 2301.80],
+    ["met5", 1785.38, 2301.80],
+    ["met5", 0.80, 2288.20],
+    ["met5", 1785.38, 2288.20],
+    ["met5", 0.80, 2274.60],
+    ["met5", 1785.38, 2274.60],
+    ["met5", 0.80, 2261.00],
+    ["met5", 1785.38, 2261.00],
+    ["met5", 0.80, 2247.40],
+    ["met5", 1785.38, 2247.40],
+    ["met5", 0.80, 2233.80],
+    ["met5", 1785.38, 2233.80],
+    ["met5", 0.80, 2220.20],
+    ["met5", 1785.38, 2220.20],
+    ["met5", 0.80, 2206.60],
+    ["met5", 1785.38, 2206.60],
+    ["met5", 0.80, 2193.00],
+    ["met5", 1785.38, 2193.00],
+    ["met5", 0.80, 2179.40],
+    ["met5", 1785.38, 2179.40],
+    ["met5", 0.80, 2165.80],
+    ["met5", 1785.38, 2165.80],
+    ["met5", 0.80, 2152.20],
+    ["met5", 1785.38, 2152.20],
+    ["met5", 0.80, 2138.60],
+    ["met5", 1785.38, 2138.60],
+    ["met5", 0.80, 2125.00],
+    ["met5", 1785.38, 2125.00],
+    ["met5", 0.80, 2111.40],
+    ["met5", 1785.38, 2111.40],
+    ["met5", 0.80, 2097.80],
+    ["met5", 1785.38, 2097.80],
+    ["met5", 0.80, 2084.20],
+    ["met5", 1785.38, 2084.20],
+    ["met5", 0.80, 2070.60],
+    ["met5", 1785.38, 2070.60],
+    ["met5", 0.80, 2057.00],
+    ["met5", 1785.38, 2057.00],
+    ["met5", 0.80, 2043.40],
+    ["met5", 1785.38, 2043.40],
+    ["met5", 0.80, 2029.80],
+    ["met5", 1785.38, 2029.80],
+    ["met5", 0.80, 2016.20],
+    ["met5", 1785.38, 2016.20],
     ["met5", 0.80, 2002.60],
-    ["met5", 1625.30, 2002.60],
+    ["met5", 1785.38, 2002.60],
     ["met5", 0.80, 1989.00],
-    ["met5", 1625.30, 1989.00],
+    ["met5", 1785.38, 1989.00],
     ["met5", 0.80, 1975.40],
-    ["met5", 1625.30, 1975.40],
+    ["met5", 1785.38, 1975.40],
     ["met5", 0.80, 1961.80],
-    ["met5", 1625.30, 1961.80],
+    ["met5", 1785.38, 1961.80],
     ["met5", 0.80, 1948.20],
-    ["met5", 1625.30, 1948.20],
+    ["met5", 1785.38, 1948.20],
     ["met5", 0.80, 1934.60],
-    ["met5", 1625.30, 1934.60],
+    ["met5", 1785.38, 1934.60],
     ["met5", 0.80, 1921.00],
-    ["met5", 1625.30, 1921.00],
+    ["met5", 1785.38, 1921.00],
     ["met5", 0.80, 1907.40],
-    ["met5", 1625.30, 1907.40],
+    ["met5", 1785.38, 1907.40],
     ["met5", 0.80, 1893.80],
-    ["met5", 1625.30, 1893.80],
+    ["met5", 1785.38, 1893.80],
     ["met5", 0.80, 1880.20],
-    ["met5", 1625.30, 1880.20],
+    ["met5", 1785.38, 1880.20],
     ["met5", 0.80, 1866.60],
-    ["met5", 1625.30, 1866.60],
+    ["met5", 1785.38, 1866.60],
     ["met5", 0.80, 1853.00],
-    ["met5", 1625.30, 1853.00],
+    ["met5", 1785.38, 1853.00],
     ["met5", 0.80, 1839.40],
-    ["met5", 1625.30, 1839.40],
+    ["met5", 1785.38, 1839.40],
     ["met5", 0.80, 1825.80],
-    ["met5", 1625.30, 1825.80],
+    ["met5", 1785.38, 1825.80],
     ["met5", 0.80, 1812.20],
-    ["met5", 1625.30, 1812.20],
+    ["met5", 1785.38, 1812.20],
     ["met5", 0.80, 1798.60],
-    ["met5", 1625.30, 1798.60],
+    ["met5", 1785.38, 1798.60],
     ["met5", 0.80, 1785.00],
-    ["met5", 1625.30, 1785.00],
+    ["met5", 1785.38, 1785.00],
     ["met5", 0.80, 1771.40],
-    ["met5", 1625.30, 1771.40],
+    ["met5", 1785.38, 1771.40],
     ["met5", 0.80, 1757.80],
-    ["met5", 1625.30, 1757.80],
+    ["met5", 1785.38, 1757.80],
     ["met5", 0.80, 1744.20],
-    ["met5", 1625.30, 1744.20],
+    ["met5", 1785.38, 1744.20],
     ["met5", 0.80, 1730.60],
-    ["met5", 1625.30, 1730.60],
+    ["met5", 1785.38, 1730.60],
     ["met5", 0.80, 1717.00],
-    ["met5", 1625.30, 1717.00],
+    ["met5", 1785.38, 1717.00],
     ["met5", 0.80, 1703.40],
-    ["met5", 1625.30, 1703.40],
+    ["met5", 1785.38, 1703.40],
     ["met5", 0.80, 1689.80],
-    ["met5", 1625.30, 1689.80],
+    ["met5", 1785.38, 1689.80],
     ["met5", 0.80, 1676.20],
-    ["met5", 1625.30, 1676.20],
+    ["met5", 1785.38, 1676.20],
     ["met5", 0.80, 1662.60],
-    ["met5", 1625.30, 1662.60],
+    ["met5", 1785.38, 1662.60],
     ["met5", 0.80, 1649.00],
-    ["met5", 1625.30, 1649.00],
+    ["met5", 1785.38, 1649.00],
     ["met5", 0.80, 1635.40],
-    ["met5", 1625.30, 1635.40],
+    ["met5", 1785.38, 1635.40],
     ["met5", 0.80, 1621.80],
-    ["met5", 1625.30, 1621.80],
+    ["met5", 1785.38, 1621.80],
     ["met5", 0.80, 1608.20],
-    ["met5", 1625.30, 1608.20],
+    ["met5", 1785.38, 1608.20],
     ["met5", 0.80, 1594.60],
-    ["met5", 1625.30, 1594.60],
+    ["met5", 1785.38, 1594.60],
     ["met5", 0.80, 1581.00],
-    ["met5", 1625.30, 1581.00],
+    ["met5", 1785.38, 1581.00],
     ["met5", 0.80, 1567.40],
-    ["met5", 1625.30, 1567.40],
+    ["met5", 1785.38, 1567.40],
     ["met5", 0.80, 1553.80],
-    ["met5", 1625.30, 1553.80],
+    ["met5", 1785.38, 1553.80],
     ["met5", 0.80, 1540.20],
-    ["met5", 1625.30, 1540.20],
+    ["met5", 1785.38, 1540.20],
     ["met5", 0.80, 1526.60],
-    ["met5", 1625.30, 1526.60],
+    ["met5", 1785.38, 1526.60],
     ["met5", 0.80, 1513.00],
-    ["met5", 1625.30, 1513.00],
+    ["met5", 1785.38, 1513.00],
     ["met5", 0.80, 1499.40],
-    ["met5", 1625.30, 1499.40],
+    ["met5", 1785.38, 1499.40],
     ["met5", 0.80, 1485.80],
-    ["met5", 1625.30, 1485.80],
+    ["met5", 1785.38, 1485.80],
     ["met5", 0.80, 1472.20],
-    ["met5", 1625.30, 1472.20],
+    ["met5", 1785.38, 1472.20],
     ["met5", 0.80, 1458.60],
-    ["met5", 1625.30, 1458.60],
+    ["met5", 1785.38, 1458.60],
     ["met5", 0.80, 1445.00],
-    ["met5", 1625.30, 1445.00],
+    ["met5", 1785.38, 1445.00],
     ["met5", 0.80, 1431.40],
-    ["met5", 1625.30, 1431.40],
+    ["met5", 1785.38, 1431.40],
     ["met5", 0.80, 1417.80],
-    ["met5", 1625.30, 1417.80],
+    ["met5", 1785.38, 1417.80],
     ["met5", 0.80, 1404.20],
-    ["met5", 1625.30, 1404.20],
+    ["met5", 1785.38, 1404.20],
     ["met5", 0.80, 1390.60],
-    ["met5", 1625.30, 1390.60],
+    ["met5", 1785.38, 1390.60],
     ["met5", 0.80, 1377.00],
-    ["met5", 1625.30, 1377.00],
+    ["met5", 1785.38, 1377.00],
     ["met5", 0.80, 1363.40],
-    ["met5", 1625.30, 1363.40],
+    ["met5", 1785.38, 1363.40],
     ["met5", 0.80, 1349.80],
-    ["met5", 1625.30, 1349.80],
+    ["met5", 1785.38, 1349.80],
     ["met5", 0.80, 1336.20],
-    ["met5", 1625.30, 1336.20],
+    ["met5", 1785.38, 1336.20],
     ["met5", 0.80, 1322.60],
-    ["met5", 1625.30, 1322.60],
+    ["met5", 1785.38, 1322.60],
     ["met5", 0.80, 1309.00],
-    ["met5", 1625.30, 1309.00],
+    ["met5", 1785.38, 1309.00],
     ["met5", 0.80, 1295.40],
-    ["met5", 1625.30, 1295.40],
+    ["met5", 1785.38, 1295.40],
     ["met5", 0.80, 1281.80],
-    ["met5", 1625.30, 1281.80],
+    ["met5", 1785.38, 1281.80],
     ["met5", 0.80, 1268.20],
-    ["met5", 1625.30, 1268.20],
+    ["met5", 1785.38, 1268.20],
     ["met5", 0.80, 1254.60],
-    ["met5", 1625.30, 1254.60],
+    ["met5", 1785.38, 1254.60],
     ["met5", 0.80, 1241.00],
-    ["met5", 1625.30, 1241.00],
+    ["met5", 1785.38, 1241.00],
     ["met5", 0.80, 1227.40],
-    ["met5", 1625.30, 1227.40],
+    ["met5", 1785.38, 1227.40],
     ["met5", 0.80, 1213.80],
-    ["met5", 1625.30, 1213.80],
+    ["met5", 1785.38, 1213.80],
     ["met5", 0.80, 1200.20],
-    ["met5", 1625.30, 1200.20],
+    ["met5", 1785.38, 1200.20],
     ["met5", 0.80, 1186.60],
-    ["met5", 1625.30, 1186.60],
+    ["met5", 1785.38, 1186.60],
     ["met5", 0.80, 1173.00],
-    ["met5", 1625.30, 1173.00],
+    ["met5", 1785.38, 1173.00],
     ["met5", 0.80, 1159.40],
-    ["met5", 1625.30, 1159.40],
+    ["met5", 1785.38, 1159.40],
     ["met5", 0.80, 1145.80],
-    ["met5", 1625.30, 1145.80],
+    ["met5", 1785.38, 1145.80],
     ["met5", 0.80, 1132.20],
-    ["met5", 1625.30, 1132.20],
+    ["met5", 1785.38, 1132.20],
     ["met5", 0.80, 1118.60],
-    ["met5", 1625.30, 1118.60],
+    ["met5", 1785.38, 1118.60],
     ["met5", 0.80, 1105.00],
-    ["met5", 1625.30, 1105.00],
+    ["met5", 1785.38, 1105.00],
     ["met5", 0.80, 1091.40],
-    ["met5", 1625.30, 1091.40],
+    ["met5", 1785.38, 1091.40],
     ["met5", 0.80, 1077.80],
-    ["met5", 1625.30, 1077.80],
+    ["met5", 1785.38, 1077.80],
     ["met5", 0.80, 1064.20],
-    ["met5", 1625.30, 1064.20],
+    ["met5", 1785.38, 1064.20],
     ["met5", 0.80, 1050.60],
-    ["met5", 1625.30, 1050.60],
+    ["met5", 1785.38, 1050.60],
     ["met5", 0.80, 1037.00],
-    ["met5", 1625.30, 1037.00],
+    ["met5", 1785.38, 1037.00],
     ["met5", 0.80, 1023.40],
-    ["met5", 1625.30, 1023.40],
+    ["met5", 1785.38, 1023.40],
     ["met5", 0.80, 1009.80],
-    ["met5", 1625.30, 1009.80],
+    ["met5", 1785.38, 1009.80],
     ["met5", 0.80, 996.20],
-    ["met5", 1625.30, 996.20],
+    ["met5", 1785.38, 996.20],
     ["met5", 0.80, 982.60],
-    ["met5", 1625.30, 982.60],
+    ["met5", 1785.38, 982.60],
     ["met5", 0.80, 969.00],
-    ["met5", 1625.30, 969.00],
+    ["met5", 1785.38, 969.00],
     ["met5", 0.80, 955.40],
-    ["met5", 1625.30, 955.40],
+    ["met5", 1785.38, 955.40],
     ["met5", 0.80, 941.80],
-    ["met5", 1625.30, 941.80],
+    ["met5", 1785.38, 941.80],
     ["met5", 0.80, 928.20],
-    ["met5", 1625.30, 928.20],
+    ["met5", 1785.38, 928.20],
     ["met5", 0.80, 914.60],
-    ["met5", 1625.30, 914.60],
+    ["met5", 1785.38, 914.60],
     ["met5", 0.80, 901.00],
-    ["met5", 1625.30, 901.00],
+    ["met5", 1785.38, 901.00],
     ["met5", 0.80, 887.40],
-    ["met5", 1625.30, 887.40],
+    ["met5", 1785.38, 887.40],
     ["met5", 0.80, 873.80],
-    ["met5", 1625.30, 873.80],
+    ["met5", 1785.38, 873.80],
     ["met5", 0.80, 860.20],
-    ["met5", 1625.30, 860.20],
+    ["met5", 1785.38, 860.20],
     ["met5", 0.80, 846.60],
-    ["met5", 1625.30, 846.60],
+    ["met5", 1785.38, 846.60],
     ["met5", 0.80, 833.00],
-    ["met5", 1625.30, 833.00],
+    ["met5", 1785.38, 833.00],
     ["met5", 0.80, 819.40],
-    ["met5", 1625.30, 819.40],
+    ["met5", 1785.38, 819.40],
     ["met5", 0.80, 805.80],
-    ["met5", 1625.30, 805.80],
+    ["met5", 1785.38, 805.80],
     ["met5", 0.80, 792.20],
-    ["met5", 1625.30, 792.20],
+    ["met5", 1785.38, 792.20],
     ["met5", 0.80, 778.60],
-    ["met5", 1625.30, 778.60],
+    ["met5", 1785.38, 778.60],
     ["met5", 0.80, 765.00],
-    ["met5", 1625.30, 765.00],
+    ["met5", 1785.38, 765.00],
     ["met5", 0.80, 751.40],
-    ["met5", 1625.30, 751.40],
+    ["met5", 1785.38, 751.40],
     ["met5", 0.80, 737.80],
-    ["met5", 1625.30, 737.80],
+    ["met5", 1785.38, 737.80],
     ["met5", 0.80, 724.20],
-    ["met5", 1625.30, 724.20],
+    ["met5", 1785.38, 724.20],
     ["met5", 0.80, 710.60],
-    ["met5", 1625.30, 710.60],
+    ["met5", 1785.38, 710.60],
     ["met5", 0.80, 697.00],
-    ["met5", 1625.30, 697.00],
+    ["met5", 1785.38, 697.00],
     ["met5", 0.80, 683.40],
-    ["met5", 1625.30, 683.40],
+    ["met5", 1785.38, 683.40],
     ["met5", 0.80, 669.80],
-    ["met5", 1625.30, 669.80],
+    ["met5", 1785.38, 669.80],
     ["met5", 0.80, 656.20],
-    ["met5", 1625.30, 656.20],
+    ["met5", 1785.38, 656.20],
     ["met5", 0.80, 642.60],
-    ["met5", 1625.30, 642.60],
+    ["met5", 1785.38, 642.60],
     ["met5", 0.80, 629.00],
-    ["met5", 1625.30, 629.00],
+    ["met5", 1785.38, 629.00],
     ["met5", 0.80, 615.40],
-    ["met5", 1625.30, 615.40],
+    ["met5", 1785.38, 615.40],
     ["met5", 0.80, 601.80],
-    ["met5", 1625.30, 601.80],
+    ["met5", 1785.38, 601.80],
     ["met5", 0.80, 588.20],
-    ["met5", 1625.30, 588.20],
+    ["met5", 1785.38, 588.20],
     ["met5", 0.80, 574.60],
-    ["met5", 1625.30, 574.60],
+    ["met5", 1785.38, 574.60],
     ["met5", 0.80, 561.00],
-    ["met5", 1625.30, 561.00],
+    ["met5", 1785.38, 561.00],
     ["met5", 0.80, 547.40],
-    ["met5", 1625.30, 547.40],
+    ["met5", 1785.38, 547.40],
     ["met5", 0.80, 533.80],
-    ["met5", 1625.30, 533.80],
+    ["met5", 1785.38, 533.80],
     ["met5", 0.80, 520.20],
-    ["met5", 1625.30, 520.20],
+    ["met5", 1785.38, 520.20],
     ["met5", 0.80, 506.60],
-    ["met5", 1625.30, 506.60],
+    ["met5", 1785.38, 506.60],
     ["met5", 0.80, 493.00],
-    ["met5", 1625.30, 493.00],
+    ["met5", 1785.38, 493.00],
     ["met5", 0.80, 479.40],
-    ["met5", 1625.30, 479.40],
+    ["met5", 1785.38, 479.40],
     ["met5", 0.80, 465.80],
-    ["met5", 1625.30, 465.80],
+    ["met5", 1785.38, 465.80],
     ["met5", 0.80, 452.20],
-    ["met5", 1625.30, 452.20],
+    ["met5", 1785.38, 452.20],
     ["met5", 0.80, 438.60],
-    ["met5", 1625.30, 438.60],
+    ["met5", 1785.38, 438.60],
     ["met5", 0.80, 425.00],
-    ["met5", 1625.30, 425.00],
+    ["met5", 1785.38, 425.00],
     ["met5", 0.80, 411.40],
-    ["met5", 1625.30, 411.40],
+    ["met5", 1785.38, 411.40],
     ["met5", 0.80, 397.80],
-    ["met5", 1625.30, 397.80],
+    ["met5", 1785.38, 397.80],
     ["met5", 0.80, 384.20],
-    ["met5", 1625.30, 384.20],
+    ["met5", 1785.38, 384.20],
     ["met5", 0.80, 370.60],
-    ["met5", 1625.30, 370.60],
+    ["met5", 1785.38, 370.60],
     ["met5", 0.80, 357.00],
-    ["met5", 1625.30, 357.00],
+    ["met5", 1785.38, 357.00],
     ["met5", 0.80, 343.40],
-    ["met5", 1625.30, 343.40],
+    ["met5", 1785.38, 343.40],
     ["met5", 0.80, 329.80],
-    ["met5", 1625.30, 329.80],
+    ["met5", 1785.38, 329.80],
     ["met5", 0.80, 316.20],
-    ["met5", 1625.30, 316.20],
+    ["met5", 1785.38, 316.20],
     ["met5", 0.80, 302.60],
-    ["met5", 1625.30, 302.60],
+    ["met5", 1785.38, 302.60],
     ["met5", 0.80, 289.00],
-    ["met5", 1625.30, 289.00],
+    ["met5", 1785.38, 289.00],
     ["met5", 0.80, 275.40],
-    ["met5", 1625.30, 275.40],
+    ["met5", 1785.38, 275.40],
     ["met5", 0.80, 261.80],
-    ["met5", 1625.30, 261.80],
+    ["met5", 1785.38, 261.80],
     ["met5", 0.80, 248.20],
-    ["met5", 1625.30, 248.20],
+    ["met5", 1785.38, 248.20],
     ["met5", 0.80, 234.60],
-    ["met5", 1625.30, 234.60],
+    ["met5", 1785.38, 234.60],
     ["met5", 0.80, 221.00],
-    ["met5", 1625.30, 221.00],
+    ["met5", 1785.38, 221.00],
     ["met5", 0.80, 207.40],
-    ["met5", 1625.30, 207.40],
+    ["met5", 1785.38, 207.40],
     ["met5", 0.80, 193.80],
-    ["met5", 1625.30, 193.80],
+    ["met5", 1785.38, 193.80],
     ["met5", 0.80, 180.20],
-    ["met5", 1625.30, 180.20],
+    ["met5", 1785.38, 180.20],
     ["met5", 0.80, 166.60],
-    ["met5", 1625.30, 166.60],
+    ["met5", 1785.38, 166.60],
     ["met5", 0.80, 153.00],
-    ["met5", 1625.30, 153.00],
+    ["met5", 1785.38, 153.00],
     ["met5", 0.80, 139.40],
-    ["met5", 1625.30, 139.40],
+    ["met5", 1785.38, 139.40],
     ["met5", 0.80, 125.80],
-    ["met5", 1625.30, 125.80],
+    ["met5", 1785.38, 125.80],
     ["met5", 0.80, 112.20],
-    ["met5", 1625.30, 112.20],
+    ["met5", 1785.38, 112.20],
     ["met5", 0.80, 98.60],
-    ["met5", 1625.30, 98.60],
+    ["met5", 1785.38, 98.60],
     ["met5", 0.80, 85.00],
-    ["met5", 1625.30, 85.00],
+    ["met5", 1785.38, 85.00],
     ["met5", 0.80, 71.40],
-    ["met5", 1625.30, 71.40],
+    ["met5", 1785.38, 71.40],
     ["met5", 0.80, 57.80],
-    ["met5", 1625.30, 57.80],
+    ["met5", 1785.38, 57.80],
     ["met5", 0.80, 44.20],
-    ["met5", 1625.30, 44.20],
+    ["met5", 1785.38, 44.20],
     ["met5", 0.80, 30.60],
-    ["met5", 1625.30, 30.60],
+    ["met5", 1785.38, 30.60],
     ["met5", 0.80, 17.00],
-    ["met5", 1625.30, 17.00],
+    ["met5", 1785.38, 17.00],
     ["met5", 0.80, 3.40],
-    ["met5", 1625.30, 3.40],
+    ["met5", 1785.38, 3.40],
 ]
 
 # Unreachable coverage points. Each is the default arm of a case over an

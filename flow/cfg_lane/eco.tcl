@@ -6,6 +6,14 @@ source flow/cfg_lane/back_settings.tcl
 
 read_stage route {slow fast}
 set start [clock seconds]
+
+# LANE_ECO=0 passes the routed database on untouched, for a run that stops
+# ahead of the repair.
+if {![setting LANE_ECO 1]} {
+    puts "eco: skipped by LANE_ECO=0, the routed database is passed on unchanged"
+    write_db $build_dir/eco.odb
+    exit
+}
 file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
