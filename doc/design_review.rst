@@ -92,8 +92,8 @@ current design, with the run of the run table that gave it.
      - The top initializes all 2,048 entries after reset, and scrub skips
        frames that are not loaded.
      - bench run ``partial`` (scrub of a partly loaded device); four-state
-       reset simulation (not built yet)
-     - bench passes (B2); four-state simulation open
+       reset simulation of the top (``make check-reset-x``)
+     - both pass (B2, and every CI run since)
    * - R8
      - Upsets in different bits of two replicas looked like a three-way
        disagreement, and no injection could reach a resynchronization in
@@ -108,20 +108,18 @@ current design, with the run of the run table that gave it.
    * - R9
      - A 100 um spine could not carry the crossbar.
      - high
-     - The spine is about 200 um wide, and the floorplan counts its nets
-       against the free tracks.
-     - track count in the floorplan description; global route with no
-       overflow (not run yet)
-     - 48.7% of free tracks (T1); the spine routes at global route, but the channels feeding it overflow (T2)
+     - The spine is 320 um wide, the channels that feed it 120 um, and the
+       floorplan counts their nets against the free tracks.
+     - track count in the floorplan description; global and detailed route
+     - 32.6% of free tracks, no overflow and no marker (T3, T4)
    * - R10
      - SRAM port 1 is not at one corner, and its inputs need 40 ps
        transitions.
      - low
      - The top request register sits in the spine beside the bank with a
        driver at each address pin. ``wmask0`` is tied high.
-     - electrical check at every corner and the lookup path's slack (not run
-       yet)
-     - open
+     - sign-off's electrical and slack checks
+     - both pass on the routed top of run T3, after its ECO rounds (T3)
    * - R11
      - Two replicas reloading for ``R_SYNC`` cycles still voted with stale
        state, so a load could write word 4 as word 5.

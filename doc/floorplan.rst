@@ -42,7 +42,7 @@ The floorplan is drawn in the following sketch.
 
 Every size below is derived by ``flow/upland_cfg/floorplan.tcl`` from the
 outlines of the lane and the bank, which it reads from their LEFs, and from
-the settings in this section. The figures are those of run T1 (section 10).
+the settings in this section. The figures are those of run T4.
 
 2 Sizes
 =======
@@ -56,12 +56,12 @@ overridden by make with a variable of the name given.
 ===================================== ========= ============================
 Setting                               Value     Variable
 ===================================== ========= ============================
-Spine width                           200 um    ``TOP_FP_SPINE_UM``
+Spine width                           320 um    ``TOP_FP_SPINE_UM``
 Hub height                            140 um    ``TOP_FP_HUB_UM``
-Channel between lane row and bank row 40 um     ``TOP_FP_CHANNEL_UM``
+Channel between lane row and bank row 120 um    ``TOP_FP_CHANNEL_UM``
 Gap between the lanes of a row        20.24 um  ``TOP_FP_LANE_GAP_UM``
-Channel between die edge and bank     30 um     ``TOP_FP_SIDE_UM``
-Band between die edge and lane row    6 rows    ``TOP_FP_EDGE_ROWS``
+Channel between die edge and bank     50 um     ``TOP_FP_SIDE_UM``
+Band between die edge and lane row    10 rows   ``TOP_FP_EDGE_ROWS``
 Halo around every macro               2 um      ``TOP_FP_HALO_UM``
 ===================================== ========= ============================
 
@@ -84,20 +84,23 @@ table.
 Size                        Value (um)          Source
 =========================== =================== ===========================
 Bank                        683.10 x 416.54     SRAM LEF
-Lane                        693.68 x 462.40     lane abstract
-Die                         1626.10 x 2010.08   derived
-Spine                       199.64              setting, on the site grid
+Lane                        832.60 x 554.88     lane abstract
+Die                         1786.18 x 2380.00   derived
+Spine                       320.16              setting, on the site grid
 Hub                         142.36              setting, bank tops on grid
-North channel               40.16               setting, bank tops on grid
-South channel               37.04               setting, bank tops on grid
+North channel               120.42              setting, bank tops on grid
+South channel               119.98              setting, bank tops on grid
 Lane gap                    20.24               setting
-Side channels (west, east)  30.36, 29.90        setting, on the site grid
-Edge bands                  16.32               6 rows of 2.72
+Side channels (west, east)  50.14               setting, on the site grid
+Edge bands                  27.20               10 rows of 2.72
 =========================== =================== ===========================
 
-A lane of 720 x 480 um and a die of about 1,630 x 2,030 um were expected
-before the lane was laid out. The lane's abstract is 26 um narrower and 18 um
-lower, so the die is 20 um lower, and the bank block still sets the width.
+A lane of 720 x 480 um, channels of about 40 um and a die of about
+1,630 x 2,030 um were expected before layout. The channels and the spine
+were widened in run T3, where the narrower ones overflowed, and the lane
+grew to 832.60 x 554.88 um in run L5, where it did not route at 50%
+utilization. The bank block with its spine and side channels still sets the
+width, and the lanes fit inside it.
 
 3 Macros
 ========
@@ -110,14 +113,14 @@ macros are placed as in the following table (lower left corner as placed).
 =================== ============ ================ ==========================
 Instance            Orientation  Corner (um)      Facing
 =================== ============ ================ ==========================
-``u_bank0/u_sram``  FS (MX)      30.36, 1074.66   spine east, hub south
-``u_bank1/u_sram``  S (R180)     913.10, 1074.66  spine west, hub south
-``u_bank2/u_sram``  N (R0)       30.36, 515.76    spine east, hub north
-``u_bank3/u_sram``  FN (MY)      913.10, 515.76   spine west, hub north
-``u_lane_nw``       N (R0)       109.48, 1531.36  quadrant north, inner east
-``u_lane_ne``       FN (MY)      823.40, 1531.36  quadrant north, inner west
-``u_lane_sw``       FS (MX)      109.48, 16.32    quadrant south, inner east
-``u_lane_se``       S (R180)     823.40, 16.32    quadrant south, inner west
+``u_bank0/u_sram``  FS (MX)      50.14, 1260.96   spine east, hub south
+``u_bank1/u_sram``  S (R180)     1053.40, 1260.96 spine west, hub south
+``u_bank2/u_sram``  N (R0)       50.14, 702.06    spine east, hub north
+``u_bank3/u_sram``  FN (MY)      1053.40, 702.06  spine west, hub north
+``u_lane_nw``       N (R0)       50.60, 1797.92   quadrant north, inner east
+``u_lane_ne``       FN (MY)      903.44, 1797.92  quadrant north, inner west
+``u_lane_sw``       FS (MX)      50.60, 27.20     quadrant south, inner east
+``u_lane_se``       S (R180)     903.44, 27.20    quadrant south, inner west
 =================== ============ ================ ==========================
 
 Port 1 of the SRAM is not at one corner. ``csb1`` lies at the hub end of the
@@ -164,11 +167,13 @@ address nets (``addr1``, ``csb1``) of the two banks beside it. The banks
 block met1 to met4 on both sides, so these nets run on met2 and met4 only.
 Nets that reach several lanes, such as ``ctl_mode``, count once.
 
-The free tracks of the 199.64 um spine are 433 on met2 (0.46 um pitch) and
-216 on met4 (0.92 um pitch), less 64 met4 tracks under the 16 power straps
-of both nets that run down it (four tracks for each 1.6 um strap with its
-spacing). That leaves 585 tracks. Each spine carries 285 nets of the
-netlist of run T1, which is 48.7% of the free tracks and meets the 60% bound.
+The 320.16 um spine has 948 free tracks on met2 and met4 once the power
+straps that run down it are taken off. Each spine carries 309 nets of the
+netlist of run T4, which is 32.6% of the free tracks. About 520 nets cross
+the middle of a bank row once the design is placed (run T3), which is 55%.
+The channels between the lane rows and the bank rows carry 157 nets across
+the spine's edge on 327 and 326 tracks of met3, met1 and met5 (48%), and a
+side channel carries the 45 port-0 nets of its bank on 147 tracks.
 
 6 Clocking and constraints
 ==========================
@@ -193,7 +198,9 @@ with a derate of 10% on its arcs, so every figure through a bank is an
 estimate. Its 40 ps transition limit on ``addr*`` and ``wmask*`` is met by no
 kit cell. The flow reads a copy of the view that asks 350 ps there, which
 repair meets with a driver beside each pin, and sign-off holds the
-pins to the SDC's design limit of 0.75 ns.
+pins to the SDC's design limit. That limit is the cell library's own
+1.5 ns, since sign-off reads the lanes flat and the lanes are closed against
+that library.
 
 The placement flow releases the case analysis on ``test_mode`` and
 ``scan_en``, so repair builds the trees of both nets and sees the scan

@@ -75,7 +75,11 @@ the scan flops. The core is sized as follows.
   margins are chosen so that the die is 1.5 times as wide as it is high.
 
 The sizes of runs L2 and L4 (section 9), which have the same netlist, are
-given in the following table.
+given in the following table. At this size the lane does not route on met1
+to met4 (run L4), so the routed lane of run L5 is built at 35%
+(``LANE_UTILIZATION=0.35``), which gives a core of 809.60 x 544.00 um and a
+die of 832.60 x 554.88 um. The flow's default and the floorplan check stay
+at the required 50%, and the check fails on the lane of run L5.
 
 =========================== ==================
 Figure                      Runs L2 and L4

@@ -11,42 +11,45 @@ top level (`upland_cfg`) holds the lanes, the banks, the crossbars with their
 6-cycle golden lookup, the scrub sequencer with root clock gates, the error
 log and the register ring node.
 
-![Placed top level](runs/img/upland_cfg_placed_small.png)
+![Final top level](runs/img/upland_cfg_final.png)
 
-The design is **not signed off**. Both levels are placed at 75 MHz and have
-a clock tree, but neither routes yet: the lane's middle replica and the top's
-channels between the lane rows and the bank rows overflow (runs L3 and T2).
-No GDS, hand-off view or full sign-off run exists yet.
+The design is **not signed off**. Both levels now have a routed database and
+a GDS, and `signoff run` has been made on both (runs L5 and T4), with every
+miss listed in `signoff/pending`. The top routes with no marker. The lane
+routes only at 35% starting utilization instead of the required 50%, and
+its detailed route was stopped after six passes with 2,685 markers, so its
+layout, and the top's GDS that holds it, are not clean.
 
 ## Targets and results
 
 The targets of the requirements are compared with the measured results in
 the following table. Every figure names the run (see `runs/README.md`) and
-the commit whose files reproduce it. Placed slacks use ideal clocks, and the
-top's slack rests on estimated lane views and the SRAM's typical-only
-Liberty, so they are estimates.
+the commit whose files reproduce it. The SRAM has a typical-only Liberty, so
+every figure through a bank is an estimate, and the top of run T4 was placed
+and routed on the lane's views from its global route.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane placed | 13.333 ns at ss_100C_1v60, WNS >= about -0.67 ns at placement | WNS +0.520 ns, TNS 0 | L2, d9f1d3b |
-| Core clock, top placed | as above | WNS +0.644 ns, TNS 0 (estimate) | T1, 846c4a7 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | flat timing of the routed lane: setup -0.487 ns (36 endpoints) at ss_100C_1v60, hold +0.072 ns at ff_n40C_1v95; sign-off's slack group had not reported | L5, 8f00f6e |
+| Core clock, top | as above, in every mode and corner | flat timing: setup -0.370 ns (12 endpoints) at ss_100C_1v60, hold +0.067 ns at ff_n40C_1v95; sign-off through the lane's Liberty view: hold -0.971 ns | T4, 8f00f6e |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600, no gap in a full load with 29 injected upsets | B2, 3f49519 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | B2, 3f49519 |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6, asserted in RTL in every bench run; not yet shown on the routed netlist | B2, 3f49519 |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed top's netlist (`make check-lookup-bound`), and asserted in RTL | T4, 8f00f6e |
 | Lane size | about 17,000 cells | 17,088 at DEPTH 22 | D1, ddd6353 |
 | Top's own logic | about 12,000 cells | 9,234 | T1, 846c4a7 |
-| Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.01% | L2, d9f1d3b |
-| Replica separation | separate regions 20 um apart, no shared cells | fenced stripes 20.24 um apart, distinct replicas in the netlist; not yet shown on the routed lane | L2, d9f1d3b |
-| Channel between lanes | at most 30 um | 20.24 um | T1, 846c4a7 |
-| Spine tracks | under 60% | 48.7% (counted from pins) | T1, 846c4a7 |
-| Die outline | set at RTL freeze | 1626.10 x 2010.08 um at placement, not frozen | T1, 846c4a7 |
+| Lane outline | one rectangle, 1.5:1 at 50% | **unmet**: 832.60 x 554.88 um, 1.501, 35.00%; at 50% (693.68 x 462.40 um) the lane does not route on met1 to met4 | L4, L5, 8f00f6e |
+| Replica separation | separate regions 20 um apart, no shared cells | stacked fences 21.76 um apart, distinct replicas in the netlist; on the routed lane the separation script fails on one repair buffer named after another replica | L5, 8f00f6e |
+| Channel between lanes | at most 30 um | 20.24 um | T4, 8f00f6e |
+| Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
+| Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2) | T4, 8f00f6e |
 | Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
-| Idle power ratio | at most 15% | not measured | - |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | not measured | - |
-| Routing, lane | no overflow, no DRC marker | global route overflow 1,189; detailed route stopped at 63,724 markers | L3, f26544c |
-| Routing, top | no overflow, no DRC marker | global route overflow 4,698; detailed route stopped at 6,350 markers | T2, 8f11701 |
-| Sign-off | SIGNOFF PASS at both levels | not run; only early sign-off (PARTIAL, no failing item) | L2, T1 |
+| Idle power ratio | at most 15% | @@IDLE@@ | T4, 8f00f6e |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.01% in the lane and 0.05% at the top (sign-off's static run) | L5, T4 |
+| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) in the routed top with the lane's global-route netlist | T4, 8f00f6e |
+| Routing, lane | no overflow, no DRC marker | no overflow; 2,685 markers after six passes (a full run reached 120 after 15 passes and did not converge) | L5, 8f00f6e |
+| Routing, top | no overflow, no DRC marker | no overflow, no marker | T4, 8f00f6e |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: the lane fails electrical, lvs, drc and clocks, the top antenna, electrical and slack; groups that had not reported are listed in `signoff/pending` | L5, T4 |
 
 ## Documents
 
@@ -90,27 +93,53 @@ first miss:
    shift simulation through the placed lane's four chains
    (`make check-scan-lane`).
 
-A clean run takes about 15 minutes on this machine.
+A clean run takes about 15 to 18 minutes on this machine.
 
 The stages of each level are make targets, each saving a database under
 `build/LEVEL/`. `build/` should be a link to a cache folder outside the
-checkout.
+checkout. The routed results of runs L5 and T4 are rebuilt with the
+following commands. The lane's default utilization stays at the required
+50%, which CI checks, and the routed lane overrides it.
+
+    make LANE_UTILIZATION=0.35 LANE_ROUTE_ITERATIONS=5 LANE_ECO=0 LANE_ANTENNA_ROUNDS=0 \
+         lane-gds lane-views lane-views-early
+    make LANE_VIEWS=final LANE_FINAL=build/cfg_lane/views_early top-gds
+    signoff run signoff/cfg_lane.toml
+    signoff run signoff/upland_cfg.toml
+
+The project's own checks on the routed databases are `make
+check-flat-timing`, `check-lookup-bound`, `check-idle-power` and
+`check-scan-top`, each with a `-bad` twin that must fail, and `make
+lane-separation`. They read the final databases and never build them.
 
 ## Open items
 
-Both levels have a clock tree and a global route, with overflow. Routing,
-GDS, the hand-off views and a full `signoff run` have not been done, so
-nothing is signed off. `signoff/pending` lists the misses that the runs so
-far have shown. The following items are open:
+The design is not signed off. `signoff/pending` lists every miss of the
+sign-off runs with its figure. The main open items are the following:
 
-* routing of the lane, whose middle replica carries the voter nets of the
-  other two (run L3), and of the top, whose channels cannot carry the
-  crossbar to the spine (run T2); then GDS, views and the full sign-off of
-  both levels,
+* the lane at the required 50% starting utilization has more wire than
+  met1 to met4 can carry (run L4). The delivered lane is built at 35%, and
+  even there detailed routing did not converge (120 markers after 15 passes
+  of a full run, 2,685 after the six passes of the delivered lane). Fewer
+  voted bits per replica, a lower buffer depth or a fifth routing layer in
+  the lane are the candidates, and each needs the requirement owner's
+  decision,
+* the top was routed against the lane's views from its global route. The
+  routed lane's abstract blocks a slightly wider area (its obstruction
+  starts at 0.525 um instead of 11.5 um from its west edge), so top wires
+  near the lanes' edges may now overlap lane wires, which only the GDS
+  checks show,
+* the separation script fails on the routed lane because one buffer that
+  repair added at placement is named after the replica of its loads while
+  it sits in its driver's fence. The placement stage does not yet rename
+  such cells, as the later stages do,
 * the lane's replica scan chains hold 915 flops, above the planned 800,
   because of the buffer depth of 22 words,
-* the project's own checks that need a routed database: flat timing across
-  both levels, the lookup bound from the routed netlist, replica separation
-  on the routed lane, the idle power ratio, scan shift through every chain
-  and the four-state reset simulation,
-* RTL freeze and the locked outline.
+* `check_floorplan_top.tcl` still expects the spine and edge bands of the
+  first floorplan, and found nine `ev_syndrome` decode registers outside the
+  hub on run T3,
+* RTL freeze: the RTL has not changed in this pass, and no change is
+  pending from these runs other than the wiring question above. The outline
+  that the floorplan gives is 1786.18 x 2380.00 um (4.251 mm2) for the top
+  and 832.60 x 554.88 um for the lane; it is not locked while the lane's
+  utilization is open.

@@ -20,5 +20,9 @@ the run.
 | C1 | 0605c75 | both levels, RTL | coverage | - | - | - | - | - | - | [M1](M1_mutants.rst) |
 | L3 | f26544c | cfg_lane | clock tree, global route; detailed route stopped | -0.630 (global route) | -1.265 | +0.388 slow, +0.096 fast | 1,189 | 63,724 markers | 177,655 | [L3](L3_lane_route.rst) |
 | T2 | 8f11701 | upland_cfg on estimated lane views | clock tree, global route; detailed route stopped | +0.072 (global route) | 0 | +0.224 slow, +0.015 fast | 4,698 | 6,350 markers | 144,039 | [T2](T2_top_route.rst) |
+| L4 | 7732587 | cfg_lane, stacked stripes at 50% | global route; detailed route stopped | -0.541 (global route) | -2.929 | +0.261 slow, +0.092 fast | 0 at adjustments 0.10/0.10/0.05/0.05 | 62,526 after the first pass | 178,389 | [L4](L4_lane_stacked.rst) |
+| T3 | 4491ce1 | upland_cfg on the lane views of run T2 | routed, ECO, sign-off of timing and layout | +0.031 (sign-off) | 0 | +0.062 fast | 0 | 0 | 155,841 | [T3](T3_top_channels.rst) |
+| L5 | 8f00f6e | cfg_lane at 35% | routed in six passes, GDS, views, sign-off | -0.487 (flat timing) | -4.795 | +0.072 fast | 0 | 2,685 markers | 178,486 | [L5](L5_lane_routed.rst) |
+| T4 | 8f00f6e | upland_cfg on the lane of run L5 | routed, GDS, sign-off, own checks | -0.370 (flat timing) | -3.088 | +0.067 fast (flat), -0.971 slow (sign-off) | 0 | 0 in the top's routing | 136,752 | [T4](T4_top_routed.rst) |
 
-Pictures of the placed levels from runs L2 and T1 are in `img/`.
+Pictures of the placed levels from runs L2 and T1, and of the final layouts of runs L5 (`cfg_lane_final.png`, one colour a replica) and T4 (`upland_cfg_final.png`), are in `img/`.
