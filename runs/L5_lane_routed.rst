@@ -73,10 +73,13 @@ finish stage counts 314 antenna violations.
 Sign-off of this lane (``signoff run signoff/cfg_lane.toml``) passed lock,
 size, design, structure, equiv, placement, crossings, parasitics, corners,
 grid, coverage, bench, rtl, exceptions, constrained, sdc, power, ir (0.01%
-worst drop) and gatesim. It failed electrical (2,214 slew pins at the slow
-corner), lvs (177 shorts), drc (the router markers) and clocks (port skew
-0.799 ns, clock-pin slew 268.6 ps at typical). The other groups had not
-reported when the run was recorded.
+worst drop) and gatesim. It ended in SIGNOFF FAIL with 20 groups passed. It
+failed electrical (2,214 slew pins at the slow corner), lvs (177 shorts),
+drc (the router markers), clocks (port skew 0.799 ns, clock-pin slew
+268.6 ps at typical) and record (the run was made without ``--record``).
+Slack (setup -0.486 ns on a voter path between stripes, hold met), routing
+(the router markers) and antenna (314 nets) failed under rows that the
+pending list already held. The summary lines are in ``L5_T4_signoff.txt``.
 
 The project's own checks on the routed lane gave the following results.
 

@@ -30,7 +30,7 @@ and routed on the lane's views from its global route.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | flat timing of the routed lane: setup -0.487 ns (36 endpoints) at ss_100C_1v60, hold +0.072 ns at ff_n40C_1v95; sign-off's slack group had not reported | L5, 8f00f6e |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.486 ns (35 endpoints, a voter path between stripes) at ss_100C_1v60, hold met; flat timing agrees (-0.487 ns) | L5, 8f00f6e |
 | Core clock, top | as above, in every mode and corner | flat timing: setup -0.370 ns (12 endpoints) at ss_100C_1v60, hold +0.067 ns at ff_n40C_1v95; sign-off through the lane's Liberty view: hold -0.971 ns | T4, 8f00f6e |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600, no gap in a full load with 29 injected upsets | B2, 3f49519 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | B2, 3f49519 |
@@ -49,7 +49,7 @@ and routed on the lane's views from its global route.
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) in the routed top with the lane's global-route netlist | T4, 8f00f6e |
 | Routing, lane | no overflow, no DRC marker | no overflow; 2,685 markers after six passes (a full run reached 120 after 15 passes and did not converge) | L5, 8f00f6e |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker | T4, 8f00f6e |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: the lane fails electrical, lvs, drc and clocks, the top antenna, electrical and slack; groups that had not reported are listed in `signoff/pending` | L5, T4 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: SIGNOFF FAIL for the lane (20 groups pass; drc, lvs, clocks, electrical, record, slack, routing and antenna fail); the top fails antenna, electrical and slack, and its run was stopped during drc to land; every miss is in `signoff/pending` | L5, T4 |
 
 ## Documents
 
