@@ -226,9 +226,9 @@ has a strap of each net. With a pitch of 27.2 um the bands missed one net and
 the grid generator could not connect their rails (PDN-0179). The met5 straps
 cross the lanes and the banks. Macro grids drop them onto the lanes' met4
 supply stripes and onto the met4 sides of each SRAM's supply ring. Every met5
-strap is fed at its west and east ends, where the chip grid meets it: 294
-points on ``VPWR`` and 296 on ``VGND`` in run T1, all 0.8 um inside the die
-edge. The points are written to ``build/upland_cfg/power_sources.toml`` and
+strap is fed at its west and east ends, where the chip grid meets it: 350
+points on each net in run T4, all 0.8 um inside the die edge. Sign-off's
+static run on them gave a worst drop of 0.05% at the top. The points are written to ``build/upland_cfg/power_sources.toml`` and
 copied into the sign-off configuration as its feed points.
 
 The top's share of the static drop is 2% of the supply per rail. A met5 strap
