@@ -43,4 +43,7 @@ the lane's view is the first suspect. Flat setup at the slow corner was
 
 The lookup bound from the routed netlist is 6 cycles for all 16 lane and
 bank pairs, and the scan shift check passes all 21 chains with the lane's
-global-route netlist. Excerpts are in ``T4_checks.txt``.
+global-route netlist. The idle power check ran the routed netlists of both
+levels under the testbench and gave 42.89 mW of standard-cell power in a
+window of the scrub pass and 3.83 mW in the pause, a ratio of 8.93% against
+the limit of 15%. Excerpts are in ``T4_checks.txt``.

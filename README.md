@@ -44,7 +44,7 @@ and routed on the lane's views from its global route.
 | Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2) | T4, 8f00f6e |
 | Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
-| Idle power ratio | at most 15% | 9.21% (41.30 mW sustained, 3.80 mW idle, gate-level activity from the bench) on global-route databases with estimated wires; the run on the routed databases had not finished at landing | development run of `make check-idle-power`, 65703dc |
+| Idle power ratio | at most 15% | 8.93% (42.89 mW sustained scrub, 3.83 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T4, 8f00f6e |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.01% in the lane and 0.05% at the top (sign-off's static run) | L5, T4 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) in the routed top with the lane's global-route netlist | T4, 8f00f6e |
 | Routing, lane | no overflow, no DRC marker | no overflow; 2,685 markers after six passes (a full run reached 120 after 15 passes and did not converge) | L5, 8f00f6e |
