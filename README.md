@@ -133,6 +133,10 @@ sign-off runs with its figure. The main open items are the following:
   repair added at placement is named after the replica of its loads while
   it sits in its driver's fence. The placement stage does not yet rename
   such cells, as the later stages do,
+* the idle power ratio rests on a zero-delay Verilator run, and Verilator
+  measured the scan chains short at zero delay where Icarus agreed with the
+  netlist, so that simulator's treatment of the gated clocks is not yet
+  trusted. The lanes' figures come from one lane SPEF reused four times,
 * the lane's replica scan chains hold 915 flops, above the planned 800,
   because of the buffer depth of 22 words,
 * `check_floorplan_top.tcl` still expects the spine and edge bands of the
