@@ -28,11 +28,11 @@ LANE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(
 
 # Settings that a run may override on make's command line, such as the
 # channel width of a check's bad input (LANE_CHANNEL_UM=18)
-LANE_VARS    := $(foreach name,$(sort $(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY,$(.VARIABLES))),$(name)=$($(name)))
+LANE_VARS    := $(foreach name,$(sort $(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES,$(.VARIABLES))),$(name)=$($(name)))
 LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl
 
 export LANE_BUILD_DIR := $(LANE_BUILD)
-$(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY,$(.VARIABLES)),$(eval export $(name)))
+$(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-report lane-setup lane-setup-bad \
         lane-early lane-check-floorplan lane-check-floorplan-bad lane-check-replicas \

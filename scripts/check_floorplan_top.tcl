@@ -5,6 +5,15 @@
 set database [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/upland_cfg/placed.odb"}]
 read_db $database
 
+# The targets are the floorplan's own settings, with the same defaults as
+# flow/upland_cfg/floorplan.tcl, so that a changed setting is held here too.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set spine_target [setting TOP_FP_SPINE_UM 320.0]
+set edge_rows    [setting TOP_FP_EDGE_ROWS 10]
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -111,7 +120,7 @@ lassign [box [instance u_bank3/u_sram]] b3x0 b3y0 b3x1 b3y1
 set spine [expr {$b1x0 - $b0x1}]
 set low_spine [expr {$b3x0 - $b2x1}]
 expect {abs($spine - $low_spine) < 0.01} "the two spines differ: [format %.2f $spine] and [format %.2f $low_spine] um"
-expect {$spine >= 190.0 && $spine <= 210.0} "the spine is [format %.2f $spine] um wide, not about 200 um"
+expect {abs($spine - $spine_target) <= 0.01 * $spine_target} "the spine is [format %.2f $spine] um wide, not about $spine_target um"
 expect {abs(($b0x0 + $b1x1) / 2.0 - $centre_x) < 1.0} "the bank block is not centred across the die"
 expect {abs($b0x0 - $b2x0) < 0.01 && abs($b1x0 - $b3x0) < 0.01} "the bank columns are not aligned"
 set hub [expr {$b0y0 - $b2y1}]
@@ -129,7 +138,8 @@ set lanes {
     u_lane_sw MX   south left
     u_lane_se R180 south right
 }
-set edge_band 25.0
+# Lanes sit in the edge band of TOP_FP_EDGE_ROWS rows, plus half a row.
+set edge_band [expr {($edge_rows + 0.5) * 2.72}]
 foreach {name orient row column} $lanes {
     set inst [instance $name]
     lassign [box $inst] x0 y0 x1 y1

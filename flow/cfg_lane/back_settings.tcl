@@ -4,7 +4,7 @@
 
 source flow/cfg_lane/settings.tcl
 
-set threads 6
+set threads [setting LANE_THREADS 6]
 set_thread_count $threads
 
 #------------------------------------------------------------------------------
@@ -35,7 +35,7 @@ set hold_margin_ns     [setting LANE_HOLD_MARGIN_NS 0.10]
 
 set signal_layers      met1-$top_layer
 set clock_layers       met3-$top_layer
-set layer_adjustments  {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
+set layer_adjustments  [setting LANE_LAYER_ADJUST {met1 0.20 met2 0.20 met3 0.20 met4 0.20}]
 set route_iterations   [setting LANE_ROUTE_ITERATIONS 64]
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin_pct 30
@@ -114,6 +114,7 @@ proc read_corners {names} {
 }
 
 proc legalize {} {
+    pad_replicas $::detail_pad_sites
     set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
     detailed_placement
     check_placement -verbose

@@ -180,7 +180,10 @@ for {set round 1} {$round <= 6} {incr round} {
         incr added
         if {![dict exists $heads $key]} {
             set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
-            set cell sky130_fd_sc_hd__clkbuf_4
+            # The head drives the whole leaf. As a clkbuf_4 it gave 881 clock
+            # pins of the routed lane up to 269 ps of slew at the typical
+            # corner (run L5), against 150 ps.
+            set cell sky130_fd_sc_hd__clkbuf_16
             set driven $pins
             set head_net $net
         } else {

@@ -18,8 +18,7 @@ file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+kit_extract $build_dir/eco_parasitics/before {slow fast}
 report_slacks eco_before {slow fast}
 
 # A routed lane without violations is passed on unchanged.
@@ -56,6 +55,7 @@ repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 set added [adopt_new_cells $before]
 global_connect
+pad_replicas $::detail_pad_sites
 set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -84,10 +84,11 @@ detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
 # Reports
 #------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db $build_dir/eco.odb
+kit_extract $build_dir/eco_parasitics/after {slow fast}
 report_cells eco
 report_slacks eco {slow fast}
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $build_dir/reports/eco_setup.txt
 puts "eco: [expr {[clock seconds] - $start}] s"
-
-write_db $build_dir/eco.odb

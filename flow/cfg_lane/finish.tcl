@@ -64,10 +64,9 @@ if {[catch {check_placement -verbose} message]} {
 # Reports
 #------------------------------------------------------------------------------
 
-# The platform's extraction rules give one set of parasitics for both
-# corners, close to but not the same as sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# The kit's extraction rules of each corner, close to but not the same as
+# sign-off's extraction.
+kit_extract $build_dir/parasitics {slow fast}
 report_cells finish
 report_slacks finish {slow fast}
 report_clock_skew -setup

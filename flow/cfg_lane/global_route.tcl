@@ -13,6 +13,21 @@ file mkdir $build_dir/reports
 #------------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The east and west margins between the die and the core hold no pin. Wires
+# routed there lay outside the abstract written from this database, against
+# which the top is placed and routed before the lane is routed (run L5: the
+# routed lane's abstract obstructed from 0.525 um of its west edge, the
+# early one from 11.5 um), so they are blocked on every routing layer.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+foreach name {met1 met2 met3 met4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]
+    odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+}
+
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

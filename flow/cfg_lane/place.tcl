@@ -101,6 +101,17 @@ proc adopt_new_cells {before} {
         if {[dict size $waiting] == [dict size $pending]} { error "place: new cells drive each other in a loop" }
         set pending $waiting
     }
+
+    # Repair names a buffer in the hierarchy of its loads, so a buffer that
+    # joins the driving replica can carry another replica's name. It is
+    # renamed after its group, as in the later stages.
+    foreach inst [$::block getInsts] {
+        if {[dict exists $before [$inst getName]] || [$inst getGroup] eq "NULL"} continue
+        set group [[$inst getGroup] getName]
+        if {[regexp {^(u_rep[0-9]+)/(.*)$} [$inst getName] -> prefix rest] && $prefix ne $group} {
+            $inst rename ${group}_[string map {/ _} $rest]
+        }
+    }
     return $count
 }
 
@@ -120,6 +131,7 @@ foreach bterm [$block getBTerms] {
 
 # The placer's timing repair adds buffers that join no group.
 set before [instance_names]
+puts "place: [pad_replicas $pad_sites] replica cells padded by $pad_sites sites for global placement"
 if {$place_routability} {
     global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 } else {
@@ -219,6 +231,7 @@ global_connect
 # Legalization
 #------------------------------------------------------------------------------
 
+pad_replicas $detail_pad_sites
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,7 @@ proc setting {name default} {
 
 set design         cfg_lane
 set build_dir      [setting LANE_BUILD_DIR build/cfg_lane]
-set threads        4
+set threads        [setting LANE_THREADS 4]
 set_thread_count   $threads
 
 #------------------------------------------------------------------------------
@@ -64,6 +64,28 @@ set stripe_pitch   [setting LANE_STRIPE_PITCH_UM 27.2]
 
 set place_density  [setting LANE_PLACE_DENSITY 0.60]
 set place_routability [setting LANE_PLACE_ROUTABILITY 0]
+# Padding in sites on each side of every replica cell, for global placement
+# and for every legalization. The replicas' small gates reach 0.5 pins per
+# um2 where they cluster (run L5), more than met1 reaches. The common bands
+# are too narrow for padded cells: padded everywhere, their cells were
+# legalized far from their pins.
+set pad_sites        [setting LANE_PAD_SITES 0]
+set detail_pad_sites [setting LANE_DETAIL_PAD_SITES 0]
+
+proc pad_replicas {sites} {
+    dpl::set_padding_global 0 0
+    set count 0
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![string match u_rep* [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            # Tie cells keep the padding of their master.
+            if {[[$inst getMaster] getName] eq $::kit_tie_cell} continue
+            dpl::set_padding_inst $inst $sites $sites
+            incr count
+        }
+    }
+    return $count
+}
 set branch_buffer  sky130_fd_sc_hd__buf_4
 set port_buffer    sky130_fd_sc_hd__buf_4
 set sdc_file       [setting LANE_SDC constraints/cfg_lane.sdc]

@@ -34,8 +34,7 @@ if {[setting LANE_VIEW_PARASITICS extract] eq "estimate"} {
     kit_wire_rc
     estimate_parasitics -placement
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
+    kit_extract $view_dir/parasitics [list $corner]
 }
 
 set name [dict get $corner_names $corner]

@@ -26,3 +26,36 @@ set kit_dont_use {
 proc kit_wire_rc {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 }
+
+# extract_parasitics keeps its result in the database, where the timer does
+# not read it: without read_spef every net has no wire at all (on the routed
+# lane, 18,660 unannotated drivers). Each scene gets the kit's extraction
+# rules of its corner, written to DIR/SCENE.spef and read back for it.
+set kit_rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set kit_rcx_rules [dict create \
+    slow    $kit_rcx_dir/rules.openrcx.sky130A.max.calibre \
+    typical $kit_rcx_dir/rules.openrcx.sky130A.nom.calibre \
+    fast    $kit_rcx_dir/rules.openrcx.sky130A.min.calibre]
+
+proc kit_extract {dir scenes} {
+    file mkdir $dir
+    foreach scene $scenes {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [dict get $::kit_rcx_rules $scene]
+        write_spef $dir/$scene.spef
+    }
+    foreach scene $scenes {
+        if {[llength $scenes] > 1} {
+            read_spef -corner $scene $dir/$scene.spef
+        } else {
+            read_spef $dir/$scene.spef
+        }
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || $bare > 50} {
+        error "kit_extract: the timer reads no parasitics on [expr {[info exists bare] ? $bare : "an unknown number of"}] drivers"
+    }
+    puts "kit_extract: $scenes from $dir, $bare drivers without parasitics"
+}

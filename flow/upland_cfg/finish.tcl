@@ -72,10 +72,9 @@ stage_done finish $output
 # Reports
 #------------------------------------------------------------------------------
 
-# The platform's extraction rules give one set of parasitics for both
-# corners, near sign-off's but not equal to them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The kit's extraction rules of each corner, near sign-off's extraction but
+# not equal to it.
+kit_extract $build_dir/parasitics {slow fast}
 foreach scene {slow fast} {
     set handle [sta::find_scene $scene]
     puts [format "finish: %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns" $scene \
