@@ -10,7 +10,6 @@ set spef_dir [setting TOP_SPEF_DIR ""]
 set report_dir $build_dir/eco
 file mkdir $report_dir
 set start [clock seconds]
-if {$spef_dir eq ""} { error "eco: TOP_SPEF_DIR names no folder of extracted parasitics" }
 
 read_db [setting TOP_INPUT $build_dir/final.odb]
 
@@ -28,9 +27,15 @@ kit_wire_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# Sign-off's own extraction of the routed top, one file a corner
-dict for {scene name} $corners {
-    read_spef -corner $scene $spef_dir/$name.spef
+# Sign-off's own extraction of the routed top, one file a corner, when
+# TOP_SPEF_DIR names it; else the kit's extraction rules of each corner,
+# which sign-off uses too.
+if {$spef_dir eq ""} {
+    kit_extract $report_dir/parasitics {slow fast}
+} else {
+    dict for {scene name} $corners {
+        read_spef -corner $scene $spef_dir/$name.spef
+    }
 }
 
 set block [ord::get_db_block]
