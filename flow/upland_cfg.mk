@@ -48,12 +48,22 @@ endef
 
 top-always:
 
+# $(call top_stamp_outside,NAME,FILES,OUTSIDE,TEXT): as top_stamp, with files
+# of another level's build (OUTSIDE) hashed but not made prerequisites, so
+# that the top never runs the lane's flow with the lane's default settings.
+define top_stamp_outside
+$(TOP_STAMPS)/$(1).md5: top-always $(2)
+	@mkdir -p $$(@D)
+	@{ md5sum $(2) $(3) && echo '$(4)'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 #------------------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------------------
 
-$(eval $(call top_stamp,views,$(TOP_FLOW)/kit_views.sh $(TOP_FLOW)/lane_standin.tcl $(TOP_FLOW)/lane_views.tcl \
-  $(TOP_FLOW)/setup.tcl $(if $(filter abstract,$(LANE_VIEWS)),$(LANE_DB) constraints/cfg_lane.sdc) \
+$(eval $(call top_stamp_outside,views,$(TOP_FLOW)/kit_views.sh $(TOP_FLOW)/lane_standin.tcl $(TOP_FLOW)/lane_views.tcl \
+  $(TOP_FLOW)/setup.tcl $(if $(filter abstract,$(LANE_VIEWS)),$(LANE_DB) constraints/cfg_lane.sdc), \
   $(if $(filter final,$(LANE_VIEWS)),$(wildcard $(LANE_FINAL)/cfg_lane.lef $(LANE_FINAL)/cfg_lane_*.lib)),$(LANE_VIEWS)))
 
 $(TOP_VIEWS)/done: $(TOP_STAMPS)/views.md5

@@ -11,6 +11,7 @@ TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
 # written them.
 TOP_LANE_VIEWS    := $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib),build/cfg_lane/views,$(TOP_VIEWS))
 export TOP_LANE_VIEWS
+TOP_LANE_LIBS     := $(wildcard $(TOP_LANE_VIEWS)/cfg_lane_*.lib)
 
 .PHONY: top-cts top-groute top-route top-final top-gds top-eco top-eco-gds top-clock-slew top-signoff
 
@@ -24,11 +25,11 @@ endef
 # Stages
 #------------------------------------------------------------------------------
 
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/placed.odb constraints/upland_cfg.sdc,$(TOP_LANE_VIEWS)))
-$(eval $(call top_stamp,global_route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/cts.odb,$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp_outside,cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/placed.odb constraints/upland_cfg.sdc,$(TOP_LANE_LIBS),$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp_outside,global_route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/cts.odb,$(TOP_LANE_LIBS),$(TOP_LANE_VIEWS)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/global_route.odb,))
-$(eval $(call top_stamp,finish,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,$(TOP_LANE_VIEWS)))
-$(eval $(call top_stamp,gds,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $(wildcard $(TOP_LANE_GDS)),))
+$(eval $(call top_stamp_outside,finish,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,$(TOP_LANE_LIBS),$(TOP_LANE_VIEWS)))
+$(eval $(call top_stamp_outside,gds,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def,$(wildcard $(TOP_LANE_GDS)),))
 
 $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.md5 $(TOP_BUILD)/placed.odb
 	$(call top_back_openroad,$(TOP_FLOW)/cts.tcl,cts)
