@@ -81,6 +81,16 @@ to met4 (run L4), so the routed lane of run L5 is built at 35%
 die of 832.60 x 554.88 um. The flow's default and the floorplan check stay
 at the required 50%, and the check fails on the lane of run L5.
 
+From run L6 on, the replica cells have one site of padding on each side in
+global placement and in every legalization (``LANE_PAD_SITES``,
+``LANE_DETAIL_PAD_SITES``), and global placement targets a density of 0.50.
+This spreads the small gates of the replicas, which reached 0.5 pins per
+um2 in run L5. Common cells are not padded, since padded cells do not fit in
+the four-row bands. Global route blocks the east and west margins between
+the die and the core on met1 to met4. These margins hold no pin, and the
+abstract that the top is placed against before the lane is routed then
+obstructs the same area as the routed lane's.
+
 =========================== ==================
 Figure                      Runs L2 and L4
 =========================== ==================

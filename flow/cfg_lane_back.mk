@@ -10,6 +10,9 @@ LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 # Settings that a run may override on make's command line, such as a short
 # detailed route (LANE_ROUTE_ITERATIONS=3)
 LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
+# The clock tree and global route take the repair margins and the layer
+# adjustments, and the placement settings through their legalization.
+LANE_TREE_VARS     := $(LANE_VARS) $(foreach name,$(sort $(filter LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
 $(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-views-early lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
@@ -26,8 +29,8 @@ endef
 # Stages
 #------------------------------------------------------------------------------
 
-$(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,$(LANE_VARS) $(LANE_BACK_VARS)))
-$(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,$(LANE_VARS) $(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,$(LANE_TREE_VARS)))
+$(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,$(LANE_TREE_VARS)))
 $(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_BACK_VARS)))
 $(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb constraints/cfg_lane.sdc,$(LANE_BACK_VARS)))
 $(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_BACK_VARS)))
