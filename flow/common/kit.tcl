@@ -51,11 +51,28 @@ proc kit_extract {dir scenes} {
             read_spef $dir/$scene.spef
         }
     }
+    # Drivers without a load (unused SRAM outputs) and tie cells may stay
+    # unannotated; any other driver fails.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || $bare > 50} {
-        error "kit_extract: the timer reads no parasitics on [expr {[info exists bare] ? $bare : "an unknown number of"}] drivers"
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+        error "kit_extract: no annotation report"
     }
-    puts "kit_extract: $scenes from $dir, $bare drivers without parasitics"
+    set loaded {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { lappend loaded $name; continue }
+        if {[string match *__conb_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
+        lappend loaded $name
+    }
+    if {[llength $loaded] > 0} {
+        error "kit_extract: the timer reads no parasitics on [llength $loaded] loaded drivers, such as [lrange $loaded 0 4]"
+    }
+    puts "kit_extract: $scenes from $dir, $bare drivers without parasitics, none of them loaded"
 }
