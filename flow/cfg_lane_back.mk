@@ -96,11 +96,15 @@ lane-views: $(LANE_BUILD)/views/cfg_lane.lef
 # Checks and sign-off
 #------------------------------------------------------------------------------
 
-lane-separation: $(LANE_BUILD)/final.odb
+# The checks read the routed lane and never build it, since a lane built
+# with other settings than make's would be built again.
+lane-separation:
+	@test -f $(LANE_BUILD)/final.odb || { echo "lane-separation: $(LANE_BUILD)/final.odb is missing"; exit 1; }
 	$(call lane_back_openroad,scripts/check_separation_lane.tcl,check_separation_lane)
 
 # The check must fail on a lane with one u_rep1 flop moved into u_rep0's fence.
-lane-separation-bad: $(LANE_BUILD)/final.odb
+lane-separation-bad:
+	@test -f $(LANE_BUILD)/final.odb || { echo "lane-separation-bad: $(LANE_BUILD)/final.odb is missing"; exit 1; }
 	@mkdir -p $(LANE_BUILD)/separation_bad
 	LANE_SEPARATION_SOURCE=$(LANE_BUILD)/final.odb LANE_SEPARATION_DB=$(LANE_BUILD)/separation_bad/moved.odb \
 	$(LANE_BACK_OPENROAD) tests/cases/separation_bad/move_cell.tcl > $(LANE_BUILD)/separation_bad/move_cell.log 2>&1 \

@@ -9,11 +9,11 @@ TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
 
 # The lane's final views replace the estimated ones once the lane flow has
 # written them.
-TOP_LANE_VIEWS    := $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib),build/cfg_lane/views,$(TOP_VIEWS))
+TOP_LANE_VIEWS    ?= $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib),build/cfg_lane/views,$(TOP_VIEWS))
 export TOP_LANE_VIEWS
 TOP_LANE_LIBS     := $(wildcard $(TOP_LANE_VIEWS)/cfg_lane_*.lib)
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-eco top-eco-gds top-clock-slew top-signoff
+.PHONY: top-cts top-groute top-route top-final top-gds top-eco top-clock-slew top-signoff
 
 # $(call top_back_openroad,SCRIPT,STAGE): a stage in its own session and log
 define top_back_openroad
@@ -64,20 +64,20 @@ top-gds: $(TOP_BUILD)/final.gds
 #------------------------------------------------------------------------------
 
 # The flow's estimates missed the stream path by 0.3 ns against sign-off's
-# extraction. A round of repair reads sign-off's parasitics of final.odb,
-# as in make top-eco TOP_SPEF_DIR=build/signoff/RUN/parasitics, or the
-# kit's extraction of it when TOP_SPEF_DIR is empty, and writes
-# eco/final.odb, .def and .v; top-eco-gds streams eco/final.gds.
-top-eco: $(TOP_BUILD)/final.odb
-	TOP_SPEF_DIR=$(TOP_SPEF_DIR) $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
+# extraction. A round of repair reads sign-off's parasitics of final.odb
+# (make top-eco TOP_SPEF_DIR=build/signoff/RUN/parasitics), or the kit's
+# extraction of it when TOP_SPEF_DIR is empty, and times the lanes by
+# TOP_ECO_LANE_VIEWS, the lane flow's final views unless given. It replaces
+# final.odb, .def and .v in place, with its reports in eco/; make top-gds
+# then streams the repaired top. It reads the routed top and never builds
+# it.
+TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views
+top-eco:
+	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
+	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_OUTPUT=$(TOP_BUILD)/final.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(TOP_BUILD)/eco.log
-
-top-eco-gds: $(TOP_BUILD)/eco/final.def
-	@test -f $(TOP_LANE_GDS) || { echo "gds: $(TOP_LANE_GDS) is missing"; exit 1; }
-	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.gds upland_cfg $(TOP_SRAM_GDS) $(TOP_LANE_GDS) \
-	  > $(TOP_BUILD)/eco_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_gds.log; exit 1; }
-	@grep '^gds:' $(TOP_BUILD)/eco_gds.log
 
 #------------------------------------------------------------------------------
 # Reports
