@@ -153,5 +153,7 @@ current design, with the run of the run table that gave it.
      - medium
      - Every met5 strap is fed at its west and east ends, and the top's IR
        analysis uses exactly those points as sources.
-     - top power grid script; static IR run (not run yet)
-     - grid fed at both ends of every strap (T1); IR run open
+     - top power grid script; sign-off's static IR run with those points as
+       sources
+     - grid fed at both ends of every strap (T1); worst static drop 0.05%
+       at the top and 0.01% in the lane (T4, L5)

@@ -63,9 +63,16 @@ proc kit_extract {dir scenes} {
     foreach line [split $text "\n"] {
         if {![regexp {^ (\S+)$} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} { lappend loaded $name; continue }
-        if {[string match *__conb_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set net [get_nets -quiet -of_objects $pin]
+        if {$pin ne ""} {
+            if {[string match *__conb_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            # An input port whose net has no wire, such as a port that
+            # drives nothing inside the block
+            set port [get_ports -quiet $name]
+            if {$port eq ""} { lappend loaded $name; continue }
+            set net [get_nets -quiet $name]
+        }
         if {$net eq ""} continue
         if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
             + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
