@@ -18,7 +18,7 @@ file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extracted parasitics
-kit_extract $build_dir/eco_parasitics/before {slow fast}
+kit_extract $build_dir/eco_parasitics/before {slow fast} $build_dir/route.odb
 report_slacks eco_before {slow fast}
 
 # A routed lane without violations is passed on unchanged.

@@ -37,12 +37,26 @@ set kit_rcx_rules [dict create \
     typical $kit_rcx_dir/rules.openrcx.sky130A.nom.calibre \
     fast    $kit_rcx_dir/rules.openrcx.sky130A.min.calibre]
 
-proc kit_extract {dir scenes} {
+#
+# Extraction changes the router's wires in the database that it reads: a
+# detailed route later in the same session stopped on them (DRT-1010,
+# non-orthogonal wires). A stage that routes after extracting names its
+# routed DATABASE file, which is then extracted in a session of its own.
+proc kit_extract {dir scenes {database ""}} {
     file mkdir $dir
-    foreach scene $scenes {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [dict get $::kit_rcx_rules $scene]
-        write_spef $dir/$scene.spef
+    if {$database ne ""} {
+        set ::env(EXTRACT_DB) $database
+        set ::env(EXTRACT_DIR) $dir
+        set ::env(EXTRACT_SCENES) $scenes
+        if {[catch {exec openroad -no_init -exit flow/common/extract.tcl > $dir/extract.log 2>@1} message]} {
+            error "kit_extract: extraction of $database failed, see $dir/extract.log"
+        }
+    } else {
+        foreach scene $scenes {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file [dict get $::kit_rcx_rules $scene]
+            write_spef $dir/$scene.spef
+        }
     }
     foreach scene $scenes {
         if {[llength $scenes] > 1} {

@@ -31,7 +31,7 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # TOP_SPEF_DIR names it; else the kit's extraction rules of each corner,
 # which sign-off uses too.
 if {$spef_dir eq ""} {
-    kit_extract $report_dir/parasitics {slow fast}
+    kit_extract $report_dir/parasitics {slow fast} [setting TOP_INPUT $build_dir/final.odb]
 } else {
     dict for {scene name} $corners {
         read_spef -corner $scene $spef_dir/$name.spef

@@ -1,0 +1,37 @@
+.. ==========================================================================
+.. T5_top_routed.rst : the top on the lane of run L6
+.. ==========================================================================
+
+=====================================
+Run T5: the top on the lane of run L6
+=====================================
+
+Run T5 repeats the floorplan settings of run T4. The lane views that it is
+placed and routed against are those that ``views.tcl`` writes from the
+global route of run L6 (estimated wires). They are copied to a folder
+outside the lane's build, so that make does not build the lane again with
+its default settings. Their abstract now obstructs the whole lane outline on
+met1 to met4, as the routed lane's does (run L6, section 1). The die is
+1786.18 x 2380.00 um, as in run T4.
+
+The stages gave the figures in the following table (flow estimates at the
+slow and fast corners).
+
+=============================== ===================================================
+Stage                           Figures
+=============================== ===================================================
+Place                           27,123 cells, 131,808 um2, setup +2.612 ns
+Clock tree                      setup +1.804 / +4.570 ns, hold +0.229 / +0.100 ns,
+                                flops at 5.36 / 5.60 / 6.38 ns; lane pins at
+                                3.17 to 3.22 ns, their flops at about 5.49 to
+                                5.54 ns
+Global route                    no overflow, setup +1.871 / +4.632 ns, hold
+                                +0.084 / +0.048 ns, 2,453 diodes
+Detailed route                  no marker, 27 minutes
+Finish                          117 antenna violations, 1 after two repair rounds
+=============================== ===================================================
+
+The finish stage stopped after it wrote its database. The new extraction
+step found 166 drivers without parasitics: the SRAMs' unused port-0 outputs
+and the banks' tie cells. Such drivers now pass, and only loaded drivers
+fail.
