@@ -65,9 +65,11 @@ current design, with the run of the run table that gave it.
        hierarchy is kept in synthesis, and replicas sit in fenced regions 20 um
        apart.
      - netlist check of distinct replicas (``make lane-check-replicas``);
-       placed-lane floorplan check; routed-lane separation script (not built
-       yet)
-     - netlist check and placed-lane check pass (L2); separation script passes on the lane's clock-tree database (L3); routed lane open
+       placed-lane floorplan check; routed-lane separation script
+       (``make lane-separation``)
+     - netlist check and placed-lane check pass (L2); separation script
+       passes on the routed lane (L6: gaps 21.76, 21.76 and 201.28 um, no
+       net into two replicas other than ports and voters)
    * - R5
      - The lane was told the current slot, but the top sampled its request a
        stage later, so every frame returned another frame's entry.

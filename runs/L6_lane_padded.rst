@@ -78,3 +78,80 @@ therefore does not tell them apart. Both were carried through the whole
 flow as runs of their own: P in ``build/cfg_lane`` with up to 64 passes,
 and Q in ``build/cfg_lane_q`` with at most 21 passes, so that one of them
 ends in time.
+
+3 Detailed route
+================
+
+Run P fell as given in the following table, next to run L5. It was
+faster to 2,500 markers, but from the eighth pass on it converged more
+slowly than run L5. The late passes took 12 to 14 minutes each, with one
+worker busy most of the time.
+
+=========== ========= =========
+Pass        L5        L6 (P)
+=========== ========= =========
+0           30,364    29,039
+1           22,990    20,703
+3           9,181     7,434
+5           2,685     2,439
+8           1,044     1,145
+10          314       579
+12          204       445
+13          122       396
+=========== ========= =========
+
+Run P was stopped in its 15th pass, since it would not end in the time
+left. The delivered lane, run L6, is its copy limited to 13 passes
+(``LANE_ROUTE_ITERATIONS=12``). It is the same run up to that pass, at
+the same thread count, and ends at 445 markers: 215 met1 shorts, 147 met1
+spacing, 57 met2 shorts, 24 met2 spacing and 2 mcon cut spacing. Of them,
+364 lie in one area of ``u_rep1`` (x 100 to 300 um, y 200 to 300 um).
+Another 64 lie in the column (x 800 to 821 um), next to the blocked east
+margin.
+
+The ECO stage was then run on sign-off's own extraction rules. Before
+repair, it found setup at -0.328 ns at the slow corner, with hold met. It
+repaired 311 slew and 20 capacitance violations by resizing 299 cells and
+adding 22 buffers, and then routed 948 nets again. That detailed route
+first stopped on non-orthogonal wires (DRT-1010). Extraction in the same
+session had changed the router's wires, so extraction before a route now
+runs in a session of its own. With that fix, the ECO's detailed route
+started again from 14,364 markers (5,187 and 4,740 after the next two
+passes). It would not end in the time left and was stopped. The delivered
+lane is therefore built with no ECO (``LANE_ECO=0``) and no antenna repair
+(``LANE_ANTENNA_ROUNDS=0``). Its finish stage counts 317 antenna
+violations.
+
+4 Sign-off and own checks
+=========================
+
+Sign-off of the lane (``signoff run signoff/cfg_lane.toml --record``) passed
+20 groups: lock, size, design, structure, equiv, crossings, placement, grid,
+coverage, bench, parasitics, corners, rtl, power, ir (0.008% worst static
+drop), exceptions, constrained, sdc, gatesim and mutants. Antenna (317
+nets), lvs (34 shorts, from 177 in run L5), electrical (2,167 slew pins at
+the slow corner), slack (setup -0.338 ns from ``in_valid`` to a replica's
+clock-gate enable, 16 endpoints; hold met), routing, clocks and drc (69
+markers in the layout, from more than 500 in run L5) stayed open under
+their rows in ``signoff/pending``. Record failed only because its pending
+row no longer had a miss, and that row was removed. The summary lines are
+in ``L6_T5_signoff.txt``.
+
+Both clock misses shrank with the ``clkbuf_16`` heads. Port-register skew
+went from 0.799 ns (64 registers) to 0.313 ns (7 registers), and clock-pin
+slew at the typical corner went from 268.6 ps (662 pins) to 151.2 ps
+(10 pins).
+
+The project's own checks on the routed lane gave the following results.
+
+=============================== =============================================
+Check                           Result
+=============================== =============================================
+Flat timing, ss_100C_1v60       setup -0.337 ns (16 endpoints), hold +0.385 ns
+Flat timing, ff_n40C_1v95       setup +2.936 ns, hold +0.113 ns
+Separation script               passes: gaps 21.76, 21.76 and 201.28 um; 64
+                                port nets and 561 voter nets reach two
+                                replicas, no other net
+Early views against a rebuild   the views written from run L6's global route
+                                are byte for byte those that run T5 used
+=============================== =============================================

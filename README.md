@@ -13,43 +13,54 @@ log and the register ring node.
 
 ![Final top level](runs/img/upland_cfg_final.png)
 
-The design is **not signed off**. Both levels now have a routed database and
-a GDS, and `signoff run` has been made on both (runs L5 and T4), with every
-miss listed in `signoff/pending`. The top routes with no marker. The lane
-routes only at 35% starting utilization instead of the required 50%, and
-its detailed route was stopped after six passes with 2,685 markers, so its
-layout, and the top's GDS that holds it, are not clean.
+The design is **not signed off**. Both levels have a routed database and a
+GDS from runs L6 and T5, and `signoff run` has been made on both, with every
+miss listed in `signoff/pending`. The top routes with no marker, and its
+timing through the lane's views is met in every mode and corner. The lane
+routes only at 35% starting utilization instead of the required 50%. Its
+detailed route was stopped after 13 passes with 445 markers, and it has no
+ECO or antenna repair, so its layout, and the top's GDS that holds it, are
+not clean.
+
+**RTL freeze.** The RTL of both levels is frozen at commit 3f49519. None of
+the runs of this pass called for an RTL change, apart from the open
+question of the lane's wiring (see Open items). The floorplan gives the
+following outline: a die of 1786.18 x 2380.00 um (4.251 mm2) for the top,
+and 832.60 x 554.88 um for the lane at 35% starting utilization. The lane's
+required 50% (693.68 x 462.40 um) is not met, and the outline stays subject
+to that decision.
 
 ## Targets and results
 
 The targets of the requirements are compared with the measured results in
 the following table. Every figure names the run (see `runs/README.md`) and
 the commit whose files reproduce it. The SRAM has a typical-only Liberty, so
-every figure through a bank is an estimate, and the top of run T4 was placed
-and routed on the lane's views from its global route.
+every figure through a bank is an estimate. The top of run T5 was placed
+and routed on the lane's views from its global route, and signed off with
+the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.486 ns (35 endpoints, a voter path between stripes) at ss_100C_1v60, hold met; flat timing agrees (-0.487 ns) | L5, 8f00f6e |
-| Core clock, top | as above, in every mode and corner | flat timing: setup -0.370 ns (12 endpoints) at ss_100C_1v60, hold +0.067 ns at ff_n40C_1v95; sign-off through the lane's Liberty view: hold -0.971 ns | T4, 8f00f6e |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.338 ns (16 endpoints, `in_valid` to a replica's clock gate) at ss_100C_1v60, hold met; no ECO | L6, 18652cd |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup and hold met in both modes at all three corners | T5, 18652cd |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600, no gap in a full load with 29 injected upsets | B2, 3f49519 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | B2, 3f49519 |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed top's netlist (`make check-lookup-bound`), and asserted in RTL | T4, 8f00f6e |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed top's netlist with the routed lane's netlist (`make check-lookup-bound`), and asserted in RTL | T5, 18652cd |
 | Lane size | about 17,000 cells | 17,088 at DEPTH 22 | D1, ddd6353 |
 | Top's own logic | about 12,000 cells | 9,234 | T1, 846c4a7 |
-| Lane outline | one rectangle, 1.5:1 at 50% | **unmet**: 832.60 x 554.88 um, 1.501, 35.00%; at 50% (693.68 x 462.40 um) the lane does not route on met1 to met4 | L4, L5, 8f00f6e |
-| Replica separation | separate regions 20 um apart, no shared cells | stacked fences 21.76 um apart, distinct replicas in the netlist; on the routed lane the separation script fails on one repair buffer named after another replica | L5, 8f00f6e |
-| Channel between lanes | at most 30 um | 20.24 um | T4, 8f00f6e |
+| Lane outline | one rectangle, 1.5:1 at 50% | **unmet**: 832.60 x 554.88 um, 1.501, 35.00%; at 50% (693.68 x 462.40 um) the lane does not route on met1 to met4, and with padded cells it overflows in global route at 50% and 42% | L4, L6, 18652cd |
+| Replica separation | separate regions 20 um apart, no shared cells | the separation script passes on the routed lane: gaps 21.76, 21.76 and 201.28 um, 64 port nets and 561 voter nets reach two replicas, no other net | L6, 18652cd |
+| Channel between lanes | at most 30 um | 20.24 um | T5, 18652cd |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
-| Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2) | T4, 8f00f6e |
+| Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2), at RTL freeze (3f49519) | T5, 18652cd |
 | Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
 | Idle power ratio | at most 15% | 8.93% (42.89 mW sustained scrub, 3.83 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T4, 8f00f6e |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.01% in the lane and 0.05% at the top (sign-off's static run) | L5, T4 |
-| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) in the routed top with the lane's global-route netlist | T4, 8f00f6e |
-| Routing, lane | no overflow, no DRC marker | no overflow; 2,685 markers after six passes (a full run reached 120 after 15 passes and did not converge) | L5, 8f00f6e |
-| Routing, top | no overflow, no DRC marker | no overflow, no marker | T4, 8f00f6e |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: SIGNOFF FAIL for the lane (20 groups pass; drc, lvs, clocks, electrical, record, slack, routing and antenna fail); the top fails antenna, electrical and slack, and its run was stopped during drc to land; every miss is in `signoff/pending` | L5, T4 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane (L6) and under the top's limit in sign-off's static run of T5 (0.05% in T4) | L6, T5 |
+| Scan | every chain shifts | SCAN_ROW | T5, 18652cd |
+| Routing, lane | no overflow, no DRC marker | no overflow; 445 markers after 13 passes (215 met1 shorts, 147 met1 spacing), 364 of them in one area of `u_rep1`; run L5 left 2,685 after six | L6, 18652cd |
+| Routing, top | no overflow, no DRC marker | no overflow, no marker | T5, 18652cd |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF_ROW | L6, T5 |
 
 ## Documents
 
@@ -97,15 +108,24 @@ A clean run takes about 15 to 18 minutes on this machine.
 
 The stages of each level are make targets, each saving a database under
 `build/LEVEL/`. `build/` should be a link to a cache folder outside the
-checkout. The routed results of runs L5 and T4 are rebuilt with the
+checkout. The routed results of runs L6 and T5 are rebuilt with the
 following commands. The lane's default utilization stays at the required
-50%, which CI checks, and the routed lane overrides it.
+50%, which CI checks, and the routed lane overrides it, so a make command
+that builds the lane must repeat the lane's settings. The top's commands
+hash the lane's files without building them. The thread count is part of
+the recipe: the detailed route repeats exactly only at the same count.
 
-    make LANE_UTILIZATION=0.35 LANE_ROUTE_ITERATIONS=5 LANE_ECO=0 LANE_ANTENNA_ROUNDS=0 \
-         lane-gds lane-views lane-views-early
-    make LANE_VIEWS=final LANE_FINAL=build/cfg_lane/views_early top-gds
+    L6="LANE_UTILIZATION=0.35 LANE_PAD_SITES=1 LANE_DETAIL_PAD_SITES=1 LANE_PLACE_DENSITY=0.50 \
+        LANE_ROUTE_ITERATIONS=12 LANE_THREADS=5 LANE_ECO=0 LANE_ANTENNA_ROUNDS=0"
+    make $L6 lane-gds lane-views lane-views-early
+    mkdir -p build/top_lane_views
+    cp build/cfg_lane/views_early/cfg_lane.lef build/cfg_lane/views_early/cfg_lane_*.lib build/top_lane_views/
+    make LANE_VIEWS=final LANE_FINAL=build/top_lane_views TOP_LANE_VIEWS=build/upland_cfg/views top-gds
     signoff run signoff/cfg_lane.toml
     signoff run signoff/upland_cfg.toml
+
+`make top-eco` repairs the routed top on extracted parasitics with the
+lane's final views and replaces `final.odb` in place (run T5 did not use it).
 
 The project's own checks on the routed databases are `make
 check-flat-timing`, `check-lookup-bound`, `check-idle-power` and
@@ -118,32 +138,33 @@ The design is not signed off. `signoff/pending` lists every miss of the
 sign-off runs with its figure. The main open items are the following:
 
 * the lane at the required 50% starting utilization has more wire than
-  met1 to met4 can carry (run L4). The delivered lane is built at 35%, and
-  even there detailed routing did not converge (120 markers after 15 passes
-  of a full run, 2,685 after the six passes of the delivered lane). Fewer
-  voted bits per replica, a lower buffer depth or a fifth routing layer in
-  the lane are the candidates, and each needs the requirement owner's
-  decision,
-* the top was routed against the lane's views from its global route. The
-  routed lane's abstract blocks a slightly wider area (its obstruction
-  starts at 0.525 um instead of 11.5 um from its west edge), so top wires
-  near the lanes' edges may now overlap lane wires, which only the GDS
-  checks show,
-* the separation script fails on the routed lane because one buffer that
-  repair added at placement is named after the replica of its loads while
-  it sits in its driver's fence. The placement stage does not yet rename
-  such cells, as the later stages do,
+  met1 to met4 can carry (run L4). With padded cells, global route
+  overflows at 50% and at 42% (run L6). The delivered lane is built at 35%.
+  Even there, detailed routing does not converge: 445 markers after the 13
+  passes of run L6, most of them in one area of `u_rep1`. Fewer voted bits
+  per replica, a lower buffer depth or a fifth routing layer in the lane are
+  the candidates, and each needs the requirement owner's decision,
+* the delivered lane has no ECO and no antenna repair. Its ECO on extracted
+  parasitics repaired 311 slew violations, but the detailed route that
+  followed did not end in the time left (run L6). The lane therefore misses
+  setup by 0.338 ns, has 2,167 slew pins and 317 antenna nets at the slow
+  corner, 7 port registers up to 0.313 ns from the mean clock arrival, and
+  10 clock pins up to 151 ps,
+* the blocked east and west margins of the lane give the router 34 spacing
+  markers against the blockage itself, at the core's east edge. These are
+  not drawn in the GDS, and the lane's drc does not find them. The blockage
+  should stop a spacing short of the core,
+* the top had no ECO round on extracted parasitics (154 slew pins at the
+  slow corner, and 1 antenna net). `make top-eco` exists for this and was
+  not run on T5,
 * the idle power ratio rests on a zero-delay Verilator run, and Verilator
   measured the scan chains short at zero delay where Icarus agreed with the
   netlist, so that simulator's treatment of the gated clocks is not yet
   trusted. The lanes' figures come from one lane SPEF reused four times,
 * the lane's replica scan chains hold 915 flops, above the planned 800,
   because of the buffer depth of 22 words,
-* `check_floorplan_top.tcl` still expects the spine and edge bands of the
-  first floorplan, and found nine `ev_syndrome` decode registers outside the
-  hub on run T3,
-* RTL freeze: the RTL has not changed in this pass, and no change is
-  pending from these runs other than the wiring question above. The outline
-  that the floorplan gives is 1786.18 x 2380.00 um (4.251 mm2) for the top
-  and 832.60 x 554.88 um for the lane; it is not locked while the lane's
-  utilization is open.
+* `check_floorplan_top.tcl` (now held to the floorplan's own settings) finds
+  19 decode and return registers (`ev_syndrome` and the crossbar's
+  correction flags) outside the hub, and one bank port-1 address pin
+  (`u_bank2/u_sram/addr1[4]`) without a register within 25 um on the placed
+  top of run T5.

@@ -24,5 +24,10 @@ the run.
 | T3 | 4491ce1 | upland_cfg on the lane views of run T2 | routed, ECO, sign-off of timing and layout | +0.031 (sign-off) | 0 | +0.062 fast | 0 | 0 | 155,841 | [T3](T3_top_channels.rst) |
 | L5 | 8f00f6e | cfg_lane at 35% | routed in six passes, GDS, views, sign-off | -0.487 (flat timing) | -4.795 | +0.072 fast | 0 | 2,685 markers | 178,486 | [L5](L5_lane_routed.rst) |
 | T4 | 8f00f6e | upland_cfg on the lane of run L5 | routed, GDS, sign-off, own checks | -0.370 (flat timing) | -3.088 | +0.067 fast (flat), -0.971 slow (sign-off) | 0 | 0 in the top's routing | 136,752 | [T4](T4_top_routed.rst) |
+| L6 | 18652cd | cfg_lane at 35%, replica cells padded | routed in 13 passes, no ECO, GDS, views, sign-off | -0.338 (sign-off) | -1.693 | +0.113 fast | 0 | 445 markers | 180,986 | [L6](L6_lane_padded.rst) |
+| T5 | 18652cd | upland_cfg on the lane of run L6 | routed, GDS, sign-off with the lane's final views, own checks | met in sign-off; -0.130 in flat timing, inside a lane | -0.522 (flat) | +0.061 fast (flat), met in sign-off | 0 | 0 in the top's routing | 131,808 (placed) | [T5](T5_top_routed.rst) |
 
-Pictures of the placed levels from runs L2 and T1, and of the final layouts of runs L5 (`cfg_lane_final.png`, one colour a replica) and T4 (`upland_cfg_final.png`), are in `img/`.
+Pictures of the placed levels from runs L2 and T1, and of the final layouts of runs L6 (`cfg_lane_final.png`, one colour a replica) and T5 (`upland_cfg_final.png`), are in `img/`.
+
+`signoff.csv` is written by `signoff run ... --record` and holds the
+figures of the last recorded sign-off run of each level (runs L6 and T5).
