@@ -35,3 +35,22 @@ The finish stage stopped after it wrote its database. The new extraction
 step found 166 drivers without parasitics: the SRAMs' unused port-0 outputs
 and the banks' tie cells. Such drivers now pass, and only loaded drivers
 fail.
+
+The project's own checks on the routed top, with the routed lane of run L6
+in each of the four placements, gave the following results.
+
+=============================== =============================================
+Check                           Result
+=============================== =============================================
+Flat timing, ss_100C_1v60       setup -0.130 ns (4 endpoints, inside a lane),
+                                hold +0.226 ns; 8,871 slew pins, 8,722 of
+                                them inside the lanes
+Flat timing, tt_025C_1v80       setup +3.842 ns, hold +0.138 ns
+Flat timing, ff_n40C_1v95       setup +4.489 ns, hold +0.061 ns
+Lookup bound                    6 cycles for all 16 lane and bank pairs
+Scan shift                      all 21 chains shift their length (Icarus,
+                                458 s)
+Floorplan check                 fails: 19 decode and return registers outside
+                                the hub, one bank port-1 address pin without
+                                a register within 25 um
+=============================== =============================================

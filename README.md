@@ -57,7 +57,7 @@ the routed lane's views.
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
 | Idle power ratio | at most 15% | 8.93% (42.89 mW sustained scrub, 3.83 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T4, 8f00f6e |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane (L6) and under the top's limit in sign-off's static run of T5 (0.05% in T4) | L6, T5 |
-| Scan | every chain shifts | SCAN_ROW | T5, 18652cd |
+| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist (`make check-scan-top`, Icarus) | T5, 18652cd |
 | Routing, lane | no overflow, no DRC marker | no overflow; 445 markers after 13 passes (215 met1 shorts, 147 met1 spacing), 364 of them in one area of `u_rep1`; run L5 left 2,685 after six | L6, 18652cd |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker | T5, 18652cd |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF_ROW | L6, T5 |
