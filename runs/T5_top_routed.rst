@@ -54,3 +54,17 @@ Floorplan check                 fails: 19 decode and return registers outside
                                 the hub, one bank port-1 address pin without
                                 a register within 25 um
 =============================== =============================================
+
+Sign-off of the top (``signoff run signoff/upland_cfg.toml --record``),
+timed through the routed lane's final views, passed 23 groups, slack and
+clocks among them. Setup was +1.229 ns (func) and +0.453 ns (shift) at the
+slow corner, and hold was +0.061 ns at the fast corner. Port skew was
+0.313 ns, clock-pin slew at the typical corner 145 ps, and the worst static
+drop 0.046%. The hold miss of run T4 (-0.971 ns) is gone: it came from the
+lane's views, which had been written with no parasitics (run L6, section
+1). The run failed only on the pending rows of slack, clocks and record,
+which no longer had a miss and were removed. Antenna (one net), electrical
+(154 slew pins at the slow corner), drc, lvs and levels stayed open. All 69
+drc markers lie inside the lane, and the top's own layout has none. Lvs and
+levels wait for a lane that signs off on its own. The summary lines are in
+``L6_T5_signoff.txt``.

@@ -42,7 +42,7 @@ the routed lane's views.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.338 ns (16 endpoints, `in_valid` to a replica's clock gate) at ss_100C_1v60, hold met; no ECO | L6, 18652cd |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup and hold met in both modes at all three corners | T5, 18652cd |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.229 ns (func) and +0.453 ns (shift) at ss_100C_1v60, hold +0.061 ns at ff_n40C_1v95; flat timing with the lanes' own netlist and SPEF: setup -0.130 ns on 4 endpoints inside a lane, hold +0.061 ns | T5, 18652cd |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600, no gap in a full load with 29 injected upsets | B2, 3f49519 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | B2, 3f49519 |
 | Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed top's netlist with the routed lane's netlist (`make check-lookup-bound`), and asserted in RTL | T5, 18652cd |
@@ -56,11 +56,11 @@ the routed lane's views.
 | Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
 | Idle power ratio | at most 15% | 8.93% (42.89 mW sustained scrub, 3.83 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T4, 8f00f6e |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane (L6) and under the top's limit in sign-off's static run of T5 (0.05% in T4) | L6, T5 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane and 0.046% (0.83 mV) at the top (sign-off's static runs) | L6, T5 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist (`make check-scan-top`, Icarus) | T5, 18652cd |
 | Routing, lane | no overflow, no DRC marker | no overflow; 445 markers after 13 passes (215 met1 shorts, 147 met1 spacing), 364 of them in one area of `u_rep1`; run L5 left 2,685 after six | L6, 18652cd |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker | T5, 18652cd |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF_ROW | L6, T5 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, failed only on its record row, which no longer had a miss and was removed; 20 groups pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. Top: SIGNOFF FAIL, failed only on the pending rows of slack, clocks and record, which no longer had a miss and were removed; 23 groups pass, and antenna (1 net), electrical (154 slew pins), drc (69 markers, all inside the lane), lvs and levels (both on the lane) are open. Every miss is in `signoff/pending` | L6, T5 |
 
 ## Documents
 
