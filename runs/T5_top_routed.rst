@@ -50,6 +50,8 @@ Flat timing, ff_n40C_1v95       setup +4.489 ns, hold +0.061 ns
 Lookup bound                    6 cycles for all 16 lane and bank pairs
 Scan shift                      all 21 chains shift their length (Icarus,
                                 458 s)
+Idle power ratio                8.69%: 46.24 mW in a window of the scrub
+                                pass, 4.02 mW in the pause (limit 15%)
 Floorplan check                 fails: 19 decode and return registers outside
                                 the hub, one bank port-1 address pin without
                                 a register within 25 um

@@ -55,7 +55,7 @@ the routed lane's views.
 | Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2), at RTL freeze (3f49519) | T5, 18652cd |
 | Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
-| Idle power ratio | at most 15% | 8.93% (42.89 mW sustained scrub, 3.83 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T4, 8f00f6e |
+| Idle power ratio | at most 15% | 8.69% (46.24 mW sustained scrub, 4.02 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T5, 18652cd |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane and 0.046% (0.83 mV) at the top (sign-off's static runs) | L6, T5 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist (`make check-scan-top`, Icarus) | T5, 18652cd |
 | Routing, lane | no overflow, no DRC marker | no overflow; 445 markers after 13 passes (215 met1 shorts, 147 met1 spacing), 364 of them in one area of `u_rep1`; run L5 left 2,685 after six | L6, 18652cd |
