@@ -28,3 +28,7 @@ name = ["*"]
 modes = ["func"]
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.4]
+
+[[goal]]
+figure = "die_area_um2"            # one outline at the specification's 50% starting utilization: 693.68 x 462.40 um at RTL freeze (3f49519)
+max = 330000

@@ -81,3 +81,7 @@ min = 9.6
 [[goal]]
 figure = "bench_scrub_cycles"      # FIGURE scrub_cycles from the workload run
 max = 33000
+
+[[goal]]
+figure = "die_area_um2"            # the top floorplan at RTL freeze around lanes of 50% starting utilization: 1786.18 x 2195.04 um
+max = 3950000
