@@ -1,6 +1,7 @@
 {
   "top": "cfg_lane",
   "files": [
+    "rtl/majority.sv",
     "rtl/cfg_replica.sv",
     "rtl/cfg_lane.sv"
   ],

@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync2.sv",
     "rtl/reset_sync.sv",
+    "rtl/majority.sv",
     "rtl/cfg_replica.sv",
     "rtl/cfg_lane.sv",
     "rtl/xbar_secded_pkg.sv",

@@ -89,7 +89,7 @@ endif
 # Synthesis
 #------------------------------------------------------------------------------
 
-$(eval $(call top_stamp,synth,$(TOP_FLOW)/synth.tcl flow/common/synth.tcl flow/common/abc_delay.script $(TOP_JSON) $(TOP_RTL),))
+$(eval $(call top_stamp,synth,$(TOP_FLOW)/synth.tcl flow/common/synth.tcl flow/common/abc_delay.script flow/common/majority_map.v $(TOP_JSON) $(TOP_RTL),))
 
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.md5
 	@mkdir -p $(TOP_BUILD)/synth

@@ -167,7 +167,14 @@ module cfg_lane #(
 
     logic [EXPORT_BITS-1:0] exported;
 
-    assign exported = (export0 & export1) | (export0 & export2) | (export1 & export2);
+    for (genvar index = 0; index < EXPORT_BITS; index++) begin : gen_vote
+        majority u_vote (
+            .a (export0[index]),
+            .b (export1[index]),
+            .c (export2[index]),
+            .y (exported[index])
+        );
+    end
 
     logic [31:0]      out_data;
     logic [8:0]       out_frame;
@@ -196,7 +203,15 @@ module cfg_lane #(
     assign differ_rep0  = differ0;
     assign differ_rep1  = {differ1[1], differ1[0], differ1[2]};
     assign differ_rep2  = {differ2[0], differ2[2], differ2[1]};
-    assign differ_voted = (differ_rep0 & differ_rep1) | (differ_rep0 & differ_rep2) | (differ_rep1 & differ_rep2);
+
+    for (genvar index = 0; index < 3; index++) begin : gen_vote_differ
+        majority u_vote (
+            .a (differ_rep0[index]),
+            .b (differ_rep1[index]),
+            .c (differ_rep2[index]),
+            .y (differ_voted[index])
+        );
+    end
 
     //--------------------------------------------------------------------------
     // Captured inputs
@@ -434,10 +449,23 @@ module cfg_lane #(
     // Assertions
     //--------------------------------------------------------------------------
 
+    // The lane clock stops through a core reset, so $past would still hold a
+    // request from before it. The history is kept in a register that the
+    // reset clears.
+    logic [4:0] request_history;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_history <= '0;
+        end else begin
+            request_history <= {request_history[3:0], gl_rd_req};
+        end
+    end
+
     // The assertion reads the reset only to switch itself off.
     /* verilator lint_off SYNCASYNCNET */
     lookup_takes_six_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-        gl_rd_valid == $past(gl_rd_req, 5));
+        gl_rd_valid == request_history[4]);
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

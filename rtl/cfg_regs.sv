@@ -140,18 +140,23 @@ module cfg_regs (
   assign write_strobe = access_valid && access_write;
   assign read_strobe  = access_valid && !access_write;
 
-  // Read data and status stay put while the acknowledge is high
+  // Read data and status stay put while the acknowledge is high. A core reset
+  // clears the acknowledge but not the data, because the ring side may already
+  // have sampled the acknowledge and takes the data two ring cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_ack      <= 1'b0;
-      ring_rdata    <= 8'h00;
-      ring_unmapped <= 1'b0;
+      ring_ack <= 1'b0;
     end else if (access_valid) begin
-      ring_ack      <= 1'b1;
-      ring_rdata    <= access_write ? 8'h00 : read_data;
-      ring_unmapped <= !mapped;
+      ring_ack <= 1'b1;
     end else if (!req_seen) begin
       ring_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      ring_rdata    <= access_write ? 8'h00 : read_data;
+      ring_unmapped <= !mapped;
     end
   end
 

@@ -84,7 +84,18 @@ module cfg_replica #(
     state_t voted;
     state_t next;
 
-    assign voted = state_t'((state_q & peer_a) | (state_q & peer_b) | (peer_a & peer_b));
+    logic [STATE_BITS-1:0] vote;
+
+    for (genvar index = 0; index < STATE_BITS; index++) begin : gen_vote
+        majority u_vote (
+            .a (state_q[index]),
+            .b (peer_a[index]),
+            .c (peer_b[index]),
+            .y (vote[index])
+        );
+    end
+
+    assign voted = state_t'(vote);
 
     assign state = state_q;
 

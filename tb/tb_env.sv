@@ -47,6 +47,10 @@ package tb_env_pkg;
     logic           ring_reset_request;
     bit             core_checks;
     int             core_release_cycle;
+    real            core_release_ns;
+    real            ring_step_ns;
+    real            ring_period_seen;
+    real            ring_assert_ns;
 
     // Stream source
     logic [127:0]   stream [$];
@@ -120,6 +124,10 @@ package tb_env_pkg;
       ring_reset_request = 1'b0;
       core_checks = 0;
       core_release_cycle = 0;
+      core_release_ns = 0.0;
+      ring_step_ns = 0.0;
+      ring_period_seen = 50.0;
+      ring_assert_ns = 0.0;
       stream_enable = 1;
       ready_forbidden = 1;
       accepted_words = 0;
@@ -333,8 +341,10 @@ package tb_env_pkg;
         vif.rst_n = core_reset_request;
         if (!vif.rst_n)
           apply_core_reset();
-        else
+        else begin
           core_release_cycle = core_cycle;
+          core_release_ns = $realtime;
+        end
       end
       if (!core_checks && vif.rst_n && core_release_cycle > 0 && core_cycle - core_release_cycle >= 2)
         core_checks = 1;
@@ -437,6 +447,9 @@ package tb_env_pkg;
     function void ring_step();
       ring_slot_t slot;
       ring_cycle++;
+      if (ring_step_ns > 0.0)
+        ring_period_seen = $realtime - ring_step_ns;
+      ring_step_ns = $realtime;
       ring.observe(ring_cycle, vif.ring_out_valid, vif.ring_out_data);
 
       if (ring_reset_request !== vif.ring_rst_n) begin
@@ -2019,6 +2032,303 @@ package tb_env_pkg;
       reg_expect(REG_INJR_FRHI, 8'h00);
     endtask
 
+    // ========================================================================
+    // Resets asserted together at a falling edge of clk
+    // ========================================================================
+    function string reset_name(bit reset_core, bit reset_ring);
+      if (!reset_core)
+        return "ring reset";
+      return reset_ring ? "both resets" : "core reset";
+    endfunction
+
+    // The ring reset falls between two falling edges of ring_clk there, at any phase.
+    task resets_assert(bit reset_core, bit reset_ring);
+      if (reset_core)
+        core_reset_request = 1'b0;
+      @(core_tick);
+      if (reset_ring) begin
+        ring_reset_request = 1'b0;
+        vif.ring_rst_n = 1'b0;
+        ring.note_assert_between(ring_cycle);
+        ring_assert_ns = $realtime;
+      end
+    endtask
+
+    // Each reset rises after its minimum length: rst_n after 4 rising edges of clk,
+    // ring_rst_n at the first falling edge of ring_clk 4 ring periods after it fell. A message
+    // can be started at the first, second or third rising edge of ring_clk after the release.
+    // The task returns in the ring cycle before the node takes its first byte again.
+    task resets_release(bit reset_core, bit reset_ring, int message_edge, logic [7:0] marker,
+                        output int message_tag);
+      message_tag = 0;
+      fork
+        begin
+          if (reset_core) begin
+            core_wait(3);
+            core_reset_request = 1'b1;
+            core_wait(1);
+          end
+        end
+        begin
+          if (reset_ring) begin
+            while (ring_step_ns + ring_period_seen < ring_assert_ns + 4.0 * ring_period_seen - 0.001)
+              @(ring_tick);
+            // Idle slots left over from the cut message would delay the new one.
+            if (message_edge > 0) begin
+              foreach (ring_schedule[slot])
+                if (ring_schedule[slot].valid)
+                  fail("a ring byte is still queued at the release of the ring reset");
+              ring_schedule.delete();
+            end
+            ring_reset_request = 1'b1;
+            for (int i = 1; i < message_edge; i++)
+              ring_schedule.push_back('{1'b0, 8'h00, 16'h0000});
+            if (message_edge > 0)
+              ring_send('{{1'b1, NODE_ADDRESS}, REG_INJR_WORD, marker, 8'h00}, message_tag);
+            ring_wait(2);
+            last_access_header = -100;
+          end
+        end
+      join
+    endtask
+
+    // A message started at the first or second rising edge after a ring reset is lost, and
+    // one started at the third is performed.
+    task check_first_message(int message_edge, int tag, logic [7:0] marker, logic [7:0] unchanged);
+      int         cycle;
+      logic [7:0] rdata;
+      logic [7:0] status;
+      ring_header_cycle(tag, cycle);
+      last_access_header = cycle;
+      access_collect(tag, rdata, status);
+      if (message_edge < 3 && status != 8'h00)
+        fail($sformatf("message at rising edge %0d after a ring reset answered 0x%02h", message_edge, status));
+      if (message_edge == 3 && status != ST_OK)
+        fail($sformatf("message at rising edge 3 after a ring reset answered 0x%02h", status));
+      reg_expect(REG_INJR_WORD, (message_edge == 3) ? marker : unchanged);
+    endtask
+
+    // ========================================================================
+    // A ring access cut by resets
+    // ========================================================================
+    // A ring reset alone cuts a write of INJR_FRLO, whose value then shows whether the core
+    // performed it. A core reset cuts a read of ID, whose data shows a reply that lost its
+    // register. The outcome is counted as OK, NO_REPLY or no reply at all, and a write
+    // without a reply also when it was performed.
+    task judge_cut(bit reset_core, bit reset_ring, int tag, int offset, real byte3_ns, logic [7:0] value,
+                   inout logic [7:0] previous, inout int outcomes [4]);
+      logic [7:0] rdata;
+      logic [7:0] status;
+      logic [7:0] after;
+      bit         early;
+      string      name;
+
+      name = reset_name(reset_core, reset_ring);
+      access_collect(tag, rdata, status);
+      case (status)
+        ST_OK:       outcomes[0]++;
+        ST_NO_REPLY: outcomes[1]++;
+        8'h00:       outcomes[2]++;
+        default:     ;
+      endcase
+
+      // The node can answer only what the reset left: a ring reset removes the message, and
+      // a core reset alone leaves the ring side to answer every access.
+      if (!(status == ST_OK || (status == ST_NO_REPLY && !reset_ring) || (status == 8'h00 && reset_ring)))
+        fail($sformatf("access cut by %s %0d core cycles after its header answered 0x%02h",
+                       name, offset + 1, status));
+
+      // A ring reset that falls before byte 3 is taken leaves no access to perform.
+      early = reset_ring && ring_assert_ns < byte3_ns - 0.001;
+      if (early && status != 8'h00)
+        fail($sformatf("message cut by %s %0d core cycles after its header, before byte 3, answered 0x%02h",
+                       name, offset + 1, status));
+
+      // The core takes accesses from the third rising edge of clk after rst_n rises, so an
+      // access whose byte 3 arrives later must be performed.
+      if (reset_core && !reset_ring && core_release_ns + 2.5 * period_ns < byte3_ns && status != ST_OK)
+        fail($sformatf("access with byte 3 %0.1f ns after the end of a core reset answered 0x%02h",
+                       byte3_ns - core_release_ns, status));
+
+      if (!(reset_ring && !reset_core)) begin
+        if (status == ST_OK && rdata !== ID_VALUE)
+          fail($sformatf("read of ID cut by %s %0d core cycles after its header answered OK with 0x%02h",
+                         name, offset + 1, rdata));
+        reg_expect(REG_ID, ID_VALUE);
+        return;
+      end
+
+      // The core runs on, so the write has been performed once or not at all.
+      reg_read(REG_INJR_FRLO, after);
+      if (after === value && early)
+        fail($sformatf("a write cut by a ring reset before byte 3 was performed (INJR_FRLO 0x%02h)", after));
+      else if (after !== value && (status == ST_OK || after !== previous))
+        fail($sformatf("INJR_FRLO reads 0x%02h after a ring reset %0d core cycles after the header of its write of 0x%02h (was 0x%02h, status 0x%02h)",
+                       after, offset + 1, value, previous, status));
+      if (status != ST_OK && after === value)
+        outcomes[3]++;
+      previous = after;
+    endtask
+
+    // The resets fall at every core cycle from the header of a ring access to past the end of
+    // its handshake, about 43 core cycles after the header.
+    task handshake_sweep(bit reset_core, bit reset_ring);
+      int         tag;
+      int         cycle;
+      int         outcomes [4] = '{0, 0, 0, 0};
+      int         unused;
+      bit         write;
+      logic [7:0] value;
+      logic [7:0] previous;
+      real        byte3_ns;
+
+      write = reset_ring && !reset_core;
+      previous = 8'h00;
+      if (write)
+        reg_read(REG_INJR_FRLO, previous);
+      for (int k = 0; k < 48; k++) begin
+        value = previous + 8'd1;
+        access_send(write, write ? REG_INJR_FRLO : REG_ID, value, tag);
+        ring_header_cycle(tag, cycle);
+        byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
+        core_wait(k);
+        resets_assert(reset_core, reset_ring);
+        resets_release(reset_core, reset_ring, 0, 8'h00, unused);
+        judge_cut(reset_core, reset_ring, tag, k, byte3_ns, value, previous, outcomes);
+      end
+      $display("NOTE %s at 48 core cycles of a ring access: %0d OK, %0d NO_REPLY, %0d without reply (%0d of them performed)",
+               reset_name(reset_core, reset_ring), outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    endtask
+
+    // ========================================================================
+    // Minimum-length resets at a random point of a load or a scrub
+    // ========================================================================
+    // The traffic and the handshake phase of a pending access are chosen at random. After a
+    // core reset a stream word is offered from the first rising edge after the release, and
+    // the read-backs still pending reach the lanes at rising edges 1 to 4 after it.
+    task reset_episode(bit scrub, bit reset_core, bit reset_ring, int message_edge);
+      int         first [4];
+      int         tag;
+      int         message_tag;
+      int         cycle;
+      int         outcomes [4] = '{0, 0, 0, 0};
+      int         retimed = 0;
+      int         offset;
+      bit         write;
+      logic [7:0] mask;
+      logic [7:0] value;
+      logic [7:0] previous;
+      logic [7:0] marker;
+      logic [7:0] word_before;
+      real        byte3_ns;
+      string      answer;
+      string      traffic;
+
+      traffic = scrub ? "scrub" : "load";
+      mask = 8'($urandom_range(255, 1));
+      reg_write(REG_INJB_MASK0, mask);
+      write = reset_ring && !reset_core;
+      previous = 8'h00;
+      if (write)
+        reg_read(REG_INJR_FRLO, previous);
+      reg_read(REG_INJR_WORD, word_before);
+      marker = 8'($urandom_range(63, 1));
+      while (marker == word_before)
+        marker = 8'(marker % 63 + 1);
+
+      // Traffic under way
+      if (scrub) begin
+        for (int lane = 0; lane < 4; lane++)
+          set_latency(lane, 1, $urandom_range(24, 5));
+        if (!quadrant[0].scrub_allowed)
+          reg_write(REG_CTRL, 8'h02);
+        core_wait($urandom_range(3000, 200));
+      end else begin
+        random_first(first);
+        for (int lane = 0; lane < 4; lane++)
+          add_packet(lane, first[lane], $urandom_range(8, 4));
+        queue_stream();
+        core_wait($urandom_range(stream.size() - 200, 1));
+        ready_low_cycles = 0;
+        count_ready_low = !reset_core;
+      end
+
+      // A ring access pending at a random cycle of its handshake
+      value = previous + 8'd1;
+      access_send(write, write ? REG_INJR_FRLO : REG_ID, value, tag);
+      ring_header_cycle(tag, cycle);
+      byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
+      offset = $urandom_range(47, 0);
+      core_wait(offset);
+      if (!scrub && stream.size() == 0)
+        fail("the load ended before the reset");
+      resets_assert(reset_core, reset_ring);
+      if (reset_core) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          retimed += quadrant[lane].retime_answers(core_cycle + 4 + lane);
+          add_packet(lane, $urandom_range(FRAMES - 1, 0), 1);
+        end
+        queue_stream();
+      end
+      resets_release(reset_core, reset_ring, reset_ring ? message_edge : 0, marker, message_tag);
+      if (reset_ring)
+        check_first_message(message_edge, message_tag, marker, reset_core ? 8'h00 : word_before);
+      judge_cut(reset_core, reset_ring, tag, offset, byte3_ns, value, previous, outcomes);
+
+      // A core reset returns every register to its reset value, and a ring reset none
+      if (reset_core) begin
+        reg_expect(REG_INJB_MASK0, 8'h00);
+        reg_expect(REG_CTRL, 8'h00);
+        wait_init();
+        check_all();
+        reg_write(REG_CTRL, 8'h01);
+        wait_load_done();
+      end else begin
+        reg_expect(REG_INJB_MASK0, mask);
+        if (!scrub) begin
+          wait_load_done();
+          count_ready_low = 0;
+          if (ready_low_cycles != 0)
+            fail($sformatf("str_ready fell for %0d cycles of a load across a ring reset", ready_low_cycles));
+        end
+      end
+      answer = "without reply";
+      if (outcomes[0] != 0)
+        answer = "OK";
+      else if (outcomes[1] != 0)
+        answer = "NO_REPLY";
+      $display("NOTE %s in a %s, %0d core cycles after an access header: %s, %0d read-backs answered after the release",
+               reset_name(reset_core, reset_ring), traffic, offset + 1, answer, retimed);
+    endtask
+
+    // ========================================================================
+    // Core resets through the golden lookup of a frame
+    // ========================================================================
+    // The quadrants answer in one cycle, so the lookup of frame 1 follows its last read-back
+    // word at a fixed distance. The resets fall at every cycle from that word on, through the
+    // lookup pipeline and the entry write. The lane clocks stay stopped until the next scrub
+    // starts, and a lane must then carry nothing over from before the reset.
+    task lookup_sweep();
+      int frames [4] = '{1, 1, 1, 1};
+      int first [4];
+      for (int k = 0; k < 16; k++) begin
+        for (int lane = 0; lane < 4; lane++)
+          set_latency(lane, 1, 1);
+        reg_write(REG_CTRL, 8'h02);
+        while (quadrant[0].frames_answered < 2)
+          @(core_tick);
+        core_wait(k);
+        core_reset_pulse(4);
+        wait_init();
+        check_all();
+      end
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+      load_frames(frames, first);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 5);
+    endtask
+
     task run_resets();
       int         first [4];
       int         frames [4] = '{20, 20, 20, 20};
@@ -2188,7 +2498,32 @@ package tb_env_pkg;
       reg_expect(REG_STATUS, 8'h43);
       @(core_tick);
       vif.test_mode = 1'b0;
-      pass("resets: both together, ring alone, core alone, at minimum length, test mode");
+
+      // Each reset, then both, at every core cycle of a ring access
+      handshake_sweep(0, 1);
+      handshake_sweep(1, 0);
+      handshake_sweep(1, 1);
+      wait_init();
+
+      // Each reset, then both, at random points of a load and of a scrub. The first message
+      // after a ring reset starts at rising edge 1, 2 or 3 of ring_clk.
+      reg_write(REG_CTRL, 8'h01);
+      reset_episode(0, 0, 1, 1);
+      reset_episode(0, 1, 0, 0);
+      reset_episode(1, 0, 1, 2);
+      reset_episode(1, 1, 1, 3);
+      reset_episode(0, 1, 1, 1);
+      reset_episode(1, 1, 0, 0);
+      reset_episode(0, 0, 1, 3);
+      reset_episode(0, 1, 0, 0);
+      reset_episode(1, 0, 1, 1);
+      reset_episode(1, 1, 1, 2);
+      reset_episode(0, 1, 1, 3);
+      reset_episode(1, 1, 0, 0);
+
+      // Core resets at every stage of a golden lookup
+      lookup_sweep();
+      pass("resets: both together, ring alone, core alone, at minimum length, test mode, every core cycle of a ring access, random points of loads and scrubs, every stage of a lookup");
     endtask
 
     // ========================================================================
@@ -2207,7 +2542,7 @@ package tb_env_pkg;
         "ring":     begin deadline_ns = 2.0e6; run_ring(); end
         "modes":    begin deadline_ns = 1.8e6; run_modes(); end
         "rate":     begin deadline_ns = 1.0e6; run_rate(); end
-        "resets":   begin deadline_ns = 1.2e6; run_resets(); end
+        "resets":   begin deadline_ns = 4.0e6; run_resets(); end
         default: finish($sformatf("BENCH FAIL unknown test %s", test_name));
       endcase
     endtask

@@ -194,6 +194,15 @@ package tb_quadrant_pkg;
       return requests - answers;
     endfunction
 
+    // Moves the answers still pending to consecutive cycles from the given one on.
+    function int retime_answers(int first_cycle);
+      foreach (pending[i])
+        pending[i].due = 32'(first_cycle + i);
+      if (pending.size() != 0)
+        last_due = first_cycle + pending.size() - 1;
+      return pending.size();
+    endfunction
+
   endclass
 
 endpackage

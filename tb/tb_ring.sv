@@ -26,6 +26,7 @@ package tb_ring_pkg;
 
     int          release_cycle;
     int          assert_cycle;
+    bit          assert_between;
     bit          enabled;
     int          errors;
     int          passed_bytes;
@@ -44,6 +45,7 @@ package tb_ring_pkg;
       end
       release_cycle = -1000;
       assert_cycle = 0;
+      assert_between = 0;
       enabled = 0;
       errors = 0;
       passed_bytes = 0;
@@ -57,6 +59,14 @@ package tb_ring_pkg;
 
     function void note_assert(int cycle);
       assert_cycle = cycle;
+      assert_between = 0;
+    endfunction
+
+    // A reset asserted after the falling edge of this cycle and before the next one already
+    // clears the output that the next falling edge samples.
+    function void note_assert_between(int cycle);
+      assert_cycle = cycle + 1;
+      assert_between = 1;
     endfunction
 
     function void note_release(int cycle);
@@ -98,7 +108,7 @@ package tb_ring_pkg;
       if (!enabled || source < 0 || !in_recorded[slot])
         return;
 
-      lost = assert_cycle > source && assert_cycle <= cycle - 1;
+      lost = assert_cycle > source && assert_cycle <= cycle - (assert_between ? 0 : 1);
       expect_valid = in_taken[slot] && !lost;
 
       if (in_maybe[slot] && !lost) begin

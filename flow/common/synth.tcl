@@ -25,6 +25,7 @@ set netlist       [setting SYNTH_OUT]
 set report_dir    [setting SYNTH_REPORTS]
 set dont_use      [setting SYNTH_DONT_USE ""]
 set parameters    [setting SYNTH_PARAMETERS ""]
+set majority_map  [setting SYNTH_MAJORITY_MAP flow/common/majority_map.v]
 
 file mkdir $report_dir [file dirname $netlist]
 
@@ -74,6 +75,28 @@ foreach module $keep_modules {
         }
     }
     if {!$matched} { error "synth: kept module $module is not in the design" }
+}
+
+#------------------------------------------------------------------------------
+# Voters
+#------------------------------------------------------------------------------
+
+# Each majority instance becomes one maj3 cell ahead of generic synthesis, so
+# that ABC can neither split a voter into gates nor merge it with the logic
+# that reads it.
+# The front end gives every instance a module of its own (majority$...).
+set voters 0
+foreach name [split [string trim [tee -q -s result.string select -list-mod =*]] "\n"] {
+    set name [string trim $name]
+    if {$name eq "majority" || [string match {majority$*} $name]} {
+        chtype -map $name majority
+        incr voters
+    }
+}
+if {$voters} {
+    techmap -map $majority_map
+    hierarchy -top $top
+    puts "synth: $voters majority voters mapped to cells"
 }
 
 #------------------------------------------------------------------------------
