@@ -28,11 +28,11 @@ LANE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(
 
 # Settings that a run may override on make's command line, such as the
 # channel width of a check's bad input (LANE_CHANNEL_UM=18)
-LANE_VARS    := $(foreach name,$(sort $(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES,$(.VARIABLES))),$(name)=$($(name)))
+LANE_VARS    := $(foreach name,$(sort $(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT,$(.VARIABLES))),$(name)=$($(name)))
 LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl
 
 export LANE_BUILD_DIR := $(LANE_BUILD)
-$(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES,$(.VARIABLES)),$(eval export $(name)))
+$(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-report lane-setup lane-setup-bad \
         lane-early lane-check-floorplan lane-check-floorplan-bad lane-check-replicas \
@@ -70,7 +70,7 @@ LANE_SYNTH_ENV := SYNTH_TOP=cfg_lane SYNTH_DESIGN_JSON=$(LANE_JSON) SYNTH_KEEP=c
   SYNTH_DONT_USE="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
   SYNTH_ABC_SCRIPT=flow/common/abc_delay.script SYNTH_PERIOD_PS=13333
 
-$(eval $(call lane_stamp,synth,flow/common/synth.tcl flow/common/abc_delay.script $(LANE_JSON) $(LANE_RTL),$(LANE_SYNTH_ENV)))
+$(eval $(call lane_stamp,synth,flow/common/synth.tcl flow/common/abc_delay.script flow/common/majority_map.v $(LANE_JSON) $(LANE_RTL),$(LANE_SYNTH_ENV)))
 
 $(LANE_BUILD)/synth.v: $(LANE_STAMPS)/synth.sha
 	@mkdir -p $(LANE_BUILD)/synth $(LANE_LOGS)

@@ -130,18 +130,26 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     }
 }
 
+# A channel lies between two fences that face each other across a gap
 set channels {}
-set ordered [lsort -integer -index 0 [dict values $fences]]
-foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
-    lassign $left  ax0 ay0 ax1 ay1
-    lassign $right bx0 by0 bx1 by1
-    if {$bx0 > $ax1} { lappend channels [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]] }
-}
-set ordered [lsort -integer -index 1 [dict values $fences]]
-foreach lower [lrange $ordered 0 end-1] upper [lrange $ordered 1 end] {
-    lassign $lower ax0 ay0 ax1 ay1
-    lassign $upper bx0 by0 bx1 by1
-    if {$by0 > $ay1} { lappend channels [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0] }
+for {set i 0} {$i < [llength $names]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+        lassign [dict get $fences [lindex $names $i]] ax0 ay0 ax1 ay1
+        lassign [dict get $fences [lindex $names $j]] bx0 by0 bx1 by1
+        set x0 [expr {max($ax0, $bx0)}]
+        set x1 [expr {min($ax1, $bx1)}]
+        set y0 [expr {max($ay0, $by0)}]
+        set y1 [expr {min($ay1, $by1)}]
+        set gap {}
+        if {$x0 < $x1 && $y0 >= $y1} { set gap [list $x0 $y1 $x1 $y0] }
+        if {$y0 < $y1 && $x0 >= $x1} { set gap [list $x1 $y0 $x0 $y1] }
+        if {![llength $gap]} continue
+        set between 0
+        dict for {replica fence} $fences {
+            if {[box_overlap $gap $fence]} { set between 1 }
+        }
+        if {!$between} { lappend channels $gap }
+    }
 }
 
 #------------------------------------------------------------------------------
@@ -216,7 +224,7 @@ foreach inst [$block getInsts] {
 if {$unplaced} { fail placement "$unplaced instances are not placed" }
 if {$in_channel} { fail channels "$in_channel cells lie in the keep-out channels" } else { pass channels "[llength $channels] channels hold no cell" }
 if {$misplaced} { fail fences "$misplaced cells break the replica fences" } else { pass fences "cells per group $counts" }
-if {[llength $channels] != [llength $replicas] - 1} { fail channels "[llength $channels] channels between [llength $replicas] fences" }
+if {[llength $channels] < [llength $replicas] - 1} { fail channels "[llength $channels] channels between [llength $replicas] fences" }
 
 set blocked 0
 foreach channel $channels {

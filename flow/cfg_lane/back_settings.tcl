@@ -4,8 +4,11 @@
 
 source flow/cfg_lane/settings.tcl
 
-set threads [setting LANE_THREADS 6]
+set threads [setting LANE_THREADS 4]
 set_thread_count $threads
+
+# Detailed routing repeats exactly only at a fixed thread count.
+set route_threads [setting LANE_ROUTE_THREADS 8]
 
 #------------------------------------------------------------------------------
 # Corners

@@ -28,7 +28,8 @@ foreach region [$block getRegions] {
     dict set fences [string map {_fence {}} [$region getName]] \
         [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-lassign [dict get $fences u_rep0] fence_x0 fence_y0 fence_x1 fence_y1
+set fence_y0 [tcl::mathfunc::min {*}[lmap box [dict values $fences] {lindex $box 1}]]
+set fence_y1 [tcl::mathfunc::max {*}[lmap box [dict values $fences] {lindex $box 3}]]
 
 set sinks {}
 foreach iterm [$clock_net getITerms] {

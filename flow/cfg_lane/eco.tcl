@@ -77,6 +77,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 puts "eco: $added new cells, [dict size $touched] nets rerouted"
 
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 

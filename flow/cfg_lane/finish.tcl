@@ -34,6 +34,7 @@ while {$violations && $round < $antenna_rounds} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin_pct -diode_only
     puts "finish: round $round, [adopt_by_region $before] diodes for $violations nets"
     global_connect
+    set_thread_count $route_threads
     detailed_route -output_drc $build_dir/reports/finish_drc.rpt \
         -droute_end_iter $route_iterations -verbose 1
     set violations [check_antennas -report_file $build_dir/reports/antenna_final.rpt]

@@ -54,17 +54,15 @@ puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um
     $cell_area $core_w $core_h $die_w $die_h [expr {100.0 * $cell_area / ($core_w * $core_h)}]]
 
 #------------------------------------------------------------------------------
-# Replica stripes
+# Replica regions
 #------------------------------------------------------------------------------
 
-# Three stripes of equal height stacked north to south, parted by two
-# keep-out channels of whole rows. Voter nets between the stripes then run
-# north-south on met2 and met4, the two layers with room across a fence.
-# The common logic takes a band along the north edge, a band along the south
-# edge and a column at the inner end that joins them, so common paths
-# between the bands get repeaters and never cross a fence. The bands and the
-# column are sized to hold the common logic at about the stripes' density,
-# and rows left over go to the north band.
+# The replicas take the core between a common band along the north edge, a
+# band along the south edge and a column at the inner end that joins them, so
+# common paths between the bands get repeaters and never cross a fence. The
+# bands and the column are sized to hold the common logic at about the
+# replicas' density, and rows left over go to the north band. Keep-out
+# channels of whole rows and whole site pairs part the regions.
 set members {}
 set replica_area 0.0
 foreach replica $replicas {
@@ -78,70 +76,126 @@ foreach replica $replicas {
 }
 set common_area [expr {$cell_area - [area_um2 [concat {*}[dict values $members]]]}]
 
-set stripes  [llength $replicas]
-set channel  [snap_up $channel_um $kit_row_height]
-set column_w [snap_up $column_um [expr {2 * $kit_site_width}]]
-set stripe_w [expr {$core_w - $column_w}]
-set band_h   [expr {$band_rows * $kit_row_height}]
-set stripe_rows [expr {int(floor(($core_h - 2 * $band_h - ($stripes - 1) * $channel) / $stripes / $kit_row_height + 1e-6))}]
-set stripe_h [expr {$stripe_rows * $kit_row_height}]
-set south_h  $band_h
-set north_h  [expr {$core_h - $south_h - $stripes * $stripe_h - ($stripes - 1) * $channel}]
+set channel    [snap_up $channel_um $kit_row_height]
+set channel_w  [snap_up $channel_um [expr {2 * $kit_site_width}]]
+set column_w   [snap_up $column_um [expr {2 * $kit_site_width}]]
+set band_h     [expr {$band_rows * $kit_row_height}]
+set south_h    $band_h
 set stripes_x0 $margin_x
-set stripes_x1 [expr {$margin_x + $stripe_w}]
+set stripes_x1 [expr {$margin_x + $core_w - $column_w}]
+set stripe_w   [expr {$stripes_x1 - $stripes_x0}]
 set stripes_y0 [expr {$margin_y + $south_h}]
-set stripes_y1 [expr {$stripes_y0 + $stripes * $stripe_h + ($stripes - 1) * $channel}]
+set free_rows  [expr {int(floor(($core_h - 2 * $band_h) / $kit_row_height + 1e-6))}]
+set channel_rows [expr {int(round($channel / $kit_row_height))}]
 
-# u_rep0 takes the north stripe
-set channels {}
-set index 0
+# Boxes in um: regions by replica, and keep-out channels
+set regions  {}
+set keepouts {}
+switch $arrangement {
+    stacked {
+        # Three stripes stacked north to south. A voter net of the north
+        # replica crosses the middle stripe to reach the south one.
+        set rows [expr {($free_rows - 2 * $channel_rows) / 3}]
+        set stripe_h [expr {$rows * $kit_row_height}]
+        set y1 [expr {$stripes_y0 + 3 * $stripe_h + 2 * $channel}]
+        foreach replica $replicas {
+            set y0 [expr {$y1 - $stripe_h}]
+            dict set regions $replica [list $stripes_x0 $y0 $stripes_x1 $y1]
+            if {$y0 > $stripes_y0} {
+                lappend keepouts [list $stripes_x0 [expr {$y0 - $channel}] $stripes_x1 $y0]
+            }
+            set y1 [expr {$y0 - $channel}]
+        }
+        set stripes_y1 [expr {$stripes_y0 + 3 * $stripe_h + 2 * $channel}]
+    }
+    tee {
+        # u_rep0 spans the width above one channel, and u_rep1 and u_rep2
+        # share the rows below it, side by side. Every pair of replicas then
+        # shares a boundary of a third of the outline or more, so a voter net
+        # crosses one channel and no other replica. The heights give the
+        # three regions equal area.
+        set lower_w [expr {($stripe_w - $channel_w) / 2}]
+        set lower_w [expr {floor($lower_w / (2 * $kit_site_width) + 1e-6) * 2 * $kit_site_width}]
+        set rows    [expr {$free_rows - $channel_rows}]
+        set upper_rows [expr {int(round($rows * $lower_w / ($lower_w + $stripe_w)))}]
+        set lower_rows [expr {$rows - $upper_rows}]
+        set lower_h [expr {$lower_rows * $kit_row_height}]
+        set upper_h [expr {$upper_rows * $kit_row_height}]
+        set split_x [expr {$stripes_x0 + $lower_w}]
+        set upper_y0 [expr {$stripes_y0 + $lower_h + $channel}]
+        set stripes_y1 [expr {$upper_y0 + $upper_h}]
+        dict set regions u_rep0 [list $stripes_x0 $upper_y0 $stripes_x1 $stripes_y1]
+        dict set regions u_rep1 [list $stripes_x0 $stripes_y0 $split_x [expr {$stripes_y0 + $lower_h}]]
+        dict set regions u_rep2 [list [expr {$split_x + $channel_w}] $stripes_y0 $stripes_x1 [expr {$stripes_y0 + $lower_h}]]
+        lappend keepouts [list $stripes_x0 [expr {$upper_y0 - $channel}] $stripes_x1 $upper_y0]
+        lappend keepouts [list $split_x $stripes_y0 [expr {$split_x + $channel_w}] [expr {$stripes_y0 + $lower_h}]]
+    }
+    default { error "floorplan: unknown arrangement $arrangement" }
+}
+set north_h [expr {$margin_y + $core_h - $stripes_y1}]
+
+set replica_free 0.0
 foreach replica $replicas {
-    set y1 [expr {$stripes_y1 - $index * ($stripe_h + $channel)}]
-    set y0 [expr {$y1 - $stripe_h}]
+    lassign [dict get $regions $replica] x0 y0 x1 y1
     set region [odb::dbRegion_create $block ${replica}_fence]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [to_dbu $stripes_x0] [to_dbu $y0] [to_dbu $stripes_x1] [to_dbu $y1]
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
     set group [odb::dbGroup_create $region $replica]
     foreach inst [dict get $members $replica] { $group addInst $inst }
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set replica_free [expr {$replica_free + $area}]
     puts [format "floorplan: %s fence %.2f %.2f %.2f %.2f, %d cells, density %.1f%%" $replica \
-        $stripes_x0 $y0 $stripes_x1 $y1 [llength [dict get $members $replica]] \
-        [expr {100.0 * [area_um2 [dict get $members $replica]] / ($stripe_w * $stripe_h)}]]
-
-    if {$index < $stripes - 1} {
-        set channel_y1 $y0
-        set channel_y0 [expr {$y0 - $channel}]
-        odb::dbBlockage_create $block [to_dbu $stripes_x0] [to_dbu $channel_y0] [to_dbu $stripes_x1] [to_dbu $channel_y1]
-        lappend channels [to_dbu $channel_y0] [to_dbu $channel_y1]
-        puts [format "floorplan: keep-out channel %.2f %.2f %.2f %.2f" $stripes_x0 $channel_y0 $stripes_x1 $channel_y1]
-    }
-    incr index
+        $x0 $y0 $x1 $y1 [llength [dict get $members $replica]] \
+        [expr {100.0 * [area_um2 [dict get $members $replica]] / $area}]]
 }
 
-set common_free [expr {$core_w * $core_h - $stripes * $stripe_w * $stripe_h - ($stripes - 1) * $stripe_w * $channel}]
-puts [format "floorplan: common bands %.2f um south, %.2f um north, column %.2f um, density %.1f%%" \
-    $south_h $north_h $column_w [expr {100.0 * $common_area / $common_free}]]
+set keepout_area 0.0
+foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    set keepout_area [expr {$keepout_area + ($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "floorplan: keep-out channel %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+
+set common_free [expr {$core_w * $core_h - $replica_free - $keepout_area}]
+puts [format "floorplan: %s arrangement, common bands %.2f um south, %.2f um north, column %.2f um, density %.1f%%" \
+    $arrangement $south_h $north_h $column_w [expr {100.0 * $common_area / $common_free}]]
 
 #------------------------------------------------------------------------------
 # Rows and taps
 #------------------------------------------------------------------------------
 
-# Rows in a channel keep only their piece in the common column, so that no
-# tap or cell can be placed in the channel.
+# Rows are cut where they cross a keep-out channel, so that no tap or cell can
+# be placed in it.
+set site_dbu [to_dbu $kit_site_width]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set inside 0
-    foreach {channel_y0 channel_y1} $channels {
-        if {[$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} { set inside 1 }
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box yMin] < [to_dbu $y0] || [$box yMax] > [to_dbu $y1]} continue
+        set cut {}
+        foreach span $spans {
+            lassign $span a b
+            if {[to_dbu $x0] > $a} { lappend cut [list $a [expr {min($b, [to_dbu $x0])}]] }
+            if {[to_dbu $x1] < $b} { lappend cut [list [expr {max($a, [to_dbu $x1])}] $b] }
+        }
+        set spans $cut
     }
-    if {!$inside} continue
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} continue
     set name   [$row getName]
     set site   [$row getSite]
     set orient [$row getOrient]
     set y      [$box yMin]
-    set start  [to_dbu $stripes_x1]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_column $site $start $y $orient HORIZONTAL \
-        [expr {([$box xMax] - $start) / [to_dbu $kit_site_width]}] [to_dbu $kit_site_width]
+    set index 0
+    foreach span $spans {
+        lassign $span a b
+        set sites [expr {($b - $a) / $site_dbu}]
+        if {$sites < 1} continue
+        odb::dbRow_create $block ${name}_$index $site $a $y $orient HORIZONTAL $sites $site_dbu
+        incr index
+    }
 }
 
 tapcell -distance 14 -tapcell_master $kit_tap_cell

@@ -10,6 +10,7 @@ file mkdir $build_dir/reports
 
 read_guides $build_dir/global_route.guide
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 puts "route: [expr {[clock seconds] - $start}] s"

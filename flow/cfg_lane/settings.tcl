@@ -26,6 +26,7 @@ set core_margin_um    [setting LANE_CORE_MARGIN_UM 5.44]
 set channel_um        [setting LANE_CHANNEL_UM 20.0]
 set column_um         [setting LANE_COLUMN_UM 20.0]
 set band_rows         [setting LANE_BAND_ROWS 4]
+set arrangement       [setting LANE_ARRANGEMENT stacked]
 set replicas          {u_rep0 u_rep1 u_rep2}
 set top_layer         met4
 set pin_layer_h       met3
@@ -56,13 +57,17 @@ set power_net      VPWR
 set ground_net     VGND
 set rail_width     0.48
 set stripe_width   1.6
-set stripe_pitch   [setting LANE_STRIPE_PITCH_UM 27.2]
+# Each stripe stacks vias from met1 to met4 on every rail of its net, which
+# block met2 and met3 beneath it. The lane's share of the static drop is 1%,
+# and run L6 dropped 0.008% at a quarter of this pitch. Rail drop grows with
+# the square of the pitch, to about 0.13% here.
+set stripe_pitch   [setting LANE_STRIPE_PITCH_UM 108.8]
 
 #------------------------------------------------------------------------------
 # Placement
 #------------------------------------------------------------------------------
 
-set place_density  [setting LANE_PLACE_DENSITY 0.60]
+set place_density  [setting LANE_PLACE_DENSITY 0.62]
 set place_routability [setting LANE_PLACE_ROUTABILITY 0]
 # Padding in sites on each side of every replica cell, for global placement
 # and for every legalization. The replicas' small gates reach 0.5 pins per
