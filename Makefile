@@ -196,3 +196,4 @@ include flow/upland_cfg_back.mk
 include flow/checks_flat.mk
 include flow/checks_power.mk
 include flow/checks_scan.mk
+include flow/handoff.mk
