@@ -92,8 +92,10 @@ if {$lane_mode eq "shift"} {
     set_input_delay  {*}$outside -max 8.0 [get_ports $quadrant_in]
     set_input_delay  {*}$outside -min 0.0 [get_ports $quadrant_in]
 
-    # Stream slot
-    set_input_delay  {*}$outside -max 8.5 [get_ports $stream_in]
+    # Stream slot. The routed top of run T5 delivers in_valid 4.4 ns after its
+    # launching register's clock, so 8.0 ns still leaves the top 0.3 ns over
+    # its placed estimate of 7.68 ns.
+    set_input_delay  {*}$outside -max 8.0 [get_ports $stream_in]
     set_input_delay  {*}$outside -min 0.0 [get_ports $stream_in]
 
     # Bank read and write

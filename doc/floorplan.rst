@@ -282,7 +282,7 @@ Lane port group          Dir   Planned (ns) Measured (ns) Margin (ns)
 Quadrant ``fw_*``        out   8.0          7.52          0.48
 Read-back ``rb_*``       out   8.0          7.51          0.49
 Read-back ``rb_*``       in    8.0          7.93          0.07
-Stream ``in_*``          in    8.5          7.68          0.82
+Stream ``in_*``          in    8.0          7.68          0.32
 Stream ``in_room``       out   5.33         2.91          2.42
 Bank read ``gl_rd_*``    in    9.0          4.49          4.51
 Bank read ``gl_rd_*``    out   9.0          3.36          5.64

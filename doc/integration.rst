@@ -283,7 +283,7 @@ Ports                                              Dir     ``func`` ``shift``
 ================================================== ======= ======== =========
 ``fw_*``, ``rb_req``, ``rb_addr``, ``rb_word``     out     8.0 ns   20.0 ns
 ``rb_valid``, ``rb_data``                          in      8.0 ns   20.0 ns
-``in_valid``, ``in_data``                          in      8.5 ns   20.0 ns
+``in_valid``, ``in_data``                          in      8.0 ns   20.0 ns
 ``gl_*``                                           in, out 9.0 ns   20.0 ns
 ``ctl_*``                                          in      9.0 ns   20.0 ns
 ``sts_*``                                          out     9.0 ns   20.0 ns
@@ -303,7 +303,7 @@ the database of run L6 at ss_100C_1v60, one written with the budgets and one
 with every input and output delay set to 0 ns, were byte for byte the same.
 The setup arc of ``in_data[0]``, for example, is -1.264 ns (rise). It is set
 by the lane's own path from the pin to its buffer flops against the clock
-insertion, and the budget of 8.5 ns does not appear in it. A top timed
+insertion, and the budget of 8.0 ns does not appear in it. A top timed
 through the lane's Liberty, as the top's sign-off is, therefore does not
 show whether it keeps within the lane's budgets. The flat timing of both
 levels times the paths across the boundary themselves.

@@ -200,7 +200,7 @@ Ports                         Budget     Lane keeps Reason
 ============================= ========== ========== =============================================
 ``fw_*``, ``rb_*`` out and in 8.0 ns     4.93 ns    7.3 ns at the die pins, plus the top's port
                                                     buffer and about 50 um of wire
-``in_valid``, ``in_data``     8.5 ns     4.43 ns    5.3 ns at the die pins, plus about 1.3 mm of
+``in_valid``, ``in_data``     8.0 ns     4.93 ns    5.3 ns at the die pins, plus about 1.3 mm of
                                                     buffered wire from the west edge
 ``gl_*``, ``ctl_*``,          9.0 ns     3.93 ns    registered at both ends with one top hop of
 ``sts_*`` out and in                                at most about 800 um
@@ -213,7 +213,13 @@ The requirements set 7.3 ns at the die pins for the quadrant ports. The
 top's port buffer and about 50 um of wire between a lane's north edge and
 the die edge are allowed 0.7 ns at the slow corner, which gives 8.0 ns at the
 lane. The stream's 5.3 ns at the west die pins leaves 3.2 ns for about
-1.3 mm of buffered wire to the farthest lane's inner end, which gives 8.5 ns.
+1.3 mm of buffered wire to the farthest lane's inner end, which first gave
+8.5 ns. That left the lane 2.6 ns from ``in_valid`` to the clock gates of its
+buffer words, which run ahead of the flops' mean clock arrival, and the
+routed lane of run L6 missed it by 0.338 ns. The placed top of run T1 took
+7.68 ns, and the routed top of run T5 registers the stream's valid and
+delivers it 4.4 ns after its launching register's clock. The budget is
+therefore 8.0 ns.
 The bank and sequencer ports run between registers at both levels. A budget
 of 9.0 ns each way leaves the top 9.0 ns, less its register's clock-to-output
 or setup time, for one hop of at most about 800 um, and leaves the lane

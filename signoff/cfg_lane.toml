@@ -37,7 +37,7 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name     = ["in_valid", "in_data*"]
 modes    = ["func"]
-input_ns = [0.0, 8.5]
+input_ns = [0.0, 8.0]
 
 # Bank read and write ports, sequencer controls and status
 [[timing.port]]

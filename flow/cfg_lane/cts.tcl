@@ -158,7 +158,7 @@ dict for {net insts} [flop_leaves] {
     if {[behind_gate $net]} { lappend gated_flops {*}$insts }
 }
 set target [mean_arrival $gated_flops]
-set tolerance 0.10
+set tolerance 0.18
 puts [format "cts: balance target %.3f ns, the mean over %d gated flops" $target [llength $gated_flops]]
 
 set heads {}
@@ -177,7 +177,24 @@ for {set round 1} {$round <= 6} {incr round} {
             incr sum_x $x
             incr sum_y $y
         }
-        set location [list [expr {double($sum_x) / [llength $insts] / $dbu}] [expr {double($sum_y) / [llength $insts] / $dbu}]]
+        # The cells go beside the flop nearest the leaf's centre. The centre
+        # of a leaf along the south band and the column can lie in a fence,
+        # and legalizing moved a chain of balance cells from there up to 80 um
+        # apart (0.45 ns a cell).
+        set centre_x [expr {double($sum_x) / [llength $insts]}]
+        set centre_y [expr {double($sum_y) / [llength $insts]}]
+        set nearest [lindex $insts 0]
+        set best_distance inf
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set nearest $inst
+            }
+        }
+        lassign [$nearest getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         incr added
         if {![dict exists $heads $key]} {
             set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
@@ -189,7 +206,7 @@ for {set round 1} {$round <= 6} {incr round} {
             set head_net $net
         } else {
             set head [dict get $heads $key]
-            set cell [expr {$deficit > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+            set cell [expr {$deficit > 0.75 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
             set driven [get_pins [$head getName]/A]
             set head_net [[$head findITerm A] getNet]
         }
@@ -206,6 +223,30 @@ for {set round 1} {$round <= 6} {incr round} {
     if {!$changed} break
     estimate_parasitics -placement
 }
+
+# One cell adds about 0.3 ns at the slow corner, so a leaf can end late.
+# Run L6 left the sts and fw port registers 0.3 ns after the mean. The last
+# cell ahead of a late leaf's head is removed where that brings the leaf
+# closer to the target.
+set trimmed {}
+dict for {key head} $heads {
+    set insts [lmap name $key {$block findInst $name}]
+    set late [expr {[mean_arrival $insts] - $target}]
+    if {$late < 0.15} continue
+    foreach iterm [[[$head findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match clk_balance_* [$driver getName]]} continue
+        set cell_delay [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise] \
+            - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {$cell_delay < 2 * $late} { lappend trimmed [$driver getName] }
+    }
+}
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+    estimate_parasitics -placement
+}
+puts "cts: [llength $trimmed] balance cells ahead of late leaves removed"
 puts "cts: [adopt_new_cells $before] balance cells"
 global_connect
 legalize
