@@ -31,6 +31,8 @@ set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set setup_margin_ns    [setting LANE_SETUP_MARGIN_NS 0.05]
 set hold_margin_ns     [setting LANE_HOLD_MARGIN_NS 0.10]
+set slew_margin_pct    [setting LANE_SLEW_MARGIN_PCT 25]
+set cap_margin_pct     [setting LANE_CAP_MARGIN_PCT 20]
 
 #------------------------------------------------------------------------------
 # Routing
@@ -43,6 +45,7 @@ set route_iterations   [setting LANE_ROUTE_ITERATIONS 64]
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin_pct 30
 set antenna_rounds     [setting LANE_ANTENNA_ROUNDS 2]
+set grt_antenna_iterations [setting LANE_GRT_ANTENNA_ITERATIONS 0]
 set fill_cells {
     sky130_fd_sc_hd__fill_8
     sky130_fd_sc_hd__fill_4

@@ -18,14 +18,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routed there lay outside the abstract written from this database, against
 # which the top is placed and routed before the lane is routed (run L5: the
 # routed lane's abstract obstructed from 0.525 um of its west edge, the
-# early one from 11.5 um), so they are blocked on every routing layer.
+# early one from 11.5 um), so they are blocked on every routing layer. Each
+# blockage stops one spacing short of the core, since wires at the core's
+# edge were otherwise too close to it (run L6: 34 spacing markers).
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 foreach name {met1 met2 met3 met4} {
     set layer [[ord::get_db_tech] findLayer $name]
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]
-    odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+    set spacing [$layer getSpacing]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$core xMin] - $spacing}] [$die yMax]
+    odb::dbObstruction_create $block $layer [expr {[$core xMax] + $spacing}] [$die yMin] [$die xMax] [$die yMax]
 }
 
 foreach {layer adjustment} $layer_adjustments {
@@ -47,10 +50,15 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -unique_paths_to
 # Voter nets run over a stripe height of wire, which the placement estimate
 # undercounts, so slew and timing are repaired again on the global routes.
 # Legalizing the repair's new cells moves them, so the repair runs again on
-# the rerouted nets.
+# the rerouted nets. The estimate also reads below the extracted wires: run
+# L6 met every limit here and had 2,167 pins over the slew limit once
+# extracted, so slew and capacitance are repaired with a margin.
 set before [instance_names]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+puts "global_route: [adopt_new_cells $before] cells from repair_design"
+set before [instance_names]
+global_connect
 legalize
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
@@ -69,12 +77,38 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 #------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+
+# Jumpers and diodes can go in on the global routes, so that detailed
+# routing starts without antenna violations. The lane leaves this off
+# (LANE_GRT_ANTENNA_ITERATIONS=0) and repairs antennas in its finish stage:
+# at 50%, 105 jumpers and 697 diodes for 399 nets left the incremental route
+# after legalization with GRT-0232 (run L7), as 185 diodes did in run L4.
+# Diodes may go on the ports' own nets, which repair must otherwise leave
+# alone (ODB-0373 on ctl_hold).
+if {$grt_antenna_iterations > 0} {
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend kept $net
+            $net setDoNotTouch 0
+        }
+    }
+    set before [instance_names]
+    repair_antennas $diode_cell -iterations $grt_antenna_iterations -ratio_margin $antenna_margin_pct
+    foreach net $kept { $net setDoNotTouch 1 }
+    global_route -start_incremental
+    puts "global_route: [adopt_by_region $before] antenna diodes"
+    global_connect
+    legalize
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+}
+
+#------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
 
-# Antennas are repaired after detailed routing. Diodes inserted here need an
-# incremental global route without overflow, which failed on the lane with
-# GRT-0232 after 185 diodes in run L4.
 estimate_parasitics -global_routing
 report_cells global_route
 report_slacks global_route {slow fast}
