@@ -1,0 +1,63 @@
+#==============================================================================
+# images.mk : congestion and layout pictures of a lane build
+#==============================================================================
+
+IMAGE_OPENROAD          := openroad -threads 2 -no_init -exit
+
+# The databases are read as they stand and never built here.
+LANE_CONGESTION_DB      ?= $(LANE_BUILD)/global_route.odb
+LANE_CONGESTION_PNG     ?= $(LANE_BUILD)/reports/congestion.png
+LANE_CONGESTION_MEASURE ?= summed
+LANE_CONGESTION_BAD_DB  ?= $(LANE_BUILD)/cts.odb
+LANE_LAYOUT_DEF         ?= $(firstword $(wildcard $(LANE_BUILD)/final.def) $(LANE_BUILD)/placed.def)
+LANE_LAYOUT_PNG         ?= $(LANE_BUILD)/reports/layout.png
+
+.PHONY: lane-congestion-image lane-congestion-image-bad lane-layout-image
+
+# $(call image_need,FILE): stop when FILE is missing or empty
+define image_need
+	@test -s $(1) || { echo "$@: $(1) is missing (this target reads it and never builds it)"; exit 1; }
+endef
+
+#------------------------------------------------------------------------------
+# Congestion
+#------------------------------------------------------------------------------
+
+# A global route that stops on congestion writes no database. Its picture
+# can be recomputed from the clock tree database instead, and then says so:
+# LANE_CONGESTION_DB=$(LANE_BUILD)/cts.odb LANE_CONGESTION_RECOMPUTE=1
+lane-congestion-image:
+	$(call image_need,$(LANE_CONGESTION_DB))
+	@mkdir -p $(dir $(LANE_CONGESTION_PNG))
+	CONGESTION_DB=$(LANE_CONGESTION_DB) CONGESTION_PNG=$(LANE_CONGESTION_PNG) \
+	CONGESTION_MEASURE=$(LANE_CONGESTION_MEASURE) CONGESTION_RECOMPUTE=$(LANE_CONGESTION_RECOMPUTE) \
+	CONGESTION_SETTINGS=$(LANE_FLOW)/back_settings.tcl LANE_THREADS=2 \
+	$(IMAGE_OPENROAD) flow/common/congestion_image.tcl > $(LANE_CONGESTION_PNG:.png=.log) 2>&1 \
+	  || { tail -20 $(LANE_CONGESTION_PNG:.png=.log); exit 1; }
+	@grep '^congestion_image:' $(LANE_CONGESTION_PNG:.png=.log)
+
+# The picture must fail on a database that holds no global route.
+lane-congestion-image-bad:
+	$(call image_need,$(LANE_CONGESTION_BAD_DB))
+	@mkdir -p $(dir $(LANE_CONGESTION_PNG))bad
+	@if CONGESTION_DB=$(LANE_CONGESTION_BAD_DB) CONGESTION_PNG=$(dir $(LANE_CONGESTION_PNG))bad/congestion.png \
+	    $(IMAGE_OPENROAD) flow/common/congestion_image.tcl > $(dir $(LANE_CONGESTION_PNG))bad/congestion.log 2>&1; then \
+	  echo "congestion_image drew $(LANE_CONGESTION_BAD_DB), which has no global route"; exit 1; \
+	elif grep -q 'holds no global-route usage' $(dir $(LANE_CONGESTION_PNG))bad/congestion.log; then \
+	  grep '^Error' $(dir $(LANE_CONGESTION_PNG))bad/congestion.log; \
+	  echo "congestion_image failed on a database without a global route, as it must"; \
+	else tail -20 $(dir $(LANE_CONGESTION_PNG))bad/congestion.log; \
+	  echo "congestion_image failed for another reason"; exit 1; fi
+
+#------------------------------------------------------------------------------
+# Layout
+#------------------------------------------------------------------------------
+
+# The routed DEF is drawn where the build has one, the placed DEF otherwise.
+lane-layout-image:
+	$(call image_need,$(LANE_LAYOUT_DEF))
+	@mkdir -p $(dir $(LANE_LAYOUT_PNG))
+	LANE_DEF=$(LANE_LAYOUT_DEF) LANE_PNG=$(LANE_LAYOUT_PNG) \
+	$(PYTHON_EXE) $(LANE_FLOW)/image.py > $(LANE_LAYOUT_PNG:.png=.log) 2>&1 \
+	  || { tail -20 $(LANE_LAYOUT_PNG:.png=.log); exit 1; }
+	@cat $(LANE_LAYOUT_PNG:.png=.log)
