@@ -26,6 +26,27 @@ check-reset-x-bad:
 	tests/cases/reset_xcheck_bad/run.sh
 
 #------------------------------------------------------------------------------
+# Four-state reset on the final netlists
+#------------------------------------------------------------------------------
+
+RESET_X_TOP_DB  ?= $(TOP_BUILD)/final.odb
+RESET_X_LANE_DB ?= $(LANE_BUILD)/final.odb
+
+.PHONY: check-reset-x-netlist check-reset-x-netlist-bad
+
+# The databases are read as they stand and never built here, so a missing
+# one fails the check.
+check-reset-x-netlist:
+	scripts/reset_xcheck.sh --out $(VERIF_BUILD)/reset_xcheck_netlist \
+	  --top-database $(RESET_X_TOP_DB) --lane-database $(RESET_X_LANE_DB)
+
+# The check must fail on a lane netlist whose fw_valid flop has RESET_B
+# tied high.
+check-reset-x-netlist-bad:
+	tests/cases/reset_xcheck_netlist_bad/run.sh $(RESET_X_TOP_DB) $(RESET_X_LANE_DB) \
+	  $(VERIF_BUILD)/reset_xcheck_netlist_bad
+
+#------------------------------------------------------------------------------
 # Scan shift
 #------------------------------------------------------------------------------
 

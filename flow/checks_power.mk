@@ -16,3 +16,22 @@ check-idle-power:
 # The check must fail on an idle window whose lanes keep their clock.
 check-idle-power-bad:
 	tests/cases/idle_power_bad/run.sh $(IDLE_POWER_TOP_DB) $(IDLE_POWER_LANE_DB)
+
+#------------------------------------------------------------------------------
+# Gated clock activity, Verilator against Icarus
+#------------------------------------------------------------------------------
+
+IDLE_ACTIVITY_BUILD ?= build/idle_activity
+
+.PHONY: check-idle-activity check-idle-activity-bad
+
+# The power check's activity comes from zero-delay Verilator. Icarus replays
+# the same port traffic on the same netlists, and every clock gate output
+# must rise exactly as often in both.
+check-idle-activity:
+	scripts/idle_activity.sh --out $(IDLE_ACTIVITY_BUILD)/run \
+	  --top-database $(IDLE_POWER_TOP_DB) --lane-database $(IDLE_POWER_LANE_DB)
+
+# The comparison must fail when the Icarus replay alone holds one lane gate open.
+check-idle-activity-bad:
+	tests/cases/idle_activity_bad/run.sh $(IDLE_POWER_TOP_DB) $(IDLE_POWER_LANE_DB) $(IDLE_ACTIVITY_BUILD)/bad

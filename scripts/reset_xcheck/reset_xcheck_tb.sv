@@ -137,6 +137,57 @@ module reset_xcheck_tb;
   end
 
   //----------------------------------------------------------------------------
+  // Root clock gates and macro pins
+  //----------------------------------------------------------------------------
+
+  // Only cell and macro pins are probed, because their instance names are
+  // the same in the RTL and in the netlists
+  logic [3:0]  lane_enable;
+  logic [3:0]  lane_gclk;
+  logic        bank_enable;
+  logic        bank_gclk;
+  logic [3:0]  sram_rd_enable;
+  logic [3:0]  sram_rd_gclk;
+  logic [3:0]  sram_wr_enable;
+  logic [3:0]  sram_wr_gclk;
+  logic [3:0]  sram_rd_csb;
+  logic [3:0]  sram_wr_csb;
+  logic [8:0]  sram_rd_addr [4];
+  logic [8:0]  sram_wr_addr [4];
+  logic [31:0] sram_wr_data [4];
+
+  assign lane_enable     = {dut.u_cg_lane3.u_cell.GATE, dut.u_cg_lane2.u_cell.GATE,
+                            dut.u_cg_lane1.u_cell.GATE, dut.u_cg_lane0.u_cell.GATE};
+  assign lane_gclk       = {dut.u_cg_lane3.u_cell.GCLK, dut.u_cg_lane2.u_cell.GCLK,
+                            dut.u_cg_lane1.u_cell.GCLK, dut.u_cg_lane0.u_cell.GCLK};
+  assign bank_enable     = dut.u_cg_bank.u_cell.GATE;
+  assign bank_gclk       = dut.u_cg_bank.u_cell.GCLK;
+  assign sram_rd_enable  = {dut.u_cg_sram_rd3.u_cell.GATE, dut.u_cg_sram_rd2.u_cell.GATE,
+                            dut.u_cg_sram_rd1.u_cell.GATE, dut.u_cg_sram_rd0.u_cell.GATE};
+  assign sram_rd_gclk    = {dut.u_cg_sram_rd3.u_cell.GCLK, dut.u_cg_sram_rd2.u_cell.GCLK,
+                            dut.u_cg_sram_rd1.u_cell.GCLK, dut.u_cg_sram_rd0.u_cell.GCLK};
+  assign sram_wr_enable  = {dut.u_cg_sram_wr3.u_cell.GATE, dut.u_cg_sram_wr2.u_cell.GATE,
+                            dut.u_cg_sram_wr1.u_cell.GATE, dut.u_cg_sram_wr0.u_cell.GATE};
+  assign sram_wr_gclk    = {dut.u_cg_sram_wr3.u_cell.GCLK, dut.u_cg_sram_wr2.u_cell.GCLK,
+                            dut.u_cg_sram_wr1.u_cell.GCLK, dut.u_cg_sram_wr0.u_cell.GCLK};
+  assign sram_rd_csb     = {dut.u_bank3.u_sram.csb1, dut.u_bank2.u_sram.csb1,
+                            dut.u_bank1.u_sram.csb1, dut.u_bank0.u_sram.csb1};
+  assign sram_wr_csb     = {dut.u_bank3.u_sram.csb0, dut.u_bank2.u_sram.csb0,
+                            dut.u_bank1.u_sram.csb0, dut.u_bank0.u_sram.csb0};
+  assign sram_rd_addr[0] = dut.u_bank0.u_sram.addr1;
+  assign sram_rd_addr[1] = dut.u_bank1.u_sram.addr1;
+  assign sram_rd_addr[2] = dut.u_bank2.u_sram.addr1;
+  assign sram_rd_addr[3] = dut.u_bank3.u_sram.addr1;
+  assign sram_wr_addr[0] = dut.u_bank0.u_sram.addr0;
+  assign sram_wr_addr[1] = dut.u_bank1.u_sram.addr0;
+  assign sram_wr_addr[2] = dut.u_bank2.u_sram.addr0;
+  assign sram_wr_addr[3] = dut.u_bank3.u_sram.addr0;
+  assign sram_wr_data[0] = dut.u_bank0.u_sram.din0;
+  assign sram_wr_data[1] = dut.u_bank1.u_sram.din0;
+  assign sram_wr_data[2] = dut.u_bank2.u_sram.din0;
+  assign sram_wr_data[3] = dut.u_bank3.u_sram.din0;
+
+  //----------------------------------------------------------------------------
   // Unknown-value monitors
   //----------------------------------------------------------------------------
 
@@ -150,6 +201,7 @@ module reset_xcheck_tb;
   real   first_unknown_ns;
   real   last_unknown_ns;
   string last_unknown_name;
+  string unknown_names [$];
 
   initial begin
     unknown_samples       = 0;
@@ -165,6 +217,7 @@ module reset_xcheck_tb;
   end
 
   task automatic check_known(input string name, input logic [127:0] value);
+    bit seen;
     checked_samples++;
     if ((^value) === 1'bx) begin
       unknown_samples++;
@@ -178,6 +231,19 @@ module reset_xcheck_tb;
       end
       if (unknown_samples <= REPORT_LIMIT) begin
         $display("reset_xcheck: UNKNOWN %s = 'h%0h at %0.3f ns", name, value, $realtime);
+      end
+
+      // The first unknown sample of every signal is reported, so that one
+      // signal cannot hide the others behind the report limit
+      seen = 1'b0;
+      foreach (unknown_names[n]) begin
+        seen |= (unknown_names[n] == name);
+      end
+      if (!seen) begin
+        unknown_names.push_back(name);
+        if (unknown_samples > REPORT_LIMIT) begin
+          $display("reset_xcheck: UNKNOWN %s = 'h%0h at %0.3f ns", name, value, $realtime);
+        end
       end
     end
   endtask
@@ -214,19 +280,19 @@ module reset_xcheck_tb;
   // the macro pins and the root gates are watched as well
   always @(negedge clk) begin
     if (core_watch) begin
-      check_known("u_cg_lane* enable", dut.lane_clk_en);
-      check_known("u_cg_bank enable", dut.bank_clk_en);
-      check_known("u_cg_sram_rd* enable", dut.sram_rd_clk_en);
-      check_known("u_cg_sram_wr* enable", dut.sram_wr_clk_en);
-      check_known("u_bank* csb1", dut.sram_rd_csb);
-      check_known("u_bank* csb0", dut.sram_wr_csb);
+      check_known("u_cg_lane* enable", lane_enable);
+      check_known("u_cg_bank enable", bank_enable);
+      check_known("u_cg_sram_rd* enable", sram_rd_enable);
+      check_known("u_cg_sram_wr* enable", sram_wr_enable);
+      check_known("u_bank* csb1", sram_rd_csb);
+      check_known("u_bank* csb0", sram_wr_csb);
       for (int b = 0; b < 4; b++) begin
-        if (dut.sram_rd_csb[b] === 1'b0) begin
-          check_known($sformatf("u_bank%0d addr1", b), dut.sram_rd_addr[b]);
+        if (sram_rd_csb[b] === 1'b0) begin
+          check_known($sformatf("u_bank%0d addr1", b), sram_rd_addr[b]);
         end
-        if (dut.sram_wr_csb[b] === 1'b0) begin
-          check_known($sformatf("u_bank%0d addr0", b), dut.sram_wr_addr[b]);
-          check_known($sformatf("u_bank%0d din0", b), dut.sram_wr_data[b]);
+        if (sram_wr_csb[b] === 1'b0) begin
+          check_known($sformatf("u_bank%0d addr0", b), sram_wr_addr[b]);
+          check_known($sformatf("u_bank%0d din0", b), sram_wr_data[b]);
         end
       end
     end
@@ -236,10 +302,10 @@ module reset_xcheck_tb;
   always @(posedge clk) begin
     #(1.0);
     if (core_watch) begin
-      check_known("u_cg_lane* gclk", dut.lane_clk);
-      check_known("u_cg_bank gclk", dut.bank_clk);
-      check_known("u_cg_sram_rd* gclk", dut.sram_rd_clk);
-      check_known("u_cg_sram_wr* gclk", dut.sram_wr_clk);
+      check_known("u_cg_lane* gclk", lane_gclk);
+      check_known("u_cg_bank gclk", bank_gclk);
+      check_known("u_cg_sram_rd* gclk", sram_rd_gclk);
+      check_known("u_cg_sram_wr* gclk", sram_wr_gclk);
     end
   end
 
@@ -520,6 +586,9 @@ module reset_xcheck_tb;
              checked_samples, unknown_samples, unknown_after_release);
     if (unknown_after_release != 0) begin
       $display("reset_xcheck: last unknown sample %s at %0.3f ns", last_unknown_name, last_unknown_ns);
+    end
+    foreach (unknown_names[n]) begin
+      $display("reset_xcheck: unknown in some sample: %s", unknown_names[n]);
     end
     if (unknown_samples != 0 || errors != 0) begin
       $display("reset_xcheck: FAIL %0d unknown samples (first at %0.3f ns), %0d other errors",
