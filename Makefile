@@ -197,3 +197,7 @@ include flow/checks_flat.mk
 include flow/checks_power.mk
 include flow/checks_scan.mk
 include flow/handoff.mk
+include flow/signoff.mk
+include flow/checks_separation.mk
+include flow/images.mk
+include flow/checks_budgets.mk

@@ -179,12 +179,29 @@ lane's supply pins, and the top joins them with met5 straps. The lane
 routes signals on met1 to met4 only.
 
 A power stripe and the next ground stripe are half a pitch apart. The
-nominal pitch of 27.2 um is trimmed so that the core holds ``n + 1/2``
+nominal pitch of 108.8 um is trimmed so that the core holds ``n + 1/2``
 pitches, with the first power stripe centred a quarter pitch from the
 core's west edge. Mirrored about the vertical axis (FN and S), every power
 stripe then falls on a power stripe and every ground stripe on a ground
-stripe, so the grid is the same in all four placements. Run L2 has
-25 stripe pairs at a pitch of 26.78 um.
+stripe, so the grid is the same in all four placements. The lane of run L7
+has 6 stripe pairs at a pitch of 104.18 um.
+
+The pitch is set by the lane's share of the static drop (1% of the supply)
+and by the routing that the grid takes. Each stripe stacks vias from met1
+to met4 on every rail of its net, and these stacks block met2 and met3
+beneath it. Run L6 had 25 pairs at 26.78 um, and dropped 0.008% of the
+supply. Rail drop grows with the square of the stripe pitch, which puts a
+pitch four times as wide at about 0.13%. The wider pitch gives global route
+the following tracks at the same die and layer adjustment (trials of run
+L7).
+
+=========== ============= ============= ==========
+Layer       25 pairs      6 pairs       Gain
+=========== ============= ============= ==========
+met2        66,895        75,494        +12.9%
+met3        49,383        51,575        +4.4%
+met4        30,360        34,613        +14.0%
+=========== ============= ============= ==========
 
 6 Port budgets
 ==============

@@ -9,11 +9,11 @@ LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
 # Settings that a run may override on make's command line, such as a short
 # detailed route (LANE_ROUTE_ITERATIONS=3)
-LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
+LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
 # The clock tree and global route take the repair margins and the layer
 # adjustments, and the placement settings through their legalization.
-LANE_TREE_VARS     := $(LANE_VARS) $(foreach name,$(sort $(filter LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
-$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES)),$(eval export $(name)))
+LANE_TREE_VARS     := $(LANE_VARS) $(foreach name,$(sort $(filter LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_LAYER_ADJUST LANE_GRT_ANTENNA_ITERATIONS,$(.VARIABLES))),$(name)=$($(name)))
+$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO LANE_LAYER_ADJUST,$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-views-early lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
         lane-separation lane-separation-bad

@@ -219,7 +219,11 @@ puts "check_floorplan_top: $counted ports checked against their edges"
 # Registers are found from the pins they serve, through buffers and
 # inverters, as the placement flow finds them.
 proc is_flop {inst} { return [string match *__sdf* [[$inst getMaster] getName]] }
-proc is_repeater {inst} { return [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]] }
+# Repair also uses the kit's delay buffers as repeaters (run T6: a
+# dlymetal6s2s_1 on a bank's read address).
+proc is_repeater {inst} {
+    return [regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
+}
 
 proc flop_driving {iterm} {
     for {set depth 0} {$depth < 6} {incr depth} {
@@ -318,6 +322,23 @@ if {!$placed} {
             if {$flop ne ""} { lappend returns $flop }
         }
     }
+    # The error log's event registers take the decoded word too, away from
+    # the lookup. Only decode registers that feed a return register lie on
+    # the lookup path and must sit in the hub.
+    set return_set {}
+    foreach flop $returns { dict set return_set [$flop getName] 1 }
+    set lookup_decode {}
+    foreach flop $decode {
+        set feeds 0
+        foreach iterm [$flop getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach loaded [flops_loading [$iterm getNet] 1] {
+                if {[dict exists $return_set [$loaded getName]]} { set feeds 1 }
+            }
+        }
+        if {$feeds} { lappend lookup_decode $flop }
+    }
+    set decode $lookup_decode
     foreach flop [concat $decode $returns] {
         lassign [centre $flop] fx fy
         if {$fy < $hub_y0 || $fy > $hub_y1} { lappend outside [$flop getName] }
