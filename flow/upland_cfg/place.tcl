@@ -83,6 +83,41 @@ proc flops_loading {net} {
     return $found
 }
 
+# Registers that a net reaches through any logic
+proc flops_behind {net} {
+    set found {}
+    set seen {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_flop $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
+                dict set seen $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [lsort -unique $found]
+}
+
+proc flop_outputs {flop} {
+    set nets {}
+    foreach iterm [$flop getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
 # The point just outside the macro edge nearest to a pin, a halo and a few
 # microns away, so the register sits beside the pin it serves.
 proc beside {iterm clearance} {
@@ -115,6 +150,7 @@ proc pin_near {inst point} {
 }
 
 set clearance 6.0
+set read_flops {}
 set counts {request 0 read 0 ring_in 0 ring_out 0}
 foreach bank {u_bank0/u_sram u_bank1/u_sram u_bank2/u_sram u_bank3/u_sram} {
     set sram [$block findInst $bank]
@@ -127,6 +163,7 @@ foreach bank {u_bank0/u_sram u_bank1/u_sram u_bank2/u_sram u_bank3/u_sram} {
             dict incr counts request
         } elseif {[string match dout1* $pin] && [$iterm getNet] ne "NULL"} {
             foreach flop [flops_loading [$iterm getNet]] {
+                lappend read_flops $flop
                 pin_near $flop [beside $iterm $clearance]
                 dict incr counts read
             }
@@ -169,6 +206,7 @@ set upper_bank [[$block findInst u_bank0/u_sram] getBBox]
 set lower_bank [[$block findInst u_bank2/u_sram] getBBox]
 set spine_x [expr {([$upper_bank xMax] + [[[$block findInst u_bank1/u_sram] getBBox] xMin]) / 2}]
 dict set counts return 0
+set return_points {}
 foreach {lane side row} {u_lane_nw -1 upper u_lane_ne 1 upper u_lane_sw -1 lower u_lane_se 1 lower} {
     set index 0
     foreach iterm [[$block findInst $lane] getITerms] {
@@ -179,8 +217,29 @@ foreach {lane side row} {u_lane_nw -1 upper u_lane_ne 1 upper u_lane_sw -1 lower
         set depth [expr {round((30.0 + 2 * $kit_row_height * ($index / 7)) * $dbu)}]
         set y [expr {$row eq "upper" ? [$upper_bank yMin] - $depth : [$lower_bank yMax] + $depth}]
         pin_near $flop [list $x $y]
+        dict set return_points [$flop getName] [list $x $y]
         dict incr counts return
         incr index
+    }
+}
+
+# Decode registers between the read and return registers sit beside the
+# return register that they feed. The error log also reads the decoded
+# word, and run T7 placed one such register (corr_uncorr) outside the hub.
+dict set counts decode 0
+set decode {}
+foreach flop $read_flops {
+    foreach net [flop_outputs $flop] { lappend decode {*}[flops_behind $net] }
+}
+foreach flop [lsort -unique $decode] {
+    foreach net [flop_outputs $flop] {
+        foreach loaded [flops_behind $net] {
+            if {![dict exists $return_points [$loaded getName]]} continue
+            pin_near $flop [dict get $return_points [$loaded getName]]
+            dict incr counts decode
+            break
+        }
+        if {[lsearch -exact $pinned $flop] >= 0} break
     }
 }
 
