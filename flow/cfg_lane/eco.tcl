@@ -77,9 +77,13 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 puts "eco: $added new cells, [dict size $touched] nets rerouted"
 
+# A repair's detailed route reconnects the nets that it touched. Markers
+# that the main route left are not its work, and iterating on them could
+# take as long as the main route.
+set repair_iterations [setting LANE_REPAIR_ITERATIONS 8]
 set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
+    -droute_end_iter $repair_iterations -verbose 1
 
 #------------------------------------------------------------------------------
 # Reports

@@ -9,6 +9,11 @@ set start [clock seconds]
 file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A repair's detailed route reconnects the nets that it touched. Markers
+# that the main route left are not its work, and iterating on them could
+# take as long as the main route.
+set repair_iterations [setting LANE_REPAIR_ITERATIONS 8]
+
 #------------------------------------------------------------------------------
 # Antennas
 #------------------------------------------------------------------------------
@@ -36,7 +41,7 @@ while {$violations && $round < $antenna_rounds} {
     global_connect
     set_thread_count $route_threads
     detailed_route -output_drc $build_dir/reports/finish_drc.rpt \
-        -droute_end_iter $route_iterations -verbose 1
+        -droute_end_iter $repair_iterations -verbose 1
     set violations [check_antennas -report_file $build_dir/reports/antenna_final.rpt]
 }
 puts "finish: $violations antenna violations after $round repair rounds"
