@@ -7,6 +7,10 @@ LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
+# The detailed route of the delivered lane stops after 24 passes (run L7).
+# Every stage after it takes this setting from here.
+LANE_ROUTE_ITERATIONS ?= 24
+
 # Settings that a run may override on make's command line, such as a short
 # detailed route (LANE_ROUTE_ITERATIONS=3)
 LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO LANE_REPAIR_ITERATIONS LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))

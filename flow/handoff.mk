@@ -13,7 +13,7 @@ HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LANE_FINAL ?= $(LANE_BUILD)/final
 HANDOFF_TOP_FINAL  ?= $(TOP_BUILD)/final
 
-.PHONY: handoff handoff-lane handoff-top sram-slew
+.PHONY: handoff handoff-lane handoff-top handoff-budget-lib check-budget-lib check-budget-lib-bad sram-slew
 
 # $(call handoff_need,FILES): stop with a message on the first missing file
 define handoff_need
@@ -36,7 +36,18 @@ endef
 #------------------------------------------------------------------------------
 
 HANDOFF_LANE_VIEWS := cfg_lane.gds cfg_lane.lef cfg_lane.v cfg_lane_func.sdc cfg_lane_shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),cfg_lane_$(corner).lib cfg_lane_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),cfg_lane_$(corner).lib cfg_lane_budget_$(corner).lib cfg_lane_$(corner).spef)
+
+# $(call handoff_budget_lib,VIEWS,OUT,LOGS): the budget Liberty of every
+# corner, from the implementation Liberty of that corner in VIEWS
+define handoff_budget_lib
+	@mkdir -p $(2) $(3)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/common/budget_lib.py signoff/cfg_lane.toml $(1)/cfg_lane_$$corner.lib $(2)/cfg_lane_budget_$$corner.lib \
+	    > $(3)/budget_lib_$$corner.log 2>&1 || { cat $(3)/budget_lib_$$corner.log; exit 1; }; \
+	  grep -E '^budget_lib: (cfg_lane_|wrote)' $(3)/budget_lib_$$corner.log; \
+	done
+endef
 
 # views.tcl writes the Liberty and the kit's extraction of one corner in
 # each session, and the abstract in the typical one.
@@ -52,6 +63,7 @@ handoff-lane:
 	  grep '^views:' $(HANDOFF_WORK)/cfg_lane/views_$$scene.log; \
 	done
 	cp $(HANDOFF_WORK)/cfg_lane/cfg_lane.lef $(HANDOFF_WORK)/cfg_lane/cfg_lane_*.lib $(HANDOFF_LANE)/
+	$(call handoff_budget_lib,$(HANDOFF_LANE),$(HANDOFF_LANE),$(HANDOFF_WORK)/cfg_lane)
 	cp $(HANDOFF_WORK)/cfg_lane/parasitics/slow.spef $(HANDOFF_LANE)/cfg_lane_ss_100C_1v60.spef
 	cp $(HANDOFF_WORK)/cfg_lane/parasitics/typical.spef $(HANDOFF_LANE)/cfg_lane_tt_025C_1v80.spef
 	cp $(HANDOFF_WORK)/cfg_lane/parasitics/fast.spef $(HANDOFF_LANE)/cfg_lane_ff_n40C_1v95.spef
@@ -69,6 +81,29 @@ handoff-lane:
 	done
 	@sha256sum --quiet -c $(HANDOFF_LANE)/sources.sha256 || { echo "handoff: the lane's database changed while its views were written"; exit 1; }
 	$(call handoff_list,$(HANDOFF_LANE),$(HANDOFF_LANE_VIEWS))
+
+#------------------------------------------------------------------------------
+# Lane budget Liberty
+#------------------------------------------------------------------------------
+
+# The budget Liberty alone, from views already written, such as the lane's
+# early ones: make handoff-budget-lib BUDGET_LIB_VIEWS=build/cfg_lane/views_early
+BUDGET_LIB_VIEWS ?= $(LANE_BUILD)/views
+BUDGET_LIB_OUT   ?= $(HANDOFF_WORK)/budget_lib
+handoff-budget-lib:
+	$(call handoff_need,$(foreach corner,$(HANDOFF_CORNERS),$(BUDGET_LIB_VIEWS)/cfg_lane_$(corner).lib))
+	$(call handoff_budget_lib,$(BUDGET_LIB_VIEWS),$(BUDGET_LIB_OUT),$(BUDGET_LIB_OUT))
+
+# Each budget Liberty in OpenSTA at and beyond its budgets, against the
+# implementation Liberty of its corner. The bad target perturbs one value.
+BUDGET_CHECK_VIEWS  ?= $(HANDOFF_LANE)
+BUDGET_CHECK_BUDGET ?= $(HANDOFF_LANE)
+BUDGET_CHECK_WORK   ?= $(HANDOFF_WORK)/budget_check
+check-budget-lib:
+	tests/cases/budget_lib/run.sh $(BUDGET_CHECK_VIEWS) $(BUDGET_CHECK_BUDGET) $(BUDGET_CHECK_WORK)
+
+check-budget-lib-bad:
+	tests/cases/budget_lib/run.sh $(BUDGET_CHECK_VIEWS) $(BUDGET_CHECK_BUDGET) $(BUDGET_CHECK_WORK) bad
 
 #------------------------------------------------------------------------------
 # Top
