@@ -48,6 +48,7 @@ package tb_env_pkg;
     bit             core_checks;
     int             core_release_cycle;
     real            core_release_ns;
+    real            core_assert_ns;
     real            ring_step_ns;
     real            ring_period_seen;
     real            ring_assert_ns;
@@ -72,6 +73,7 @@ package tb_env_pkg;
     int             fw_seen [4];
     int             fw_gap [4];
     int             fw_longest_gap [4];
+    int             fw_last_cycle [4];
     int             fw_latency;
     bit             latency_check;
 
@@ -125,6 +127,7 @@ package tb_env_pkg;
       core_checks = 0;
       core_release_cycle = 0;
       core_release_ns = 0.0;
+      core_assert_ns = 0.0;
       ring_step_ns = 0.0;
       ring_period_seen = 50.0;
       ring_assert_ns = 0.0;
@@ -144,6 +147,7 @@ package tb_env_pkg;
         fw_seen[lane] = 0;
         fw_gap[lane] = 0;
         fw_longest_gap[lane] = 0;
+        fw_last_cycle[lane] = 0;
       end
       fw_latency = -1;
       latency_check = 1;
@@ -284,9 +288,10 @@ package tb_env_pkg;
           end
         end
 
-        if (vif.fw_valid[lane])
+        if (vif.fw_valid[lane]) begin
           fw_gap[lane] = 0;
-        else begin
+          fw_last_cycle[lane] = core_cycle;
+        end else begin
           fw_gap[lane]++;
           if (fw_gap[lane] > fw_longest_gap[lane])
             fw_longest_gap[lane] = fw_gap[lane];
@@ -339,9 +344,10 @@ package tb_env_pkg;
       // Core reset, asserted and released in the middle of a cycle
       if (core_reset_request !== vif.rst_n) begin
         vif.rst_n = core_reset_request;
-        if (!vif.rst_n)
+        if (!vif.rst_n) begin
+          core_assert_ns = $realtime;
           apply_core_reset();
-        else begin
+        end else begin
           core_release_cycle = core_cycle;
           core_release_ns = $realtime;
         end
@@ -1378,6 +1384,43 @@ package tb_env_pkg;
       drain_log();
     endtask
 
+    // Frames-remaining bits (state bits 30:22) of one lane while they are one. The sweep of
+    // every bit runs in one-frame packets, where the count is zero. Here each injection upsets
+    // all three replicas, each in another bit of a group of three, in a frame whose count has
+    // the whole group at one, so every voter sees its own replica low against two high peers.
+    // The bits rotate through the replicas until each replica has taken each bit.
+    task remaining_sweep(int lane, int first);
+      int groups [3][3] = '{'{28, 29, 30}, '{25, 26, 27}, '{22, 23, 24}};
+      int bits [3];
+      int ones;
+      int base;
+      int position;
+
+      base = fw_seen[lane];
+      add_packet(lane, first, FRAMES);
+      queue_stream();
+      for (int g = 0; g < 3; g++)
+        for (int k = 0; k < 3; k++) begin
+          ones = 0;
+          for (int r = 0; r < 3; r++) begin
+            bits[r] = groups[g][(r + k) % 3];
+            ones |= 1 << (bits[r] - 22);
+          end
+          position = (fw_seen[lane] - base) / WORDS + 8;
+          while (((FRAMES - 1 - position) & ones) != ones)
+            position++;
+          if (position >= FRAMES) begin
+            fail("no frame of the packet is left for a frames-remaining injection");
+            return;
+          end
+          arm_injection(lane, 3'b111, bits, (first + position) % FRAMES, 42, 1'b0, 0, 1'b0);
+          wait_injection();
+        end
+      wait_load_done();
+      drain_log();
+      check_log(1);
+    endtask
+
     task run_inject();
       int bits [3];
       int base;
@@ -1453,6 +1496,9 @@ package tb_env_pkg;
       corr_expect(0);
       resync_latch_expect(0);
       check_counters();
+
+      // Frames-remaining bits at one in every replica of lane 0
+      remaining_sweep(0, 0);
 
       // The stream stops for 40 cycles right after the trigger word or header
       for (int replica = 0; replica < 3; replica++) begin
@@ -2111,12 +2157,26 @@ package tb_env_pkg;
     // ========================================================================
     // A ring access cut by resets
     // ========================================================================
+    // The ring side raises its request once byte 3 has arrived, and after a core reset the
+    // core takes no request that it first sees high. A read that a core reset cut and that is
+    // still answered OK therefore returns the register as it stood before the reset when the
+    // reset fell a ring cycle or more after byte 3, and its reset value when the reset fell
+    // before byte 3 arrived. In between either is possible.
+    function bit cut_read_fits(real byte3_ns, logic [7:0] rdata, logic [7:0] held, logic [7:0] cleared);
+      if (core_assert_ns < byte3_ns - 0.001)
+        return rdata === cleared;
+      if (core_assert_ns > byte3_ns + ring_period_seen + 0.001)
+        return rdata === held;
+      return rdata === held || rdata === cleared;
+    endfunction
+
     // A ring reset alone cuts a write of INJR_FRLO, whose value then shows whether the core
-    // performed it. A core reset cuts a read of ID, whose data shows a reply that lost its
-    // register. The outcome is counted as OK, NO_REPLY or no reply at all, and a write
-    // without a reply also when it was performed.
+    // performed it. A core reset cuts a read, and value and reset_value give the register
+    // before the reset and after it, so the data shows a reply that lost its register or its
+    // access. The outcome is counted as OK, NO_REPLY or no reply at all, and a write without
+    // a reply also when it was performed.
     task judge_cut(bit reset_core, bit reset_ring, int tag, int offset, real byte3_ns, logic [7:0] value,
-                   inout logic [7:0] previous, inout int outcomes [4]);
+                   logic [7:0] reset_value, inout logic [7:0] previous, inout int outcomes [4]);
       logic [7:0] rdata;
       logic [7:0] status;
       logic [7:0] after;
@@ -2151,9 +2211,9 @@ package tb_env_pkg;
                        byte3_ns - core_release_ns, status));
 
       if (!(reset_ring && !reset_core)) begin
-        if (status == ST_OK && rdata !== ID_VALUE)
-          fail($sformatf("read of ID cut by %s %0d core cycles after its header answered OK with 0x%02h",
-                         name, offset + 1, rdata));
+        if (status == ST_OK && !cut_read_fits(byte3_ns, rdata, value, reset_value))
+          fail($sformatf("read cut by %s %0d core cycles after its header answered OK with 0x%02h (0x%02h before the reset, 0x%02h after it)",
+                         name, offset + 1, rdata, value, reset_value));
         reg_expect(REG_ID, ID_VALUE);
         return;
       end
@@ -2171,7 +2231,8 @@ package tb_env_pkg;
     endtask
 
     // The resets fall at every core cycle from the header of a ring access to past the end of
-    // its handshake, about 43 core cycles after the header.
+    // its handshake, about 43 core cycles after the header. A cut read is of INJR_FRLO, which
+    // holds a fresh value before each access and reads zero after the core reset.
     task handshake_sweep(bit reset_core, bit reset_ring);
       int         tag;
       int         cycle;
@@ -2187,14 +2248,19 @@ package tb_env_pkg;
       if (write)
         reg_read(REG_INJR_FRLO, previous);
       for (int k = 0; k < 48; k++) begin
-        value = previous + 8'd1;
-        access_send(write, write ? REG_INJR_FRLO : REG_ID, value, tag);
+        if (write)
+          value = previous + 8'd1;
+        else begin
+          value = 8'h40 + 8'(k);
+          reg_write(REG_INJR_FRLO, value);
+        end
+        access_send(write, REG_INJR_FRLO, value, tag);
         ring_header_cycle(tag, cycle);
         byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
         core_wait(k);
         resets_assert(reset_core, reset_ring);
         resets_release(reset_core, reset_ring, 0, 8'h00, unused);
-        judge_cut(reset_core, reset_ring, tag, k, byte3_ns, value, previous, outcomes);
+        judge_cut(reset_core, reset_ring, tag, k, byte3_ns, value, 8'h00, previous, outcomes);
       end
       $display("NOTE %s at 48 core cycles of a ring access: %0d OK, %0d NO_REPLY, %0d without reply (%0d of them performed)",
                reset_name(reset_core, reset_ring), outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
@@ -2273,7 +2339,8 @@ package tb_env_pkg;
       resets_release(reset_core, reset_ring, reset_ring ? message_edge : 0, marker, message_tag);
       if (reset_ring)
         check_first_message(message_edge, message_tag, marker, reset_core ? 8'h00 : word_before);
-      judge_cut(reset_core, reset_ring, tag, offset, byte3_ns, value, previous, outcomes);
+      judge_cut(reset_core, reset_ring, tag, offset, byte3_ns, write ? value : ID_VALUE, ID_VALUE, previous,
+                outcomes);
 
       // A core reset returns every register to its reset value, and a ring reset none
       if (reset_core) begin
@@ -2329,6 +2396,50 @@ package tb_env_pkg;
         set_latency(lane, 1, 5);
     endtask
 
+    // ========================================================================
+    // The same load and scrub start after core resets at five points
+    // ========================================================================
+    // A core reset clears the bank logic, slot counter included, so a load started after it
+    // must hand over to scrub in the same number of cycles whatever ran before the reset.
+    // Lane 0 alone writes frames, so the load ends with its last entry write, which waits for
+    // the slot of its bank. The resets after the first fall one cycle apart in a scrub.
+    task handover_sweep();
+      int gaps [5];
+      int start;
+      for (int k = 0; k < 5; k++) begin
+        if (k > 0)
+          while (core_cycle < scrub_first_request + 100 + k)
+            @(core_tick);
+        core_reset_pulse(4);
+        wait_init();
+        for (int lane = 0; lane < 4; lane++)
+          set_latency(lane, 1, 1);
+        add_packet(0, 40, 3);
+        queue_stream();
+        reg_write(REG_CTRL, 8'h01);
+        reg_write(REG_CTRL, 8'h02);
+        if (stream.size() < 32)
+          fail($sformatf("scrub mode was written with %0d stream words left", stream.size()));
+        wait_load_done(4000);
+        start = core_cycle;
+        while (scrub_first_request < 0) begin
+          @(core_tick);
+          if (core_cycle - start > 200) begin
+            fail("no read-back request after the load");
+            return;
+          end
+        end
+        gaps[k] = scrub_first_request - fw_last_cycle[0];
+        if (gaps[k] != gaps[0])
+          fail($sformatf("load after core reset %0d handed over to scrub in %0d cycles, after the first in %0d",
+                         k, gaps[k], gaps[0]));
+      end
+      $display("NOTE last frame write to first read-back after five core resets: %0d %0d %0d %0d %0d cycles",
+               gaps[0], gaps[1], gaps[2], gaps[3], gaps[4]);
+      core_reset_pulse(4);
+      wait_init();
+    endtask
+
     task run_resets();
       int         first [4];
       int         frames [4] = '{20, 20, 20, 20};
@@ -2341,6 +2452,8 @@ package tb_env_pkg;
       logic [7:0] bytes [$];
       int         answered_ok = 0;
       int         answered_none = 0;
+      logic [7:0] marker;
+      real        byte3_ns;
 
       // Both resets at their minimum length from the start. The stream offers a word from the
       // first cycle, and a ring message starts in the first ring cycle after the release.
@@ -2433,17 +2546,20 @@ package tb_env_pkg;
       if (fw_seen[0] == 0)
         fail("no frame was written before the core reset");
 
-      // Core resets of minimum length cut pending accesses in every core cycle of the handshake,
-      // counted from the ring cycle of byte 3.
+      // Core resets of minimum length cut pending reads in every core cycle of the handshake,
+      // counted from the ring cycle of byte 3. The register holds a fresh value before each.
       for (int k = 0; k < 12; k++) begin
-        access_send(1'b0, REG_ID, 8'h00, tag);
+        marker = 8'h80 + 8'(k);
+        reg_write(REG_INJR_FRLO, marker);
+        access_send(1'b0, REG_INJR_FRLO, 8'h00, tag);
         ring_header_cycle(tag, cycle);
+        byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
         while (ring_cycle < cycle + 3)
           @(ring_tick);
         core_wait(k);
         core_reset_pulse(4);
         access_collect(tag, rdata, status);
-        if (status == ST_OK && rdata == ID_VALUE)
+        if (status == ST_OK && cut_read_fits(byte3_ns, rdata, marker, 8'h00))
           answered_ok++;
         else if (status == ST_NO_REPLY)
           answered_none++;
@@ -2523,7 +2639,8 @@ package tb_env_pkg;
 
       // Core resets at every stage of a golden lookup
       lookup_sweep();
-      pass("resets: both together, ring alone, core alone, at minimum length, test mode, every core cycle of a ring access, random points of loads and scrubs, every stage of a lookup");
+      handover_sweep();
+      pass("resets: both together, ring alone, core alone, at minimum length, test mode, every core cycle of a ring access, random points of loads and scrubs, every stage of a lookup, the same handover after five resets");
     endtask
 
     // ========================================================================
@@ -2536,7 +2653,7 @@ package tb_env_pkg;
         "idle":     begin deadline_ns = 1.2e6; run_idle(); end
         "pause":    begin deadline_ns = 1.6e6; run_pause(); end
         "flow":     begin deadline_ns = 0.4e6; run_flow(); end
-        "inject":   begin deadline_ns = 3.0e6; run_inject(); end
+        "inject":   begin deadline_ns = 3.5e6; run_inject(); end
         "bank":     begin deadline_ns = 2.0e6; run_bank(); end
         "partial":  begin deadline_ns = 1.8e6; run_partial(); end
         "ring":     begin deadline_ns = 2.0e6; run_ring(); end
