@@ -97,6 +97,7 @@ module upland_cfg (
   logic [3:0]       sram_wr_clk;
 
   logic             in_accept;
+  logic [127:0]     in_data;
   logic [3:0]       in_room;
 
   logic [3:0]       gl_rd_req;
@@ -257,8 +258,12 @@ module upland_cfg (
   // Lanes
   //----------------------------------------------------------------------------
 
-  // The stream goes to the lanes with no register, qualified by str_ready
+  // The stream goes to the lanes with no register, qualified by str_ready.
+  // Its data is held at zero while str_ready is low, since the source may
+  // change it freely then, and the lanes' input logic would toggle through
+  // an idle pause.
   assign in_accept = str_valid && str_ready;
+  assign in_data   = str_data & {128{str_ready}};
 
   cfg_lane u_lane_nw (
     .clk                (lane_clk[0]),
@@ -268,7 +273,7 @@ module upland_cfg (
     .scan_in            (scan_in[3:0]),
     .scan_out           (scan_out[3:0]),
     .in_valid           (in_accept),
-    .in_data            (str_data[31:0]),
+    .in_data            (in_data[31:0]),
     .in_room            (in_room[0]),
     .fw_valid           (qnw_fw_valid),
     .fw_addr            (qnw_fw_addr),
@@ -320,7 +325,7 @@ module upland_cfg (
     .scan_in            (scan_in[7:4]),
     .scan_out           (scan_out[7:4]),
     .in_valid           (in_accept),
-    .in_data            (str_data[63:32]),
+    .in_data            (in_data[63:32]),
     .in_room            (in_room[1]),
     .fw_valid           (qne_fw_valid),
     .fw_addr            (qne_fw_addr),
@@ -372,7 +377,7 @@ module upland_cfg (
     .scan_in            (scan_in[11:8]),
     .scan_out           (scan_out[11:8]),
     .in_valid           (in_accept),
-    .in_data            (str_data[95:64]),
+    .in_data            (in_data[95:64]),
     .in_room            (in_room[2]),
     .fw_valid           (qsw_fw_valid),
     .fw_addr            (qsw_fw_addr),
@@ -424,7 +429,7 @@ module upland_cfg (
     .scan_in            (scan_in[15:12]),
     .scan_out           (scan_out[15:12]),
     .in_valid           (in_accept),
-    .in_data            (str_data[127:96]),
+    .in_data            (in_data[127:96]),
     .in_room            (in_room[3]),
     .fw_valid           (qse_fw_valid),
     .fw_addr            (qse_fw_addr),
