@@ -25,9 +25,11 @@ IDLE_ACTIVITY_BUILD ?= build/idle_activity
 
 .PHONY: check-idle-activity check-idle-activity-bad
 
-# The power check's activity comes from zero-delay Verilator. Icarus replays
-# the same port traffic on the same netlists, and every clock gate output
-# must rise exactly as often in both.
+# Verilator at zero delay against Icarus with a 1 ps flop delay, over the
+# same port traffic on the same netlists: every clock gate output must rise
+# exactly as often in both. Run T7's databases failed it, since Verilator
+# lets a lane's flops take a value that changes on the edge where the lane's
+# gate opens, and the power check therefore takes its activity from Icarus.
 check-idle-activity:
 	scripts/idle_activity.sh --out $(IDLE_ACTIVITY_BUILD)/run \
 	  --top-database $(IDLE_POWER_TOP_DB) --lane-database $(IDLE_POWER_LANE_DB)

@@ -30,7 +30,7 @@ puts "power: [llength [get_pins -hierarchical * -filter {direction == output}]] 
 # Activity
 #------------------------------------------------------------------------------
 
-read_vcd -scope idle_power_tb/bench/dut $out/$window.vcd
+read_vcd -scope idle_power_replay/dut $out/$window.vcd
 report_activity_annotation > $out/$window.annotation.rpt
 report_activity_annotation -report_unannotated > $out/$window.unannotated.rpt
 

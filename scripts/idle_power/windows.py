@@ -14,7 +14,8 @@ WINDOW = re.compile(r"^IDLE_POWER window (\S+) to (\S+) ns, (\d+) core cycles, (
 READS = re.compile(r"^IDLE_POWER read-back cycles (\d+) (\d+) (\d+) (\d+)$")
 WRITES = re.compile(r"^IDLE_POWER frame-write cycles (\d+) (\d+) (\d+) (\d+)$")
 TRAFFIC = re.compile(r"^IDLE_POWER stream words (\d+), ring bytes in (\d+) out (\d+)$")
-FAILURE = re.compile(r"^(ERROR |BENCH FAIL|%Error|%Fatal|.*[Aa]ssertion)")
+MATCHED = re.compile(r"^IDLE_POWER outputs matched the RTL run at (\d+) core and (\d+) ring samples$")
+FAILURE = re.compile(r"^(ERROR|BENCH FAIL|%Error|%Fatal|.*[Aa]ssertion)")
 
 
 def figures(log):
@@ -58,7 +59,7 @@ def plan(kind, log, period_ns):
 
 
 def check(kind, log):
-    window = reads = writes = traffic = None
+    window = reads = writes = traffic = matched = None
     failures = []
     for line in open(log):
         line = line.strip()
@@ -66,19 +67,24 @@ def check(kind, log):
         reads = READS.match(line) or reads
         writes = WRITES.match(line) or writes
         traffic = TRAFFIC.match(line) or traffic
+        matched = MATCHED.match(line) or matched
         if FAILURE.match(line):
             failures.append(line)
     if failures:
-        sys.exit(f"windows: the testbench failed on the netlist: {failures[0]}")
-    if not (window and reads and writes and traffic):
+        sys.exit(f"windows: the netlist run failed: {failures[0]}")
+    if not (window and reads and writes and traffic and matched):
         sys.exit(f"windows: {log} does not report the whole window (the run ended before it)")
+    core_samples, ring_samples = (int(value) for value in matched.groups())
+    if core_samples == 0 or ring_samples == 0:
+        sys.exit("windows: no output of the netlist run was compared with the RTL run")
     cycles = int(window.group(3))
     read_cycles = [int(value) for value in reads.groups()]
     write_cycles = [int(value) for value in writes.groups()]
     words, ring_in, ring_out = (int(value) for value in traffic.groups())
     summary = (f"{cycles} cycles, read-back cycles {' '.join(map(str, read_cycles))}, "
                f"frame-write cycles {' '.join(map(str, write_cycles))}, "
-               f"stream words {words}, ring bytes {ring_in} in {ring_out} out")
+               f"stream words {words}, ring bytes {ring_in} in {ring_out} out, "
+               f"outputs equal to RTL at {core_samples} core and {ring_samples} ring samples")
     if kind == "sustained":
         if min(read_cycles) < BUSY_SHARE * cycles:
             sys.exit(f"windows: not every lane scrubs through the sustained window ({summary})")
