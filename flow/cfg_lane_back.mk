@@ -7,9 +7,15 @@ LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
-# The detailed route of the delivered lane stops after 24 passes (run L7).
-# Every stage after it takes this setting from here.
-LANE_ROUTE_ITERATIONS ?= 24
+# The detailed route of the delivered lane stops after 24 passes. Each
+# pass over the markers that it leaves took 4 to 22 minutes (run L7), and
+# so would every pass of a repair's detailed route. The delivered lane is
+# therefore built without the ECO and antenna rounds (LANE_ECO=1 and
+# LANE_ANTENNA_ROUNDS=1 turn them on, with LANE_REPAIR_ITERATIONS passes).
+LANE_ROUTE_ITERATIONS  ?= 24
+LANE_REPAIR_ITERATIONS ?= 2
+LANE_ANTENNA_ROUNDS    ?= 0
+LANE_ECO               ?= 0
 
 # Settings that a run may override on make's command line, such as a short
 # detailed route (LANE_ROUTE_ITERATIONS=3)

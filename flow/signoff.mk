@@ -44,8 +44,8 @@ $(eval $(call signoff_step, lane-final,           lane-final,           lane-vie
 $(eval $(call signoff_step, lane-gds,             lane-gds,             lane-final))
 $(eval $(call signoff_step, lane-views,           lane-views,           lane-final))
 
-# Top ECO on the routed lane's views, and the top's GDS
-$(eval $(call signoff_step, top-eco,              top-eco,              top-final lane-views))
+# Top ECO on the lane's early views, and the top's GDS
+$(eval $(call signoff_step, top-eco,              top-eco,              top-final))
 $(eval $(call signoff_step, top-gds,              top-gds,              top-eco lane-gds))
 
 # Sign-off of each level, the lane's run first

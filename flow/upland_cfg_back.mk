@@ -67,11 +67,13 @@ top-gds: $(TOP_BUILD)/final.gds
 # extraction. A round of repair reads sign-off's parasitics of final.odb
 # (make top-eco TOP_SPEF_DIR=build/signoff/RUN/parasitics), or the kit's
 # extraction of it when TOP_SPEF_DIR is empty, and times the lanes by
-# TOP_ECO_LANE_VIEWS, the lane flow's final views unless given. It replaces
+# TOP_ECO_LANE_VIEWS. These are the lane's global-route views, on which the
+# top is placed and routed, so that the top's ECO does not wait for the
+# lane's detailed route; flat timing then reads the routed lane. It replaces
 # final.odb, .def and .v in place, with its reports in eco/; make top-gds
 # then streams the repaired top. It reads the routed top and never builds
 # it.
-TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views
+TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views_early
 top-eco:
 	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
 	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_OUTPUT=$(TOP_BUILD)/final.odb \
