@@ -105,7 +105,11 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+
+# The incremental route after the repair stopped the ECO of run T7 with
+# GRT-0232. Detailed routing takes the route on, and every marker that it
+# leaves is counted below.
+global_route -end_incremental -allow_congestion
 global_connect
 
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
@@ -121,9 +125,12 @@ puts "eco: $markers router violations"
 # Antennas and fill
 #------------------------------------------------------------------------------
 
+# After an incremental route with congestion, the router refused the guides
+# of a later antenna repair (run T7, DRT-0352), so the ECO's own rounds are
+# off by default and the finish stage's rounds stand.
 report_slacks eco
 set violations [check_antennas -report_file $report_dir/antenna.rpt]
-for {set round 1} {$violations && $round <= 2} {incr round} {
+for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 0]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
     detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1
