@@ -84,12 +84,12 @@ table.
 Size                        Value (um)          Source
 =========================== =================== ===========================
 Bank                        683.10 x 416.54     SRAM LEF
-Lane                        832.60 x 554.88     lane abstract
-Die                         1786.18 x 2380.00   derived
+Lane                        693.68 x 462.40     lane abstract
+Die                         1786.18 x 2197.76   derived
 Spine                       320.16              setting, on the site grid
 Hub                         142.36              setting, bank tops on grid
-North channel               120.42              setting, bank tops on grid
-South channel               119.98              setting, bank tops on grid
+North channel               120.36              setting, bank tops on grid
+South channel               122.76              setting, bank tops on grid
 Lane gap                    20.24               setting
 Side channels (west, east)  50.14               setting, on the site grid
 Edge bands                  27.20               10 rows of 2.72
@@ -97,10 +97,11 @@ Edge bands                  27.20               10 rows of 2.72
 
 A lane of 720 x 480 um, channels of about 40 um and a die of about
 1,630 x 2,030 um were expected before layout. The channels and the spine
-were widened in run T3, where the narrower ones overflowed, and the lane
-grew to 832.60 x 554.88 um in run L5, where it did not route at 50%
-utilization. The bank block with its spine and side channels still sets the
-width, and the lanes fit inside it.
+were widened in run T3, where the narrower ones overflowed. The lane grew
+to 832.60 x 554.88 um at 35% in runs L5 and L6, and is back at 693.68 x
+462.40 um at 50% from run L7 on, which gives the die of run T7. The bank
+block with its spine and side channels still sets the width, and the lanes
+fit inside it.
 
 3 Macros
 ========

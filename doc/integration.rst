@@ -79,19 +79,19 @@ Note the following limits of the views:
 
 One lane outline, pin set and power grid serve all four placements. The
 north edge of a lane always faces its quadrant pins, and the east end of its
-south edge (the inner end) faces the die centre. The placements of run T5
+south edge (the inner end) faces the die centre. The placements of run T7
 are given in the following table, with the lower left corner as placed.
 
 ============== ============ ================= ================ ==============
 Instance       Orientation  Corner (um)       Quadrant pins    Inner end
 ============== ============ ================= ================ ==============
-``u_lane_nw``  N (R0)       50.60, 1797.92    north edge       east
-``u_lane_ne``  FN (MY)      903.44, 1797.92   north edge       west
-``u_lane_sw``  FS (MX)      50.60, 27.20      south edge       east
+``u_lane_nw``  N (R0)       189.52, 1708.16   north edge       east
+``u_lane_ne``  FN (MY)      903.44, 1708.16   north edge       west
+``u_lane_sw``  FS (MX)      189.52, 27.20     south edge       east
 ``u_lane_se``  S (R180)     903.44, 27.20     south edge       west
 ============== ============ ================= ================ ==============
 
-The lane is 832.60 x 554.88 um and the die 1786.18 x 2380.00 um. The two
+The lane is 693.68 x 462.40 um and the die 1786.18 x 2197.76 um. The two
 lanes of a row are 20.24 um apart. The banks are placed in FS, S, N and FN
 (``u_bank0`` to ``u_bank3``), each with its right edge to the spine and its
 top edge to the hub.
@@ -157,9 +157,9 @@ both its west and its east end, 350 points on each net in run T5, because
 the block's static IR budget of 2% assumes exactly those feed points.
 
 Each lane brings its supplies up on met4 stripes of 1.6 um that run the
-height of its core. Run L6 has 30 stripes of ``VPWR`` and 29 of ``VGND`` at
-a pitch of 27.44 um, the first power stripe starting 17.62 um from the
-lane's west edge. The stripes are symmetric about the lane's vertical axis, so a power stripe
+height of its core. Run L7 has 6 stripes of each net at a pitch of
+104.18 um, half a pitch apart, the first power stripe centred 26.02 um into
+the core. The stripes are symmetric about the lane's vertical axis, so a power stripe
 lands on a power stripe in the mirrored placements FN and S. The top's met5
 straps cross the lanes and drop onto every met4 stripe of their own net
 through a macro grid, and they join the SRAMs' ``vccd1`` and ``vssd1``
@@ -296,7 +296,12 @@ period. The derivation of each budget from the top's floorplan is given in
 the cfg_lane floorplan, section 6.
 
 The lane's SDC of each mode sets these budgets as input and output delays,
-so the SDC carries them. The lane's Liberty does not. ``write_timing_model``
+so the SDC carries them. The hand-off also holds a budget Liberty of each
+corner (``cfg_lane_budget_<corner>.lib``, written by
+``flow/common/budget_lib.py``), with the lane's pins and scalar arcs that
+express these budgets from the lane's clock insertion, so that a top timed
+through it is held to the budgets (``make check-budget-lib``). The
+implementation Liberty does not carry them. ``write_timing_model``
 builds its arcs from the lane's own paths between the pins and the
 registers, and the port delays of the SDC do not enter them. Two models of
 the database of run L6 at ss_100C_1v60, one written with the budgets and one

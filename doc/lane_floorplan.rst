@@ -75,21 +75,17 @@ the scan flops. The core is sized as follows.
   margins are chosen so that the die is 1.5 times as wide as it is high.
 
 The sizes of runs L2 and L4 (section 9), which have the same netlist, are
-given in the following table. At this size the lane does not route on met1
-to met4 (run L4), so the routed lane of run L5 is built at 35%
-(``LANE_UTILIZATION=0.35``), which gives a core of 809.60 x 544.00 um and a
-die of 832.60 x 554.88 um. The flow's default and the floorplan check stay
-at the required 50%, and the check fails on the lane of run L5.
+given in the following table. At this size the lane did not route on met1
+to met4 in run L4, and runs L5 and L6 were built at 35%
+(``LANE_UTILIZATION=0.35``) on a die of 832.60 x 554.88 um. From run L7 on
+the lane is built at the required 50% again, on the same die of 693.68 x
+462.40 um, with a grid of 6 stripe pairs (section 5), one ``maj3`` cell
+for each voter, no padding and a global placement density of 0.62.
 
-From run L6 on, the replica cells have one site of padding on each side in
-global placement and in every legalization (``LANE_PAD_SITES``,
-``LANE_DETAIL_PAD_SITES``), and global placement targets a density of 0.50.
-This spreads the small gates of the replicas, which reached 0.5 pins per
-um2 in run L5. Common cells are not padded, since padded cells do not fit in
-the four-row bands. Global route blocks the east and west margins between
-the die and the core on met1 to met4. These margins hold no pin, and the
-abstract that the top is placed against before the lane is routed then
-obstructs the same area as the routed lane's.
+Global route blocks the east and west margins between the die and the
+core on met1 to met4, up to one spacing short of the core. These margins
+hold no pin, and the abstract that the top is placed against before the
+lane is routed then obstructs the same area as the routed lane's.
 
 =========================== ==================
 Figure                      Runs L2 and L4

@@ -7,7 +7,7 @@ LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
-# The detailed route of the delivered lane stops after 24 passes. Each
+# The detailed route of the delivered lane ends with pass 24. Each
 # pass over the markers that it leaves took 4 to 22 minutes (run L7), and
 # so would every pass of a repair's detailed route. The delivered lane is
 # therefore built without the ECO and antenna rounds (LANE_ECO=1 and

@@ -46,7 +46,7 @@ $(eval $(call signoff_step, lane-views,           lane-views,           lane-fin
 
 # Top ECO on the lane's early views, and the top's GDS
 $(eval $(call signoff_step, top-eco,              top-eco,              top-final))
-$(eval $(call signoff_step, top-gds,              top-gds,              top-eco lane-gds))
+$(eval $(call signoff_step, top-gds,              top-gds,              top-final lane-gds))
 
 # Sign-off of each level, the lane's run first
 $(eval $(call signoff_step, signoff-lane,         signoff-lane-run,     lane-gds lane-views))

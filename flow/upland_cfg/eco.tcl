@@ -107,9 +107,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 
 # The incremental route after the repair stopped the ECO of run T7 with
-# GRT-0232. Detailed routing takes the route on, and every marker that it
-# leaves is counted below.
-global_route -end_incremental -allow_congestion
+# GRT-0232. Routed on with -allow_congestion, the ECO ended with no marker
+# but with nets of 700 fF and 1.8 ns of clock slew, so a congested route
+# stops the ECO.
+global_route -end_incremental
 global_connect
 
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
