@@ -13,22 +13,25 @@ log and the register ring node.
 
 ![Final top level](runs/img/upland_cfg_final.png)
 
-The design is **not signed off**. Both levels have a routed database and a
-GDS from runs L6 and T5, and `signoff run` has been made on both, with every
-miss listed in `signoff/pending`. The top routes with no marker, and its
-timing through the lane's views is met in every mode and corner. The lane
-routes only at 35% starting utilization instead of the required 50%. Its
-detailed route was stopped after 13 passes with 445 markers, and it has no
-ECO or antenna repair, so its layout, and the top's GDS that holds it, are
-not clean.
+The design is **not signed off**. Both levels have a routed database and a GDS from runs L7 and T7, and
+`signoff run --record` has been made on both, with every miss listed in
+`signoff/pending`. The lane now routes at the required 50% starting
+utilization on met1 to met4, its clocks and outline pass sign-off, and its
+slew misses fell from 2,167 pins to 134. Its detailed route still ends
+with 203 markers, so its layout, and the top's GDS that holds it, are not
+clean, and it misses setup by 0.523 ns on one path class. The top routes
+with no marker and meets setup, hold and its clock targets in sign-off
+through the lane's views. The project's own checks are listed in the
+table below with their results.
 
-**RTL freeze.** The RTL of both levels is frozen at commit 3f49519. None of
-the runs of this pass called for an RTL change, apart from the open
-question of the lane's wiring (see Open items). The floorplan gives the
-following outline: a die of 1786.18 x 2380.00 um (4.251 mm2) for the top,
-and 832.60 x 554.88 um for the lane at 35% starting utilization. The lane's
-required 50% (693.68 x 462.40 um) is not met, and the outline stays subject
-to that decision.
+**RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
+changed twice since, each time with its reason in the commit and the run's
+record: every voter became one `majority` instance that synthesis maps onto
+a `maj3` cell, and the ring read data now survive a core reset (0568c96,
+run L7); and the top holds the stream data at zero while `str_ready` is low
+(eb160dc, run T7). The outline is a die of 1786.18 x 2197.76 um
+(3.926 mm2) for the top and 693.68 x 462.40 um for the lane at the
+required 50% starting utilization.
 
 ## Targets and results
 
@@ -41,26 +44,28 @@ the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.338 ns (16 endpoints, `in_valid` to a replica's clock gate) at ss_100C_1v60, hold met; no ECO | L6, 18652cd |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.229 ns (func) and +0.453 ns (shift) at ss_100C_1v60, hold +0.061 ns at ff_n40C_1v95; flat timing with the lanes' own netlist and SPEF: setup -0.130 ns on 4 endpoints inside a lane, hold +0.061 ns | T5, 18652cd |
-| Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600, no gap in a full load with 29 injected upsets | B2, 3f49519 |
-| Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | B2, 3f49519 |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed top's netlist with the routed lane's netlist (`make check-lookup-bound`), and asserted in RTL | T5, 18652cd |
-| Lane size | about 17,000 cells | 17,088 at DEPTH 22 | D1, ddd6353 |
-| Top's own logic | about 12,000 cells | 9,234 | T1, 846c4a7 |
-| Lane outline | one rectangle, 1.5:1 at 50% | **unmet**: 832.60 x 554.88 um, 1.501, 35.00%; at 50% (693.68 x 462.40 um) the lane does not route on met1 to met4, and with padded cells it overflows in global route at 50% and 42% | L4, L6, 18652cd |
-| Replica separation | separate regions 20 um apart, no shared cells | the separation script passes on the routed lane: gaps 21.76, 21.76 and 201.28 um, 64 port nets and 561 voter nets reach two replicas, no other net | L6, 18652cd |
-| Channel between lanes | at most 30 um | 20.24 um | T5, 18652cd |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.523 ns (43 endpoints, `in_valid` to a replica's clock gate) at ss_100C_1v60, hold met at every corner; no ECO | L7, 8efd569 |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup and hold met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup -0.401 ns at ss_100C_1v60 in `func` (32 endpoints, from `str_valid` to a replica's clock gate inside the lanes), +3.561 ns at tt_025C_1v80, +4.573 ns at ff_n40C_1v95, hold met at every corner (+0.071 ns at ff_n40C_1v95) (`make check-flat-timing`) | T7, 8efd569 |
+| Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | bench on RTL, eb160dc |
+| Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | bench on RTL, eb160dc |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | L7, T7, 8efd569 |
+| Lane size | about 17,000 cells | 15,707 after synthesis, 17,150 routed | L7, 8efd569 |
+| Top's own logic | about 12,000 cells | 9,088 after synthesis | T7, 8efd569 |
+| Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569 |
+| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um, 64 port nets and 553 voter nets reach two replicas, no other net (`make lane-separation`, `make separation-top`) | L7, T7, 8efd569 |
+| Channel between lanes | at most 30 um | 20.24 um | T7, 8efd569 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
-| Die outline | set at RTL freeze | 1786.18 x 2380.00 um (4.251 mm2), at RTL freeze (3f49519) | T5, 18652cd |
-| Mutants | 85% of 30, 70% of 20 | lane 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20 | M2, 0605c75 |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 97.8% and 97.5% with two unreachable defaults excluded | C1, 0605c75 |
-| Idle power ratio | at most 15% | 8.69% (46.24 mW sustained scrub, 4.02 mW idle) from the routed databases with extracted wires and gate-level activity of the bench's workload and idle runs (`make check-idle-power`, zero delay, tt_025C_1v80) | T5, 18652cd |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | 0.008% (0.15 mV) in the lane and 0.046% (0.83 mV) at the top (sign-off's static runs) | L6, T5 |
-| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist (`make check-scan-top`, Icarus) | T5, 18652cd |
-| Routing, lane | no overflow, no DRC marker | no overflow; 445 markers after 13 passes (215 met1 shorts, 147 met1 spacing), 364 of them in one area of `u_rep1`; run L5 left 2,685 after six | L6, 18652cd |
-| Routing, top | no overflow, no DRC marker | no overflow, no marker | T5, 18652cd |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, failed only on its record row, which no longer had a miss and was removed; 20 groups pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. Top: SIGNOFF FAIL, failed only on the pending rows of slack, clocks and record, which no longer had a miss and were removed; 23 groups pass, and antenna (1 net), electrical (154 slew pins), drc (69 markers, all inside the lane), lvs and levels (both on the lane) are open. Every miss is in `signoff/pending` | L6, T5 |
+| Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T7, 8efd569 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | bench, b645173 and eb160dc |
+| Coverage | 90% of lines and branches | top 97.8% of lines and 97.5% of branches; lane passes | bench, b645173 |
+| Idle power ratio | at most 15% | @IDLE@ | T7, 8efd569 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND) @IR@ | L7, T7 |
+| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 237 s (`make check-scan-top`, Icarus) | T7, 8efd569 |
+| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L7, T7, 8efd569 |
+| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.006 to 0.031 ns over its 8.0 ns in three lanes, `in_valid` 0.060 ns over its 8.0 ns in one, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 2.08 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.243 ns in every lane; every other group holds (`make check-port-budgets`) | T7, 8efd569 |
+| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes, 159 of them in one area of `u_rep1` | L7, 8efd569 |
+| Routing, top | no overflow, no DRC marker | no overflow, no marker | T7, 8efd569 |
+| Sign-off | SIGNOFF PASS at both levels | @SIGNOFF@ | L7, T7, 8efd569 |
 
 ## Documents
 
@@ -108,63 +113,76 @@ A clean run takes about 15 to 18 minutes on this machine.
 
 The stages of each level are make targets, each saving a database under
 `build/LEVEL/`. `build/` should be a link to a cache folder outside the
-checkout. The routed results of runs L6 and T5 are rebuilt with the
-following commands. The lane's default utilization stays at the required
-50%, which CI checks, and the routed lane overrides it, so a make command
-that builds the lane must repeat the lane's settings. The top's commands
-hash the lane's files without building them. The thread count is part of
-the recipe: the detailed route repeats exactly only at the same count.
+checkout. A stage runs again when the content of its inputs or its settings
+change, not their dates.
 
-    L6="LANE_UTILIZATION=0.35 LANE_PAD_SITES=1 LANE_DETAIL_PAD_SITES=1 LANE_PLACE_DENSITY=0.50 \
-        LANE_ROUTE_ITERATIONS=12 LANE_THREADS=5 LANE_ECO=0 LANE_ANTENNA_ROUNDS=0"
-    make $L6 lane-gds lane-views lane-views-early
-    mkdir -p build/top_lane_views
-    cp build/cfg_lane/views_early/cfg_lane.lef build/cfg_lane/views_early/cfg_lane_*.lib build/top_lane_views/
-    make LANE_VIEWS=final LANE_FINAL=build/top_lane_views TOP_LANE_VIEWS=build/upland_cfg/views top-gds
-    signoff run signoff/cfg_lane.toml
-    signoff run signoff/upland_cfg.toml
+`make signoff` rebuilds both levels from a clean checkout to GDS with the
+committed settings, ECOs included, runs `signoff run --record` on
+`signoff/cfg_lane.toml` and `signoff/upland_cfg.toml`, and then every own
+check of the project. It writes `build/signoff/summary.txt`, a line for
+each step, and fails when any step fails or cannot run. The top is placed
+and routed on the views that the lane writes after its global route
+(`build/cfg_lane/views_early`), so that it can be built while the lane is
+routed. The top's ECO, sign-off and own checks read the routed lane. The
+thread counts are part of the settings, since a detailed route repeats
+exactly only at the same count (8 for the lane, 6 for the top).
 
-`make top-eco` repairs the routed top on extracted parasitics with the
-lane's final views and replaces `final.odb` in place (run T5 did not use it).
+The own checks are the following make targets. Each reads the final
+databases as they stand, never builds them, and has a `-bad` twin that
+must fail.
 
-The project's own checks on the routed databases are `make
-check-flat-timing`, `check-lookup-bound`, `check-idle-power` and
-`check-scan-top`, each with a `-bad` twin that must fail, and `make
-lane-separation`. They read the final databases and never build them.
+| Target | Check |
+|---|---|
+| `check-flat-timing` | setup and hold across both levels, the four lanes' routed netlist and SPEF inside the routed top, modes `func` and `shift`, slow, typical and fast corners |
+| `check-port-budgets` | the lane's port budgets against the routed top's arrivals at each of the four lanes' pins |
+| `check-lookup-bound` | golden lookup latency for all 16 lane and bank pairs in the routed netlists |
+| `check-idle-power` | idle to sustained power ratio from gate-level activity of the bench's runs |
+| `check-scan-top` | scan shift through every chain of the routed top (Icarus) |
+| `check-reset-x-netlist` | four-state reset of the final netlists (Icarus) |
+| `lane-separation`, `separation-top` | replica regions and spacing in the routed lane, alone and in its four placements |
+| `top-check-floorplan`, `lane-check-floorplan` | floorplan, pipeline-register and scan targets |
+
+`make check-idle-activity` compares the rising edges of every clock-gate
+output in Verilator and in Icarus over an idle and a workload window. `make
+handoff` writes the hand-off views of both levels from the final databases
+into `build/handoff/`, and `make sram-slew` reports the slew at the banks'
+address and mask pins.
 
 ## Open items
 
 The design is not signed off. `signoff/pending` lists every miss of the
-sign-off runs with its figure. The main open items are the following:
+sign-off runs with its figure and cause, and the following are the main
+ones.
 
-* the lane at the required 50% starting utilization has more wire than
-  met1 to met4 can carry (run L4). With padded cells, global route
-  overflows at 50% and at 42% (run L6). The delivered lane is built at 35%.
-  Even there, detailed routing does not converge: 445 markers after the 13
-  passes of run L6, most of them in one area of `u_rep1`. Fewer voted bits
-  per replica, a lower buffer depth or a fifth routing layer in the lane are
-  the candidates, and each needs the requirement owner's decision,
-* the delivered lane has no ECO and no antenna repair. Its ECO on extracted
-  parasitics repaired 311 slew violations, but the detailed route that
-  followed did not end in the time left (run L6). The lane therefore misses
-  setup by 0.338 ns, has 2,167 slew pins and 317 antenna nets at the slow
-  corner, 7 port registers up to 0.313 ns from the mean clock arrival, and
-  10 clock pins up to 151 ps,
-* the blocked east and west margins of the lane give the router 34 spacing
-  markers against the blockage itself, at the core's east edge. These are
-  not drawn in the GDS, and the lane's drc does not find them. The blockage
-  should stop a spacing short of the core,
-* the top had no ECO round on extracted parasitics (154 slew pins at the
-  slow corner, and 1 antenna net). `make top-eco` exists for this and was
-  not run on T5,
-* the idle power ratio rests on a zero-delay Verilator run, and Verilator
-  measured the scan chains short at zero delay where Icarus agreed with the
-  netlist, so that simulator's treatment of the gated clocks is not yet
-  trusted. The lanes' figures come from one lane SPEF reused four times,
-* the lane's replica scan chains hold 915 flops, above the planned 800,
-  because of the buffer depth of 22 words,
-* `check_floorplan_top.tcl` (now held to the floorplan's own settings) finds
-  19 decode and return registers (`ev_syndrome` and the crossbar's
-  correction flags) outside the hub, and one bank port-1 address pin
-  (`u_bank2/u_sram/addr1[4]`) without a register within 25 um on the placed
-  top of run T5.
+* The lane routes at the required 50% on met1 to met4, but its detailed
+  route did not end without markers: 203 after 25 passes (run L7), 159 of
+  them in one area of `u_rep1` where run L6 also left most of its markers,
+  and 30 met1 spacing markers against the blocked east margin, which one
+  spacing of clearance did not clear. Its drc and lvs follow from them.
+* Each detailed-route pass over those markers took 4 to 22 minutes, so the
+  lane has no ECO and no antenna round after detailed routing. It keeps 242
+  antenna nets, 134 slew and 32 capacitance pins at the slow corner, and
+  setup of -0.523 ns from `in_valid` to a replica's clock gate, whose clock
+  runs about 1.3 ns ahead of the registers' mean arrival that the stream
+  budget counts from.
+* The top's ECO stops on a congested incremental route (GRT-0232). Routed
+  on through the congestion, it broke timing (run T7), so the top is
+  delivered from its finish stage, with its slew and antenna misses.
+* The top's gate-level simulation of its synthesized netlist fails the
+  bench's check that the quadrant ports are idle 1 ns after `rst_n` falls,
+  in all 12 runs at one of the random start states. The check came in with
+  the reset tests after the last top gate-level run, and its cause has not
+  been diagnosed. The routed netlist passes all 12 runs, and so do the
+  lane's own gate-level runs.
+* The four-state reset check on the final netlists finds `scan_out` unknown
+  until the chains are loaded: each lane chain ends on a data flop without
+  reset.
+* The port-budget check finds the scan ports outside their 5.33 ns in mode
+  `func` in every lane (the top's scan ports reach them through buffers
+  only), `fw_data[6]` and `in_valid` up to 0.060 ns over their 8.0 ns, and
+  minimum budgets of 0 ns missed by up to 0.243 ns at the fast corner.
+* The lane's Liberty views are written without the clock port's driving
+  cell, while its budgets are counted behind it, so the budget Liberty's
+  hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
+* Voter faults on the replica state bits 64 to 179 cannot be reached by a
+  port-level test, since the upset injection reaches the first 64 bits.
