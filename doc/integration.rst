@@ -17,10 +17,13 @@ The ports and protocols of both levels are given in the
 Upland-CFG interface reference, and their floorplans in the upland_cfg
 floorplan and the cfg_lane floorplan.
 
-The figures in this document come from the lane of run L6 and the top of
-run T5, measured on their final databases by ``make handoff`` and ``make
-sram-slew``. Neither level is signed off. The lane keeps the router markers
-that run L6 left (69 drc markers and 34 lvs shorts in its sign-off), so the
+The outline, placements, grid, port budgets and SRAM slew in this document
+come from the lane of run L7 and the top of run T7, whose views ``make
+handoff`` and ``make sram-slew`` wrote from their final databases. The
+clock table of section 6, the static drop of section 5 and the Liberty
+comparison of section 10 are still those of runs L6 and T5, and were not
+measured again. Neither level is signed off. The lane keeps the router
+markers that run L7 left (49 drc markers and the shorts of its lvs), so the
 GDS of both levels is not clean.
 
 2 Views
@@ -382,17 +385,19 @@ characterized.
 
 ``make sram-slew`` reads the final top and reports the slew at every
 ``addr*`` and ``wmask*`` pin of the four banks, with the kit's extraction at
-each corner and the lane's final views. On the top of run T5 it gave the
+each corner and the lane's final views. On the top of run T7 it gave the
 figures in the following table, over the 72 address pins. The 16
 ``wmask0`` pins are tied high by tie cells and have no transition.
 
 ============== ================ ================================= ======== ========= ========
 Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
 ============== ================ ================================= ======== ========= ========
-ss_100C_1v60   0.127 to 0.342   ``u_bank2/u_sram/addr1[2]``       72       0         0
-tt_025C_1v80   0.078 to 0.206   ``u_bank2/u_sram/addr1[2]``       72       0         0
-ff_n40C_1v95   0.057 to 0.149   ``u_bank2/u_sram/addr1[2]``       72       0         0
+ss_100C_1v60   0.126 to 0.451   ``u_bank2/u_sram/addr0[1]``       72       2         0
+tt_025C_1v80   0.075 to 0.280   ``u_bank3/u_sram/addr1[5]``       72       0         0
+ff_n40C_1v95   0.054 to 0.192   ``u_bank3/u_sram/addr1[5]``       72       0         0
 ============== ================ ================================= ======== ========= ========
 
-Every driven pin is over the macro's 40 ps at every corner and within the
-flow's 350 ps, with 8 ps to spare at the slow corner.
+Every driven pin is over the macro's 40 ps at every corner. Two port-0
+address pins exceed the flow's 350 ps at the slow corner, since the top of
+run T7 has no ECO, which upsizes the port-0 drivers, and all stay within
+sign-off's 1.5 ns.

@@ -100,3 +100,43 @@ long detours. The ECO therefore stops again on a congested incremental
 route, the top was finished once more from its routed database, and its
 GDS follows the finish stage. The ECO's own antenna rounds stay off
 (``TOP_ECO_ANTENNA_ROUNDS``).
+
+6 Sign-off and own checks
+=========================
+
+Sign-off of the top (``signoff run signoff/upland_cfg.toml --record``),
+timed through the routed lane's final views, passed slack, clocks and
+routing, among others: setup and hold are met in both modes at every
+corner. Antenna (3 nets), electrical (321 slew and 37 capacitance pins at
+the slow corner, led by the banks' ``din0`` pins, whose drivers only the
+ECO upsizes), lvs (the lane inside is not clean on its own) and the
+gate-level simulation of the synthesized netlist stay open. The routed
+netlist passes all 12 gate-level runs. Drc finds the 49 m1.2 markers of the lane's layout and none in the top's own, and levels stays open on the lane's own sign-off. The run failed on the gate-level simulation, on the pending row of the outline goal, which no longer had a miss and was removed, and on the static drop, whose supply points in ``signoff/upland_cfg.toml`` were still those of the taller die of run T5. The points were copied again from ``build/upland_cfg/power_sources.toml`` and the drop was measured in a run of that group alone (@IRRESULT@).
+
+The project's own checks on the routed top, with the routed lane of run L7
+in each of the four placements, gave the following results.
+
+=============================== =============================================
+Check                           Result
+=============================== =============================================
+Flat timing, ss_100C_1v60       setup -0.401 ns in ``func`` (32 endpoints,
+                                ``str_valid`` to a replica's clock gate in
+                                the lanes), +1.426 ns in ``shift``; hold
+                                +0.332 ns; 914 slew pins, 611 inside the lanes
+Flat timing, tt_025C_1v80       setup +3.561 ns, hold +0.144 ns
+Flat timing, ff_n40C_1v95       setup +4.573 ns, hold +0.071 ns
+Lookup bound                    6 cycles for all 16 lane and bank pairs
+Scan shift                      all 21 chains shift their length (Icarus,
+                                237 s)
+Replica separation              passes in all four placements: cell and
+                                fence gaps 21.76 um, 298 of 298 pins matched
+Port budgets                    fails: ``fw_data[6]`` up to 0.031 ns and
+                                ``in_valid`` 0.060 ns over 8.0 ns, the scan
+                                ports in ``func`` up to 2.08 ns over 5.33 ns,
+                                minimums missed by up to 0.243 ns at the
+                                fast corner
+Four-state reset, netlists      fails on ``scan_out`` only (the chains' last
+                                flops hold data and have no reset)
+Floorplan check                 67 checks, none failed
+Idle power ratio                @IDLE@
+=============================== =============================================

@@ -44,34 +44,6 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 # here whenever the grid changes.
 [power]
 sources.VPWR = [
-    ["met5", 0.80, 2376.60],
-    ["met5", 1785.38, 2376.60],
-    ["met5", 0.80, 2363.00],
-    ["met5", 1785.38, 2363.00],
-    ["met5", 0.80, 2349.40],
-    ["met5", 1785.38, 2349.40],
-    ["met5", 0.80, 2335.80],
-    ["met5", 1785.38, 2335.80],
-    ["met5", 0.80, 2322.20],
-    ["met5", 1785.38, 2322.20],
-    ["met5", 0.80, 2308.60],
-    ["met5", 1785.38, 2308.60],
-    ["met5", 0.80, 2295.00],
-    ["met5", 1785.38, 2295.00],
-    ["met5", 0.80, 2281.40],
-    ["met5", 1785.38, 2281.40],
-    ["met5", 0.80, 2267.80],
-    ["met5", 1785.38, 2267.80],
-    ["met5", 0.80, 2254.20],
-    ["met5", 1785.38, 2254.20],
-    ["met5", 0.80, 2240.60],
-    ["met5", 1785.38, 2240.60],
-    ["met5", 0.80, 2227.00],
-    ["met5", 1785.38, 2227.00],
-    ["met5", 0.80, 2213.40],
-    ["met5", 1785.38, 2213.40],
-    ["met5", 0.80, 2199.80],
-    ["met5", 1785.38, 2199.80],
     ["met5", 0.80, 2186.20],
     ["met5", 1785.38, 2186.20],
     ["met5", 0.80, 2172.60],
@@ -396,32 +368,6 @@ sources.VPWR = [
     ["met5", 1785.38, 10.20],
 ]
 sources.VGND = [
-    ["met5", 0.80, 2369.80],
-    ["met5", 1785.38, 2369.80],
-    ["met5", 0.80, 2356.20],
-    ["met5", 1785.38, 2356.20],
-    ["met5", 0.80, 2342.60],
-    ["met5", 1785.38, 2342.60],
-    ["met5", 0.80, 2329.00],
-    ["met5", 1785.38, 2329.00],
-    ["met5", 0.80, 2315.40],
-    ["met5", 1785.38, 2315.40],
-    ["met5", 0.80, 2301.80],
-    ["met5", 1785.38, 2301.80],
-    ["met5", 0.80, 2288.20],
-    ["met5", 1785.38, 2288.20],
-    ["met5", 0.80, 2274.60],
-    ["met5", 1785.38, 2274.60],
-    ["met5", 0.80, 2261.00],
-    ["met5", 1785.38, 2261.00],
-    ["met5", 0.80, 2247.40],
-    ["met5", 1785.38, 2247.40],
-    ["met5", 0.80, 2233.80],
-    ["met5", 1785.38, 2233.80],
-    ["met5", 0.80, 2220.20],
-    ["met5", 1785.38, 2220.20],
-    ["met5", 0.80, 2206.60],
-    ["met5", 1785.38, 2206.60],
     ["met5", 0.80, 2193.00],
     ["met5", 1785.38, 2193.00],
     ["met5", 0.80, 2179.40],

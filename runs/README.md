@@ -26,8 +26,12 @@ the run.
 | T4 | 8f00f6e | upland_cfg on the lane of run L5 | routed, GDS, sign-off, own checks | -0.370 (flat timing) | -3.088 | +0.067 fast (flat), -0.971 slow (sign-off) | 0 | 0 in the top's routing | 136,752 | [T4](T4_top_routed.rst) |
 | L6 | 18652cd | cfg_lane at 35%, replica cells padded | routed in 13 passes, no ECO, GDS, views, sign-off | -0.338 (sign-off) | -1.693 | +0.113 fast | 0 | 445 markers | 180,986 | [L6](L6_lane_padded.rst) |
 | T5 | 18652cd | upland_cfg on the lane of run L6 | routed, GDS, sign-off with the lane's final views, own checks | met in sign-off; -0.130 in flat timing, inside a lane | -0.522 (flat) | +0.061 fast (flat), met in sign-off | 0 | 0 in the top's routing | 131,808 (placed) | [T5](T5_top_routed.rst) |
+| L7 g2 | ebb7c81 | cfg_lane at 50%, new grid, voters as gates | first global route | - | - | - | 735 (78.9%) | - | 153,863 (floorplan) | [L7](L7_lane_50.rst) |
+| L7 t2 | ebb7c81 | cfg_lane at 50%, maj3 voters, tee arrangement | first global route | - | - | - | 250 (76.5%) | - | 152,930 (floorplan) | [L7](L7_lane_50.rst) |
+| L7 | 8efd569 | cfg_lane at 50%, new grid, maj3 voters, stacked | routed in 25 passes, no ECO, GDS, views, sign-off | -0.523 (sign-off) | -10.38 | met in sign-off, +0.102 fast (flow) | 0 at the first route (69.6%) | 203 markers | 178,772 | [L7](L7_lane_50.rst) |
+| T7 | 8efd569 | upland_cfg on the lane of run L7 | routed, finish, GDS, sign-off and own checks; its ECO broke timing and is not delivered | met in sign-off; -0.401 in flat timing, inside a lane | -5.693 (flat) | +0.071 fast (flat), met in sign-off | 0 | 0 in the top's routing | 134,199 (placed) | [T7](T7_top_50.rst) |
 
-Pictures of the placed levels from runs L2 and T1, and of the final layouts of runs L6 (`cfg_lane_final.png`, one colour a replica) and T5 (`upland_cfg_final.png`), are in `img/`.
+Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final layouts of runs L7 (`cfg_lane_final.png`) and T7 (`upland_cfg_final.png`), are in `img/`.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
-figures of the last recorded sign-off run of each level (runs L6 and T5).
+figures of the last recorded sign-off run of each level (runs L7 and T7).
