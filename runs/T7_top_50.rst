@@ -111,7 +111,7 @@ corner. Antenna (3 nets), electrical (321 slew and 37 capacitance pins at
 the slow corner, led by the banks' ``din0`` pins, whose drivers only the
 ECO upsizes), lvs (the lane inside is not clean on its own) and the
 gate-level simulation of the synthesized netlist stay open. The routed
-netlist passes all 12 gate-level runs. Drc finds the 49 m1.2 markers of the lane's layout and none in the top's own, and levels stays open on the lane's own sign-off. The run failed on the gate-level simulation, on the pending row of the outline goal, which no longer had a miss and was removed, and on the static drop, whose supply points in ``signoff/upland_cfg.toml`` were still those of the taller die of run T5. The points were copied again from ``build/upland_cfg/power_sources.toml`` and the drop was measured in a run of that group alone (@IRRESULT@).
+netlist passes all 12 gate-level runs. Drc finds the 49 m1.2 markers of the lane's layout and none in the top's own, and levels stays open on the lane's own sign-off. The run failed on the gate-level simulation, on the pending row of the outline goal, which no longer had a miss and was removed, and on the static drop, whose supply points in ``signoff/upland_cfg.toml`` were still those of the taller die of run T5. The points were copied again from ``build/upland_cfg/power_sources.toml`` and the drop was measured in a run of that group alone (0.12% on VPWR and 0.14% on VGND, against the top's 2%).
 
 The project's own checks on the routed top, with the routed lane of run L7
 in each of the four placements, gave the following results.

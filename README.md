@@ -59,13 +59,13 @@ the routed lane's views.
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | bench, b645173 and eb160dc |
 | Coverage | 90% of lines and branches | top 97.8% of lines and 97.5% of branches; lane passes | bench, b645173 |
 | Idle power ratio | at most 15% | @IDLE@ | T7, 8efd569 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND) @IR@ | L7, T7 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND), top 0.12% (2.15 mV) on VPWR and 0.14% (2.49 mV) on VGND; 0.15% and 0.17% per rail with both added (sign-off's static runs; the top's in a run of the ir group alone after its supply points were updated) | L7, T7 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 237 s (`make check-scan-top`, Icarus) | T7, 8efd569 |
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L7, T7, 8efd569 |
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.006 to 0.031 ns over its 8.0 ns in three lanes, `in_valid` 0.060 ns over its 8.0 ns in one, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 2.08 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.243 ns in every lane; every other group holds (`make check-port-budgets`) | T7, 8efd569 |
 | Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes, 159 of them in one area of `u_rep1` | L7, 8efd569 |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker | T7, 8efd569 |
-| Sign-off | SIGNOFF PASS at both levels | @SIGNOFF@ | L7, T7, 8efd569 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, failed only on the pending rows of clocks and the outline goal, which no longer had a miss and were removed; 20 groups pass, and routing, antenna, drc, lvs, slack and electrical are open. Top: SIGNOFF FAIL, failed on the gate-level simulation of its synthesized netlist, on the pending row of its outline goal (removed) and on the static drop, whose supply points were those of the taller die of run T5 (the ir group alone then passed); 22 groups pass, slack and clocks among them, and antenna (3 nets), electrical (321 slew pins), drc (49 markers, all inside the lane), lvs and levels (both on the lane) are open. Every miss is in `signoff/pending` | L7, T7, 8efd569 |
 
 ## Documents
 
