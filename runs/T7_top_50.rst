@@ -138,5 +138,7 @@ Port budgets                    fails: ``fw_data[6]`` up to 0.031 ns and
 Four-state reset, netlists      fails on ``scan_out`` only (the chains' last
                                 flops hold data and have no reset)
 Floorplan check                 67 checks, none failed
-Idle power ratio                @IDLE@
+Idle power ratio                not measured: OpenSTA stopped reading the
+                                sustained window's waveform of the Icarus
+                                replay (``Error: stoll``)
 =============================== =============================================

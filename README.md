@@ -58,7 +58,7 @@ the routed lane's views.
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T7, 8efd569 |
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | bench, b645173 and eb160dc |
 | Coverage | 90% of lines and branches | top 97.8% of lines and 97.5% of branches; lane passes | bench, b645173 |
-| Idle power ratio | at most 15% | @IDLE@ | T7, 8efd569 |
+| Idle power ratio | at most 15% | not measured on the final databases: OpenSTA stopped reading the sustained window's waveform (`Error: stoll`) after the Icarus replay (`make check-idle-power`); on the tree databases of run T7's first build, before the stream data were held in idle, the ratio was 20.51% (49.07 mW sustained, 10.06 mW idle) with Icarus activity, and 9.26% with the earlier Verilator activity, which left out the bench's input changes | T7, 8efd569 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND), top 0.12% (2.15 mV) on VPWR and 0.14% (2.49 mV) on VGND; 0.15% and 0.17% per rail with both added (sign-off's static runs; the top's in a run of the ir group alone after its supply points were updated) | L7, T7 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 237 s (`make check-scan-top`, Icarus) | T7, 8efd569 |
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L7, T7, 8efd569 |
@@ -184,5 +184,8 @@ ones.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
+* The idle power ratio has no figure on the final databases: the Icarus
+  replay ran, but OpenSTA stopped reading its sustained waveform. Before
+  the stream data were held in idle it was 20.51%, over the 15% limit.
 * Voter faults on the replica state bits 64 to 179 cannot be reached by a
   port-level test, since the upset injection reaches the first 64 bits.
