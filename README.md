@@ -38,7 +38,7 @@ required 50% starting utilization.
 The targets of the requirements are compared with the measured results in
 the following table. Every figure names the run (see `runs/README.md`) and
 the commit whose files reproduce it. The SRAM has a typical-only Liberty, so
-every figure through a bank is an estimate. The top of run T5 was placed
+every figure through a bank is an estimate. The top of run T7 was placed
 and routed on the lane's views from its global route, and signed off with
 the routed lane's views.
 
