@@ -110,11 +110,12 @@ module upland_cfg_tb;
   // ==========================================================================
   // Agents and run
   // ==========================================================================
-  // The resets fall just after time zero, so that they act on a random start state at once.
+  // The resets fall 1 ps after time zero, the precision of the timescale, so that the fall is an
+  // event of its own and acts on a random start state at once.
   initial begin
     ports.rst_n = 1'b1;
     ports.ring_rst_n = 1'b1;
-    #0.0002;
+    #0.001;
     ports.rst_n = 1'b0;
     ports.ring_rst_n = 1'b0;
     ports.scan_en = 1'b0;
@@ -128,7 +129,7 @@ module upland_cfg_tb;
       ports.rb_valid[lane] = 1'b0;
       ports.rb_data[lane] = '0;
     end
-    #0.0003;
+    #0.001;
     env = new(ports, test_name, seed, max_errors, period_ns);
     $display("NOTE test %s seed %0d core period %0.3f ns ring period %0.3f ns phase %0.3f ns",
              test_name, seed, period_ns, ring_period_ns, ring_phase_ns);
