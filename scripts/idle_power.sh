@@ -190,6 +190,12 @@ for window in sustained load idle; do
   echo "idle_power: $window window on the netlist in Icarus, $(cat "$out/icarus_$window.seconds") s: $summary"
 done
 
+for window in sustained load idle; do
+  read -r reals dropped < <(python3 scripts/idle_power/drop_reals.py "$out/$window.vcd") \
+    || fail "the real variables of $out/$window.vcd could not be removed"
+  echo "idle_power: $window VCD without its $reals real variables of the SRAM model ($dropped values)"
+done
+
 # Flops without reset start unknown in Icarus, and OpenSTA takes changes to
 # and from X into its activity, so their share is shown with the figures.
 for window in sustained load idle; do
