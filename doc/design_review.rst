@@ -148,7 +148,16 @@ current design, with the run of the run table that gave it.
        side accepts no request until it has seen the request low. Both minimum
        reset lengths are specified.
      - bench run ``resets`` (core reset with a ring access pending)
-     - passes (B2)
+     - ``resets`` applies the cases of the specification, section 4.3,
+       among them each reset and both at each of 48 core cycles of a ring
+       access, and checks the status, the register that a cut access leaves
+       and the first access after each reset. No single reset starts from a
+       random state. Both ``resets`` runs passed in the bench of run L7, and
+       the synthesized top of run T7 failed the check of idle quadrant ports
+       1 ns after ``rst_n`` falls at one random start, both before the fall
+       was moved from time zero to 1 ps. With the fall at 1 ps the gate-level
+       simulation of the top passed on both netlists of run T7 (sign-off's
+       gatesim group alone, commit c74fbd2).
    * - R14
      - A supply feed at the north and south edges reached only the outermost
        met5 straps, so the banks' current passed through the lanes' met4.

@@ -87,8 +87,10 @@ DEPTH   Lane cells   Flip-flops
 20      16,618       2,801
 22      17,088       2,993
 24      17,784       3,185
-======= ============ ============ The common quadrant port registers take the
-vote of the three replicas' frame-write outputs.
+======= ============ ============
+
+The common quadrant port registers take the vote of the three replicas'
+frame-write outputs.
 
 2.2 Packet and frame format
 ---------------------------
@@ -438,7 +440,111 @@ reset.
 In ``test_mode`` both reset synchronizers are bypassed and every clock gate is
 enabled by ``scan_en``.
 
-4.3 Scan
+4.3 Reset tests
+---------------
+
+Every run of the testbench begins with both resets. The testbench drives
+``rst_n`` and ``ring_rst_n`` high at time zero and low 1 ps later, so that the
+fall is an event of its own and acts on the start state of the design.
+``rst_n`` rises after 4 rising edges of ``clk`` and ``ring_rst_n`` after 4
+rising edges of ``ring_clk``. Every later reset belongs to the run
+``resets``, which is made with two seeds. Both clocks run throughout.
+
+The cases that the requirements ask for are given in the following table, with
+the way the testbench applies each of them and what it checks.
+
+====================== ================================= =================================
+Case                   Applied by the testbench          Checked
+====================== ================================= =================================
+Core reset alone       In a load of 80 frames per lane,  ``str_ready`` low and the
+                       held through a ring read. In a    quadrant ports idle 1 ns after
+                       scrub with read-backs             the fall. No word accepted, frame
+                       outstanding. At two random points written or word read back until a
+                       of a load and two of a scrub. At  mode is written. A ring read
+                       16 successive cycles from the     during the reset answered
+                       last read-back word of a frame    NO_REPLY while other messages
+                       through its lookup and entry      pass unchanged. ``CTRL`` and an
+                       write, and at five points that    injection register at their reset
+                       are each followed by the same     values, ``STATUS`` 0x01 after
+                       load and scrub.                   initialization, log and counters
+                                                         as in the model, frames loaded
+                                                         only before the reset not
+                                                         compared, and the same load to
+                                                         scrub handover after each of the
+                                                         five.
+Ring reset alone       In a load while messages for      ``ring_out_valid`` low 1 ns after
+                       another node pass, and twice in a the fall, the bytes inside the
+                       full scrub pass. At two random    node lost and later bytes passed
+                       points of a load and two of a     unchanged. ``str_ready`` never
+                       scrub, with an access pending.    falls in the load, and the pass
+                                                         goes on. A register written
+                                                         before the reset keeps its value.
+Access after release   Core: a stream word is offered    The stream word is not taken
+                       from the first rising edge of     before a load is started. An
+                       ``clk`` after the release, the    access whose byte 3 arrives after
+                       read-back answers still due       the third rising edge of ``clk``
+                       arrive at rising edges 1 to 4     after the release is performed.
+                       after it, and ring accesses reach Messages at edges 1 and 2 are
+                       the core at successive cycles     lost and not performed, and a
+                       around it. Ring: a message starts message at edge 3 is performed
+                       at rising edge 1, 2 or 3 of       with status OK.
+                       ``ring_clk`` after the release,
+                       with the ring reset alone and
+                       with both.
+Minimum length         ``rst_n`` for 4 rising edges of   The checks of the other rows, at
+                       ``clk``. ``ring_rst_n`` for at    these lengths. With ``test_mode``
+                       least 4 periods of ``ring_clk``,  high, the ID register, the
+                       released at a falling edge of     initialization and a load of 2
+                       ``ring_clk``. Together the two    frames per lane.
+                       fall at one instant, at the start
+                       of every run, at two random
+                       points of a load and two of a
+                       scrub, and in the handshake
+                       sweep. Each alone once with
+                       ``test_mode`` high.
+Random start state     The first reset of every run,     ``str_ready``, the quadrant ports
+                       both together. In the RTL runs    and ``ring_out_valid`` 1 ns after
+                       the design starts from the        the fall, the port checks of
+                       simulator's initial values. The   every cycle from the third cycle
+                       gate-level simulation of sign-off after the release of ``rst_n``,
+                       repeats every run on the          and the rest of the run.
+                       synthesized and the final netlist
+                       from three random start states
+                       and from all ones.
+Every handshake cycle  A ring access is cut by a ring    OK or NO_REPLY after a core reset
+                       reset, a core reset and both, at  alone, OK or no reply with a ring
+                       each of 48 successive core cycles reset, and no reply and no write
+                       from its header, past the end of  when the ring reset fell before
+                       its handshake about 43 core       byte 3. A read answered OK
+                       cycles after the header. The ring returns the register as it was
+                       reset alone cuts a write, the     before the reset, or its reset
+                       others a read of a register that  value when the reset fell before
+                       holds a fresh value. Also core    byte 3. After a cut write the
+                       resets at 12 successive core      register holds the old or the new
+                       cycles after byte 3, and ring     value, and the new one when the
+                       resets at 10 successive ring      write was answered OK.
+                       cycles after the header of a
+                       write.
+====================== ================================= =================================
+
+Some cases are only partly tested. A single reset is never applied from a
+random start state, because the first reset of every run is both resets
+together. The lane clocks stay stopped from a core reset until a mode is
+written, so the read-back answers that arrive after the release reach no lane
+with a running clock, and the rule that a lane ignores a returned word with no
+request outstanding is not exercised.
+
+Four reset pulses of each run of ``resets`` are shorter than the minimum
+(found by reading the testbench and in a probe build of it, which is not a
+recorded run). The
+ring reset ahead of a write that is lost in the first ring cycle, once in a
+load and once in a scrub, is held for 3 rising edges of ``ring_clk``. In the
+RTL runs the core reset at the first offset of the two sweeps with a core
+reset is held for 3 rising edges of ``clk``, because the testbench's wait for
+the next core cycle returns at once when it starts on the ring side. At that
+offset of the sweep with both resets, the two resets do not fall together.
+
+4.4 Scan
 --------
 
 Full scan covers both levels. Each lane has four chains (one for each replica
