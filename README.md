@@ -58,7 +58,7 @@ the routed lane's views.
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T7, 8efd569 |
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | bench, b645173 and eb160dc |
 | Coverage | 90% of lines and branches | top 97.8% of lines and 97.5% of branches; lane passes | bench, b645173 |
-| Idle power ratio | at most 15% | not measured on the final databases: OpenSTA stopped reading the sustained window's waveform (`Error: stoll`) after the Icarus replay (`make check-idle-power`); on the tree databases of run T7's first build, before the stream data were held in idle, the ratio was 20.51% (49.07 mW sustained, 10.06 mW idle) with Icarus activity, and 9.26% with the earlier Verilator activity, which left out the bench's input changes | T7, 8efd569 |
+| Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.12 mW idle against 46.45 mW with all four lanes scrubbing (36.70 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,607 s). Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L7, T7, 8ebfd12 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND), top 0.12% (2.15 mV) on VPWR and 0.14% (2.49 mV) on VGND; 0.15% and 0.17% per rail with both added (sign-off's static runs; the top's in a run of the ir group alone after its supply points were updated) | L7, T7 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 237 s (`make check-scan-top`, Icarus) | T7, 8efd569 |
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L7, T7, 8efd569 |
@@ -116,14 +116,15 @@ The stages of each level are make targets, each saving a database under
 checkout. A stage runs again when the content of its inputs or its settings
 change, not their dates.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS with the
+`make -j2 signoff` rebuilds both levels from a clean checkout to GDS with the
 committed settings, ECOs included, runs `signoff run --record` on
 `signoff/cfg_lane.toml` and `signoff/upland_cfg.toml`, and then every own
 check of the project. It writes `build/signoff/summary.txt`, a line for
 each step, and fails when any step fails or cannot run. The top is placed
 and routed on the views that the lane writes after its global route
-(`build/cfg_lane/views_early`), so that it can be built while the lane is
-routed. The top's ECO, sign-off and own checks read the routed lane. The
+(`build/cfg_lane/views_early`), so that it is built while the lane is
+routed (each step waits for the steps it needs, and at most two run at
+once). The top's ECO, sign-off and own checks read the routed lane. The
 thread counts are part of the settings, since a detailed route repeats
 exactly only at the same count (8 for the lane, 6 for the top).
 
@@ -168,12 +169,6 @@ ones.
 * The top's ECO stops on a congested incremental route (GRT-0232). Routed
   on through the congestion, it broke timing (run T7), so the top is
   delivered from its finish stage, with its slew and antenna misses.
-* The top's gate-level simulation of its synthesized netlist fails the
-  bench's check that the quadrant ports are idle 1 ns after `rst_n` falls,
-  in all 12 runs at one of the random start states. The check came in with
-  the reset tests after the last top gate-level run, and its cause has not
-  been diagnosed. The routed netlist passes all 12 runs, and so do the
-  lane's own gate-level runs.
 * The four-state reset check on the final netlists finds `scan_out` unknown
   until the chains are loaded: each lane chain ends on a data flop without
   reset.
@@ -184,8 +179,10 @@ ones.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
-* The idle power ratio has no figure on the final databases: the Icarus
-  replay ran, but OpenSTA stopped reading its sustained waveform. Before
-  the stream data were held in idle it was 20.51%, over the 15% limit.
+* Four reset pulses in each run of the bench's `resets` test are shorter
+  than the specified minimum (a ring reset of 3 `ring_clk` edges ahead of a
+  lost write, twice, and a core reset of 3 `clk` edges at the first offset
+  of the two sweeps with a core reset), found by reading the testbench and
+  in a probe build of it (specification, section 4.3).
 * Voter faults on the replica state bits 64 to 179 cannot be reached by a
   port-level test, since the upset injection reaches the first 64 bits.
