@@ -22,10 +22,12 @@ SIGNOFF_DRY_RUN := $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
 # Steps
 #------------------------------------------------------------------------------
 
-# $(call signoff_step,NAME,TARGET,NEEDS): step NAME runs make TARGET if
-# every step in NEEDS has passed, and is listed as not run otherwise. Steps
-# run in the order below, so a failure stops only the steps that need it.
-# make signoff-step-NAME runs one step alone on the results of earlier ones.
+# $(call signoff_step,NAME,TARGET,NEEDS): step NAME runs make TARGET once
+# every step in NEEDS has ended, if they all passed, and is listed as not run
+# otherwise, so a failure stops only the steps that need it. Under make -j2
+# the lane's detailed route and the top's build run side by side (8 and 6
+# threads). make signoff-step-NAME runs one step alone on the results of
+# earlier ones.
 define signoff_step
 SIGNOFF_NAMES += $(strip $(1))
 SIGNOFF_TARGET_$(strip $(1)) := $(strip $(2))
@@ -46,7 +48,7 @@ $(eval $(call signoff_step, lane-views,           lane-views,           lane-fin
 
 # Top ECO on the lane's early views, and the top's GDS
 $(eval $(call signoff_step, top-eco,              top-eco,              top-final))
-$(eval $(call signoff_step, top-gds,              top-gds,              top-final lane-gds))
+$(eval $(call signoff_step, top-gds,              top-gds,              top-eco lane-gds))
 
 # Sign-off of each level, the lane's run first
 $(eval $(call signoff_step, signoff-lane,         signoff-lane-run,     lane-gds lane-views))
@@ -68,6 +70,13 @@ $(eval $(call signoff_step, check-idle-power,     check-idle-power,     top-eco 
 
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_NAMES))
 .PHONY: $(SIGNOFF_STEP_TARGETS)
+
+# Under make signoff, each step waits for the steps that it needs. A step
+# run alone by its own target reads their status files instead.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+.SECONDEXPANSION:
+$(SIGNOFF_STEP_TARGETS): signoff-step-%: signoff-start $$(addprefix signoff-step-,$$(SIGNOFF_NEEDS_$$*))
+endif
 
 # A step's status file holds its result (pass, FAIL, n/a or not-run) and
 # its seconds, and its log the output of its make command. A step is n/a
@@ -114,17 +123,20 @@ signoff-top-finish:
 	rm -f $(TOP_BUILD)/final.odb
 	$(MAKE) --no-print-directory top-final
 
+# Two steps may run at once, so each sign-off run takes 7 cores.
+SIGNOFF_JOBS ?= 7
+
 # A run empties its own folder, so its output is kept beside it. Only
 # SIGNOFF PASS passes the step: SIGNOFF OPEN exits 0 too.
 signoff-lane-run:
 	@mkdir -p $(dir $(LANE_SIGNOFF_OUT))
-	signoff run signoff/cfg_lane.toml --record --out $(LANE_SIGNOFF_OUT) > $(LANE_SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/cfg_lane.toml -j $(SIGNOFF_JOBS) --record --out $(LANE_SIGNOFF_OUT) > $(LANE_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) ' $(LANE_SIGNOFF_OUT).log; tail -1 $(LANE_SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && tail -1 $(LANE_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
 
 signoff-top-run:
 	@mkdir -p $(dir $(TOP_SIGNOFF_OUT))
-	signoff run signoff/upland_cfg.toml --record --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/upland_cfg.toml -j $(SIGNOFF_JOBS) --record --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) ' $(TOP_SIGNOFF_OUT).log; tail -1 $(TOP_SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && tail -1 $(TOP_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
 
@@ -136,9 +148,6 @@ signoff-separation-top:
 #------------------------------------------------------------------------------
 # Summary
 #------------------------------------------------------------------------------
-
-# Steps run one at a time in the order above, also under make -j.
-.NOTPARALLEL: signoff
 
 signoff: signoff-start $(SIGNOFF_STEP_TARGETS)
 ifeq ($(SIGNOFF_DRY_RUN),)
