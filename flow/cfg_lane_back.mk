@@ -7,23 +7,37 @@ LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
-# The detailed route of the delivered lane ends with pass 24. Each
-# pass over the markers that it leaves took 4 to 22 minutes (run L7), and
-# so would every pass of a repair's detailed route. The delivered lane is
-# therefore built without the ECO and antenna rounds (LANE_ECO=1 and
-# LANE_ANTENNA_ROUNDS=1 turn them on, with LANE_REPAIR_ITERATIONS passes).
+# The detailed route of the delivered lane ends with pass 24 (run L7). The
+# ECO sets the margin blockages back, repairs slew, capacitance and timing
+# on the routed lane and routes the nets it touched in up to 13 passes
+# (run L8). Antenna rounds stay off: each needs detailed-route passes over
+# the congested area of u_rep1, at 4 to 7 minutes a pass.
 LANE_ROUTE_ITERATIONS  ?= 24
+LANE_ECO               ?= 1
+LANE_ECO_SPREAD        ?= 0
+LANE_ECO_ROOM_UM       ?= 2
+LANE_ECO_ITERATIONS    ?= 12
 LANE_REPAIR_ITERATIONS ?= 2
 LANE_ANTENNA_ROUNDS    ?= 0
-LANE_ECO               ?= 0
 
 # Settings that a run may override on make's command line, such as a short
-# detailed route (LANE_ROUTE_ITERATIONS=3)
-LANE_BACK_VARS     := $(foreach name,$(sort $(filter LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO LANE_REPAIR_ITERATIONS LANE_LAYER_ADJUST,$(.VARIABLES))),$(name)=$($(name)))
+# detailed route (LANE_ROUTE_ITERATIONS=3). Each stage's stamp holds only
+# the settings that it reads.
+lane_settings = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
+LANE_ROUTE_VARS    := $(call lane_settings,LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS)
+LANE_ECO_VARS      := $(call lane_settings,LANE_ECO LANE_ECO_SPREAD LANE_ECO_PAD_UM LANE_ECO_WINDOW_UM LANE_ECO_ROOM_UM \
+                        LANE_ECO_ITERATIONS LANE_ECO_THREADS LANE_ROUTE_THREADS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS \
+                        LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT)
+LANE_FINISH_VARS   := $(call lane_settings,LANE_ANTENNA_ROUNDS LANE_REPAIR_ITERATIONS LANE_ROUTE_THREADS)
 # The clock tree and global route take the repair margins and the layer
 # adjustments, and the placement settings through their legalization.
-LANE_TREE_VARS     := $(LANE_VARS) $(foreach name,$(sort $(filter LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_LAYER_ADJUST LANE_GRT_ANTENNA_ITERATIONS,$(.VARIABLES))),$(name)=$($(name)))
-$(foreach name,$(filter LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO LANE_REPAIR_ITERATIONS LANE_LAYER_ADJUST,$(.VARIABLES)),$(eval export $(name)))
+LANE_TREE_VARS     := $(LANE_VARS) $(call lane_settings,LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT \
+                        LANE_CAP_MARGIN_PCT LANE_LAYER_ADJUST LANE_GRT_ANTENNA_ITERATIONS)
+LANE_BACK_NAMES    := LANE_ROUTE_ITERATIONS LANE_ROUTE_THREADS LANE_GRT_ANTENNA_ITERATIONS LANE_ANTENNA_ROUNDS \
+                      LANE_SETUP_MARGIN_NS LANE_HOLD_MARGIN_NS LANE_SLEW_MARGIN_PCT LANE_CAP_MARGIN_PCT LANE_ECO \
+                      LANE_ECO_SPREAD LANE_ECO_PAD_UM LANE_ECO_WINDOW_UM LANE_ECO_ROOM_UM LANE_ECO_ITERATIONS \
+                      LANE_ECO_THREADS LANE_REPAIR_ITERATIONS LANE_LAYER_ADJUST
+$(foreach name,$(filter $(LANE_BACK_NAMES),$(.VARIABLES)),$(eval export $(name)))
 
 .PHONY: lane-views-early lane-cts lane-global-route lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
         lane-separation lane-separation-bad
@@ -41,9 +55,9 @@ endef
 
 $(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,$(LANE_TREE_VARS)))
 $(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,$(LANE_TREE_VARS)))
-$(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_BACK_VARS)))
-$(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb constraints/cfg_lane.sdc,$(LANE_BACK_VARS)))
-$(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_BACK_VARS)))
+$(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_ROUTE_VARS)))
+$(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb $(LANE_BUILD)/reports/route_drc.rpt constraints/cfg_lane.sdc,$(LANE_ECO_VARS)))
+$(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_FINISH_VARS)))
 $(eval $(call lane_stamp,gds,$(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def,))
 $(eval $(call lane_stamp,views,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_BUILD)/final.odb constraints/cfg_lane.sdc,))
 
@@ -55,6 +69,10 @@ $(LANE_BUILD)/global_route.odb: $(LANE_STAMPS)/global_route.sha
 
 $(LANE_BUILD)/route.odb: $(LANE_STAMPS)/route.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/route.tcl,route)
+
+# The route's markers, which the ECO reads, come with the routed database.
+$(LANE_BUILD)/reports/route_drc.rpt: $(LANE_BUILD)/route.odb
+	@test -f $@ || { echo "$@ is missing"; exit 1; }
 
 $(LANE_BUILD)/eco.odb: $(LANE_STAMPS)/eco.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/eco.tcl,eco)
