@@ -119,3 +119,29 @@ Cells                           17,150               17,152
   no replica lies between the other two, and so a full rebuild of the lane
   and of the top on it. That was not run.
 * No antenna round was run on the lane (242 nets).
+
+6 Sign-off
+==========
+
+Sign-off of the lane of run L8 (``make signoff-lane-run``, which runs
+``signoff run signoff/cfg_lane.toml --record``) ended SIGNOFF OPEN with 23
+groups passed. Slack now passes in every mode and corner, and so do clocks,
+ir, gatesim (24 of 24) and mutants. The open groups are the following.
+
+=============================== ============================ ============================
+Group                           L7                           L8
+=============================== ============================ ============================
+slack                           setup -0.523 ns, 43          passes
+                                endpoints
+electrical (ss_100C_1v60)       134 slew, 32 load pins       10 slew, 3 load pins (common
+                                                             logic, worst 2.585 ns)
+antenna                         242 nets                     242 nets
+routing                         203 markers                  227 markers, all in ``u_rep1``
+drc                             m1.2 49                      m1.2 66, m2.2 11, m1.7 2,
+                                                             m2.7 1
+lvs                             25 and 41 shorts             43 and 22 shorts
+=============================== ============================ ============================
+
+The surviving mutants are those of run L7: ``~voted.inj_spent`` stuck at 1
+in ``u_rep2.armed`` among all 30, and two faults in the voters among the
+20 of the control logic.
