@@ -82,34 +82,90 @@ puts "eco: $upsized port-0 drivers upsized"
 foreach {layer adjustment} {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The timer works on the extracted parasitics, and the resizer takes
+# wire-load models for the nets that it changes (EST-0027). Run T8 left 81
+# slew pins over the limit at the slow corner. With margins of 25% and 20%
+# the ECO changed 291 cells, and the detailed route of its first antenna
+# round still held one marker after 41 passes, so the margins stay at 10%.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
+
+# Only new and resized cells, and the cells within TOP_ECO_ROOM_UM of them,
+# may move in legalization. Run T7's ECO legalized every cell, moved 16,324
+# of them by up to 53.6 um and routed 892 nets again, clock nets among them.
+set room [expr {int([setting TOP_ECO_ROOM_UM 6] * $dbu)}]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed [$inst getLocation]
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    # Tie cells keep their padding only if they may move.
+    if {[[$inst getMaster] getName] eq $kit_tie_cell} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    set free 0
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {!$clock} {
+        set box [$inst getBBox]
+        foreach location $changed {
+            lassign $location x y
+            if {[$box xMax] >= $x - $room && [$box xMin] <= $x + $room && [$box yMax] >= $y - $room && [$box yMin] <= $y + $room} {
+                set free 1
+                break
+            }
+        }
+    }
+    if {!$free} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [llength $locked] cells locked"
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again.
+# The antenna rounds place diodes beside tie cells too (run T8), and the
+# final placement check would then fail on the padding, as the finish
+# stage, which sets none, does not.
+set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+
+# Every signal net on a new, resized or moved cell is routed again. Clock
+# cells are locked, so the tree keeps its wires.
 set touched {}
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr moved
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
     }
 }
+puts "eco: $moved cells new, resized or moved"
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets routed again"
 
 # The incremental route after the repair stopped the ECO of run T7 with
-# GRT-0232. Routed on with -allow_congestion, the ECO ended with no marker
-# but with nets of 700 fF and 1.8 ns of clock slew, so a congested route
-# stops the ECO.
+# GRT-0232 while every cell was legalized again. Routed on with
+# -allow_congestion, that ECO ended with no marker but with nets of 700 fF
+# and 1.8 ns of clock slew, so a congested route stops the ECO.
 global_route -end_incremental
 global_connect
 
@@ -126,12 +182,11 @@ puts "eco: $markers router violations"
 # Antennas and fill
 #------------------------------------------------------------------------------
 
-# After an incremental route with congestion, the router refused the guides
-# of a later antenna repair (run T7, DRT-0352), so the ECO's own rounds are
-# off by default and the finish stage's rounds stand.
+# The rerouted nets break the antenna rule (30 nets in a trial of run T8
+# at 4 threads), and two rounds left none.
 report_slacks eco
 set violations [check_antennas -report_file $report_dir/antenna.rpt]
-for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 0]} {incr round} {
+for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 2]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
     detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1

@@ -1,0 +1,76 @@
+.. ==========================================================================
+.. T8_top_eco.rst : ECO of the routed top of run T7
+.. ==========================================================================
+
+=====================================
+Run T8: ECO of the routed top, locked
+=====================================
+
+1 Cause
+=======
+
+The ECO of run T7 legalized every cell after its repair. It moved 16,324
+cells by up to 53.6 um, routed 892 nets again, clock nets among them, and
+its incremental global route stopped with GRT-0232. Routed on with
+``-allow_congestion``, it broke setup and hold through detoured nets. The
+top's own global route uses 18.7% of its resources, so the congestion came
+from the ECO's own moves, not from the floorplan.
+
+2 Fix
+=====
+
+``flow/upland_cfg/eco.tcl`` now locks every cell through legalization
+except new and resized cells, the cells within 6 um of them that are on no
+clock net, and tie cells, which keep their padding only if they may move.
+Only the signal nets of cells that changed or moved are routed again, so
+the clock tree keeps its wires. The ECO's two antenna rounds are on again
+(``TOP_ECO_ANTENNA_ROUNDS``). The tie cells' padding is cleared after
+legalization, since the antenna rounds place diodes beside tie cells and
+the final placement check would otherwise fail, as it did once on
+``u_bank3/u_sram_22``.
+
+3 Results
+=========
+
+``make top-eco`` on the finished top of run T7 (6 threads) upsized 129
+port-0 drivers of the banks, resized 34 cells and added 19 buffers and 1
+hold buffer. Legalization moved 640 cells in all with 14,966 locked, the
+incremental global route passed, and the detailed route of the 666
+rerouted nets ended with no marker. The rerouted nets break the antenna
+rule (30 nets in a trial of the same ECO at 4 threads), and the two rounds
+left none. The ECO took 1,620 s.
+
+A run of the sign-off groups routing, antenna, electrical, slack and clocks
+on this top gave the following results against run T7.
+
+=============================== ============================ ============================
+Group                           T7 (finish stage)            T8 (ECO)
+=============================== ============================ ============================
+routing                         passes                       passes
+antenna                         3 nets                       passes
+slack                           passes                       passes (setup +0.299 ns,
+                                                             hold +0.039 ns)
+clocks                          passes                       passes
+electrical (ss_100C_1v60)       321 slew, 37 load pins       81 slew, 13 load pins
+=============================== ============================ ============================
+
+The worst remaining slew is 3.695 ns at ``input183/A``, behind a repair
+wire (``wire5719``, 202 fF) that the finish stage had placed, and most of
+the rest lie between 1.5 and 1.8 ns. The ECO's resizer had no estimate of
+its own in the session and took wire-load models for the nets that it
+changed (EST-0027).
+
+Two other settings were tried and dropped. With the resizer on estimates
+from the placement (``estimate_parasitics -placement``) it found fewer
+violations than on the extraction. With slew and load margins of 25% and
+20% it changed 291 cells and routed 998 nets again, reached no marker in
+its main detailed route, but the detailed route of its first antenna round
+still held one met1 short after 41 passes and was stopped after 100
+minutes. The delivered ECO therefore keeps margins of 10%.
+
+4 Not done
+==========
+
+* 81 slew and 13 load pins stay over their limits at ss_100C_1v60.
+* A second ECO round on the repaired database was not run, since the
+  flow's result is one round on the finished top.
