@@ -74,3 +74,30 @@ minutes. The delivered ECO therefore keeps margins of 10%.
 * 81 slew and 13 load pins stay over their limits at ss_100C_1v60.
 * A second ECO round on the repaired database was not run, since the
   flow's result is one round on the finished top.
+
+5 Sign-off and own checks
+=========================
+
+Sign-off of the top of run T8 with the lane of run L8 inside
+(``make signoff-top-run``, which runs ``signoff run
+signoff/upland_cfg.toml --record``) ended SIGNOFF OPEN with 26 groups
+passed, gatesim (24 of 24, both netlists), antenna, slack, clocks, routing
+and ir among them. Electrical (79 slew and 13 load pins at ss_100C_1v60)
+is the top's own open group. Drc (66 m1.2, 11 m2.2, 2 m1.7 and 1 m2.7
+markers, all inside the lane), lvs and levels rest on the lane of run L8.
+
+The project's own checks on these databases gave the following results.
+
+=============================== =============================================
+Check                           Result
+=============================== =============================================
+Flat timing, ss_100C_1v60       setup +0.516 ns in ``func``, +1.382 ns in
+                                ``shift``; hold +0.333 ns; fails on 156 slew
+                                and 25 load pins (88 and 12 inside the lanes)
+Flat timing, tt_025C_1v80       setup +3.911 ns, hold +0.142 ns; 7 slew and
+                                2 load pins
+Flat timing, ff_n40C_1v95       setup +4.582 ns, hold +0.069 ns; passes
+Scan shift                      all 21 chains shift their length (Icarus,
+                                281 s)
+Replica separation, top         passes in all four placements
+=============================== =============================================

@@ -25,16 +25,16 @@ upland_cfg,bench_load_gbps,9.6
 upland_cfg,bench_load_to_ns,445549
 upland_cfg,bench_scrub_cycles,32773
 upland_cfg,bench_scrub_to_ns,884724
-upland_cfg,cell_area_um2,141653
+upland_cfg,cell_area_um2,145216
 upland_cfg,core_area_um2,3.92559e+06
 upland_cfg,die_area_um2,3.92559e+06
 upland_cfg,excepted_endpoints,1494
 upland_cfg,exceptions,16
-upland_cfg,hold_slack_ns,0.03806
+upland_cfg,hold_slack_ns,0.040714
 upland_cfg,max_delays_ns,13.333
 upland_cfg,period_ns,13.333
-upland_cfg,power_mw,88.7397
-upland_cfg,setup_slack_ns,0.31548
+upland_cfg,power_mw,88.7821
+upland_cfg,setup_slack_ns,1.16115
 upland_cfg,synth_cells,9385
 upland_cfg,timed_endpoints,12236
-upland_cfg,wire_length_um,1.41311e+06
+upland_cfg,wire_length_um,1.42416e+06
