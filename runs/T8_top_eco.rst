@@ -101,3 +101,11 @@ Scan shift                      all 21 chains shift their length (Icarus,
                                 281 s)
 Replica separation, top         passes in all four placements
 =============================== =============================================
+
+The port-budget check (``make check-port-budgets``) fails on the scan
+ports in mode ``func`` (up to 4.46 ns over 5.33 ns), on ``fw_data[6]``
+(0.007 to 0.023 ns over 8.0 ns) and on two fast-corner minimums (up to
+0.242 ns), and ``in_valid`` now holds its budget. The lookup bound passes
+(6 cycles for all 16 pairs), the lane's own separation passes, and the
+four-state reset check on the final netlists fails on ``scan_out`` only,
+as in run T7.

@@ -13,16 +13,17 @@ log and the register ring node.
 
 ![Final top level](runs/img/upland_cfg_final.png)
 
-The design is **not signed off**. Both levels have a routed database and a GDS from runs L7 and T7, and
-`signoff run --record` has been made on both, with every miss listed in
-`signoff/pending`. The lane now routes at the required 50% starting
-utilization on met1 to met4, its clocks and outline pass sign-off, and its
-slew misses fell from 2,167 pins to 134. Its detailed route still ends
-with 203 markers, so its layout, and the top's GDS that holds it, are not
-clean, and it misses setup by 0.523 ns on one path class. The top routes
-with no marker and meets setup, hold and its clock targets in sign-off
-through the lane's views. The project's own checks are listed in the
-table below with their results.
+The design is **not signed off**. Both levels have a routed database and a
+GDS from runs L8 and T8, and `signoff run --record` has been made on both,
+with every miss listed in `signoff/pending`. Both runs end SIGNOFF OPEN.
+The lane routes at the required 50% starting utilization on met1 to met4,
+meets timing in sign-off after its ECO, and passes clocks, its outline and
+its static drop, but its detailed route still leaves 227 markers in one
+congested area of `u_rep1`, so its layout, and the top's GDS that holds it,
+are not clean. The top routes with no marker, passes antenna and meets
+setup and hold in sign-off and in flat timing across both levels at every
+corner. Slew and load pins over their limits remain at both levels. The
+project's own checks are listed in the table below with their results.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -38,34 +39,34 @@ required 50% starting utilization.
 The targets of the requirements are compared with the measured results in
 the following table. Every figure names the run (see `runs/README.md`) and
 the commit whose files reproduce it. The SRAM has a typical-only Liberty, so
-every figure through a bank is an estimate. The top of run T7 was placed
+every figure through a bank is an estimate. The top of runs T7 and T8 was placed
 and routed on the lane's views from its global route, and signed off with
 the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.523 ns (43 endpoints, `in_valid` to a replica's clock gate) at ss_100C_1v60, hold met at every corner; no ECO | L7, 8efd569 |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup and hold met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup -0.401 ns at ss_100C_1v60 in `func` (32 endpoints, from `str_valid` to a replica's clock gate inside the lanes), +3.561 ns at tt_025C_1v80, +4.573 ns at ff_n40C_1v95, hold met at every corner (+0.071 ns at ff_n40C_1v95) (`make check-flat-timing`) | T7, 8efd569 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns) | L8, 48e3772 |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`) | T8 on L8, 837e3c5 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | bench on RTL, eb160dc |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | bench on RTL, eb160dc |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | L7, T7, 8efd569 |
-| Lane size | about 17,000 cells | 15,707 after synthesis, 17,150 routed | L7, 8efd569 |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | L8, T8, 837e3c5 |
+| Lane size | about 17,000 cells | 15,707 after synthesis, 17,152 routed | L8, 48e3772 |
 | Top's own logic | about 12,000 cells | 9,088 after synthesis | T7, 8efd569 |
 | Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569 |
-| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um, 64 port nets and 553 voter nets reach two replicas, no other net (`make lane-separation`, `make separation-top`) | L7, T7, 8efd569 |
-| Channel between lanes | at most 30 um | 20.24 um | T7, 8efd569 |
+| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um, 64 port nets and 553 voter nets reach two replicas, no other net (`make lane-separation`, `make separation-top`) | L8, T8, 837e3c5 |
+| Channel between lanes | at most 30 um | 20.24 um | T8, 837e3c5 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
-| Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T7, 8efd569 |
-| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | bench, b645173 and eb160dc |
-| Coverage | 90% of lines and branches | top 97.8% of lines and 97.5% of branches; lane passes | bench, b645173 |
+| Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T8, 837e3c5 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 (sign-off of runs L8 and T8) | bench, 837e3c5 |
+| Coverage | 90% of lines and branches | passes at both levels in sign-off (runs L8 and T8); top 97.8% of lines and 97.5% of branches when last read out (b645173) | bench, 837e3c5 |
 | Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.12 mW idle against 46.45 mW with all four lanes scrubbing (36.70 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,607 s). Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L7, T7, 8ebfd12 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.03% (0.55 mV on VPWR, 0.61 mV on VGND), top 0.12% (2.15 mV) on VPWR and 0.14% (2.49 mV) on VGND; 0.15% and 0.17% per rail with both added (sign-off's static runs; the top's in a run of the ir group alone after its supply points were updated) | L7, T7 |
-| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 237 s (`make check-scan-top`, Icarus) | T7, 8efd569 |
-| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L7, T7, 8efd569 |
-| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.006 to 0.031 ns over its 8.0 ns in three lanes, `in_valid` 0.060 ns over its 8.0 ns in one, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 2.08 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.243 ns in every lane; every other group holds (`make check-port-budgets`) | T7, 8efd569 |
-| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes, 159 of them in one area of `u_rep1` | L7, 8efd569 |
-| Routing, top | no overflow, no DRC marker | no overflow, no marker | T7, 8efd569 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, failed only on the pending rows of clocks and the outline goal, which no longer had a miss and were removed; 20 groups pass, and routing, antenna, drc, lvs, slack and electrical are open. Top: SIGNOFF FAIL, failed on the gate-level simulation of its synthesized netlist, on the pending row of its outline goal (removed) and on the static drop, whose supply points were those of the taller die of run T5 (the ir group alone then passed); 22 groups pass, slack and clocks among them, and antenna (3 nets), electrical (321 slew pins), drc (49 markers, all inside the lane), lvs and levels (both on the lane) are open. Every miss is in `signoff/pending` | L7, T7, 8efd569 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV) and top 0.138% (2.49 mV) on the worse rail, 0.17% with both added (sign-off's static runs) | L8, T8, 837e3c5 |
+| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 281 s (`make check-scan-top`, Icarus) | T8, 837e3c5 |
+| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L8, T8, 837e3c5 |
+| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.007 to 0.023 ns over its 8.0 ns, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 4.46 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.242 ns in every lane; every other group holds, `in_valid` among them (`make check-port-budgets`) | T8 on L8, 837e3c5 |
+| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins | L8, 48e3772 |
+| Routing, top | no overflow, no DRC marker | no overflow, no marker after the ECO | T8, 837e3c5 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending` | L8, T8, 837e3c5 |
 
 ## Documents
 
@@ -155,27 +156,30 @@ The design is not signed off. `signoff/pending` lists every miss of the
 sign-off runs with its figure and cause, and the following are the main
 ones.
 
-* The lane routes at the required 50% on met1 to met4, but its detailed
-  route did not end without markers: 203 after 25 passes (run L7), 159 of
-  them in one area of `u_rep1` where run L6 also left most of its markers,
-  and 30 met1 spacing markers against the blocked east margin, which one
-  spacing of clearance did not clear. Its drc and lvs follow from them.
-* Each detailed-route pass over those markers took 4 to 22 minutes, so the
-  lane has no ECO and no antenna round after detailed routing. It keeps 242
-  antenna nets, 134 slew and 32 capacitance pins at the slow corner, and
-  setup of -0.523 ns from `in_valid` to a replica's clock gate, whose clock
-  runs about 1.3 ns ahead of the registers' mean arrival that the stream
-  budget counts from.
-* The top's ECO stops on a congested incremental route (GRT-0232). Routed
-  on through the congestion, it broke timing (run T7), so the top is
-  delivered from its finish stage, with its slew and antenna misses.
+* The lane's detailed route does not end without markers: 203 after 25
+  passes (run L7) and 239 after the ECO's 13 passes (run L8, 227 in
+  sign-off), all in the west part of `u_rep1`. That replica lies between
+  the other two, the voter nets between `u_rep0` and `u_rep2` cross it, and
+  global route uses 90 to 100% of its tracks there. Spreading the cells at
+  the markers did not remove them (run L8). A placement that gives that area
+  more tracks needs a full rebuild of the lane and the top, which was not
+  run. The lane's drc and lvs follow from the markers.
+* The lane has no antenna round (242 nets), since each round needs
+  detailed-route passes over the same area, at 4 to 7 minutes a pass.
+* Slew and load pins stay over their limits: 10 and 3 in the lane (common
+  logic), 79 and 13 in the top at ss_100C_1v60 (worst 3.695 ns behind a
+  repair wire of the finish stage). Both ECOs repair on the extraction, with
+  wire-load models for the nets they change.
+* `make -j2 signoff` has not been run from a clean checkout. Its steps were
+  run one by one on `build/` (the lane's route of run L7 with the ECO and
+  finish of run L8, and the top's ECO on its finish stage of run T7).
 * The four-state reset check on the final netlists finds `scan_out` unknown
   until the chains are loaded: each lane chain ends on a data flop without
   reset.
 * The port-budget check finds the scan ports outside their 5.33 ns in mode
   `func` in every lane (the top's scan ports reach them through buffers
-  only), `fw_data[6]` and `in_valid` up to 0.060 ns over their 8.0 ns, and
-  minimum budgets of 0 ns missed by up to 0.243 ns at the fast corner.
+  only), `fw_data[6]` up to 0.023 ns over its 8.0 ns, and minimum budgets
+  of 0 ns missed by up to 0.242 ns at the fast corner.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.

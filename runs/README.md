@@ -30,8 +30,10 @@ the run.
 | L7 t2 | ebb7c81 | cfg_lane at 50%, maj3 voters, tee arrangement | first global route | - | - | - | 250 (76.5%) | - | 152,930 (floorplan) | [L7](L7_lane_50.rst) |
 | L7 | 8efd569 | cfg_lane at 50%, new grid, maj3 voters, stacked | routed in 25 passes, no ECO, GDS, views, sign-off | -0.523 (sign-off) | -10.38 | met in sign-off, +0.102 fast (flow) | 0 at the first route (69.6%) | 203 markers | 178,772 | [L7](L7_lane_50.rst) |
 | T7 | 8efd569 | upland_cfg on the lane of run L7 | routed, finish, GDS, sign-off and own checks; its ECO broke timing and is not delivered | met in sign-off; -0.401 in flat timing, inside a lane | -5.693 (flat) | +0.071 fast (flat), met in sign-off | 0 | 0 in the top's routing | 134,199 (placed) | [T7](T7_top_50.rst) |
+| L8 | 48e3772 | cfg_lane at 50%, ECO on the route of run L7 | ECO (13 passes), finish, GDS, views, sign-off | +0.280 (sign-off) | 0 | +0.102 (sign-off) | 0 at the first route (69.6%) | 239 markers (227 in sign-off) | 179,056 | [L8](L8_lane_eco.rst) |
+| T8 | 837e3c5 | upland_cfg on the lane of run L8 | ECO on the finish stage of run T7, GDS, sign-off and own checks | +1.161 (sign-off); +0.516 in flat timing | 0 | +0.041 (sign-off), +0.069 fast (flat) | 0 | 0 in the top's routing | 145,216 | [T8](T8_top_eco.rst) |
 
-Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final layouts of runs L7 (`cfg_lane_final.png`) and T7 (`upland_cfg_final.png`), are in `img/`.
+Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final layouts of runs L8 (`cfg_lane_final.png`) and T8 (`upland_cfg_final.png`), are in `img/`.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
-figures of the last recorded sign-off run of each level (runs L7 and T7).
+figures of the last recorded sign-off run of each level (runs L8 and T8).
