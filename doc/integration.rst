@@ -17,14 +17,38 @@ The ports and protocols of both levels are given in the
 Upland-CFG interface reference, and their floorplans in the upland_cfg
 floorplan and the cfg_lane floorplan.
 
-The outline, placements, grid, port budgets and SRAM slew in this document
-come from the lane of run L7 and the top of run T7, whose views ``make
-handoff`` and ``make sram-slew`` wrote from their final databases. The
-clock table of section 6, the static drop of section 5 and the Liberty
-comparison of section 10 are still those of runs L6 and T5, and were not
-measured again. Neither level is signed off. The lane keeps the router
-markers that run L7 left (49 drc markers and the shorts of its lvs), so the
-GDS of both levels is not clean.
+The figures in this document come from the final databases, the lane of
+run L8 and the top of run T8, unless a figure names another run. Run L8 is
+an ECO on the routed lane of run L7, and run T8 an ECO on the finished top
+of run T7 with the lane of run L8 in all four placements. The placements,
+pins and power grid below were read from the final DEF of each level.
+``make handoff`` and ``make sram-slew`` wrote the views, the clock figures
+of section 6 and the SRAM slew of section 12 from these databases. The
+Liberty comparison of section 10 was not repeated on them and is that of
+run L6.
+
+Neither level is signed off. The sign-off result of each level is given in
+the following table.
+
+============== ===== =============== ==========================================
+Level          Run   Result          Open groups
+============== ===== =============== ==========================================
+``cfg_lane``   L8    SIGNOFF OPEN,   routing (227 router markers, all in
+                     23 groups pass  ``u_rep1``), drc and lvs from the same
+                                     markers, antenna (242 nets), electrical
+                                     (10 slew and 3 load pins at ss_100C_1v60)
+``upland_cfg`` T8    SIGNOFF OPEN,   electrical (79 slew and 13 load pins at
+                     26 groups pass  ss_100C_1v60), drc, lvs and levels, which
+                                     rest on the lane
+============== ===== =============== ==========================================
+
+Setup and hold are met at both levels. The flat timing across both levels
+meets setup and hold at every corner in both modes, with a worst setup
+slack of +0.516 ns (``func`` at ss_100C_1v60) and a worst hold slack of
++0.069 ns (ff_n40C_1v95). It fails only on slew and load pins, 156 and 25
+at ss_100C_1v60 (88 and 12 of them inside the lanes) and 7 and 2 at
+tt_025C_1v80. The lane's drc markers (66 m1.2, 11 m2.2, 2 m1.7 and 1 m2.7)
+lie inside every placement, so the GDS of neither level is clean.
 
 2 Views
 =======
@@ -35,21 +59,23 @@ final databases as they stand, never builds them, and stops when one is
 missing. The views are listed in the following table, where ``CORNER`` is
 ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95.
 
-=========== ============================ =============================== ======================================
-View        Lane                         Top                             Written by
-=========== ============================ =============================== ======================================
-GDS         ``cfg_lane.gds``             ``upland_cfg.gds``              the flow's ``gds.py`` of each level,
-                                                                         from ``final.def``
-LEF         ``cfg_lane.lef``             ``upland_cfg.lef``              ``write_abstract_lef
-                                                                         -bloat_occupied_layers``
-Liberty     ``cfg_lane_CORNER.lib``      ``upland_cfg_CORNER.lib``       ``write_timing_model``, mode ``func``,
-                                                                         one corner in each session
-Netlist     ``cfg_lane.v``               ``upland_cfg.v``                the finish stage (``final.v``)
-SPEF        ``cfg_lane_CORNER.spef``     ``upland_cfg_CORNER.spef``      OpenRCX with the kit's max, nom and
-                                                                         min rules for ss, tt and ff
-SDC         ``cfg_lane_func.sdc``,       ``upland_cfg_func.sdc``,        the sign-off configuration's modes
-            ``cfg_lane_shift.sdc``       ``upland_cfg_shift.sdc``
-=========== ============================ =============================== ======================================
+============== =============================== =============================== ======================================
+View           Lane                            Top                             Written by
+============== =============================== =============================== ======================================
+GDS            ``cfg_lane.gds``                ``upland_cfg.gds``              the flow's ``gds.py`` of each level,
+                                                                               from ``final.def``
+LEF            ``cfg_lane.lef``                ``upland_cfg.lef``              ``write_abstract_lef
+                                                                               -bloat_occupied_layers``
+Liberty        ``cfg_lane_CORNER.lib``         ``upland_cfg_CORNER.lib``       ``write_timing_model``, mode ``func``,
+                                                                               one corner in each session
+Budget Liberty ``cfg_lane_budget_CORNER.lib``  none                            ``flow/common/budget_lib.py``, from
+                                                                               the lane's Liberty of the same corner
+Netlist        ``cfg_lane.v``                  ``upland_cfg.v``                the finish stage (``final.v``)
+SPEF           ``cfg_lane_CORNER.spef``        ``upland_cfg_CORNER.spef``      OpenRCX with the kit's max, nom and
+                                                                               min rules for ss, tt and ff
+SDC            ``cfg_lane_func.sdc``,          ``upland_cfg_func.sdc``,        the sign-off configuration's modes
+               ``cfg_lane_shift.sdc``          ``upland_cfg_shift.sdc``
+============== =============================== =============================== ======================================
 
 The lane's views are written by ``flow/cfg_lane/views.tcl`` and the top's by
 ``flow/upland_cfg/views.tcl``. Each Liberty is written in a session with its
@@ -82,8 +108,9 @@ Note the following limits of the views:
 
 One lane outline, pin set and power grid serve all four placements. The
 north edge of a lane always faces its quadrant pins, and the east end of its
-south edge (the inner end) faces the die centre. The placements of run T7
-are given in the following table, with the lower left corner as placed.
+south edge (the inner end) faces the die centre. The placements in the
+final database of run T8, which keeps those of run T7, are given in the
+following table, with the lower left corner as placed.
 
 ============== ============ ================= ================ ==============
 Instance       Orientation  Corner (um)       Quadrant pins    Inner end
@@ -106,19 +133,20 @@ top edge to the hub.
 --------
 
 The lane's 298 signal pins are on met2. Their places along the edges of the
-lane in orientation N are given in the following table.
+lane in orientation N, as they stand in the final database of run L8, are
+given in the following table.
 
 ============================== ====== ======= ====================
 Interface                      Pins   Edge    x (um)
 ============================== ====== ======= ====================
-Frame write ``fw_*``           48     north   329.1 to 372.4
-Read-back ``rb_*``             49     north   373.3 to 417.4
-Sequencer controls ``ctl_*``   45     south   593.2 to 633.7
-Bank read ``gl_rd_*``          40     south   634.6 to 670.5
-Bank write ``gl_wr_*``         39     south   676.0 to 710.9
-Stream slot ``in_*``           34     south   717.4 to 747.7
-Clock, reset and test          12     south   758.8 to 768.9
-Status ``sts_*``               31     south   777.2 to 804.8
+Read-back ``rb_*``             49     north   328.21 to 372.37
+Frame write ``fw_*``           48     north   374.21 to 417.45
+Sequencer controls ``ctl_*``   45     south   454.25 to 494.73
+Bank read ``gl_rd_*``          40     south   495.65 to 531.53
+Bank write ``gl_wr_*``         39     south   537.05 to 572.01
+Stream slot ``in_*``           34     south   578.45 to 608.81
+Clock, reset and test          12     south   619.85 to 629.97
+Status ``sts_*``               31     south   638.25 to 665.85
 ============================== ====== ======= ====================
 
 The clock, reset and test pins are ``clk``, ``rst_n``, ``scan_en``,
@@ -128,20 +156,21 @@ The clock, reset and test pins are ``clk``, ``rst_n``, ``scan_en``,
 -------
 
 The top's 584 signal ports are on met2 on the north and south edges and on
-met3 on the west and east edges. They are placed as in the following table.
+met3 on the west and east edges. They are placed as in the following table,
+which gives their places in the final database of run T8.
 
-============================== ======= ====== ======================================
+============================== ======= ====== ========================================
 Interface                      Ports   Edge   Place (um)
-============================== ======= ====== ======================================
-``qnw_*``, ``qne_*``           97 each north  x 379.7 to 468.1 and 1318.6 to 1406.9
-``qsw_*``, ``qse_*``           97 each south  x 379.7 to 468.1 and 1318.6 to 1406.9
-``str_data[63:0]``             64      west   y 1688.8 to 1817.3
-``str_data[127:64]``           64      west   y 562.7 to 691.2
-Clocks, resets and test        48      west   hub, within y 1119.6 to 1260.4
-``str_valid``, ``str_ready``   2       west   hub, within y 1119.6 to 1260.4
-``ring_in_*``                  9       west   hub, within y 1119.6 to 1260.4
-``ring_out_*``                 9       east   hub, y 1180.8 to 1197.1
-============================== ======= ====== ======================================
+============================== ======= ====== ========================================
+``qnw_*``, ``qne_*``           97 each north  x 517.73 to 606.97 and 1179.67 to 1268.91
+``qsw_*``, ``qse_*``           97 each south  x 517.73 to 606.97 and 1179.67 to 1268.91
+``str_data[63:0]``             64      west   y 1568.42 to 1696.94
+``str_data[127:64]``           64      west   y 501.50 to 630.02
+Clocks, resets and test        48      west   hub, within y 1029.86 to 1170.62
+``str_valid``, ``str_ready``   2       west   hub, within y 1029.86 to 1170.62
+``ring_in_*``                  9       west   hub, within y 1029.86 to 1170.62
+``ring_out_*``                 9       east   hub, y 1091.06 to 1107.38
+============================== ======= ====== ========================================
 
 The clocks, resets and test ports are ``clk``, ``rst_n``, ``ring_clk``,
 ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[20:0]`` and
@@ -155,22 +184,34 @@ the net runs straight through the band between the die edge and the lane.
 
 The block's supplies are ``VPWR`` and ``VGND``. Its pins are met5 straps of
 1.6 um across the full die width, at a pitch of 13.6 um, with the two nets
-alternating every 6.8 um. Every met5 strap must be joined to the chip grid at
-both its west and its east end, 350 points on each net in run T5, because
-the block's static IR budget of 2% assumes exactly those feed points.
+alternating every 6.8 um. Every met5 strap must be joined to the chip grid
+at both its west and its east end, because the top's share of the static IR
+budget assumes exactly those feed points. The top's sign-off configuration
+lists 322 points on ``VPWR`` and 324 on ``VGND`` for the die of runs T7 and
+T8.
 
 Each lane brings its supplies up on met4 stripes of 1.6 um that run the
-height of its core. Run L7 has 6 stripes of each net at a pitch of
-104.18 um, half a pitch apart, the first power stripe centred 26.02 um into
-the core. The stripes are symmetric about the lane's vertical axis, so a power stripe
-lands on a power stripe in the mirrored placements FN and S. The top's met5
-straps cross the lanes and drop onto every met4 stripe of their own net
-through a macro grid, and they join the SRAMs' ``vccd1`` and ``vssd1``
-rings in the same way. The lane routes its signals on met1 to met4 and
+height of its core. The lane of run L8 has 7 power and 6 ground stripes
+at a pitch of 104.18 um, half a pitch apart, the first power stripe centred
+26.02 um into the core. The stripes are symmetric about the lane's vertical
+axis, so a power stripe lands on a power stripe in the mirrored placements
+FN and S. The top's met5 straps cross the lanes and drop onto every met4
+stripe of their own net through a macro grid, and they join the SRAMs'
+``vccd1`` and ``vssd1`` rings in the same way. The lane routes its signals on met1 to met4 and
 leaves met5 to the top.
 
-The static drop that sign-off found was 0.008% of the supply in the lane
-(run L6, against its 1%) and 0.046% at the top (run T5, against its 2%).
+The requirements allow a static drop of 3% of the supply, shared as 1% to
+the lane and 2% to the top, since the drops of the two levels add. The drop
+that sign-off found on the worse rail of each level is given in the
+following table.
+
+=============== ===== ===================== ==========
+Level           Run   Drop (worse rail)     Budget
+=============== ===== ===================== ==========
+Lane            L8    0.034% (0.61 mV)      1%
+Top             T8    0.138% (2.49 mV)      2%
+Both added            0.17%                 3%
+=============== ===== ===================== ==========
 
 6 Clocks
 ========
@@ -191,23 +232,28 @@ each corner, without derates, for the rising edge.
 =============================== ================ ================ ================
 Figure                          ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =============================== ================ ================ ================
-Arrival at the four lane pins   2.363 to 2.426   1.311 to 1.350   0.861 to 0.888
-Skew between the lane pins      0.064            0.039            0.027
-Slew at the lane pins           0.499            0.309            0.217
-Lane insertion (L6 views)       2.072 to 2.507   1.163 to 1.398   0.775 to 0.922
-Lane skew (L6 views)            0.435            0.235            0.147
-Lane registers                  4.435 to 4.933   2.474 to 2.748   1.636 to 1.810
-Top registers on ``clk``        4.491 to 5.661   2.453 to 3.136   1.591 to 2.055
+Arrival at the four lane pins   2.546 to 2.585   1.405 to 1.434   0.922 to 0.943
+Skew between the lane pins      0.039            0.029            0.021
+Slew at the lane pins           0.515            0.318            0.224
+Lane insertion                  2.154 to 2.426   1.202 to 1.362   0.788 to 0.898
+Lane skew                       0.272            0.160            0.110
+Lane registers                  4.700 to 5.011   2.607 to 2.796   1.710 to 1.841
+Top registers on ``clk``        4.361 to 5.382   2.405 to 2.984   1.564 to 1.962
 =============================== ================ ================ ================
 
-All figures are in ns. The arrivals at the lane pins and the top's
-registers are those of run T5, and the lane registers add the lane's
-insertion to the arrival at its pin. The lane's views are written with an
-ideal edge at ``clk``. At the top, a ``sky130_fd_sc_hd__clkbuf_16`` after
-each lane's gate drives the pin, whose load in the lane's Liberty is
-0.32 pF, with a transition of 0.50 ns at the slow corner. The lane's first
-clock buffers therefore take longer than its model says, and only a flat
-analysis with both netlists and SPEFs sees that difference.
+All figures are in ns. The arrivals at the lane pins and at the top's 2010
+registers on ``clk`` are those that ``make handoff`` reported on the top of
+run T8. The lane insertion is the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the lane's Liberty of run L8, and the lane skew
+is their difference. For the falling edge that Liberty gives 2.134 to
+2.433 ns, 1.210 to 1.388 ns and 0.808 to 0.930 ns at the three corners. The
+lane registers add the lane's insertion to the arrival at its pin. The
+lane's views are written with an ideal edge at ``clk``. At the top, a
+``sky130_fd_sc_hd__clkbuf_16`` after each lane's gate drives the pin, whose
+load in the lane's Liberty of run L8 is 0.334 pF, with a transition of
+0.515 ns at the slow corner. The lane's first clock buffers therefore take
+longer than its model says, and only a flat analysis with both netlists and
+SPEFs sees that difference.
 
 7 Resets and ring
 =================
@@ -251,8 +297,9 @@ which a full device scrub of about 32,800 cycles assumes.
 All 21 scan chains reach top ports. Chain ``4i + k`` (``scan_in[4i+k]`` to
 ``scan_out[4i+k]``) passes through lane ``i`` (0 NW, 1 NE, 2 SW, 3 SE) on its
 own ``scan_in[k]`` and ``scan_out[k]``. The chains are given in the
-following table, with the lengths that the scan shift simulation of run T5
-measured through the routed netlists of both levels.
+following table, with the lengths that the scan shift simulation measured
+through the routed netlists of the top of run T8 and the lane of run L8.
+Every chain shifted its length.
 
 =========== ================================== ============ ==========
 Chains      Content                            Flops each   Clock
@@ -303,18 +350,41 @@ so the SDC carries them. The hand-off also holds a budget Liberty of each
 corner (``cfg_lane_budget_<corner>.lib``, written by
 ``flow/common/budget_lib.py``), with the lane's pins and scalar arcs that
 express these budgets from the lane's clock insertion, so that a top timed
-through it is held to the budgets (``make check-budget-lib``). The
-implementation Liberty does not carry them. ``write_timing_model``
+through it is held to the budgets (``make check-budget-lib``). In the
+hand-off of run L8 each budget Liberty takes the insertion of its corner
+from the lane's Liberty (section 6), with the period of 13.333 ns and the
+uncertainty of 0.400 ns for setup and 0.050 ns for hold, in mode ``func``.
+
+The implementation Liberty does not carry the budgets. ``write_timing_model``
 builds its arcs from the lane's own paths between the pins and the
 registers, and the port delays of the SDC do not enter them. Two models of
 the database of run L6 at ss_100C_1v60, one written with the budgets and one
 with every input and output delay set to 0 ns, were byte for byte the same.
-The setup arc of ``in_data[0]``, for example, is -1.264 ns (rise). It is set
-by the lane's own path from the pin to its buffer flops against the clock
-insertion, and the budget of 8.0 ns does not appear in it. A top timed
-through the lane's Liberty, as the top's sign-off is, therefore does not
-show whether it keeps within the lane's budgets. The flat timing of both
-levels times the paths across the boundary themselves.
+This comparison was not repeated on run L8. In run L6 the setup arc of
+``in_data[0]``, for example, is -1.264 ns (rise). It is set by the lane's
+own path from the pin to its buffer flops against the clock insertion, and
+the budget of 8.0 ns does not appear in it. A top timed through the lane's
+Liberty, as the top's sign-off is, therefore does not show whether it keeps
+within the lane's budgets. The flat timing of both levels times the paths
+across the boundary themselves.
+
+``make check-port-budgets`` measures the top's side of every lane pin
+against these budgets, in mode ``func``, for the maximum at ss_100C_1v60
+and for the minimum at ff_n40C_1v95. On the top of run T8 with the lane of
+run L8 it fails on the ports in the following table. Every other group
+holds its budget, ``in_valid`` among them, which missed by 0.060 ns on the
+top of run T7. The check finds no path of ``clk`` through 16 bank outputs,
+4 in each lane (``gl_rd_frame[1:0]`` and ``gl_wr_frame[1:0]`` of
+``u_lane_nw`` among them), and leaves them out of its margins.
+
+=========================================== ============= ========== ===================================
+Ports                                       Corner        Budget     Miss
+=========================================== ============= ========== ===================================
+``scan_in``, ``scan_out``                   ss_100C_1v60  5.33 ns    up to 4.46 ns over, in every lane
+``fw_data[6]``                              ss_100C_1v60  8.0 ns     0.007 to 0.023 ns over, in
+                                                                     ``u_lane_nw`` and ``u_lane_se``
+``rb_data[12]``, ``sts_mismatch_count[2]``  ff_n40C_1v95  0 ns (min) up to 0.242 ns under, in every lane
+=========================================== ============= ========== ===================================
 
 11 Exceptions
 =============
@@ -385,19 +455,23 @@ characterized.
 
 ``make sram-slew`` reads the final top and reports the slew at every
 ``addr*`` and ``wmask*`` pin of the four banks, with the kit's extraction at
-each corner and the lane's final views. On the top of run T7 it gave the
-figures in the following table, over the 72 address pins. The 16
-``wmask0`` pins are tied high by tie cells and have no transition.
+each corner and the lane's final views. On the top of run T8 it gave the
+figures in the following table, over the 72 address pins that are driven.
+The 16 ``wmask0`` pins, 4 in each bank, are tied high and have no
+transition.
 
 ============== ================ ================================= ======== ========= ========
 Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
 ============== ================ ================================= ======== ========= ========
-ss_100C_1v60   0.126 to 0.451   ``u_bank2/u_sram/addr0[1]``       72       2         0
-tt_025C_1v80   0.075 to 0.280   ``u_bank3/u_sram/addr1[5]``       72       0         0
-ff_n40C_1v95   0.054 to 0.192   ``u_bank3/u_sram/addr1[5]``       72       0         0
+ss_100C_1v60   0.125 to 0.433   ``u_bank2/u_sram/addr0[1]``       72       2         0
+tt_025C_1v80   0.075 to 0.269   ``u_bank2/u_sram/addr0[1]``       72       0         0
+ff_n40C_1v95   0.054 to 0.183   ``u_bank2/u_sram/addr0[1]``       72       0         0
 ============== ================ ================================= ======== ========= ========
 
-Every driven pin is over the macro's 40 ps at every corner. Two port-0
-address pins exceed the flow's 350 ps at the slow corner, since the top of
-run T7 has no ECO, which upsizes the port-0 drivers, and all stay within
-sign-off's 1.5 ns.
+Every driven pin is over the macro's 40 ps at every corner, and every pin
+stays within sign-off's 1.5 ns. The ECO of run T8 upsizes the banks'
+port-0 drivers (129 cells), yet two port-0 address pins of ``u_bank2``
+still exceed the flow's 350 ps at the slow corner. Every other group of
+pins stays within 0.320 ns there. The finished top of run T7, without an
+ECO, gave 0.126 to 0.451 ns at the slow corner, also with two pins over
+350 ps.

@@ -79,7 +79,7 @@ given in the following table. At this size the lane did not route on met1
 to met4 in run L4, and runs L5 and L6 were built at 35%
 (``LANE_UTILIZATION=0.35``) on a die of 832.60 x 554.88 um. From run L7 on
 the lane is built at the required 50% again, on the same die of 693.68 x
-462.40 um, with a grid of 6 stripe pairs (section 5), one ``maj3`` cell
+462.40 um, with a grid of 7 power and 6 ground stripes (section 5), one ``maj3`` cell
 for each voter, no padding and a global placement density of 0.62.
 
 Global route blocks the east and west margins between the die and the
@@ -180,7 +180,7 @@ pitches, with the first power stripe centred a quarter pitch from the
 core's west edge. Mirrored about the vertical axis (FN and S), every power
 stripe then falls on a power stripe and every ground stripe on a ground
 stripe, so the grid is the same in all four placements. The lane of run L7
-has 6 stripe pairs at a pitch of 104.18 um.
+has 7 power and 6 ground stripes at a pitch of 104.18 um.
 
 The pitch is set by the lane's share of the static drop (1% of the supply)
 and by the routing that the grid takes. Each stripe stacks vias from met1
@@ -192,7 +192,7 @@ the following tracks at the same die and layer adjustment (trials of run
 L7).
 
 =========== ============= ============= ==========
-Layer       25 pairs      6 pairs       Gain
+Layer       25 pairs      L7 grid       Gain
 =========== ============= ============= ==========
 met2        66,895        75,494        +12.9%
 met3        49,383        51,575        +4.4%

@@ -19,7 +19,7 @@ of 0.2 on met1 to met4.
   a via stack from met1 to met4 on every rail of its net. Its static drop
   was 0.008% against the lane's share of 1%. Rail drop grows with the
   square of the pitch, so a pitch four times as wide gives about 0.13%.
-  The grid now has 6 pairs at 104.18 um (nominal 108.8 um), the same in
+  The grid now has 7 power and 6 ground stripes at 104.18 um (nominal 108.8 um), the same in
   all four placements. Global route gains 12.9% of the met2 tracks, 4.4%
   of met3 and 14.0% of met4.
 * **Pin access and wire demand.** The area of ``u_rep1`` that held 364 of
