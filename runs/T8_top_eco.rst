@@ -109,3 +109,8 @@ ports in mode ``func`` (up to 4.46 ns over 5.33 ns), on ``fw_data[6]``
 (6 cycles for all 16 pairs), the lane's own separation passes, and the
 four-state reset check on the final netlists fails on ``scan_out`` only,
 as in run T7.
+
+The idle power check (``make check-idle-power``) gives 11.03% on these
+databases (5.13 mW idle against 46.52 mW with all four lanes scrubbing, at
+tt_025C_1v80), within the 15% limit, as on the databases of runs L7 and
+T7.
