@@ -66,7 +66,12 @@ violations than on the extraction. With slew and load margins of 25% and
 20% it changed 291 cells and routed 998 nets again, reached no marker in
 its main detailed route, but the detailed route of its first antenna round
 still held one met1 short after 41 passes and was stopped after 100
-minutes. The delivered ECO therefore keeps margins of 10%.
+minutes. The delivered ECO therefore keeps margins of 10%. A third try
+first made a buf_16 of every buffer whose net reached more than 1.35 ns on
+the extraction (23 buffers). Its ECO ended with no marker and no antenna
+net, but sign-off found 101 slew pins at ss_100C_1v60 (worst 4.165 ns at
+``input183/A``), against 79, so that rule was dropped as well, and the
+delivered top is the ECO described above.
 
 4 Not done
 ==========

@@ -170,7 +170,8 @@ ones.
   logic), 79 and 13 in the top at ss_100C_1v60 (worst 3.695 ns behind a
   repair wire of the finish stage). Both ECOs repair on the extraction, with
   wire-load models for the nets they change.
-* `make -j2 signoff` has not been run from a clean checkout. Its steps were
+* There is no release 1.0: neither level is SIGNOFF PASS, and `make -j2
+  signoff` has not been run from a clean checkout. Its steps were
   run one by one on `build/` (the lane's route of run L7 with the ECO and
   finish of run L8, and the top's ECO on its finish stage of run T7).
 * The four-state reset check on the final netlists finds `scan_out` unknown
