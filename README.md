@@ -181,6 +181,13 @@ ones.
   `func` in every lane (the top's scan ports reach them through buffers
   only), `fw_data[6]` up to 0.023 ns over its 8.0 ns, and minimum budgets
   of 0 ns missed by up to 0.242 ns at the fast corner.
+* The port-budget check finds no clock path through 16 of the lane's bank
+  outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
+  leaves them out.
+* Verilator at zero delay lets a lane's flops take `ctl_run` on the edge
+  where the lane's clock gate opens, and so differs from Icarus on 16 clock
+  gates in the idle window (`make check-idle-activity` fails). The power
+  check takes its activity from Icarus.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
