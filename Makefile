@@ -49,8 +49,8 @@ $(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LA
 define lane_stamp
 $(LANE_STAMPS)/$(1).sha: lane-always $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2) && echo '$(3)'; } | sha256sum > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 lane-always:

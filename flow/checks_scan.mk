@@ -19,8 +19,8 @@ define scan_top_stamp
 $(1): scan-top-always
 	@mkdir -p $$(@D)
 	@test -f $(2) || { echo "$(2) is missing, so it cannot be checked"; exit 1; }
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); sha256sum $(2) > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 scan-top-always:

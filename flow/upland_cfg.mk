@@ -42,8 +42,8 @@ $(foreach name,$(filter TOP_FP_%,$(.VARIABLES)),$(eval export $(name)))
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: top-always $(2)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) && echo '$(3)'; } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { md5sum $(2) && echo '$(3)'; } | md5sum > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 top-always:
@@ -54,8 +54,8 @@ top-always:
 define top_stamp_outside
 $(TOP_STAMPS)/$(1).md5: top-always $(2)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) $(3) && echo '$(4)'; } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { md5sum $(2) $(3) && echo '$(4)'; } | md5sum > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 #------------------------------------------------------------------------------
