@@ -74,12 +74,23 @@ top-gds: $(TOP_BUILD)/final.gds
 # then streams the repaired top. It reads the routed top and never builds
 # it.
 TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views_early
+
+# A second round repairs on the kit's extraction of the first round's
+# routes. Run T8's one round left 79 slew pins, most of them on nets that
+# its own repair had made.
 top-eco:
 	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
-	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_OUTPUT=$(TOP_BUILD)/final.odb \
+	@mkdir -p $(TOP_BUILD)/eco
+	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round1 \
+	  TOP_INPUT=$(TOP_BUILD)/final.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round1.odb \
 	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(TOP_BUILD)/eco.log
+	TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round2 \
+	  TOP_INPUT=$(TOP_BUILD)/eco/round1.odb TOP_OUTPUT=$(TOP_BUILD)/final.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round2.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_round2.log; exit 1; }
+	@grep '^eco:' $(TOP_BUILD)/eco_round2.log
 
 #------------------------------------------------------------------------------
 # Reports

@@ -7,7 +7,7 @@ source flow/upland_cfg/setup.tcl
 set sdc_file [setting TOP_SDC constraints/upland_cfg.sdc]
 set lane_views [setting TOP_LANE_VIEWS $views_dir]
 set spef_dir [setting TOP_SPEF_DIR ""]
-set report_dir $build_dir/eco
+set report_dir [setting TOP_ECO_REPORTS $build_dir/eco]
 file mkdir $report_dir
 set start [clock seconds]
 
@@ -91,6 +91,13 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
+
+# The resizer gives the nets that it makes no wire (EST-0027), so a buffer
+# that it puts ahead of a long net can be far too weak. In run T8 a clkbuf_1
+# drove 1,000 um of scan net at 3.7 ns. A second repair on placement
+# estimates of every net sizes such buffers.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells, and the cells within TOP_ECO_ROOM_UM of them,
 # may move in legalization. Run T7's ECO legalized every cell, moved 16,324
