@@ -201,3 +201,4 @@ include flow/signoff.mk
 include flow/checks_separation.mk
 include flow/images.mk
 include flow/checks_budgets.mk
+include flow/checks_proof.mk

@@ -67,6 +67,7 @@ $(eval $(call signoff_step, check-flat-timing,    check-flat-timing,    top-eco 
 $(eval $(call signoff_step, check-port-budgets,   check-port-budgets,   top-eco lane-views))
 $(eval $(call signoff_step, check-lookup-bound,   check-lookup-bound,   top-eco lane-final))
 $(eval $(call signoff_step, check-idle-power,     check-idle-power,     top-eco lane-final))
+$(eval $(call signoff_step, check-netlist-proof,  check-netlist-proof,  lane-place))
 
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_NAMES))
 .PHONY: $(SIGNOFF_STEP_TARGETS)
