@@ -89,6 +89,38 @@ foreach {layer adjustment} {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.0} {
 # round still held one marker after 41 passes, so the margins stay at 10%.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design plans its buffers on Steiner estimates, under which some
+# routed nets pass that the extraction shows over the limit. In run T9a it
+# found 7 slew and 3 load nets and changed none of them (ctl_inj_bit[15],
+# 2.5 ns from an sdfrtp_4 over 1,400 um). Each such net gets a buf_12 beside
+# its driver that takes every load, unless a buf_12 or buf_16 drives it.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set weak_nets {}
+foreach line [split $violations "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [string match u_bank*/u_sram/* $name]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set weak_nets [get_full_name $net] $net }
+}
+set driver_buffers 0
+dict for {name net} $weak_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell ne "" && [regexp {__(buf|clkbuf)_(12|16)$} [get_property $cell ref_name]]} continue
+    set inst [[ord::get_db_block] findInst [string map [list \[ \\\[ \] \\\]] [get_full_name $cell]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_driver -net_name eco_driver_net
+    incr driver_buffers
+}
+puts "eco: [dict size $weak_nets] nets over a limit after repair, $driver_buffers driver buffers"
+
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
 
