@@ -74,8 +74,18 @@ $(LANE_BUILD)/route.odb: $(LANE_STAMPS)/route.sha
 $(LANE_BUILD)/reports/route_drc.rpt: $(LANE_BUILD)/route.odb
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
 
+# Two rounds: the second repairs on the kit's extraction of the first
+# round's routes. One round of run R1 ended at -2.566 ns of setup, on nets
+# that its own reroute had lengthened.
 $(LANE_BUILD)/eco.odb: $(LANE_STAMPS)/eco.sha
-	$(call lane_back_openroad,$(LANE_FLOW)/eco.tcl,eco)
+	@mkdir -p $(LANE_LOGS)
+	LANE_ECO_OUTPUT=eco_round1 $(LANE_BACK_OPENROAD) $(LANE_FLOW)/eco.tcl > $(LANE_LOGS)/eco.log 2>&1 \
+	  || { tail -30 $(LANE_LOGS)/eco.log; exit 1; }
+	@grep '^eco:' $(LANE_LOGS)/eco.log
+	LANE_ECO_INPUT=eco_round1 LANE_ECO_MARKERS=$(LANE_BUILD)/reports/eco_round1_drc.rpt \
+	  $(LANE_BACK_OPENROAD) $(LANE_FLOW)/eco.tcl > $(LANE_LOGS)/eco_round2.log 2>&1 \
+	  || { tail -30 $(LANE_LOGS)/eco_round2.log; exit 1; }
+	@grep '^eco:' $(LANE_LOGS)/eco_round2.log
 
 $(LANE_BUILD)/final.odb: $(LANE_STAMPS)/finish.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/finish.tcl,finish)

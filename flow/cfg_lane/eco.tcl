@@ -10,14 +10,18 @@
 
 source flow/cfg_lane/back_settings.tcl
 
-read_stage route {slow fast}
+# A round reads LANE_ECO_INPUT and writes LANE_ECO_OUTPUT, so that a second
+# round can repair the first round's routes.
+set eco_input  [setting LANE_ECO_INPUT route]
+set eco_output [setting LANE_ECO_OUTPUT eco]
+read_stage $eco_input {slow fast}
 set start [clock seconds]
 
 # LANE_ECO=0 passes the routed database on untouched, for a run that stops
 # ahead of the repair.
 if {![setting LANE_ECO 1]} {
     puts "eco: skipped by LANE_ECO=0, the routed database is passed on unchanged"
-    write_db $build_dir/eco.odb
+    write_db $build_dir/$eco_output.odb
     exit
 }
 file mkdir $build_dir/reports
@@ -28,7 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 # Extracted parasitics
-kit_extract $build_dir/eco_parasitics/before {slow fast} $build_dir/route.odb
+kit_extract $build_dir/${eco_output}_parasitics/before {slow fast} $build_dir/$eco_input.odb
 report_slacks eco_before {slow fast}
 
 #------------------------------------------------------------------------------
@@ -90,7 +94,7 @@ set pad_um    [setting LANE_ECO_PAD_UM 1.5]
 set window_um [setting LANE_ECO_WINDOW_UM 12]
 set markers {}
 set marker_nets {}
-set drc_report $build_dir/reports/route_drc.rpt
+set drc_report [setting LANE_ECO_MARKERS $build_dir/reports/route_drc.rpt]
 if {![file exists $drc_report]} { error "eco: $drc_report is missing" }
 set source [open $drc_report]
 while {[gets $source line] >= 0} {
@@ -240,7 +244,7 @@ puts "eco: $added new cells, $moved cells moved, [dict size $touched] nets rerou
 
 set repair_iterations [setting LANE_ECO_ITERATIONS 12]
 set_thread_count [setting LANE_ECO_THREADS $route_threads]
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt \
     -droute_end_iter $repair_iterations -verbose 1
 
 #------------------------------------------------------------------------------
@@ -249,9 +253,9 @@ detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
-write_db $build_dir/eco.odb
-kit_extract $build_dir/eco_parasitics/after {slow fast}
+write_db $build_dir/$eco_output.odb
+kit_extract $build_dir/${eco_output}_parasitics/after {slow fast}
 report_cells eco
 report_slacks eco {slow fast}
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $build_dir/reports/eco_setup.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $build_dir/reports/${eco_output}_setup.txt
 puts "eco: [expr {[clock seconds] - $start}] s"
