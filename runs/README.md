@@ -32,6 +32,11 @@ the run.
 | T7 | 8efd569 | upland_cfg on the lane of run L7 | routed, finish, GDS, sign-off and own checks; its ECO broke timing and is not delivered | met in sign-off; -0.401 in flat timing, inside a lane | -5.693 (flat) | +0.071 fast (flat), met in sign-off | 0 | 0 in the top's routing | 134,199 (placed) | [T7](T7_top_50.rst) |
 | L8 | 48e3772 | cfg_lane at 50%, ECO on the route of run L7 | ECO (13 passes), finish, GDS, views, sign-off | +0.280 (sign-off) | 0 | +0.102 (sign-off) | 0 at the first route (69.6%) | 239 markers (227 in sign-off) | 179,056 | [L8](L8_lane_eco.rst) |
 | T8 | 837e3c5 | upland_cfg on the lane of run L8 | ECO on the finish stage of run T7, GDS, sign-off and own checks | +1.161 (sign-off); +0.516 in flat timing | 0 | +0.041 (sign-off), +0.069 fast (flat) | 0 | 0 in the top's routing | 145,216 | [T8](T8_top_eco.rst) |
+| L9 | 061ec16 | cfg_lane at 50%, middle replica 2 rows taller | first global route; stopped in its repair (ODB-0373) | - | - | - | 0 (70.76%) | - | - | [L9](L9_lane_middle.rst) |
+| P1 | abdb48b | cfg_lane, synthesized netlist | k-induction proof that an upset of one replica is masked (131 s) | - | - | - | - | - | - | [P1](P1_netlist_proof.rst) |
+| R1 | 061ec16 | both levels, clean checkout | `make -j2 signoff` cut off by a machine change during the top's sign-off; lane sign-off FAIL | -2.570 (lane sign-off), -2.466 (flat, top) | -234.8 (flat, top) | +0.031 fast (flat) | 0 | lane 109 markers, top 0 | - | [R1](R1_release.rst) |
+| T9a | eb98437 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
+| T9 | 351ffd0 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds with driver buffers, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
 
 Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final layouts of runs L8 (`cfg_lane_final.png`) and T8 (`upland_cfg_final.png`), are in `img/`.
 
