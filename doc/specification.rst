@@ -527,22 +527,22 @@ Every handshake cycle  A ring access is cut by a ring    OK or NO_REPLY after a 
                        write.
 ====================== ================================= =================================
 
+The testbench checks the length of every reset that it applies. At each
+release it counts the rising edges of the reset's own clock while the reset
+was low, and the run fails when ``rst_n`` was held for fewer than 4 rising
+edges of ``clk`` or ``ring_rst_n`` for fewer than 4 rising edges of
+``ring_clk``. In the handshake sweep and at the random points of a load or a
+scrub, the run also fails when ``rst_n`` does not fall at the falling edge of
+``clk`` chosen for it, which is the instant at which ``ring_rst_n`` falls when
+both resets are applied. A passing run prints the number of resets of each
+domain and the shortest of each.
+
 Some cases are only partly tested. A single reset is never applied from a
 random start state, because the first reset of every run is both resets
 together. The lane clocks stay stopped from a core reset until a mode is
 written, so the read-back answers that arrive after the release reach no lane
 with a running clock, and the rule that a lane ignores a returned word with no
 request outstanding is not exercised.
-
-Four reset pulses of each run of ``resets`` are shorter than the minimum
-(found by reading the testbench and in a probe build of it, which is not a
-recorded run). The
-ring reset ahead of a write that is lost in the first ring cycle, once in a
-load and once in a scrub, is held for 3 rising edges of ``ring_clk``. In the
-RTL runs the core reset at the first offset of the two sweeps with a core
-reset is held for 3 rising edges of ``clk``, because the testbench's wait for
-the next core cycle returns at once when it starts on the ring side. At that
-offset of the sweep with both resets, the two resets do not fall together.
 
 4.4 Scan
 --------

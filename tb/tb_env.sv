@@ -9,6 +9,10 @@ package tb_env_pkg;
   import tb_quadrant_pkg::*;
   import tb_ring_pkg::*;
 
+  // Minimum reset lengths, in rising edges of each reset's own clock
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int RING_RESET_EDGES = 4;
+
   typedef struct packed {
     logic        valid;
     logic [7:0]  data;
@@ -52,6 +56,8 @@ package tb_env_pkg;
     real            ring_step_ns;
     real            ring_period_seen;
     real            ring_assert_ns;
+    int             reset_count [2];
+    int             reset_shortest [2];
 
     // Stream source
     logic [127:0]   stream [$];
@@ -131,6 +137,8 @@ package tb_env_pkg;
       ring_step_ns = 0.0;
       ring_period_seen = 50.0;
       ring_assert_ns = 0.0;
+      reset_count = '{0, 0};
+      reset_shortest = '{0, 0};
       stream_enable = 1;
       ready_forbidden = 1;
       accepted_words = 0;
@@ -375,6 +383,24 @@ package tb_env_pkg;
         fail("ring_out_valid is not low at once when ring_rst_n falls");
     endfunction
 
+    // Called at each release with the rising edges of the reset's own clock that it spanned.
+    function void check_reset_length(bit ring_domain, int edges);
+      string reset = "rst_n";
+      string clock = "clk";
+      int    minimum = CORE_RESET_EDGES;
+      if (ring_domain) begin
+        reset = "ring_rst_n";
+        clock = "ring_clk";
+        minimum = RING_RESET_EDGES;
+      end
+      if (reset_count[ring_domain] == 0 || edges < reset_shortest[ring_domain])
+        reset_shortest[ring_domain] = edges;
+      reset_count[ring_domain]++;
+      if (edges < minimum)
+        fail($sformatf("%s was held low for %0d rising edges of %s, shorter than the minimum of %0d",
+                       reset, edges, clock, minimum));
+    endfunction
+
     function logic [63:0] quadrant_ports(int lane);
       return {vif.fw_valid[lane], vif.fw_addr[lane], vif.fw_word[lane], vif.fw_data[lane],
               vif.rb_req[lane], vif.rb_addr[lane], vif.rb_word[lane]};
@@ -489,6 +515,14 @@ package tb_env_pkg;
 
     task ring_wait(int cycles);
       repeat (cycles) @(ring_tick);
+    endtask
+
+    // Returns in the core step of the given cycle. In Verilator a named event that fires while
+    // no process waits on it stays fired, so the next wait on core_tick after a wait on
+    // ring_tick returns at once. The cycle count is checked instead.
+    task core_until(int cycle);
+      while (core_cycle < cycle)
+        @(core_tick);
     endtask
 
     // ========================================================================
@@ -1057,6 +1091,8 @@ package tb_env_pkg;
                quadrant[1].max_outstanding, quadrant[2].max_outstanding, quadrant[3].max_outstanding);
       $display("NOTE %0d ring bytes passed unchanged, %0d replies", ring.passed_bytes, ring.replies);
       $display("NOTE %0d log records read and matched", model.records_read);
+      $display("NOTE resets applied: rst_n %0d, shortest %0d rising edges of clk, ring_rst_n %0d, shortest %0d rising edges of ring_clk",
+               reset_count[0], reset_shortest[0], reset_count[1], reset_shortest[1]);
       finish("BENCH PASS");
     endtask
 
@@ -2065,7 +2101,7 @@ package tb_env_pkg;
       logic [7:0] status;
       @(ring_tick);
       ring_reset_request = 1'b0;
-      ring_wait(cycles - 1);
+      ring_wait(cycles);
       ring_schedule.delete();
       ring_reset_request = 1'b1;
       ring_send('{{1'b1, NODE_ADDRESS}, REG_INJR_FRHI, 8'h01, 8'h00}, tag);
@@ -2087,16 +2123,23 @@ package tb_env_pkg;
       return reset_ring ? "both resets" : "core reset";
     endfunction
 
-    // The ring reset falls between two falling edges of ring_clk there, at any phase.
+    // The resets fall at the next falling edge of clk. The ring reset falls between two
+    // falling edges of ring_clk there, at any phase.
     task resets_assert(bit reset_core, bit reset_ring);
       if (reset_core)
         core_reset_request = 1'b0;
-      @(core_tick);
+      core_until(core_cycle + 1);
       if (reset_ring) begin
         ring_reset_request = 1'b0;
         vif.ring_rst_n = 1'b0;
         ring.note_assert_between(ring_cycle);
         ring_assert_ns = $realtime;
+      end
+      if (reset_core && (vif.rst_n !== 1'b0 || core_assert_ns != $realtime)) begin
+        if (reset_ring)
+          fail("rst_n and ring_rst_n did not fall together");
+        else
+          fail("rst_n did not fall at the chosen falling edge of clk");
       end
     endtask
 
@@ -2110,14 +2153,14 @@ package tb_env_pkg;
       fork
         begin
           if (reset_core) begin
-            core_wait(3);
+            core_until(core_cycle + CORE_RESET_EDGES - 1);
             core_reset_request = 1'b1;
             core_wait(1);
           end
         end
         begin
           if (reset_ring) begin
-            while (ring_step_ns + ring_period_seen < ring_assert_ns + 4.0 * ring_period_seen - 0.001)
+            while (ring_step_ns + ring_period_seen < ring_assert_ns + real'(RING_RESET_EDGES) * ring_period_seen - 0.001)
               @(ring_tick);
             // Idle slots left over from the cut message would delay the new one.
             if (message_edge > 0) begin
@@ -2257,7 +2300,7 @@ package tb_env_pkg;
         access_send(write, REG_INJR_FRLO, value, tag);
         ring_header_cycle(tag, cycle);
         byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
-        core_wait(k);
+        core_until(core_cycle + k);
         resets_assert(reset_core, reset_ring);
         resets_release(reset_core, reset_ring, 0, 8'h00, unused);
         judge_cut(reset_core, reset_ring, tag, k, byte3_ns, value, 8'h00, previous, outcomes);
@@ -2325,7 +2368,7 @@ package tb_env_pkg;
       ring_header_cycle(tag, cycle);
       byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
       offset = $urandom_range(47, 0);
-      core_wait(offset);
+      core_until(core_cycle + offset);
       if (!scrub && stream.size() == 0)
         fail("the load ended before the reset");
       resets_assert(reset_core, reset_ring);

@@ -156,6 +156,30 @@ module upland_cfg_tb;
       env.check_ring_in_reset();
   end
 
+  // Reset length, counted at each rising edge of the reset's own clock
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  always @(posedge ports.clk)
+    if (ports.rst_n === 1'b0)
+      core_reset_edges++;
+
+  always @(posedge ports.ring_clk)
+    if (ports.ring_rst_n === 1'b0)
+      ring_reset_edges++;
+
+  always @(posedge ports.rst_n) begin
+    if (env != null)
+      env.check_reset_length(1'b0, core_reset_edges);
+    core_reset_edges = 0;
+  end
+
+  always @(posedge ports.ring_rst_n) begin
+    if (env != null)
+      env.check_reset_length(1'b1, ring_reset_edges);
+    ring_reset_edges = 0;
+  end
+
   // Watchdog
   initial begin
     forever begin

@@ -191,10 +191,12 @@ ones.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
-* Four reset pulses in each run of the bench's `resets` test are shorter
-  than the specified minimum (a ring reset of 3 `ring_clk` edges ahead of a
-  lost write, twice, and a core reset of 3 `clk` edges at the first offset
-  of the two sweeps with a core reset), found by reading the testbench and
-  in a probe build of it (specification, section 4.3).
+* In Verilator an event that fired while no process waited on it stays
+  fired, so the testbench's wait for the next core cycle returns one cycle
+  early when its process last waited on the ring clock. The reset tests now
+  wait for an absolute core cycle and check every reset's length, but the
+  same wait in the runs `workload`, `flow`, `pause` and `modes` still
+  returns early in 2 to 9 of its calls, which moves their stimulus by one
+  cycle and is not detected by a check.
 * Voter faults on the replica state bits 64 to 179 cannot be reached by a
   port-level test, since the upset injection reaches the first 64 bits.
