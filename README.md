@@ -11,19 +11,30 @@ top level (`upland_cfg`) holds the lanes, the banks, the crossbars with their
 6-cycle golden lookup, the scrub sequencer with root clock gates, the error
 log and the register ring node.
 
-![Final top level](runs/img/upland_cfg_final.png)
+![Top level after the ECO of run R2](runs/img/upland_cfg_final.png)
 
-The design is **not signed off**. Both levels have a routed database and a
-GDS from runs L8 and T8, and `signoff run --record` has been made on both,
-with every miss listed in `signoff/pending`. Both runs end SIGNOFF OPEN.
-The lane routes at the required 50% starting utilization on met1 to met4,
-meets timing in sign-off after its ECO, and passes clocks, its outline and
-its static drop, but its detailed route still leaves 227 markers in one
-congested area of `u_rep1`, so its layout, and the top's GDS that holds it,
-are not clean. The top routes with no marker, passes antenna and meets
-setup and hold in sign-off and in flat timing across both levels at every
-corner. Slew and load pins over their limits remain at both levels. The
-project's own checks are listed in the table below with their results.
+The picture shows the top after its two ECO rounds in run R2 (commit
+596da6b), with the four lanes and the four banks as abstracts.
+
+The design is **not signed off**, and release 1.0 has not been made. The
+last recorded sign-off runs are those of runs L8 and T8, which end SIGNOFF
+OPEN with every miss listed in `signoff/pending`: the lane routes at the
+required 50% starting utilization on met1 to met4 and meets timing in
+sign-off after its ECO, but its detailed route leaves markers in one
+congested area of `u_rep1`, so the layout of the lane, and the top's GDS
+that holds it, are not clean. Those runs were built stage by stage, and
+their lane route and top placement cannot be repeated from the committed
+files (runs R1 and T7).
+
+Two clean `make -j2 signoff` runs from an empty `build/` followed, and
+neither ended. Run R1 (061ec16) was cut off by a change of machine during
+the top's sign-off. Its lane ended SIGNOFF FAIL at -2.570 ns of setup,
+after an ECO round that lengthened one net from `fw_data[24]`, with 109
+router markers and 222 antenna nets, and the top's one-round ECO left 25 slew or
+load pins on the kit's extraction. The ECOs of both levels now run two rounds (runs T9 and R2). Run R2
+(596da6b) ran on a machine about 1.5 times slower and did not end within
+the session, since its lane route alone took over three and a half hours.
+The figures below name the run that gave them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -38,15 +49,17 @@ required 50% starting utilization.
 
 The targets of the requirements are compared with the measured results in
 the following table. Every figure names the run (see `runs/README.md`) and
-the commit whose files reproduce it. The SRAM has a typical-only Liberty, so
+the commit of the files that made it. Runs L8 and T8 were made stage by
+stage, and a clean rebuild gives another lane route and top placement (run
+R1), so their figures are not repeated exactly from their commit. The SRAM has a typical-only Liberty, so
 every figure through a bank is an estimate. The top of runs T7 and T8 was placed
 and routed on the lane's views from its global route, and signed off with
 the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns) | L8, 48e3772 |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`) | T8 on L8, 837e3c5 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns); the clean run R1 (one ECO round) missed setup in sign-off by 2.570 ns on 47 endpoints, `fw_data[24]` to `gl_wr_data[9]` | L8, 48e3772; R1, 061ec16 |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`); flat timing of the clean run R1: setup -2.466 ns at ss_100C_1v60 in `func` (182 endpoints, all behind the lane path of R1), hold met at every corner (+0.031 ns at ff_n40C_1v95) | T8 on L8, 837e3c5; R1, 061ec16 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | bench on RTL, eb160dc |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | bench on RTL, eb160dc |
 | Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | L8, T8, 837e3c5 |
@@ -62,11 +75,12 @@ the routed lane's views.
 | Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.13 mW idle against 46.52 mW with all four lanes scrubbing (36.74 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,915 s); 11.03% also on runs L7 and T7. Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L8, T8, 837e3c5 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV) and top 0.138% (2.49 mV) on the worse rail, 0.17% with both added (sign-off's static runs) | L8, T8, 837e3c5 |
 | Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 281 s (`make check-scan-top`, Icarus) | T8, 837e3c5 |
+| Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 131 s in run P1, passed again as a step of run R2) | P1, abdb48b; R2, 596da6b |
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L8, T8, 837e3c5 |
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.007 to 0.023 ns over its 8.0 ns, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 4.46 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.242 ns in every lane; every other group holds, `in_valid` among them (`make check-port-budgets`) | T8 on L8, 837e3c5 |
-| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins | L8, 48e3772 |
-| Routing, top | no overflow, no DRC marker | no overflow, no marker after the ECO | T8, 837e3c5 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending` | L8, T8, 837e3c5 |
+| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins; the clean run R1: 108 markers after 25 passes, 120 after its one ECO round, 109 in sign-off | L8, 48e3772; R1, 061ec16 |
+| Routing, top | no overflow, no DRC marker | no overflow, no marker after the ECO; the top's two ECO rounds on the finish stage of run R1: no marker, no antenna net, and no slew or load pin outside the SRAMs at ss_100C_1v60 on the kit's extraction | T8, 837e3c5; T9, 351ffd0 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending`; the clean run R1: lane SIGNOFF FAIL (slack, besides routing 109 markers, drc, lvs, antenna 222 nets, electrical 71 slew and 16 load pins), 21 groups pass; the top's sign-off did not end | L8, T8, 837e3c5; R1, 061ec16 |
 
 ## Documents
 
@@ -77,6 +91,7 @@ the routed lane's views.
 | `doc/floorplan.rst` | top floorplan, clocking, derived sizes, budgets |
 | `doc/lane_floorplan.rst` | lane floorplan, replica fences, lane budgets |
 | `doc/design_review.rst` | plan review findings and the tests that cover them |
+| `doc/integration.rst` | integration notes: views, placements, pins, supply, clocks, resets, scan, budgets and exceptions, with the figures of runs L8 and T8 |
 | `runs/README.md` | table of runs and records of the runs that decided something |
 
 ## Tools
@@ -143,6 +158,7 @@ must fail.
 | `check-reset-x-netlist` | four-state reset of the final netlists (Icarus) |
 | `lane-separation`, `separation-top` | replica regions and spacing in the routed lane, alone and in its four placements |
 | `top-check-floorplan`, `lane-check-floorplan` | floorplan, pipeline-register and scan targets |
+| `check-netlist-proof` | k-induction proof (SymbiYosys, smtbmc with z3) on the synthesized lane netlist that an upset of any state registers of one replica is masked and repaired in the next cycle, the method of "Automated formal verification of hardware designs" (sections Solution and Certificate); its `-bad` twin proves a netlist in which one state bit's registers of `u_rep1` and `u_rep2` are merged into `u_rep0`'s, which must fail with the upset leaving its replica (run P1). It is a step of `make signoff` and is not run in CI |
 
 `make check-idle-activity` compares the rising edges of every clock-gate
 output in Verilator and in Icarus over an idle and a workload window. `make
@@ -170,10 +186,18 @@ ones.
   logic), 79 and 13 in the top at ss_100C_1v60 (worst 3.695 ns behind a
   repair wire of the finish stage). Both ECOs repair on the extraction, with
   wire-load models for the nets they change.
-* There is no release 1.0: neither level is SIGNOFF PASS, and `make -j2
-  signoff` has not been run from a clean checkout. Its steps were
-  run one by one on `build/` (the lane's route of run L7 with the ECO and
-  finish of run L8, and the top's ECO on its finish stage of run T7).
+* There is no release 1.0. Neither level is SIGNOFF PASS, and no clean
+  `make -j2 signoff` has ended: run R1 was cut off by a change of machine,
+  and run R2 by the end of the session. On the machine of run R2 a clean
+  run takes over six hours, of which the lane's detailed route and ECO take
+  over four and a half, so it must start at the beginning of a session and
+  its figures are written up in the next. The figures of runs L8 and T8
+  were made stage by stage on `build/`.
+* The lane's one-round ECO of run R1 ended at -2.570 ns of setup in
+  sign-off (47 endpoints, `fw_data[24]` to `gl_wr_data[9]`): its reroute
+  left the `sdfrtp_1` of `fw_data[24]` driving about 330 um. The lane's ECO
+  now runs a second round on the extraction of the first round's routes,
+  whose result run R2 did not reach.
 * The four-state reset check on the final netlists finds `scan_out` unknown
   until the chains are loaded: each lane chain ends on a data flop without
   reset.
