@@ -19,7 +19,8 @@ It did not end within the session. The machine is slower than the one of
 run R1 on the same work, and the lane's detailed route, which every later
 step of the lane and of the top's sign-off waits for, ran for over three
 and a half hours against 2 h 20 min in run R1. The run was still in
-STAGE_AT_HANDIN when the work was handed in, and it ended with the session.
+the lane's sign-off and the idle power check when the work was handed in,
+and it ended with the session.
 Release 1.0 therefore still has no clean run.
 
 2 Steps that ended
@@ -52,7 +53,76 @@ the figures of run T9 (678 and 48 nets routed again, 4 driver buffers in
 the second round, no router marker, +1.461 ns of setup and +0.093 ns of
 fast hold in the flow's view).
 
-LANE_RESULTS
+Lane. Placement, clock tree, global route and the 25 passes of the
+detailed route repeated run R1 exactly (29,674 markers after the first
+pass, 108 at the end). The first ECO round repeated run R1's one round
+too. The second round, on the kit's extraction of the first round's
+routes, is new. The flow's figures at ss_100C_1v60 in mode ``func``, on the
+kit's extraction, are given in the following table.
+
+=============================== ============== ============== ==============
+Figure                          Route          ECO round 1    ECO round 2
+=============================== ============== ============== ==============
+Cells new or resized            -              77             26
+Cells moved                     -              43             9
+Nets routed again               -              285            102
+Router markers                  108            120            128
+Setup WNS (ns)                  -0.615         -2.566         +0.034
+Setup TNS (ns)                  -15.764        -64.032        0
+Hold WNS, slow / fast (ns)      +0.364 / +0.099 +0.363 / +0.100 +0.360 / +0.100
+Time (s)                        12,905         2,017          1,771
+=============================== ============== ============== ==============
+
+The second round repaired the path from ``fw_data[24]`` that the first
+round's reroute had lengthened, and left setup met in the flow's view. Its
+router markers rose by 8 (met1 short 67, met1 spacing 51, met2 short 8,
+met2 spacing 2). The finish stage ran no antenna round
+(``LANE_ANTENNA_ROUNDS=0``, as in runs L7 and L8) and left 218 antenna nets.
+
+The lane's sign-off step had not ended at the hand-in. The slack and
+electrical groups of ``signoff/cfg_lane.toml`` were run alone on the
+final database of the run (``--only slack,electrical -j 2``, 82 s each,
+output outside the build): slack passed all 42 items, with setup +0.032 ns
+and hold +0.098 ns at worst, against -2.570 ns in run R1. Electrical
+passed 11 of 13 items and failed one load pin in each mode at
+ss_100C_1v60::
+
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_rep0/_6105_/Y 63.48 fF (at most 63.18)
+
+Own checks. The following steps ended before the hand-in.
+
+=========================== ======= =========================================
+Step                        Result  Figures
+=========================== ======= =========================================
+check-flat-timing           FAIL    setup and hold met in both modes at every
+                                    corner (top ``func`` +0.133 ns at
+                                    ss_100C_1v60, hold +0.066 ns at
+                                    ff_n40C_1v95); 62 slew pins (46 inside the
+                                    lanes) and 1 load pin over at ss_100C_1v60,
+                                    none at the other corners (run R1: setup
+                                    -2.466 ns, 397 slew and 68 load pins)
+check-port-budgets          FAIL    at ss_100C_1v60 the scan ports in mode
+                                    ``func`` up to 1.876 ns over 5.333 ns,
+                                    ``rb_valid`` up to 0.684 ns and
+                                    ``fw_data[1]`` up to 0.322 ns over 8.0 ns;
+                                    at ff_n40C_1v95 ``rb_data[12]`` and
+                                    ``rb_data[13]`` up to 0.269 ns,
+                                    ``gl_wr_bank[0]`` 0.045 ns and
+                                    ``in_data[22]`` 0.019 ns under the 0 ns
+                                    minimum
+check-reset-x-netlist       FAIL    ``scan_out`` unknown after reset, as in
+                                    runs T8 and R1
+check-lookup-bound          pass    6 cycles for all 16 lane and bank pairs
+check-scan-top              pass    21 chains, 295 s
+lane-separation             pass
+separation-top              pass
+lane-gds, lane-views        pass
+top-gds                     pass
+=========================== ======= =========================================
+
+The lane's sign-off step (``signoff run signoff/cfg_lane.toml --record``)
+and ``check-idle-power`` were running at the hand-in, and
+``signoff-top`` had not started. No ``summary.txt`` was written.
 
 4 Time
 ======

@@ -34,7 +34,13 @@ router markers and 222 antenna nets, and the top's one-round ECO left 25 slew or
 load pins on the kit's extraction. The ECOs of both levels now run two rounds (runs T9 and R2). Run R2
 (596da6b) ran on a machine about 1.5 times slower and did not end within
 the session, since its lane route alone took over three and a half hours.
-The figures below name the run that gave them.
+It repeated run R1 up to the lane's first ECO round, and its second round
+brought the lane's setup back to +0.032 ns in sign-off's slack group. Its
+flat timing meets setup and hold at every corner and fails on 62 slew pins
+and 1 load pin at ss_100C_1v60, and its port-budget and four-state reset
+checks fail. The sign-off runs of both levels, and the idle power check,
+had not ended at the hand-in. The figures below name the run that gave
+them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -58,15 +64,15 @@ the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns); the clean run R1 (one ECO round) missed setup in sign-off by 2.570 ns on 47 endpoints, `fw_data[24]` to `gl_wr_data[9]` | L8, 48e3772; R1, 061ec16 |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`); flat timing of the clean run R1: setup -2.466 ns at ss_100C_1v60 in `func` (182 endpoints, all behind the lane path of R1), hold met at every corner (+0.031 ns at ff_n40C_1v95) | T8 on L8, 837e3c5; R1, 061ec16 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns); the clean run R1 (one ECO round) missed setup in sign-off by 2.570 ns on 47 endpoints, `fw_data[24]` to `gl_wr_data[9]`; the clean run R2, whose ECO runs two rounds: setup +0.032 ns and hold +0.098 ns at worst, slack group PASS (42 of 42 items, run alone on its final database, since its full sign-off had not ended at the hand-in) | L8, 48e3772; R1, 061ec16; R2, 596da6b |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`); flat timing of the clean run R1: setup -2.466 ns at ss_100C_1v60 in `func` (182 endpoints, all behind the lane path of R1), hold met at every corner (+0.031 ns at ff_n40C_1v95); flat timing of the clean run R2: setup and hold met in both modes at every corner, setup +0.133 ns in `func` at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95; the check fails on 62 slew pins (46 inside the lanes) and 1 load pin at ss_100C_1v60 only. The top's own sign-off did not run in R2 | T8 on L8, 837e3c5; R1, 061ec16; R2, 596da6b |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | bench on RTL, eb160dc |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | bench on RTL, eb160dc |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | L8, T8, 837e3c5 |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL; 6 for all 16 pairs again in run R2 | L8, T8, 837e3c5; R2, 596da6b |
 | Lane size | about 17,000 cells | 15,707 after synthesis, 17,152 routed | L8, 48e3772 |
 | Top's own logic | about 12,000 cells | 9,088 after synthesis | T7, 8efd569 |
 | Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569 |
-| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um, 64 port nets and 553 voter nets reach two replicas, no other net (`make lane-separation`, `make separation-top`) | L8, T8, 837e3c5 |
+| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um, 64 port nets and 553 voter nets reach two replicas, no other net (`make lane-separation`, `make separation-top`); both pass again in run R2 | L8, T8, 837e3c5; R2, 596da6b |
 | Channel between lanes | at most 30 um | 20.24 um | T8, 837e3c5 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T8, 837e3c5 |
@@ -74,13 +80,13 @@ the routed lane's views.
 | Coverage | 90% of lines and branches | passes at both levels in sign-off (runs L8 and T8); top 97.8% of lines and 97.5% of branches when last read out (b645173) | bench, 837e3c5 |
 | Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.13 mW idle against 46.52 mW with all four lanes scrubbing (36.74 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,915 s); 11.03% also on runs L7 and T7. Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L8, T8, 837e3c5 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV) and top 0.138% (2.49 mV) on the worse rail, 0.17% with both added (sign-off's static runs) | L8, T8, 837e3c5 |
-| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 281 s (`make check-scan-top`, Icarus) | T8, 837e3c5 |
+| Scan | every chain shifts | all 21 chains shift their length (915, 248, 503, 502, 126 flops) through the routed top and the routed lane's netlist, 281 s (`make check-scan-top`, Icarus); all 21 chains again in run R2 (295 s) | T8, 837e3c5; R2, 596da6b |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 131 s in run P1, passed again as a step of run R2) | P1, abdb48b; R2, 596da6b |
-| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | L8, T8, 837e3c5 |
-| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.007 to 0.023 ns over its 8.0 ns, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 4.46 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.242 ns in every lane; every other group holds, `in_valid` among them (`make check-port-budgets`) | T8 on L8, 837e3c5 |
-| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins; the clean run R1: 108 markers after 25 passes, 120 after its one ECO round, 109 in sign-off | L8, 48e3772; R1, 061ec16 |
+| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`); the same result in run R2 | L8, T8, 837e3c5; R2, 596da6b |
+| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.007 to 0.023 ns over its 8.0 ns, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 4.46 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.242 ns in every lane; every other group holds, `in_valid` among them (`make check-port-budgets`); run R2 misses more: at ss_100C_1v60 the scan ports up to 1.876 ns over 5.333 ns in `func`, `rb_valid` up to 0.684 ns and `fw_data[1]` up to 0.322 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` up to 0.269 ns under 0 ns | T8 on L8, 837e3c5; R2, 596da6b |
+| Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins; the clean run R1: 108 markers after 25 passes, 120 after its one ECO round, 109 in sign-off; run R2 (two ECO rounds): 108 after the route, 120 after the first round, 128 after the second; 218 antenna nets after the finish stage, which runs no antenna round | L8, 48e3772; R1, 061ec16; R2, 596da6b |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker after the ECO; the top's two ECO rounds on the finish stage of run R1: no marker, no antenna net, and no slew or load pin outside the SRAMs at ss_100C_1v60 on the kit's extraction | T8, 837e3c5; T9, 351ffd0 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending`; the clean run R1: lane SIGNOFF FAIL (slack, besides routing 109 markers, drc, lvs, antenna 222 nets, electrical 71 slew and 16 load pins), 21 groups pass; the top's sign-off did not end | L8, T8, 837e3c5; R1, 061ec16 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending`; the clean run R1: lane SIGNOFF FAIL (slack, besides routing 109 markers, drc, lvs, antenna 222 nets, electrical 71 slew and 16 load pins), 21 groups pass; the top's sign-off did not end; run R2: the lane's slack group PASS and its electrical group 1 load pin over (63.48 fF against 63.18) when run alone; neither level's full sign-off ended before the hand-in | L8, T8, 837e3c5; R1, 061ec16; R2, 596da6b |
 
 ## Documents
 
@@ -174,18 +180,23 @@ ones.
 
 * The lane's detailed route does not end without markers: 203 after 25
   passes (run L7) and 239 after the ECO's 13 passes (run L8, 227 in
-  sign-off), all in the west part of `u_rep1`. That replica lies between
+  sign-off), all in the west part of `u_rep1`; the clean runs R1 and R2
+  end the route at 108 and the two ECO rounds at 128. That replica lies between
   the other two, the voter nets between `u_rep0` and `u_rep2` cross it, and
   global route uses 90 to 100% of its tracks there. Spreading the cells at
   the markers did not remove them (run L8). A placement that gives that area
   more tracks needs a full rebuild of the lane and the top, which was not
   run. The lane's drc and lvs follow from the markers.
-* The lane has no antenna round (242 nets), since each round needs
-  detailed-route passes over the same area, at 4 to 7 minutes a pass.
-* Slew and load pins stay over their limits: 10 and 3 in the lane (common
-  logic), 79 and 13 in the top at ss_100C_1v60 (worst 3.695 ns behind a
-  repair wire of the finish stage). Both ECOs repair on the extraction, with
-  wire-load models for the nets they change.
+* The lane has no antenna round (242 nets in run L8, 218 in run R2), since
+  each round needs detailed-route passes over the same area, at 4 to 7
+  minutes a pass.
+* Slew and load pins stay over their limits. In the recorded sign-off
+  runs: 10 and 3 in the lane (run L8), 79 and 13 in the top at
+  ss_100C_1v60 (run T8). The top's two-round ECO with driver buffers (runs
+  T9 and R2) leaves none outside the SRAMs on the kit's extraction, and the
+  flat timing of run R2 finds 62 slew pins (46 inside the lanes) and 1 load
+  pin. The lane of run R2 has 1 load pin over in sign-off's electrical
+  group (63.48 fF against 63.18).
 * There is no release 1.0. Neither level is SIGNOFF PASS, and no clean
   `make -j2 signoff` has ended: run R1 was cut off by a change of machine,
   and run R2 by the end of the session. On the machine of run R2 a clean
@@ -197,14 +208,18 @@ ones.
   sign-off (47 endpoints, `fw_data[24]` to `gl_wr_data[9]`): its reroute
   left the `sdfrtp_1` of `fw_data[24]` driving about 330 um. The lane's ECO
   now runs a second round on the extraction of the first round's routes,
-  whose result run R2 did not reach.
+  which in run R2 brought setup to +0.032 ns and added 8 router markers
+  (128).
 * The four-state reset check on the final netlists finds `scan_out` unknown
   until the chains are loaded: each lane chain ends on a data flop without
   reset.
-* The port-budget check finds the scan ports outside their 5.33 ns in mode
-  `func` in every lane (the top's scan ports reach them through buffers
-  only), `fw_data[6]` up to 0.023 ns over its 8.0 ns, and minimum budgets
-  of 0 ns missed by up to 0.242 ns at the fast corner.
+* The port-budget check (run R2) finds the scan ports outside their
+  5.333 ns in mode `func` in every lane (the top's scan ports reach them
+  through buffers only), `rb_valid` up to 0.684 ns and `fw_data[1]` up to
+  0.322 ns over 8.0 ns, and minimum budgets of 0 ns missed by up to
+  0.269 ns at the fast corner. Run T8 missed fewer (`fw_data[6]` by
+  0.023 ns, minimums by 0.242 ns), so the lane's two ECO rounds moved its
+  port paths; their cause was not analysed.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
