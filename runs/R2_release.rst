@@ -41,6 +41,7 @@ top-place                   pass    109
 top-check-floorplan         pass    3
 top-final                   pass    4,746     3,151
 top-eco                     pass    2,944     1,273 (one round)
+lane-final                  pass    16,741    10,036 (one ECO round)
 =========================== ======= ========= ================================
 
 3 Results
@@ -137,3 +138,12 @@ one thread::
 
 At that speed a clean ``make -j2 signoff`` takes more than six hours, of
 which the lane's route and ECO are over four and a half.
+
+5 Not done
+==========
+
+* Sign-off of either level as a whole, the idle power check, ``make
+  handoff`` and ``make sram-slew`` on the databases of this run.
+* The cause of the port-budget misses that are larger than in run T8
+  (``rb_valid``, ``fw_data[1]``) was not read from the paths.
+* An antenna round in the lane's finish stage was not tried on this lane.
