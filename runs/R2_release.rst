@@ -19,7 +19,7 @@ It did not end within the session. The machine is slower than the one of
 run R1 on the same work, and the lane's detailed route, which every later
 step of the lane and of the top's sign-off waits for, ran for over three
 and a half hours against 2 h 20 min in run R1. The run was still in
-the lane's sign-off and the idle power check when the work was handed in,
+the top's sign-off and the idle power check when the work was handed in,
 and it ended with the session.
 Release 1.0 therefore still has no clean run.
 
@@ -80,12 +80,14 @@ router markers rose by 8 (met1 short 67, met1 spacing 51, met2 short 8,
 met2 spacing 2). The finish stage ran no antenna round
 (``LANE_ANTENNA_ROUNDS=0``, as in runs L7 and L8) and left 218 antenna nets.
 
-The lane's sign-off step had not ended at the hand-in. The slack and
-electrical groups of ``signoff/cfg_lane.toml`` were run alone on the
-final database of the run (``--only slack,electrical -j 2``, 82 s each,
-output outside the build): slack passed all 42 items, with setup +0.032 ns
-and hold +0.098 ns at worst, against -2.570 ns in run R1. Electrical
-passed 11 of 13 items and failed one load pin in each mode at
+The lane's sign-off (``signoff run signoff/cfg_lane.toml --record``) ended
+SIGNOFF OPEN: 22 groups passed, slack among them with setup +0.032 ns and
+hold +0.098 ns at worst (run R1: -2.570 ns), and clocks, ir, gatesim (24
+of 24) and mutants. Routing (117 markers in ``u_rep1``: met1 short 57,
+met1 spacing 50, met2 short 8, met2 spacing 2), drc (34 m1.2, 3 m1.7, 3
+m2.2), lvs (15 shorts), antenna (218 nets) and electrical stayed open, each
+on its row of ``signoff/pending``. The make step counts it as failed, since
+only SIGNOFF PASS passes. Electrical failed one load pin in each mode at
 ss_100C_1v60::
 
    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_rep0/_6105_/Y 63.48 fF (at most 63.18)
@@ -111,6 +113,7 @@ check-port-budgets          FAIL    at ss_100C_1v60 the scan ports in mode
                                     ``gl_wr_bank[0]`` 0.045 ns and
                                     ``in_data[22]`` 0.019 ns under the 0 ns
                                     minimum
+signoff-lane                FAIL    SIGNOFF OPEN, see above
 check-reset-x-netlist       FAIL    ``scan_out`` unknown after reset, as in
                                     runs T8 and R1
 check-lookup-bound          pass    6 cycles for all 16 lane and bank pairs
@@ -121,9 +124,9 @@ lane-gds, lane-views        pass
 top-gds                     pass
 =========================== ======= =========================================
 
-The lane's sign-off step (``signoff run signoff/cfg_lane.toml --record``)
-and ``check-idle-power`` were running at the hand-in, and
-``signoff-top`` had not started. No ``summary.txt`` was written.
+The top's sign-off step and ``check-idle-power`` were running at the
+hand-in. No ``summary.txt`` was written. ``runs/signoff.csv`` holds the
+lane figures that this run recorded.
 
 4 Time
 ======
@@ -142,7 +145,7 @@ which the lane's route and ECO are over four and a half.
 5 Not done
 ==========
 
-* Sign-off of either level as a whole, the idle power check, ``make
+* Sign-off of the top, the idle power check, ``make
   handoff`` and ``make sram-slew`` on the databases of this run.
 * The cause of the port-budget misses that are larger than in run T8
   (``rb_valid``, ``fw_data[1]``) was not read from the paths.

@@ -6,18 +6,18 @@ cfg_lane,bench_load_gbps,9.6
 cfg_lane,bench_load_to_ns,445549
 cfg_lane,bench_scrub_cycles,32773
 cfg_lane,bench_scrub_to_ns,884724
-cfg_lane,cell_area_um2,179055
+cfg_lane,cell_area_um2,179172
 cfg_lane,core_area_um2,305733
 cfg_lane,die_area_um2,320758
 cfg_lane,excepted_endpoints,0
 cfg_lane,exceptions,4
-cfg_lane,hold_slack_ns,0.102275
+cfg_lane,hold_slack_ns,0.098291
 cfg_lane,period_ns,13.333
-cfg_lane,power_mw,14.4232
-cfg_lane,setup_slack_ns,0.279591
+cfg_lane,power_mw,14.5046
+cfg_lane,setup_slack_ns,0.032108
 cfg_lane,synth_cells,15707
 cfg_lane,timed_endpoints,14056
-cfg_lane,wire_length_um,1.16029e+06
+cfg_lane,wire_length_um,1.17296e+06
 upland_cfg,bench_idle_from_ns,58616.3
 upland_cfg,bench_idle_to_ns,106664
 upland_cfg,bench_load_from_ns,8653.1

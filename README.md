@@ -38,8 +38,9 @@ It repeated run R1 up to the lane's first ECO round, and its second round
 brought the lane's setup back to +0.032 ns in sign-off's slack group. Its
 flat timing meets setup and hold at every corner and fails on 62 slew pins
 and 1 load pin at ss_100C_1v60, and its port-budget and four-state reset
-checks fail. The sign-off runs of both levels, and the idle power check,
-had not ended at the hand-in. The figures below name the run that gave
+checks fail. The lane's sign-off ended SIGNOFF OPEN with 22 groups
+passing and every miss in `signoff/pending`. The top's sign-off and the idle
+power check had not ended at the hand-in. The figures below name the run that gave
 them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
@@ -64,7 +65,7 @@ the routed lane's views.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns); the clean run R1 (one ECO round) missed setup in sign-off by 2.570 ns on 47 endpoints, `fw_data[24]` to `gl_wr_data[9]`; the clean run R2, whose ECO runs two rounds: setup +0.032 ns and hold +0.098 ns at worst, slack group PASS (42 of 42 items, run alone on its final database, since its full sign-off had not ended at the hand-in) | L8, 48e3772; R1, 061ec16; R2, 596da6b |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.280 ns and hold +0.102 ns at worst, met in both modes at every corner, after the ECO on the routed lane (run L7 missed setup by 0.523 ns); the clean run R1 (one ECO round) missed setup in sign-off by 2.570 ns on 47 endpoints, `fw_data[24]` to `gl_wr_data[9]`; the clean run R2, whose ECO runs two rounds: setup +0.032 ns and hold +0.098 ns at worst, slack group PASS (42 of 42 items) in the lane's sign-off | L8, 48e3772; R1, 061ec16; R2, 596da6b |
 | Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.161 ns and hold +0.041 ns at worst, met in both modes at every corner, clock skew and slew met; flat timing with the four lanes' routed netlist and SPEF: setup +0.516 ns in `func` and +1.382 ns in `shift` at ss_100C_1v60, +3.911 ns at tt_025C_1v80, +4.582 ns at ff_n40C_1v95, hold met at every corner (+0.069 ns at ff_n40C_1v95); the flat check fails on 156 slew and 25 load pins at ss_100C_1v60 (`make check-flat-timing`); flat timing of the clean run R1: setup -2.466 ns at ss_100C_1v60 in `func` (182 endpoints, all behind the lane path of R1), hold met at every corner (+0.031 ns at ff_n40C_1v95); flat timing of the clean run R2: setup and hold met in both modes at every corner, setup +0.133 ns in `func` at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95; the check fails on 62 slew pins (46 inside the lanes) and 1 load pin at ss_100C_1v60 only. The top's own sign-off did not run in R2 | T8 on L8, 837e3c5; R1, 061ec16; R2, 596da6b |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | bench on RTL, eb160dc |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | bench on RTL, eb160dc |
@@ -86,7 +87,7 @@ the routed lane's views.
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: `fw_data[6]` 0.007 to 0.023 ns over its 8.0 ns, and the scan ports over their 5.33 ns in mode `func` in every lane (by up to 4.46 ns); at ff_n40C_1v95 `rb_data[12]` and `sts_mismatch_count[2]` miss the 0 ns minimum by up to 0.242 ns in every lane; every other group holds, `in_valid` among them (`make check-port-budgets`); run R2 misses more: at ss_100C_1v60 the scan ports up to 1.876 ns over 5.333 ns in `func`, `rb_valid` up to 0.684 ns and `fw_data[1]` up to 0.322 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` up to 0.269 ns under 0 ns | T8 on L8, 837e3c5; R2, 596da6b |
 | Routing, lane | no overflow, no DRC marker | no overflow at the first global route; 203 markers after 24 detailed-route passes (run L7), then 239 after the 13 passes of the ECO (227 in sign-off), all in one congested area of `u_rep1`, none at the margins; the clean run R1: 108 markers after 25 passes, 120 after its one ECO round, 109 in sign-off; run R2 (two ECO rounds): 108 after the route, 120 after the first round, 128 after the second; 218 antenna nets after the finish stage, which runs no antenna round | L8, 48e3772; R1, 061ec16; R2, 596da6b |
 | Routing, top | no overflow, no DRC marker | no overflow, no marker after the ECO; the top's two ECO rounds on the finish stage of run R1: no marker, no antenna net, and no slew or load pin outside the SRAMs at ss_100C_1v60 on the kit's extraction | T8, 837e3c5; T9, 351ffd0 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending`; the clean run R1: lane SIGNOFF FAIL (slack, besides routing 109 markers, drc, lvs, antenna 222 nets, electrical 71 slew and 16 load pins), 21 groups pass; the top's sign-off did not end; run R2: the lane's slack group PASS and its electrical group 1 load pin over (63.48 fF against 63.18) when run alone; neither level's full sign-off ended before the hand-in | L8, T8, 837e3c5; R1, 061ec16; R2, 596da6b |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, slack, clocks, ir, gatesim and mutants among them; routing, drc and lvs (the markers in `u_rep1`), antenna (242 nets) and electrical (10 slew and 3 load pins) are open. Top: SIGNOFF OPEN, 26 groups pass, slack, clocks, routing, antenna, ir and gatesim among them; electrical (79 slew and 13 load pins) is open, and drc, lvs and levels rest on the lane. Every miss is in `signoff/pending`; the clean run R1: lane SIGNOFF FAIL (slack, besides routing 109 markers, drc, lvs, antenna 222 nets, electrical 71 slew and 16 load pins), 21 groups pass; the top's sign-off did not end; run R2: lane SIGNOFF OPEN, 22 groups pass (slack, clocks, ir, gatesim 24 of 24 and mutants among them), open routing (117 markers in `u_rep1`), drc and lvs from the same markers, antenna (218 nets) and electrical (1 load pin, 63.48 fF against 63.18); the top's sign-off had not ended at the hand-in | L8, T8, 837e3c5; R1, 061ec16; R2, 596da6b |
 
 ## Documents
 
