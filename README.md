@@ -16,31 +16,31 @@ log and the register ring node.
 The picture shows the top after its two ECO rounds in run R2 (commit
 596da6b), with the four lanes and the four banks as abstracts.
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last recorded sign-off runs are those of runs L8 and T8, which end SIGNOFF
-OPEN with every miss listed in `signoff/pending`: the lane routes at the
-required 50% starting utilization on met1 to met4 and meets timing in
-sign-off after its ECO, but its detailed route leaves markers in one
-congested area of `u_rep1`, so the layout of the lane, and the top's GDS
-that holds it, are not clean. Those runs were built stage by stage, and
-their lane route and top placement cannot be repeated from the committed
-files (runs R1 and T7).
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels route at the required outline, the lane at 50% starting utilization
+on met1 to met4, and every sign-off run of either level has ended SIGNOFF
+OPEN or worse, with its misses listed in `signoff/pending`. The lane's
+detailed route leaves markers in one congested area of `u_rep1`, so the
+layout of the lane, and the top's GDS that holds it, are not clean. The
+last complete set of results for both levels is that of runs L8 and T8.
+Those runs were built stage by stage, and their lane route and top
+placement cannot be repeated from the committed files (runs R1 and T7).
 
 Two clean `make -j2 signoff` runs from an empty `build/` followed, and
 neither ended. Run R1 (061ec16) was cut off by a change of machine during
 the top's sign-off. Its lane ended SIGNOFF FAIL at -2.570 ns of setup,
 after an ECO round that lengthened one net from `fw_data[24]`, with 109
-router markers and 222 antenna nets, and the top's one-round ECO left 25 slew or
-load pins on the kit's extraction. The ECOs of both levels now run two rounds (runs T9 and R2). Run R2
-(596da6b) ran on a machine about 1.5 times slower and did not end within
-the session, since its lane route alone took over three and a half hours.
-It repeated run R1 up to the lane's first ECO round, and its second round
-brought the lane's setup back to +0.032 ns in sign-off's slack group. Its
-flat timing meets setup and hold at every corner and fails on 62 slew pins
-and 1 load pin at ss_100C_1v60, and its port-budget and four-state reset
-checks fail. The lane's sign-off ended SIGNOFF OPEN with 22 groups
-passing and every miss in `signoff/pending`. The top's sign-off and the idle
-power check had not ended at the hand-in. The figures below name the run that gave
+router markers and 222 antenna nets, and the top's one-round ECO left 25
+slew or load pins on the kit's extraction. The ECOs of both levels now run
+two rounds (runs T9 and R2). Run R2 (596da6b) ran on a machine about 1.5
+times slower and did not end within the session, since its lane route
+alone took over three and a half hours. It repeated run R1 up to the lane's
+first ECO round, and the second round brought the lane's setup back to
++0.032 ns. The lane's sign-off ended SIGNOFF OPEN with 22 groups passing.
+The flat timing of run R2 meets setup and hold at every corner and fails on
+62 slew pins and 1 load pin at ss_100C_1v60, and its port-budget and
+four-state reset checks fail. The top's sign-off and the idle power check
+had not ended at the hand-in. The figures below name the run that gave
 them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
