@@ -544,7 +544,115 @@ written, so the read-back answers that arrive after the release reach no lane
 with a running clock, and the rule that a lane ignores a returned word with no
 request outstanding is not exercised.
 
-4.4 Scan
+4.4 Testbench waits
+-------------------
+
+The testbench steps each clock at its falling edge. The core step samples the
+ports, checks them against the model, drives the inputs of the next cycle and
+then fires the core tick. The ring step does the same for the ring ports and
+fires the ring tick. A run waits for a number of cycles of one clock, for an
+absolute cycle of one clock, or for a condition that it tests once per cycle.
+
+In Verilator 5.046 a named event that fired while no process waited on it
+stays fired. A process that last waited on the ring tick therefore resumes at
+once on a stale core tick, outside any core step, and the same holds the other
+way round. A wait that counted ticks ended one cycle early in that case, which
+moved the stimulus of the runs ``workload``, ``flow``, ``pause``, ``modes`` and
+``resets`` by a cycle. Every wait now counts the cycles of its clock and
+returns once the count reaches the cycle asked for, so a stale tick only makes
+it test the count again. At its end each wait checks that it resumed in the
+step of exactly that cycle, with the cycle number and the time of that step,
+and the run fails on the first wait that did not. A passing run prints the
+number of waits checked on each clock. ``make check-bench-waits-bad`` builds
+the testbench with waits that count ticks and must see the run ``flow`` fail
+on that check.
+
+Verilator 5.046 can also take a member of the testbench class for constant
+across task calls made inside a loop, and then drop a check on that member
+after the loop. A check of that kind reads its member only after a task call
+outside the loop. The message of every check and note of the testbench is
+present in the code that Verilator generates for the sign-off's bench, but a
+dropped assignment to a member that a check reads cannot be found that way.
+
+4.5 Mutants
+-----------
+
+The results of the sign-off's mutants group with the testbench as it now
+stands are given in the following table. Each level draws 30 mutants over all
+of its modules and 20 more in control logic.
+
+============== ===================== ======================
+Level          Caught, all modules   Caught, control logic
+============== ===================== ======================
+``upland_cfg`` 26 of 30              18 of 20
+``cfg_lane``   29 of 30              20 of 20
+============== ===================== ======================
+
+The following checks were added for survivors of the draw.
+
+* The run ``modes`` answers the last word of every frame 24 to 32 cycles after
+  its request in its first scrub pass, and the other words in 1 to 5 cycles.
+  A lane that ends a frame before its last word has returned looks up the
+  entry early and reports a mismatch that the model does not expect.
+* The run ``inject`` upsets the done flag (state bit 58) of replica 0 of lane
+  0 on word 20 of frame 511 in a single scrub pass, after the other lanes have
+  ended the pass. The pass must end only when lane 0 has ended it too.
+* The sweep of every state bit counts the cycles in which ``str_ready`` is low
+  while the stream has words. There must be none, because every single upset
+  is outvoted before it reaches ``in_room``.
+
+The survivors that no test at the ports can catch are given in the following
+table with the reason.
+
+============== =================================== ==========================================
+Level          Mutant                              Reason
+============== =================================== ==========================================
+``upland_cfg`` ``bank_ticked`` of the sequencer    A bank event is high only in the cycle
+               stuck at 1                          after a bank clock edge, and the bank gate
+                                                   closes only after every lane has taken
+                                                   its lookup answer, at least four cycles
+                                                   later. ``bank_ticked`` is therefore 1
+                                                   whenever an event is present.
+``upland_cfg`` ``access_valid`` of the register    It differs only from the fall of
+               map without its reset               ``rst_n`` to the next rising edge of
+                                                   ``clk``, and then loads only the read data
+                                                   and the unmapped flag that the core holds
+                                                   for the ring side. The acknowledge stays
+                                                   low, and the next acknowledge loads both
+                                                   again, so the ring never returns them.
+``upland_cfg`` a product of the voter of state     The voter differs only when the replicas
+               bit 110 in replica 1 of lane 0      disagree in bit 110, and the injection
+               stuck at 0                          reaches bits 0 to 63 alone.
+``upland_cfg`` the enable of                       The register then follows
+               ``sts_mismatch_frame`` of lane 3    ``gl_rd_frame``, which holds the frame
+               inverted                            from its end to its lookup answer, so it
+                                                   holds the same frame in the cycle of a
+                                                   mismatch. The log reads it only then.
+``upland_cfg`` the match of the idle state for     Once a mode has been written, the lane
+               ``lane_clk_en`` stuck at 1          clocks keep running in idle mode and in a
+                                                   pause until a core reset. With their run
+                                                   flags low the lanes change no state, so
+                                                   only the clock activity differs.
+``upland_cfg`` the load enable of the return       A lane takes ``gl_rd_data`` only in the
+               data of lane 1 stuck at 1           cycle after ``gl_rd_valid``, when the
+                                                   register holds the answer in either case.
+``cfg_lane``   the spent flag left out of          It differs only if the trigger comes again
+               ``armed`` in replica 2              within ``COUNT`` + 3 cycles, before the
+                                                   replica mask is cleared. A word or
+                                                   read-back trigger moves on by a word per
+                                                   cycle and a header trigger by at least 65
+                                                   words, so with the trigger registers
+                                                   unchanged after the arming the trigger
+                                                   never comes again that soon.
+============== =================================== ==========================================
+
+Some behaviour is only partly tested. The time from the ``CTRL`` write that
+starts a load to the rise of ``str_ready`` is not checked, because the write
+crosses from ``ring_clk`` and its core cycle is not known at the ports. Lane
+clocks that run in idle mode or in a pause change no port, so only a measure of
+clock activity, such as the idle power check, can find them.
+
+4.6 Scan
 --------
 
 Full scan covers both levels. Each lane has four chains (one for each replica

@@ -58,8 +58,19 @@ check-scan-lane-bad: $(LANE_BUILD)/placed.odb
 	tests/cases/scan_shift_bad/run.sh $<
 
 #------------------------------------------------------------------------------
+# Testbench waits
+#------------------------------------------------------------------------------
+
+.PHONY: check-bench-waits-bad
+
+# The testbench must fail a run whose waits count event ticks, since a stale
+# tick ends such a wait a cycle early.
+check-bench-waits-bad:
+	tests/cases/bench_wait_bad/run.sh $(VERIF_BUILD)/bench_wait_bad
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 
 ci: check-coverage check-reset-x check-scan-lane
-ci-bad-inputs: check-reset-x-bad check-scan-lane-bad
+ci-bad-inputs: check-reset-x-bad check-scan-lane-bad check-bench-waits-bad

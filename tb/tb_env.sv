@@ -13,6 +13,9 @@ package tb_env_pkg;
   localparam int CORE_RESET_EDGES = 4;
   localparam int RING_RESET_EDGES = 4;
 
+  // Done flag in a replica's state vector
+  localparam int DONE_BIT = 58;
+
   typedef struct packed {
     logic        valid;
     logic [7:0]  data;
@@ -45,6 +48,8 @@ package tb_env_pkg;
     int             ring_cycle;
     event           core_tick;
     event           ring_tick;
+    real            core_step_ns;
+    int             waits_checked [2];
 
     // Resets, applied by the clock processes after their samples
     logic           core_reset_request;
@@ -128,6 +133,8 @@ package tb_env_pkg;
       finished = 0;
       core_cycle = 0;
       ring_cycle = 0;
+      core_step_ns = 0.0;
+      waits_checked = '{0, 0};
       core_reset_request = 1'b0;
       ring_reset_request = 1'b0;
       core_checks = 0;
@@ -364,6 +371,7 @@ package tb_env_pkg;
         core_checks = 1;
 
       check_agents();
+      core_step_ns = $realtime;
       -> core_tick;
     endfunction
 
@@ -509,21 +517,44 @@ package tb_env_pkg;
     // ========================================================================
     // Waiting
     // ========================================================================
+    // In Verilator a named event that fired while no process waited on it stays fired, so a
+    // process that last waited on the other clock's tick resumes at once on a stale one. The
+    // waits therefore count cycles, not ticks, and each checks that it ended in the step of
+    // exactly the cycle that it asked for.
     task core_wait(int cycles);
-      repeat (cycles) @(core_tick);
+      core_until(core_cycle + cycles);
     endtask
 
     task ring_wait(int cycles);
-      repeat (cycles) @(ring_tick);
+      ring_until(ring_cycle + cycles);
     endtask
 
-    // Returns in the core step of the given cycle. In Verilator a named event that fires while
-    // no process waits on it stays fired, so the next wait on core_tick after a wait on
-    // ring_tick returns at once. The cycle count is checked instead.
+    // Return in the step of the given cycle, or at once when it has passed
     task core_until(int cycle);
+      if (core_cycle >= cycle)
+        return;
       while (core_cycle < cycle)
         @(core_tick);
+      check_wait(1'b0, cycle);
     endtask
+
+    task ring_until(int cycle);
+      if (ring_cycle >= cycle)
+        return;
+      while (ring_cycle < cycle)
+        @(ring_tick);
+      check_wait(1'b1, cycle);
+    endtask
+
+    function void check_wait(bit ring_domain, int cycle);
+      string clock = ring_domain ? "ring_clk" : "clk";
+      int    reached = ring_domain ? ring_cycle : core_cycle;
+      real   step_ns = ring_domain ? ring_step_ns : core_step_ns;
+      waits_checked[ring_domain]++;
+      if (reached != cycle || $realtime != step_ns)
+        fail($sformatf("wait for cycle %0d of %s ended in cycle %0d, %0.3f ns after the step of that cycle",
+                       cycle, clock, reached, $realtime - step_ns));
+    endfunction
 
     // ========================================================================
     // Ring master
@@ -538,7 +569,7 @@ package tb_env_pkg;
 
     task ring_header_cycle(int tag, output int cycle);
       while (!header_cycle.exists(tag))
-        @(ring_tick);
+        ring_wait(1);
       cycle = header_cycle[tag];
     endtask
 
@@ -550,7 +581,7 @@ package tb_env_pkg;
       if (spacing < 0)
         spacing = ring_spacing;
       while (ring_cycle + 1 + ring_schedule.size() < last_access_header + spacing)
-        @(ring_tick);
+        ring_wait(1);
       bytes = '{{write, NODE_ADDRESS}, address, write ? data : 8'h00, 8'h00};
       ring_send(bytes, tag);
       ring_header_cycle(tag, cycle);
@@ -561,8 +592,7 @@ package tb_env_pkg;
     task access_collect(int tag, output logic [7:0] rdata, output logic [7:0] status);
       int cycle;
       ring_header_cycle(tag, cycle);
-      while (ring_cycle < cycle + 3 + NODE_LATENCY)
-        @(ring_tick);
+      ring_until(cycle + 3 + NODE_LATENCY);
       rdata = ring.reply_data(cycle + 2 + NODE_LATENCY);
       status = ring.reply_valid(cycle + 3 + NODE_LATENCY) ? ring.reply_data(cycle + 3 + NODE_LATENCY) : 8'h00;
       if (status == ST_NO_REPLY && rdata !== ring.sent_data(cycle + 2))
@@ -648,7 +678,7 @@ package tb_env_pkg;
     // ========================================================================
     // The reset is low for exactly the given number of rising edges.
     task core_reset_pulse(int cycles);
-      @(core_tick);
+      core_wait(1);
       core_reset_request = 1'b0;
       core_wait(cycles);
       core_reset_request = 1'b1;
@@ -657,7 +687,7 @@ package tb_env_pkg;
 
     // Returns in the cycle before the node takes its first byte again.
     task ring_reset_pulse(int cycles);
-      @(ring_tick);
+      ring_wait(1);
       ring_reset_request = 1'b0;
       ring_wait(cycles);
       ring_reset_request = 1'b1;
@@ -710,7 +740,7 @@ package tb_env_pkg;
     task wait_load_done(int timeout_cycles = 200000);
       int waited = 0;
       while (stream.size() != 0 || !model.lanes_idle()) begin
-        @(core_tick);
+        core_wait(1);
         waited++;
         if (waited > timeout_cycles) begin
           fail($sformatf("load did not finish: %0d stream words left, writes pending %0d %0d %0d %0d",
@@ -756,7 +786,7 @@ package tb_env_pkg;
         if (drain)
           drain_log();
         else
-          @(core_tick);
+          core_wait(1);
         if (core_cycle - start > timeout_cycles) begin
           fail($sformatf("scrub of lane %0d did not reach frame %0d", lane, frame));
           return;
@@ -870,7 +900,7 @@ package tb_env_pkg;
     task wait_injection(int timeout_cycles = 100000);
       int start = core_cycle;
       while (injection_armed) begin
-        @(core_tick);
+        core_wait(1);
         if (core_cycle - start > timeout_cycles) begin
           fail("replica injection trigger never came");
           return;
@@ -936,7 +966,7 @@ package tb_env_pkg;
       queue_stream();
       start = core_cycle;
       while (injection_armed) begin
-        @(core_tick);
+        core_wait(1);
         if (core_cycle - start > 4000) begin
           fail($sformatf("lane %0d injection at frame %0d word %0d never triggered", lane, frame, word));
           return;
@@ -970,13 +1000,16 @@ package tb_env_pkg;
 
     // Every state bit of one lane, in every replica or in one replica chosen by the bit. The
     // injection covers two or more cycles, so bits that toggle every word (read pointer,
-    // decode word index) are hit at both values.
+    // decode word index) are hit at both values. The vote hides every single upset from the
+    // stream, so str_ready must stay high while the packets flow.
     task sweep_bits(int lane, bit every_replica, int frame, int word, int count,
                     int latch_after = -1);
       int bits [3];
       int done = 0;
       masks_only = 1;
       written.delete();
+      ready_low_cycles = 0;
+      count_ready_low = 1;
       for (int r = 0; r < 3; r++)
         for (int b = 0; b < STATE_W; b++)
           if (every_replica || (b + lane) % 3 == r) begin
@@ -989,6 +1022,13 @@ package tb_env_pkg;
           end
       reg_expect(REG_LOG0, 8'h00);
       masks_only = 0;
+
+      // The counter is read only after a task call outside the loops, because Verilator 5.046
+      // takes it for constant across the task calls inside them and drops the check.
+      count_ready_low = 0;
+      if (ready_low_cycles != 0)
+        fail($sformatf("str_ready fell for %0d cycles while single upsets swept the state of lane %0d",
+                       ready_low_cycles, lane));
     endtask
 
     // A low byte read latches the high byte, which must then read back unchanged until the
@@ -1093,6 +1133,8 @@ package tb_env_pkg;
       $display("NOTE %0d log records read and matched", model.records_read);
       $display("NOTE resets applied: rst_n %0d, shortest %0d rising edges of clk, ring_rst_n %0d, shortest %0d rising edges of ring_clk",
                reset_count[0], reset_shortest[0], reset_count[1], reset_shortest[1]);
+      $display("NOTE waits ended in the step of their cycle: %0d on clk, %0d on ring_clk",
+               waits_checked[0], waits_checked[1]);
       finish("BENCH PASS");
     endtask
 
@@ -1200,7 +1242,7 @@ package tb_env_pkg;
       end while (!value[STATUS_PAUSED]);
       freeze_request = 1;
       while (!frozen)
-        @(core_tick);
+        core_wait(1);
     endtask
 
     task wait_passes(int passes, int timeout_cycles = 200000, bit drain = 0);
@@ -1209,7 +1251,7 @@ package tb_env_pkg;
         if (drain)
           drain_log();
         else
-          @(core_tick);
+          core_wait(1);
         if (core_cycle - start > timeout_cycles) begin
           fail($sformatf("scrub pass %0d did not end", passes));
           return;
@@ -1220,7 +1262,7 @@ package tb_env_pkg;
     task wait_request(int lane, int frame, int word, int timeout_cycles = 100000);
       int start = core_cycle;
       while (quadrant[lane].next_frame * WORDS + quadrant[lane].next_word <= frame * WORDS + word) begin
-        @(core_tick);
+        core_wait(1);
         if (core_cycle - start > timeout_cycles) begin
           fail($sformatf("lane %0d did not request frame %0d word %0d", lane, frame, word));
           return;
@@ -1389,7 +1431,7 @@ package tb_env_pkg;
         add_packet(lane, first[lane], 48);
       queue_stream();
       while (fw_seen[0] < 300)
-        @(core_tick);
+        core_wait(1);
 
       // A hold of DEPTH - 4 cycles is absorbed, one of DEPTH - 3 drops str_ready
       hold_case(4'b0100, BUFFER_DEPTH - 4, 0);
@@ -1604,6 +1646,18 @@ package tb_env_pkg;
         wait_injection();
         set_latency(0, 1, 7);
       end
+
+      // The done flag of one replica of lane 0 upset in its last frame, once the other lanes
+      // have ended the pass. The vote must keep the pass open until lane 0 has ended it too.
+      bits = '{DONE_BIT, 0, 0};
+      arm_injection(0, 3'b001, bits, FRAMES - 1, 20, 0, 0, 1);
+      wait_scrub_frame(0, FRAMES - 24);
+      set_latency(0, 20, 24);
+      wait_injection();
+      for (int lane = 1; lane < 4; lane++)
+        if (quadrant[lane].scrub_allowed || quadrant[lane].outstanding() != 0)
+          fail($sformatf("lane %0d was still reading its pass when the done flag of lane 0 was upset", lane));
+      set_latency(0, 1, 7);
       drain_log();
       check_log(1);
       wait_scrub_done();
@@ -1748,9 +1802,13 @@ package tb_env_pkg;
       reg_write(REG_CTRL, 8'h01);
       random_first(first);
 
-      // Scrub mode written in the middle of a packet waits for the end of the load
-      for (int lane = 0; lane < 4; lane++)
+      // Scrub mode written in the middle of a packet waits for the end of the load. The last
+      // word of every frame answers well after the others in that pass, so a lookup must not
+      // start before that word has returned.
+      for (int lane = 0; lane < 4; lane++) begin
         add_packet(lane, first[lane], 24);
+        set_latency(lane, 1, 5, WORDS - 1, 24, 32);
+      end
       queue_stream();
       core_wait(200);
       reg_write(REG_CTRL, 8'h02);
@@ -1762,6 +1820,8 @@ package tb_env_pkg;
       wait_scrub_frame(0, 30, 20000);
       wait_scrub_done();
       reg_expect(REG_CTRL, 8'h00);
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 7);
 
       // Idle mode written during the last packet of a load. The gates close only after the
       // last entry write, which the next pass must find: the last frame of every lane reads
@@ -1875,11 +1935,12 @@ package tb_env_pkg;
       for (int a = 8'h30; a <= 8'h37; a++)
         reg_expect(8'(a), 8'h00);
 
-      // Read-only registers ignore writes
+      // Read-only registers ignore writes. No mode has been written since the reset, so the
+      // lane clocks have never run and LANES_IDLE still reads 0.
       reg_write(REG_ID, 8'h00);
       reg_expect(REG_ID, ID_VALUE);
       reg_write(REG_STATUS, 8'hFE);
-      reg_expect(REG_STATUS, 8'h01, 8'h3F);
+      reg_expect(REG_STATUS, 8'h01);
       reg_write(REG_PASSES, 8'h5A);
       reg_expect(REG_PASSES, 8'h00);
       reg_write(REG_RESYNC_LO, 8'h33);
@@ -1928,7 +1989,7 @@ package tb_env_pkg;
       // PAUSE has no effect in idle mode
       reg_write(REG_CTRL, 8'h04);
       ring_wait(20);
-      reg_expect(REG_STATUS, 8'h01, 8'h3F);
+      reg_expect(REG_STATUS, 8'h01);
       reg_write(REG_CTRL, 8'h00);
 
       // Unmapped addresses
@@ -1964,7 +2025,7 @@ package tb_env_pkg;
           reg_expect(REG_INJR_WORD, (length > 4) ? 8'(length) : 8'h00);
         end
       while (ring_schedule.size() != 0)
-        @(ring_tick);
+        ring_wait(1);
       last_access_header = ring_cycle;
       access_send(1'b0, REG_ID, 8'h00, tag);
       for (int i = 0; i < 3; i++) begin
@@ -2099,7 +2160,7 @@ package tb_env_pkg;
       int         tag;
       logic [7:0] rdata;
       logic [7:0] status;
-      @(ring_tick);
+      ring_wait(1);
       ring_reset_request = 1'b0;
       ring_wait(cycles);
       ring_schedule.delete();
@@ -2161,7 +2222,7 @@ package tb_env_pkg;
         begin
           if (reset_ring) begin
             while (ring_step_ns + ring_period_seen < ring_assert_ns + real'(RING_RESET_EDGES) * ring_period_seen - 0.001)
-              @(ring_tick);
+              ring_wait(1);
             // Idle slots left over from the cut message would delay the new one.
             if (message_edge > 0) begin
               foreach (ring_schedule[slot])
@@ -2426,7 +2487,7 @@ package tb_env_pkg;
           set_latency(lane, 1, 1);
         reg_write(REG_CTRL, 8'h02);
         while (quadrant[0].frames_answered < 2)
-          @(core_tick);
+          core_wait(1);
         core_wait(k);
         core_reset_pulse(4);
         wait_init();
@@ -2451,8 +2512,7 @@ package tb_env_pkg;
       int start;
       for (int k = 0; k < 5; k++) begin
         if (k > 0)
-          while (core_cycle < scrub_first_request + 100 + k)
-            @(core_tick);
+          core_until(scrub_first_request + 100 + k);
         core_reset_pulse(4);
         wait_init();
         for (int lane = 0; lane < 4; lane++)
@@ -2466,7 +2526,7 @@ package tb_env_pkg;
         wait_load_done(4000);
         start = core_cycle;
         while (scrub_first_request < 0) begin
-          @(core_tick);
+          core_wait(1);
           if (core_cycle - start > 200) begin
             fail("no read-back request after the load");
             return;
@@ -2544,14 +2604,13 @@ package tb_env_pkg;
       ring_wait(20);
       ring_reset_pulse(4);
       while (ring_schedule.size() != 0)
-        @(ring_tick);
+        ring_wait(1);
       ring_reset_lost(4);
       previous = 8'h00;
       for (int k = 2; k <= 11; k++) begin
         access_send(1'b1, REG_INJR_FRLO, 8'(k), tag);
         ring_header_cycle(tag, cycle);
-        while (ring_cycle < cycle + k)
-          @(ring_tick);
+        ring_until(cycle + k);
         ring_reset_pulse(4);
         header_cycle.delete(tag);
         reg_read(REG_INJR_FRLO, rdata);
@@ -2566,7 +2625,7 @@ package tb_env_pkg;
         fail("the load ended before the core reset");
 
       // Core reset in the middle of the load: the ring keeps working
-      @(core_tick);
+      core_wait(1);
       core_reset_request = 1'b0;
       for (int i = 0; i < 3; i++) begin
         bytes = '{8'h6E, 8'($urandom), 8'($urandom), 8'($urandom)};
@@ -2578,8 +2637,7 @@ package tb_env_pkg;
       access(1'b0, REG_ID, 8'h00, rdata, status);
       if (status != ST_NO_REPLY)
         fail($sformatf("read during a core reset answered 0x%02h, expected NO_REPLY", status));
-      while (core_cycle - core_release_cycle < 60)
-        @(core_tick);
+      core_until(core_release_cycle + 60);
       core_reset_request = 1'b1;
       core_wait(1);
       reg_expect(REG_ID, ID_VALUE);
@@ -2597,8 +2655,7 @@ package tb_env_pkg;
         access_send(1'b0, REG_INJR_FRLO, 8'h00, tag);
         ring_header_cycle(tag, cycle);
         byte3_ns = ring_step_ns + (real'(cycle - ring_cycle) + 3.5) * ring_period_seen;
-        while (ring_cycle < cycle + 3)
-          @(ring_tick);
+        ring_until(cycle + 3);
         core_wait(k);
         core_reset_pulse(4);
         access_collect(tag, rdata, status);
@@ -2644,7 +2701,7 @@ package tb_env_pkg;
       check_all();
 
       // Test mode with scan disabled bypasses the reset synchronizers and changes nothing else
-      @(core_tick);
+      core_wait(1);
       vif.test_mode = 1'b1;
       ring_reset_pulse(4);
       ring_wait(2);
@@ -2655,7 +2712,7 @@ package tb_env_pkg;
       frames = '{2, 2, 2, 2};
       load_frames(frames, first);
       reg_expect(REG_STATUS, 8'h43);
-      @(core_tick);
+      core_wait(1);
       vif.test_mode = 1'b0;
 
       // Each reset, then both, at every core cycle of a ring access

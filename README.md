@@ -77,7 +77,7 @@ the routed lane's views.
 | Channel between lanes | at most 30 um | 20.24 um | T8, 837e3c5 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T8, 837e3c5 |
-| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 (sign-off of runs L8 and T8) | bench, 837e3c5 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (`signoff run --only mutants` at both levels with the testbench's checks for the survivors; the seven mutants left are given with their reasons in the specification, section 4.5); lane 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 before those checks (sign-off of runs L8 and T8) | bench, this commit; 837e3c5 |
 | Coverage | 90% of lines and branches | passes at both levels in sign-off (runs L8 and T8); top 97.8% of lines and 97.5% of branches when last read out (b645173) | bench, 837e3c5 |
 | Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.13 mW idle against 46.52 mW with all four lanes scrubbing (36.74 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,915 s); 11.03% also on runs L7 and T7. Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L8, T8, 837e3c5 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV) and top 0.138% (2.49 mV) on the worse rail, 0.17% with both added (sign-off's static runs) | L8, T8, 837e3c5 |
@@ -123,8 +123,8 @@ first miss:
    targets (`scripts/check_floorplan_lane.tcl`), checks that synthesis kept the
    three replicas distinct (`scripts/check_replicas.py`), and runs
    `signoff run --early` on the placed lane,
-3. the setup, replica, four-state reset and scan shift checks on their bad
-   inputs, which must fail,
+3. the setup, replica, four-state reset, scan shift and testbench wait
+   checks on their bad inputs, which must fail,
 4. the top's synthesis and `signoff run --early` on its netlist
    (`make ci-top`),
 5. coverage at both levels (`signoff run --only coverage`), the four-state
@@ -232,11 +232,17 @@ ones.
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
 * In Verilator an event that fired while no process waited on it stays
-  fired, so the testbench's wait for the next core cycle returns one cycle
-  early when its process last waited on the ring clock. The reset tests now
-  wait for an absolute core cycle and check every reset's length, but the
-  same wait in the runs `workload`, `flow`, `pause` and `modes` still
-  returns early in 2 to 9 of its calls, which moves their stimulus by one
-  cycle and is not detected by a check.
+  fired, so a wait that counts event ticks can end a cycle early. The
+  testbench's waits count the cycles of their clock instead, and each checks
+  that it ended in the step of the cycle it asked for (`make
+  check-bench-waits-bad` shows that check failing on waits that count
+  ticks). Verilator 5.046 can also drop a testbench check on a class member
+  that task calls inside a loop change. The messages of all checks are
+  present in the generated bench, but a dropped assignment cannot be found
+  that way.
 * Voter faults on the replica state bits 64 to 179 cannot be reached by a
   port-level test, since the upset injection reaches the first 64 bits.
+* Seven mutants of the sign-off's draw survive (four of the top's 30 and
+  two of its 20 in control logic, one of the lane's 30). No test at the
+  ports can catch them, and the specification, section 4.5, gives the reason
+  for each.
