@@ -77,7 +77,7 @@ the routed lane's views.
 | Channel between lanes | at most 30 um | 20.24 um | T8, 837e3c5 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | T8, 837e3c5 |
-| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (`signoff run --only mutants` at both levels with the testbench's checks for the survivors; the seven mutants left are given with their reasons in the specification, section 4.5); lane 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 before those checks (sign-off of runs L8 and T8) | bench, this commit; 837e3c5 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (`signoff run --only mutants` at both levels with the testbench's checks for the survivors; the seven mutants left are given with their reasons in the specification, section 4.5); lane 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 before those checks (sign-off of runs L8 and T8) | bench, 755bfe4; 837e3c5 |
 | Coverage | 90% of lines and branches | passes at both levels in sign-off (runs L8 and T8); top 97.8% of lines and 97.5% of branches when last read out (b645173) | bench, 837e3c5 |
 | Idle power ratio | at most 15% | 11.03% at tt_025C_1v80: 5.13 mW idle against 46.52 mW with all four lanes scrubbing (36.74 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 1,915 s); 11.03% also on runs L7 and T7. Before the stream data were held at zero in idle (eb160dc) the ratio was 20.51% | L8, T8, 837e3c5 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV) and top 0.138% (2.49 mV) on the worse rail, 0.17% with both added (sign-off's static runs) | L8, T8, 837e3c5 |
