@@ -38,6 +38,7 @@ the run.
 | T9a | eb98437 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
 | T9 | 351ffd0 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds with driver buffers, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
 | R2 | 596da6b | both levels, clean checkout | `make -j2 signoff` cut off at the hand-in during the top's sign-off and the idle power check; lane sign-off OPEN (22 groups pass); lane through two ECO rounds, GDS and views; top through two ECO rounds (as run T9) and GDS; flat timing met | +0.032 (lane, sign-off slack group), +0.133 (flat, top) | 0 | +0.098 (lane, sign-off), +0.066 fast (flat) | 0 | lane 128 markers, top 0 | - | [R2](R2_release.rst) |
+| M3 | 755bfe4 | both levels, RTL | bench with checked waits (16 of 16 top, 15 of 15 lane), mutants and coverage; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 20 of 20 | - | - | - | - | - | - | specification, sections 4.4 and 4.5 |
 
 Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its ECO (`upland_cfg_final.png`), both of run R2, are in `img/`.
 
