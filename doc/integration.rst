@@ -475,3 +475,18 @@ still exceed the flow's 350 ps at the slow corner. Every other group of
 pins stays within 0.320 ns there. The finished top of run T7, without an
 ECO, gave 0.126 to 0.451 ns at the slow corner, also with two pins over
 350 ps.
+
+The top of the clean run R3 (commit 2bb4237), after its two ECO rounds,
+gave the figures in the following table. That top is the one of runs T9
+and R2, and it was read with the lane's views from its global route, since
+the lane of run R3 had not been routed yet. The address pins are driven by
+the top's own cells, so the lane's views enter these figures only through
+the slew at the inputs of the cells ahead of them.
+
+============== ================ ================================= ======== ========= ========
+Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
+============== ================ ================================= ======== ========= ========
+ss_100C_1v60   0.123 to 0.424   ``u_bank2/u_sram/addr0[0]``       72       2         0
+tt_025C_1v80   0.075 to 0.267   ``u_bank2/u_sram/addr0[0]``       72       0         0
+ff_n40C_1v95   0.056 to 0.185   ``u_bank2/u_sram/addr0[0]``       72       0         0
+============== ================ ================================= ======== ========= ========

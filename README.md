@@ -173,6 +173,28 @@ handoff` writes the hand-off views of both levels from the final databases
 into `build/handoff/`, and `make sram-slew` reports the slew at the banks'
 address and mask pins.
 
+## Exceptions
+
+The SRAM macro's Liberty limits the transition at its `addr0`, `addr1` and
+`wmask0` pins to 40 ps, which no sky130hd cell meets at the slow corner
+(`buf_16` gives about 46 ps into the pin alone), and `repair_design` stops
+on it. The top's flow therefore reads a copy of the view, generated at run
+time, in which these pins ask 350 ps, and sign-off holds them to the
+design's 1.5 ns limit in the SDC. The macro's setup and hold tables are
+characterized only up to 40 ps, so its behaviour at the slews below is not
+characterized. `make sram-slew` gave the following slews over the 72 driven
+address pins (the 16 `wmask0` pins are tied).
+
+| Corner | Run T8 (837e3c5) | Run R3 (2bb4237), pins over 350 ps |
+|---|---|---|
+| ss_100C_1v60 | 0.125 to 0.433 ns | 0.123 to 0.424 ns, 2 (`u_bank2/u_sram/addr0[0]` worst) |
+| tt_025C_1v80 | 0.075 to 0.269 ns | 0.075 to 0.267 ns, 0 |
+| ff_n40C_1v95 | 0.054 to 0.183 ns | 0.056 to 0.185 ns, 0 |
+
+Run R3's figures were read on its top after the two ECO rounds, with the
+lane's views from its global route. The integration notes give the same
+exception with the pin groups.
+
 ## Open items
 
 The design is not signed off. `signoff/pending` lists every miss of the
@@ -219,8 +241,15 @@ ones.
   through buffers only), `rb_valid` up to 0.684 ns and `fw_data[1]` up to
   0.322 ns over 8.0 ns, and minimum budgets of 0 ns missed by up to
   0.269 ns at the fast corner. Run T8 missed fewer (`fw_data[6]` by
-  0.023 ns, minimums by 0.242 ns), so the lane's two ECO rounds moved its
-  port paths; their cause was not analysed.
+  0.023 ns, minimums by 0.242 ns). For `rb_valid` the cause was read from
+  the paths of the top of run R3 (the top of runs T9 and R2) at
+  ss_100C_1v60, with the lane's views from its global route: the top's hold
+  repair put a `dlygate4sd3_1` on the `rb_valid` input of every lane
+  (`hold5300` to `hold5303`, 1.19 to 1.20 ns at that corner), since that
+  view asks 1.605 ns of hold at the pin (0.690 ns at `rb_data[12]`, which
+  has no delay cell). The input then reaches the lane about 1.7 ns after
+  the 7.3 ns port delay. The other misses were not read from their
+  paths.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
