@@ -248,7 +248,10 @@ ones.
   (`hold5300` to `hold5303`, 1.19 to 1.20 ns at that corner), since that
   view asks 1.605 ns of hold at the pin (0.690 ns at `rb_data[12]`, which
   has no delay cell). The input then reaches the lane about 1.7 ns after
-  the 7.3 ns port delay. The other misses were not read from their
+  the 7.3 ns port delay. At ff_n40C_1v95 the same cell gives 0.36 ns and
+  leaves 0.40 ns of hold slack at the pin (the same session at that
+  corner), so a shorter delay would meet hold and take less of the
+  budget; that was not tried. The other misses were not read from their
   paths.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
