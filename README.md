@@ -250,8 +250,12 @@ ones.
   has no delay cell). The input then reaches the lane about 1.7 ns after
   the 7.3 ns port delay. At ff_n40C_1v95 the same cell gives 0.36 ns and
   leaves 0.40 ns of hold slack at the pin (the same session at that
-  corner), so a shorter delay would meet hold and take less of the
-  budget; that was not tried. The other misses were not read from their
+  corner). In the same sessions, with the four cells replaced in place by
+  `dlygate4sd1_1` (same wires, no reroute), the input reaches the lane
+  0.72 ns earlier at ss_100C_1v60, which would cover the 0.684 ns miss by
+  a few picoseconds, and 0.16 ns of hold slack remain at ff_n40C_1v95
+  (`clkdlybuf4s15_1`: 0.85 ns earlier, 0.15 ns of hold). That change was
+  not made in the flow. The other misses were not read from their
   paths.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
