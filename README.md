@@ -40,8 +40,15 @@ first ECO round, and the second round brought the lane's setup back to
 The flat timing of run R2 meets setup and hold at every corner and fails on
 62 slew pins and 1 load pin at ss_100C_1v60, and its port-budget and
 four-state reset checks fail. The top's sign-off and the idle power check
-had not ended at the hand-in. The figures below name the run that gave
-them.
+had not ended at the hand-in. A third clean run, R3 (commit 2bb4237, the
+flow of 596da6b), started at the beginning of the next session on the same
+machine and is meant to end in parts, since a clean run there takes longer
+than a session's working time. Every figure that it reached repeated run
+R2 exactly: the lane's route (108 markers after 25 passes, 14,347 s), the
+lane's first ECO round, and the top through its two ECO rounds. At the hand-in it was in the lane's second ECO round, so
+neither level's sign-off and none of the own checks that read the routed
+lane ran in it.
+The figures below name the run that gave them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -211,8 +218,10 @@ ones.
   more tracks needs a full rebuild of the lane and the top, which was not
   run. The lane's drc and lvs follow from the markers.
 * The lane has no antenna round (242 nets in run L8, 218 in run R2), since
-  each round needs detailed-route passes over the same area, at 4 to 7
-  minutes a pass.
+  each round needs detailed-route passes over the same area. One round
+  tried on the route of run R3 (trial A1) put 734 diodes on 233 nets, and
+  its detailed route began again from 10,662 markers and still had 1,719
+  after nine passes (58 minutes at 6 threads), against 108 before.
 * Slew and load pins stay over their limits. In the recorded sign-off
   runs: 10 and 3 in the lane (run L8), 79 and 13 in the top at
   ss_100C_1v60 (run T8). The top's two-round ECO with driver buffers (runs
@@ -221,12 +230,15 @@ ones.
   pin. The lane of run R2 has 1 load pin over in sign-off's electrical
   group (63.48 fF against 63.18).
 * There is no release 1.0. Neither level is SIGNOFF PASS, and no clean
-  `make -j2 signoff` has ended: run R1 was cut off by a change of machine,
-  and run R2 by the end of the session. On the machine of run R2 a clean
-  run takes over six hours, of which the lane's detailed route and ECO take
-  over four and a half, so it must start at the beginning of a session and
-  its figures are written up in the next. The figures of runs L8 and T8
-  were made stage by stage on `build/`.
+  `make signoff` has ended: run R1 was cut off by a change of machine, and
+  runs R2 and R3 by the end of their sessions. On the machine of runs R2
+  and R3 a clean run takes over six and a half hours, of which the lane's
+  detailed route and two ECO rounds take about five (run R3: route 14,347
+  s, first ECO round 2,990 s), so it cannot end within the six hours in
+  which a session's work is handed in. Run R3 is kept on the machine to be
+  continued with the same command, which rebuilds no stage whose inputs are
+  unchanged. The figures of runs L8 and T8 were made stage by stage on
+  `build/`.
 * The lane's one-round ECO of run R1 ended at -2.570 ns of setup in
   sign-off (47 endpoints, `fw_data[24]` to `gl_wr_data[9]`): its reroute
   left the `sdfrtp_1` of `fw_data[24]` driving about 330 um. The lane's ECO
