@@ -99,8 +99,9 @@ time::
   section 4 running beside it. The second round then found the same 120
   markers and 26 cells to repair (9 moved, 102 nets routed again), as in
   run R2.
-  The second round's route had 143 markers after its tenth pass at the
-  hand-in (run R2's round ended at 128 after its 13 passes).
+  The second round ended as in run R2: 128 markers after its 13 passes,
+  setup +0.034 ns and hold +0.360 ns slow, +0.100 ns fast in the flow's
+  view, in 2,395 s. The finish stage was running at the hand-in.
 
 4 Antenna round
 ===============
@@ -187,7 +188,7 @@ lane was not yet routed); they are analyses, not steps of the run.
 6 Not done
 ==========
 
-* The run was stopped at the hand-in, in the lane's second ECO round. Its
+* The run was stopped at the hand-in, in the lane's finish stage, after both ECO rounds. Its
   build folder (``/var/cache/upland-release-build``, clone in
   ``/var/cache/upland-release``) stays on the machine while the machine is
   kept, and the same command in that clone continues it: the stages whose

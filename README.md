@@ -45,7 +45,9 @@ flow of 596da6b), started at the beginning of the next session on the same
 machine and is meant to end in parts, since a clean run there takes longer
 than a session's working time. Every figure that it reached repeated run
 R2 exactly: the lane's route (108 markers after 25 passes, 14,347 s), the
-lane's first ECO round, and the top through its two ECO rounds. At the hand-in it was in the lane's second ECO round, so
+lane's two ECO rounds (128 markers, setup +0.034 ns in the flow's view),
+and the top through its two ECO rounds. At the hand-in it was in the
+lane's finish stage, so
 neither level's sign-off and none of the own checks that read the routed
 lane ran in it.
 The figures below name the run that gave them.
