@@ -49,6 +49,13 @@ top-place                   pass    156       109
 top-check-floorplan         pass    4         3
 top-final                   pass    5,337     4,746
 top-eco                     pass    3,518     2,944
+lane-final                  pass    19,801    16,741
+lane-gds                    pass    5
+lane-views                  pass    72
+lane-separation             pass    3
+separation-top              pass    21
+check-lookup-bound          pass    8
+check-reset-x-netlist       FAIL    43
 =========================== ======= ========= =========
 
 The stages ran 10 to 40% longer than in run R2 on the same machine and at
@@ -101,7 +108,7 @@ time::
   run R2.
   The second round ended as in run R2: 128 markers after its 13 passes,
   setup +0.034 ns and hold +0.360 ns slow, +0.100 ns fast in the flow's
-  view, in 2,395 s. The finish stage was running at the hand-in.
+  view, in 2,395 s.
 
 4 Antenna round
 ===============
@@ -188,7 +195,9 @@ lane was not yet routed); they are analyses, not steps of the run.
 6 Not done
 ==========
 
-* The run was stopped at the hand-in, in the lane's finish stage, after both ECO rounds. Its
+* The run was stopped at the hand-in, after the lane's finish, GDS and
+  views, while the top's GDS, the sign-off runs and the idle power check
+  were running. Its
   build folder (``/var/cache/upland-release-build``, clone in
   ``/var/cache/upland-release``) stays on the machine while the machine is
   kept, and the same command in that clone continues it: the stages whose

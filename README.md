@@ -46,10 +46,10 @@ machine and is meant to end in parts, since a clean run there takes longer
 than a session's working time. Every figure that it reached repeated run
 R2 exactly: the lane's route (108 markers after 25 passes, 14,347 s), the
 lane's two ECO rounds (128 markers, setup +0.034 ns in the flow's view),
-and the top through its two ECO rounds. At the hand-in it was in the
-lane's finish stage, so
-neither level's sign-off and none of the own checks that read the routed
-lane ran in it.
+and the top through its two ECO rounds. It then passed the lane's finish,
+GDS and views, both separation checks and the lookup bound, and failed
+the netlist reset check on `scan_out` as before; the sign-off runs and the other checks
+were running at the hand-in.
 The figures below name the run that gave them.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
