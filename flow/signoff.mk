@@ -46,9 +46,11 @@ $(eval $(call signoff_step, lane-final,           lane-final,           lane-vie
 $(eval $(call signoff_step, lane-gds,             lane-gds,             lane-final))
 $(eval $(call signoff_step, lane-views,           lane-views,           lane-final))
 
-# Top ECO on the lane's early views, and the top's GDS
+# Top ECO on the lane's early views, its last round on the lane's final
+# views, and the top's GDS
 $(eval $(call signoff_step, top-eco,              top-eco,              top-final))
-$(eval $(call signoff_step, top-gds,              top-gds,              top-eco lane-gds))
+$(eval $(call signoff_step, top-eco-final,        top-eco-final,        top-eco lane-views))
+$(eval $(call signoff_step, top-gds,              top-gds,              top-eco-final lane-gds))
 
 # Sign-off of each level, the lane's run first
 $(eval $(call signoff_step, signoff-lane,         signoff-lane-run,     lane-gds lane-views))
@@ -56,17 +58,17 @@ $(eval $(call signoff_step, signoff-top,          signoff-top-run,      top-gds 
 
 # Own checks
 $(eval $(call signoff_step, check-reset-x,        check-reset-x))
-$(eval $(call signoff_step, check-reset-x-netlist, check-reset-x-netlist, top-eco lane-final))
+$(eval $(call signoff_step, check-reset-x-netlist, check-reset-x-netlist, top-eco-final lane-final))
 $(eval $(call signoff_step, check-scan-lane,      check-scan-lane,      lane-place))
 $(eval $(call signoff_step, lane-check-floorplan, lane-check-floorplan, lane-place))
 $(eval $(call signoff_step, lane-separation,      lane-separation,      lane-final))
-$(eval $(call signoff_step, separation-top,       signoff-separation-top, top-eco lane-final))
+$(eval $(call signoff_step, separation-top,       signoff-separation-top, top-eco-final lane-final))
 $(eval $(call signoff_step, top-check-floorplan,  top-check-floorplan,  top-place))
-$(eval $(call signoff_step, check-scan-top,       check-scan-top,       top-eco lane-final))
-$(eval $(call signoff_step, check-flat-timing,    check-flat-timing,    top-eco lane-final))
-$(eval $(call signoff_step, check-port-budgets,   check-port-budgets,   top-eco lane-views))
-$(eval $(call signoff_step, check-lookup-bound,   check-lookup-bound,   top-eco lane-final))
-$(eval $(call signoff_step, check-idle-power,     check-idle-power,     top-eco lane-final))
+$(eval $(call signoff_step, check-scan-top,       check-scan-top,       top-eco-final lane-final))
+$(eval $(call signoff_step, check-flat-timing,    check-flat-timing,    top-eco-final lane-final))
+$(eval $(call signoff_step, check-port-budgets,   check-port-budgets,   top-eco-final lane-views))
+$(eval $(call signoff_step, check-lookup-bound,   check-lookup-bound,   top-eco-final lane-final))
+$(eval $(call signoff_step, check-idle-power,     check-idle-power,     top-eco-final lane-final))
 $(eval $(call signoff_step, check-netlist-proof,  check-netlist-proof,  lane-place))
 
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_NAMES))

@@ -13,7 +13,7 @@ TOP_LANE_VIEWS    ?= $(if $(wildcard build/cfg_lane/views/cfg_lane_ss_100C_1v60.
 export TOP_LANE_VIEWS
 TOP_LANE_LIBS     := $(wildcard $(TOP_LANE_VIEWS)/cfg_lane_*.lib)
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-eco top-clock-slew top-signoff
+.PHONY: top-cts top-groute top-route top-final top-gds top-eco top-eco-final top-clock-slew top-signoff
 
 # $(call top_back_openroad,SCRIPT,STAGE): a stage in its own session and log
 define top_back_openroad
@@ -77,7 +77,9 @@ TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views_early
 
 # A second round repairs on the kit's extraction of the first round's
 # routes. Run T8's one round left 79 slew pins, most of them on nets that
-# its own repair had made.
+# its own repair had made. The second round writes eco/round2.odb, and
+# final.odb holds the finish stage's result until make top-eco-final has
+# run: nothing reads final.odb in between.
 top-eco:
 	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/eco
@@ -87,10 +89,33 @@ top-eco:
 	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(TOP_BUILD)/eco.log
 	TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round2 \
-	  TOP_INPUT=$(TOP_BUILD)/eco/round1.odb TOP_OUTPUT=$(TOP_BUILD)/final.odb \
+	  TOP_INPUT=$(TOP_BUILD)/eco/round1.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round2.odb \
 	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round2.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco_round2.log; exit 1; }
 	@grep '^eco:' $(TOP_BUILD)/eco_round2.log
+
+# The last round reads the routed lane's own views. The lane's inputs carry
+# about twice the capacitance there that its global-route views give (run
+# R3: ctl_inj_frame[0] 0.311 pF against 0.131 pF at ss_100C_1v60), and the
+# top's sign-off of run R3 found 29 slew pins at ss_100C_1v60, on nets into
+# the lanes, after the two rounds on the early views. It first sizes the
+# clock leaf drivers for the clock slew limit at the typical corner
+# (clock_leaf.tcl), and then repairs as the rounds above. It reads
+# eco/round2.odb, so it may run again, and writes final.odb.
+TOP_ECO_FINAL_LANE_VIEWS ?= $(LANE_BUILD)/views
+top-eco-final:
+	@for file in $(TOP_BUILD)/eco/round2.odb $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP_ECO_FINAL_LANE_VIEWS)/cfg_lane_$(corner).lib); do \
+	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
+	TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/clock \
+	  TOP_INPUT=$(TOP_BUILD)/eco/round2.odb TOP_OUTPUT=$(TOP_BUILD)/eco/clock.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clock_leaf.tcl > $(TOP_BUILD)/clock_leaf.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/clock_leaf.log; exit 1; }
+	@grep '^clock_leaf:' $(TOP_BUILD)/clock_leaf.log
+	TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round3 \
+	  TOP_INPUT=$(TOP_BUILD)/eco/clock.odb TOP_OUTPUT=$(TOP_BUILD)/final.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round3.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_round3.log; exit 1; }
+	@grep '^eco:' $(TOP_BUILD)/eco_round3.log
 
 #------------------------------------------------------------------------------
 # Reports
