@@ -1,5 +1,5 @@
 #==============================================================================
-# images.mk : congestion and layout pictures of a lane build
+# images.mk : congestion and layout pictures of the lane, layout of the top
 #==============================================================================
 
 IMAGE_OPENROAD          := openroad -threads 2 -no_init -exit
@@ -61,3 +61,18 @@ lane-layout-image:
 	$(PYTHON_EXE) $(LANE_FLOW)/image.py > $(LANE_LAYOUT_PNG:.png=.log) 2>&1 \
 	  || { tail -20 $(LANE_LAYOUT_PNG:.png=.log); exit 1; }
 	@cat $(LANE_LAYOUT_PNG:.png=.log)
+
+# The top's final DEF, with the lanes and banks as abstracts, drawn by the
+# script that draws its placement
+TOP_LAYOUT_DEF ?= $(TOP_BUILD)/final.def
+TOP_LAYOUT_PNG ?= $(TOP_BUILD)/reports/layout.png
+
+.PHONY: top-layout-image
+
+top-layout-image:
+	$(call image_need,$(TOP_LAYOUT_DEF))
+	@mkdir -p $(dir $(TOP_LAYOUT_PNG))
+	klayout -zz -r $(TOP_FLOW)/image.py -rd def_path=$(TOP_LAYOUT_DEF) -rd png_path=$(TOP_LAYOUT_PNG) \
+	  -rd lef_paths=$(subst $(TOP_SPACE),$(TOP_COMMA),$(abspath $(TOP_IMAGE_LEFS))) > $(TOP_LAYOUT_PNG:.png=.log) 2>&1 \
+	  || { tail -20 $(TOP_LAYOUT_PNG:.png=.log); exit 1; }
+	@cat $(TOP_LAYOUT_PNG:.png=.log)
