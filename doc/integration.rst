@@ -17,38 +17,44 @@ The ports and protocols of both levels are given in the
 Upland-CFG interface reference, and their floorplans in the upland_cfg
 floorplan and the cfg_lane floorplan.
 
-The figures in this document come from the final databases, the lane of
-run L8 and the top of run T8, unless a figure names another run. Run L8 is
-an ECO on the routed lane of run L7, and run T8 an ECO on the finished top
-of run T7 with the lane of run L8 in all four placements. The placements,
-pins and power grid below were read from the final DEF of each level.
-``make handoff`` and ``make sram-slew`` wrote the views, the clock figures
-of section 6 and the SRAM slew of section 12 from these databases. The
-Liberty comparison of section 10 was not repeated on them and is that of
-run L6.
+The figures in this document come from the final databases of run R3,
+unless a figure names another run. Run R3 is a ``make signoff`` from a clean
+checkout, made in parts on one build folder. Its lane was routed and
+repaired in two ECO rounds, and its top was finished on the lane's views
+from its global route and repaired in two ECO rounds on those views. A last
+round on the top (``make top-eco-final``, commit 619521e) then sized five
+clock balance buffers for the clock slew limit at tt_025C_1v80 and repaired
+once more on the routed lane's own views. The placements, pins and power
+grid below were read from the final DEF of each level. ``make handoff`` and
+``make sram-slew`` wrote the views, the clock figures of section 6 and the
+SRAM slew of section 12 from these databases. The Liberty comparison of
+section 10 was not repeated on them and is that of run L6.
 
-Neither level is signed off. The sign-off result of each level is given in
-the following table.
+Neither level is signed off. The sign-off result of each level in run R3
+is given in the following table.
 
 ============== ===== =============== ==========================================
 Level          Run   Result          Open groups
 ============== ===== =============== ==========================================
-``cfg_lane``   L8    SIGNOFF OPEN,   routing (227 router markers, all in
-                     23 groups pass  ``u_rep1``), drc and lvs from the same
-                                     markers, antenna (242 nets), electrical
-                                     (10 slew and 3 load pins at ss_100C_1v60)
-``upland_cfg`` T8    SIGNOFF OPEN,   electrical (79 slew and 13 load pins at
-                     26 groups pass  ss_100C_1v60), drc, lvs and levels, which
-                                     rest on the lane
+``cfg_lane``   R3    SIGNOFF OPEN,   routing (117 router markers, all in
+                     22 groups pass  ``u_rep1``), drc and lvs (15 shorts) from
+                                     the same markers, antenna (218 nets),
+                                     electrical (1 load pin at ss_100C_1v60,
+                                     ``u_rep0/_6105_/Y`` at 63.48 fF against
+                                     63.18 fF)
+``upland_cfg`` R3    SIGNOFF OPEN,   drc, lvs and levels, which rest on the
+                     26 groups pass  lane
 ============== ===== =============== ==========================================
 
-Setup and hold are met at both levels. The flat timing across both levels
-meets setup and hold at every corner in both modes, with a worst setup
-slack of +0.516 ns (``func`` at ss_100C_1v60) and a worst hold slack of
-+0.069 ns (ff_n40C_1v95). It fails only on slew and load pins, 156 and 25
-at ss_100C_1v60 (88 and 12 of them inside the lanes) and 7 and 2 at
-tt_025C_1v80. The lane's drc markers (66 m1.2, 11 m2.2, 2 m1.7 and 1 m2.7)
-lie inside every placement, so the GDS of neither level is clean.
+Setup and hold are met at both levels in sign-off, with worst slacks of
++0.032 ns (setup) and +0.098 ns (hold) in the lane and +1.352 ns and
++0.069 ns at the top. The top's clocks and electrical groups pass after its
+last ECO round. The flat timing across both levels meets setup and hold at
+every corner in both modes, with a worst setup slack of +0.133 ns (``func``
+at ss_100C_1v60) and a worst hold slack of +0.067 ns (ff_n40C_1v95), and it
+finds no slew, load or fanout pin over its limit at any corner. The lane's
+drc markers (34 m1.2, 3 m1.7 and 3 m2.2) lie inside every placement, so the
+GDS of neither level is clean.
 
 2 Views
 =======
@@ -109,8 +115,8 @@ Note the following limits of the views:
 One lane outline, pin set and power grid serve all four placements. The
 north edge of a lane always faces its quadrant pins, and the east end of its
 south edge (the inner end) faces the die centre. The placements in the
-final database of run T8, which keeps those of run T7, are given in the
-following table, with the lower left corner as placed.
+final database of run R3, the same as those of runs T7 and T8, are given in
+the following table, with the lower left corner as placed.
 
 ============== ============ ================= ================ ==============
 Instance       Orientation  Corner (um)       Quadrant pins    Inner end
@@ -133,7 +139,7 @@ top edge to the hub.
 --------
 
 The lane's 298 signal pins are on met2. Their places along the edges of the
-lane in orientation N, as they stand in the final database of run L8, are
+lane in orientation N, as they stand in the final database of run R3, are
 given in the following table.
 
 ============================== ====== ======= ====================
@@ -157,7 +163,7 @@ The clock, reset and test pins are ``clk``, ``rst_n``, ``scan_en``,
 
 The top's 584 signal ports are on met2 on the north and south edges and on
 met3 on the west and east edges. They are placed as in the following table,
-which gives their places in the final database of run T8.
+which gives their places in the final database of run R3.
 
 ============================== ======= ====== ========================================
 Interface                      Ports   Edge   Place (um)
@@ -187,11 +193,11 @@ The block's supplies are ``VPWR`` and ``VGND``. Its pins are met5 straps of
 alternating every 6.8 um. Every met5 strap must be joined to the chip grid
 at both its west and its east end, because the top's share of the static IR
 budget assumes exactly those feed points. The top's sign-off configuration
-lists 322 points on ``VPWR`` and 324 on ``VGND`` for the die of runs T7 and
-T8.
+lists 322 points on ``VPWR`` and 324 on ``VGND``, one at each end of the 161
+power and 162 ground straps in the final database of run R3.
 
 Each lane brings its supplies up on met4 stripes of 1.6 um that run the
-height of its core. The lane of run L8 has 7 power and 6 ground stripes
+height of its core. The lane of run R3 has 7 power and 6 ground stripes
 at a pitch of 104.18 um, half a pitch apart, the first power stripe centred
 26.02 um into the core. The stripes are symmetric about the lane's vertical
 axis, so a power stripe lands on a power stripe in the mirrored placements
@@ -202,16 +208,21 @@ leaves met5 to the top.
 
 The requirements allow a static drop of 3% of the supply, shared as 1% to
 the lane and 2% to the top, since the drops of the two levels add. The drop
-that sign-off found on the worse rail of each level is given in the
-following table.
+that sign-off's static analysis of run R3 found on each rail of each level,
+and the sum of both levels, are given in the following table.
 
-=============== ===== ===================== ==========
-Level           Run   Drop (worse rail)     Budget
-=============== ===== ===================== ==========
-Lane            L8    0.034% (0.61 mV)      1%
-Top             T8    0.138% (2.49 mV)      2%
-Both added            0.17%                 3%
-=============== ===== ===================== ==========
+=============== ===== ===================== ===================== ==========
+Level           Run   ``VPWR``              ``VGND``              Budget
+=============== ===== ===================== ===================== ==========
+Lane            R3    0.030% (0.53 mV)      0.034% (0.61 mV)      1%
+Top             R3    0.120% (2.17 mV)      0.139% (2.50 mV)      2%
+Both added      R3    0.150% (2.70 mV)      0.173% (3.12 mV)      3%
+=============== ===== ===================== ===================== ==========
+
+Both analyses are static with ideal supplies, the lane's fed at its met4
+pins and the top's at the points of its sign-off configuration. The worst
+points of the two levels lie in different places, so the sum is an upper
+bound.
 
 6 Clocks
 ========
@@ -232,28 +243,34 @@ each corner, without derates, for the rising edge.
 =============================== ================ ================ ================
 Figure                          ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =============================== ================ ================ ================
-Arrival at the four lane pins   2.546 to 2.585   1.405 to 1.434   0.922 to 0.943
-Skew between the lane pins      0.039            0.029            0.021
-Slew at the lane pins           0.515            0.318            0.224
-Lane insertion                  2.154 to 2.426   1.202 to 1.362   0.788 to 0.898
-Lane skew                       0.272            0.160            0.110
-Lane registers                  4.700 to 5.011   2.607 to 2.796   1.710 to 1.841
-Top registers on ``clk``        4.361 to 5.382   2.405 to 2.984   1.564 to 1.962
+Arrival at the four lane pins   2.653 to 2.729   1.464 to 1.509   0.960 to 0.988
+Skew between the lane pins      0.075            0.045            0.028
+Slew at the lane pins           0.517 to 0.519   0.319 to 0.320   0.224 to 0.225
+Lane insertion                  2.162 to 2.445   1.207 to 1.373   0.790 to 0.904
+Lane skew                       0.283            0.166            0.114
+Lane registers                  4.815 to 5.174   2.671 to 2.882   1.750 to 1.892
+Top registers on ``clk``        4.241 to 5.522   2.367 to 3.047   1.545 to 1.989
 =============================== ================ ================ ================
 
 All figures are in ns. The arrivals at the lane pins and at the top's 2010
 registers on ``clk`` are those that ``make handoff`` reported on the top of
-run T8. The lane insertion is the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the lane's Liberty of run L8, and the lane skew
-is their difference. For the falling edge that Liberty gives 2.134 to
-2.433 ns, 1.210 to 1.388 ns and 0.808 to 0.930 ns at the three corners. The
+run R3. The lane insertion is the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the lane's Liberty of run R3, and the lane skew
+is their difference. For the falling edge that Liberty gives 2.144 to
+2.449 ns, 1.216 to 1.398 ns and 0.811 to 0.936 ns at the three corners. The
 lane registers add the lane's insertion to the arrival at its pin. The
 lane's views are written with an ideal edge at ``clk``. At the top, a
 ``sky130_fd_sc_hd__clkbuf_16`` after each lane's gate drives the pin, whose
-load in the lane's Liberty of run L8 is 0.334 pF, with a transition of
-0.515 ns at the slow corner. The lane's first clock buffers therefore take
-longer than its model says, and only a flat analysis with both netlists and
-SPEFs sees that difference.
+load in the lane's Liberty of run R3 is 0.337 pF, with a transition of
+0.517 to 0.519 ns at the slow corner. The lane's first clock buffers
+therefore take longer than its model says, and only a flat analysis with
+both netlists and SPEFs sees that difference.
+
+Sign-off's clocks group of run R3 passes at both levels. The worst clock
+slew at tt_025C_1v80 is 118.9 ps in the lane and 134.3 ps at the top,
+against a limit of 150 ps. In mode ``func`` at ss_100C_1v60, the clock
+arrivals at the port registers lie within 0.157 ns of their mean in the
+lane (limit 0.3 ns) and within 0.357 ns at the top (limit 0.5 ns).
 
 7 Resets and ring
 =================
@@ -297,9 +314,9 @@ which a full device scrub of about 32,800 cycles assumes.
 All 21 scan chains reach top ports. Chain ``4i + k`` (``scan_in[4i+k]`` to
 ``scan_out[4i+k]``) passes through lane ``i`` (0 NW, 1 NE, 2 SW, 3 SE) on its
 own ``scan_in[k]`` and ``scan_out[k]``. The chains are given in the
-following table, with the lengths that the scan shift simulation measured
-through the routed netlists of the top of run T8 and the lane of run L8.
-Every chain shifted its length.
+following table, with the lengths that the scan shift simulation of run R3
+measured through the routed netlists of the top and the lane. Every chain
+shifted its length.
 
 =========== ================================== ============ ==========
 Chains      Content                            Flops each   Clock
@@ -351,7 +368,7 @@ corner (``cfg_lane_budget_<corner>.lib``, written by
 ``flow/common/budget_lib.py``), with the lane's pins and scalar arcs that
 express these budgets from the lane's clock insertion, so that a top timed
 through it is held to the budgets (``make check-budget-lib``). In the
-hand-off of run L8 each budget Liberty takes the insertion of its corner
+hand-off of run R3 each budget Liberty takes the insertion of its corner
 from the lane's Liberty (section 6), with the period of 13.333 ns and the
 uncertainty of 0.400 ns for setup and 0.050 ns for hold, in mode ``func``.
 
@@ -360,7 +377,7 @@ builds its arcs from the lane's own paths between the pins and the
 registers, and the port delays of the SDC do not enter them. Two models of
 the database of run L6 at ss_100C_1v60, one written with the budgets and one
 with every input and output delay set to 0 ns, were byte for byte the same.
-This comparison was not repeated on run L8. In run L6 the setup arc of
+This comparison was not repeated on run R3. In run L6 the setup arc of
 ``in_data[0]``, for example, is -1.264 ns (rise). It is set by the lane's
 own path from the pin to its buffer flops against the clock insertion, and
 the budget of 8.0 ns does not appear in it. A top timed through the lane's
@@ -370,21 +387,34 @@ across the boundary themselves.
 
 ``make check-port-budgets`` measures the top's side of every lane pin
 against these budgets, in mode ``func``, for the maximum at ss_100C_1v60
-and for the minimum at ff_n40C_1v95. On the top of run T8 with the lane of
-run L8 it fails on the ports in the following table. Every other group
-holds its budget, ``in_valid`` among them, which missed by 0.060 ns on the
-top of run T7. The check finds no path of ``clk`` through 16 bank outputs,
-4 in each lane (``gl_rd_frame[1:0]`` and ``gl_wr_frame[1:0]`` of
-``u_lane_nw`` among them), and leaves them out of its margins.
+and for the minimum at ff_n40C_1v95. On the final top and lane of run R3
+it fails on the ports in the following table. Every other group holds its
+budget, ``in_valid`` among them, which missed by 0.060 ns on the top of run
+T7. The check finds no path of ``clk`` through 16 bank outputs, 4 in each
+lane (``gl_rd_frame[1:0]`` and ``gl_wr_frame[1:0]`` of ``u_lane_nw`` among
+them), and leaves them out of its margins.
 
 =========================================== ============= ========== ===================================
 Ports                                       Corner        Budget     Miss
 =========================================== ============= ========== ===================================
-``scan_in``, ``scan_out``                   ss_100C_1v60  5.33 ns    up to 4.46 ns over, in every lane
-``fw_data[6]``                              ss_100C_1v60  8.0 ns     0.007 to 0.023 ns over, in
-                                                                     ``u_lane_nw`` and ``u_lane_se``
-``rb_data[12]``, ``sts_mismatch_count[2]``  ff_n40C_1v95  0 ns (min) up to 0.242 ns under, in every lane
+``scan_in``, ``scan_out``                   ss_100C_1v60  5.33 ns    up to 1.856 ns over, in every lane
+``rb_valid``                                ss_100C_1v60  8.0 ns     0.622 to 0.687 ns over, in every
+                                                                     lane
+``fw_data[1]``                              ss_100C_1v60  8.0 ns     0.241 to 0.315 ns over, in every
+                                                                     lane
+``rb_data[12]``, ``rb_data[13]``            ff_n40C_1v95  0 ns (min) 0.237 to 0.266 ns under, in every
+                                                                     lane
+``gl_wr_bank[0]``                           ff_n40C_1v95  0 ns (min) 0.041 ns under, in ``u_lane_nw``
+``in_data[22]``                             ff_n40C_1v95  0 ns (min) 0.018 ns under, in ``u_lane_ne``
 =========================================== ============= ========== ===================================
+
+The input ``rb_valid`` of every lane passes a ``dlygate4sd3_1``
+(``hold5300`` to ``hold5303``, 1.19 to 1.20 ns at ss_100C_1v60) that the
+top's hold repair placed there, since the lane's views ask a long hold time
+at that pin at the slow corner (1.605 ns in the views from the lane's global
+route, which the repair read, and 1.910 ns in the final views). The input
+therefore reaches the lane about 1.8 ns after the 7.3 ns port delay. The
+other misses were not read from their paths.
 
 11 Exceptions
 =============
@@ -455,33 +485,10 @@ characterized.
 
 ``make sram-slew`` reads the final top and reports the slew at every
 ``addr*`` and ``wmask*`` pin of the four banks, with the kit's extraction at
-each corner and the lane's final views. On the top of run T8 it gave the
-figures in the following table, over the 72 address pins that are driven.
-The 16 ``wmask0`` pins, 4 in each bank, are tied high and have no
+each corner and the lane's final views. On the final top of run R3 it gave
+the figures in the following table, over the 72 address pins that are
+driven. The 16 ``wmask0`` pins, 4 in each bank, are tied high and have no
 transition.
-
-============== ================ ================================= ======== ========= ========
-Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
-============== ================ ================================= ======== ========= ========
-ss_100C_1v60   0.125 to 0.433   ``u_bank2/u_sram/addr0[1]``       72       2         0
-tt_025C_1v80   0.075 to 0.269   ``u_bank2/u_sram/addr0[1]``       72       0         0
-ff_n40C_1v95   0.054 to 0.183   ``u_bank2/u_sram/addr0[1]``       72       0         0
-============== ================ ================================= ======== ========= ========
-
-Every driven pin is over the macro's 40 ps at every corner, and every pin
-stays within sign-off's 1.5 ns. The ECO of run T8 upsizes the banks'
-port-0 drivers (129 cells), yet two port-0 address pins of ``u_bank2``
-still exceed the flow's 350 ps at the slow corner. Every other group of
-pins stays within 0.320 ns there. The finished top of run T7, without an
-ECO, gave 0.126 to 0.451 ns at the slow corner, also with two pins over
-350 ps.
-
-The top of the clean run R3 (commit 2bb4237), after its two ECO rounds,
-gave the figures in the following table. That top is the one of runs T9
-and R2, and it was read with the lane's views from its global route, since
-the lane of run R3 had not been routed yet. The address pins are driven by
-the top's own cells, so the lane's views enter these figures only through
-the slew at the inputs of the cells ahead of them.
 
 ============== ================ ================================= ======== ========= ========
 Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
@@ -490,3 +497,15 @@ ss_100C_1v60   0.123 to 0.424   ``u_bank2/u_sram/addr0[0]``       72       2    
 tt_025C_1v80   0.075 to 0.267   ``u_bank2/u_sram/addr0[0]``       72       0         0
 ff_n40C_1v95   0.056 to 0.185   ``u_bank2/u_sram/addr0[0]``       72       0         0
 ============== ================ ================================= ======== ========= ========
+
+Every driven pin is over the macro's 40 ps at every corner, and every pin
+stays within sign-off's 1.5 ns. The ECO of run R3 upsizes the banks'
+port-0 drivers (131 cells in its first round and 3 in each of the two
+later rounds), yet two port-0 address pins of ``u_bank2`` (``addr0[0]`` and
+``addr0[1]``, 0.424 and 0.368 ns in sign-off's electrical group) still
+exceed the flow's 350 ps at the slow corner. Every other group of pins
+stays within 0.325 ns there. The same ranges were read on the top of run
+R3 before its last ECO round, with the lane's views from its global route.
+The top of run T8 gave 0.125 to 0.433 ns at the slow corner, and the
+finished top of run T7, without an ECO, 0.126 to 0.451 ns, both also with
+two pins over 350 ps.

@@ -30,6 +30,18 @@ session, but it was removed when the folders of this run were prepared,
 before that was noticed. Run R2 was therefore not continued, and run R3
 repeated it from the start.
 
+The machine was kept, and the build folder was still there at the start of
+the next session. The clone was brought to commit 22b9f69, which changes
+only the testbench, the documents and the list of bad-input checks, so no
+stage's stamp changed. The steps that had not ended were then run one at a
+time with ``make signoff-step-NAME``, which reads the status files of the
+steps that it needs. The top's first sign-off failed (section 4), and commit
+619521e added a last ECO round to the top (``make top-eco-final``). That
+round reads the database of the second round, which is the same in every run
+that has reached it (section 3), so it was run on this build folder with
+``eco/round2.odb`` copied from the second round's output, and the steps that
+read the top were run again after it.
+
 2 Steps
 =======
 
@@ -61,6 +73,36 @@ check-reset-x-netlist       FAIL    43
 The stages ran 10 to 40% longer than in run R2 on the same machine and at
 the same thread counts; three steps at a time load the machine more than
 two while the top's stages run beside the lane's route.
+
+The steps of the next session, with the top's last ECO round, gave the
+following results. The checks that read the top were run again after that
+round, and their second result is the one given.
+
+=========================== ======= ========= ===============================
+Step                        Result  Seconds   Note
+=========================== ======= ========= ===============================
+top-gds                     pass              on the second round
+signoff-lane                FAIL    762       SIGNOFF OPEN, 22 passed
+signoff-top                 FAIL    1,059     SIGNOFF FAIL, clocks
+top-eco-final               pass    1,074     clock leaves and round 3
+top-gds                     pass    9
+signoff-top                 FAIL              SIGNOFF FAIL, a pending row
+signoff-top                 FAIL    1,027     SIGNOFF OPEN, 26 passed
+separation-top              pass    19
+check-reset-x-netlist       FAIL    39        ``scan_out`` unknown
+check-scan-top              pass    462       21 chains
+check-flat-timing           pass    642
+check-port-budgets          FAIL    159       16 maximum, 6 minimum misses
+check-lookup-bound          pass    6
+check-idle-power            pass    3,559     11.17%
+=========================== ======= ========= ===============================
+
+A sign-off step passes only on SIGNOFF PASS, so both sign-off steps fail
+while their levels are open. The second top sign-off after the last round
+failed its electrical group only because ``signoff/pending`` still held the
+row of the pins that the round had repaired; the third ran after commit
+b86f308 removed it. Times that a later run of the same step overwrote are
+left blank.
 
 3 Repeatability
 ===============
@@ -103,14 +145,164 @@ time::
 * Lane ECO: the first round repeated run R2's first round (77 cells new or
   resized, 43 moved, 285 nets routed again, 120 markers, setup -2.566 ns in
   the flow's view), in 2,990 s against 2,017 s, with the antenna trial of
-  section 4 running beside it. The second round then found the same 120
+  section 6 running beside it. The second round then found the same 120
   markers and 26 cells to repair (9 moved, 102 nets routed again), as in
   run R2.
   The second round ended as in run R2: 128 markers after its 13 passes,
   setup +0.034 ns and hold +0.360 ns slow, +0.100 ns fast in the flow's
   view, in 2,395 s.
 
-4 Antenna round
+4 Sign-off
+==========
+
+4.1 Lane
+--------
+
+The lane's sign-off ended as that of run R2, which had the same databases::
+
+   SIGNOFF OPEN cfg_lane (not signed off): 22 passed; open: routing, antenna, drc, lvs, electrical
+
+Setup is met by +0.032 ns (``fw_valid`` to ``gl_wr_data[15]`` at
+ss_100C_1v60) and hold by +0.098 ns (ff_n40C_1v95). Gate-level simulation
+passes 24 of 24 runs and the mutants 29 of 30 and 20 of 20. The open groups
+are given in the following table.
+
+=========== ==========================================================
+Group       Finding
+=========== ==========================================================
+routing     117 markers (met1 short 57, met1 spacing 50, met2 short 8,
+            met2 spacing 2) and 30 in the shorts check, in ``u_rep1``
+drc         34 m1.2, 3 m1.7 and 3 m2.2, at the same places
+lvs         15 shorts, from the same markers
+antenna     218 nets, worst ``_0045_`` on met4 (3010.56 against 2886.20)
+electrical  1 load pin, ``u_rep0/_6105_/Y`` 63.48 fF against 63.18 fF
+=========== ==========================================================
+
+The load pin is a ``nand3_1`` that drives four ``nor2_4`` and ``nor2_8``
+inputs about 65 um away. The kit's extraction of the final database at
+ss_100C_1v60 gives it the same figure (slack -0.00 fF in OpenSTA), so the
+ECO's repair, which works on that extraction, leaves it at its limit.
+
+4.2 Top, first run
+------------------
+
+The first sign-off of the top read the database of the second ECO round::
+
+   FAIL  clocks       14 of 16 items passed, 290 s
+           fail slew/func/tt_025C_1v80: 165.28 ps (at most 150), u_xbar.g_bank[1].corr_data[22]$_DFF_P_/CLK; 27 of 2136 pins over
+   OPEN  electrical   15 of 19 items passed, 148 s
+           fail slew/func/ss_100C_1v60: 29 pins over; worst u_lane_ne/ctl_inj_frame[7] 1.891 ns (at most 1.5), ...
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst _11425_/Y 216.7 fF (at most 209.7)
+
+The 27 clock pins are the flops of two leaves, behind ``clk_balance_134``
+(11 flops, 151 ps) and ``clk_balance_140`` (16 flops, 165 ps). The tree
+stage puts a ``clkbuf_8`` at the centre of an early leaf's flops, and these
+flops spread over about 100 um, so the routed leaf carries 83 fF. The tree
+stage judges the slew on placement estimates, and the ECO rounds work at
+the slow and fast corners, while the clock slew limit holds at the typical
+one.
+
+The 29 slew pins are all on nets into the lanes. The two ECO rounds time
+the lanes by their views from the global route, and the routed lane's own
+views give its inputs about twice the capacitance, as the following table
+shows for the slow corner (0.058 against 0.096 pF on average over the 153
+inputs).
+
+====================== ============= =============
+Lane pin               Early view    Final view
+====================== ============= =============
+``ctl_inj_frame[0]``   0.131 pF      0.311 pF
+``ctl_inj_frame[7]``   0.145 pF      0.305 pF
+``gl_rd_data[15]``     0.018 pF      0.158 pF
+``clk``                0.218 pF      0.337 pF
+====================== ============= =============
+
+4.3 Last ECO round
+------------------
+
+``make top-eco-final`` (commit 619521e) runs after the lane's views are
+written. ``clock_leaf.tcl`` reads the second round's database at
+tt_025C_1v80 with the kit's extraction and the lane's final views, and
+gives each driver of a leaf whose flops exceed 135 ps (the limit less 10%)
+the next larger size. Five ``clkbuf_8`` became ``clkbuf_16`` (10 to 16
+flops each, 139 to 165 ps before), and their 10 nets were routed again with
+no marker in 186 s. The four lane clock pins (320 ps behind ``clkbuf_16``
+drivers) are counted in its figure but have no larger size, and sign-off
+does not count them among the flop pins. ``eco.tcl`` then repairs once more
+on the lane's final views::
+
+   eco: 3 port-0 drivers upsized
+   eco: 0 nets over a limit after repair, 0 driver buffers
+   eco: 35 new or resized cells, 16085 cells locked
+   eco: 101 nets routed again
+   eco: 0 router violations
+   eco: slow setup WNS   1.605 TNS     0.000 ns, hold WNS   0.292 TNS     0.000 ns
+   eco: fast setup WNS   4.487 TNS     0.000 ns, hold WNS   0.100 TNS     0.000 ns
+   eco: 0 antenna violations
+
+The step took 1,074 s in all.
+
+4.4 Top, after the last round
+-----------------------------
+
+::
+
+   SIGNOFF OPEN upland_cfg (not signed off): 26 passed; open: drc, lvs, levels
+
+The open groups rest on the lane: the drc markers (34 m1.2, 3 m1.7, 3 m2.2)
+all lie inside the lane's layout, lvs finds nothing that shows the lane
+clean, and the lane's GDS has no passing run of its own. The following table
+compares the top's figures before and after the last round.
+
+============================== ====================== ======================
+Figure                         Second round           Last round
+============================== ====================== ======================
+Clock slew, tt_025C_1v80       165.28 ps, 27 over     134.31 ps, none over
+Slew pins, ss_100C_1v60        29 (1.891 ns worst)    0
+Load pins, ss_100C_1v60        1 (216.7 fF)           0
+Setup, ss_100C_1v60            not read               +1.352 ns
+Hold, ff_n40C_1v95             not read               +0.069 ns
+Groups passed                  24 of 29               26 of 29
+============================== ====================== ======================
+
+IR drop in sign-off is 0.120% on VPWR and 0.139% (2.5 mV) on VGND at the
+top, and 0.030% and 0.034% in the lane. The power figure is 89.01 mW in the
+workload run at tt_025C_1v80, of which 78.35 mW are the macros: four lanes
+at the 14.51 mW of the lane's own sign-off and four banks at their 5 mW.
+The first top run gave 30.97 mW. It ran beside the lane's sign-off, which
+empties its folder when it starts, and its levels group found no run of
+the lane either, so it read no lane figure.
+
+5 Own checks
+============
+
+The own checks after the last round gave the following results.
+
+* Flat timing passes: setup +0.133 ns in ``func`` and +1.436 ns in
+  ``shift`` at ss_100C_1v60, +3.411 ns at tt_025C_1v80 and +4.209 ns at
+  ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns, with no slew or load pin
+  over its limit at any corner. Before the last round the check failed on
+  62 slew pins (46 in the lanes) and 1 load pin at ss_100C_1v60, as in
+  run R2.
+* Port budgets fail as in run R2. At ss_100C_1v60 the scan ports miss
+  their 5.333 ns in ``func`` in every lane (up to 1.856 ns over),
+  ``rb_valid`` by 0.622 to 0.687 ns and ``fw_data[1]`` by 0.241 to
+  0.315 ns. At ff_n40C_1v95 ``rb_data[12]`` and ``rb_data[13]`` miss the
+  0 ns minimum by up to 0.266 ns, ``gl_wr_bank[0]`` by 0.041 ns and
+  ``in_data[22]`` by 0.018 ns.
+* Scan: 21 chains shift through the routed top (461 s), with 14,108 scan
+  flops traced (2,136 in the top and 2,993 in each lane).
+* Golden lookup: 6 cycles for all 16 lane and bank pairs.
+* Replica separation: passes in each of the four placements (gaps 21.76,
+  21.76 and 171.36 um, lanes 20.24 um apart).
+* Four-state reset on the final netlists: fails on ``scan_out`` only, as
+  in runs T8 and R2.
+* Idle power passes at 11.17% (limit 15%) at tt_025C_1v80: 5.21 mW idle
+  against 46.59 mW in the sustained window (36.95 mW in the lanes), every
+  cell pin annotated from the Icarus replay, SRAM macros excluded. Runs L8
+  and T8 gave 11.03%.
+
+6 Antenna round
 ===============
 
 The lane's finish stage runs no antenna round (``LANE_ANTENNA_ROUNDS=0``),
@@ -153,7 +345,7 @@ the route had ended. A round at this cost does not fit a clean run on this
 machine, and it was not made part of the flow. Where the new markers lie
 was not read.
 
-5 Other results
+7 Other results
 ===============
 
 Two readings were taken on the top of this run once its ECO had ended.
@@ -192,21 +384,24 @@ lane was not yet routed); they are analyses, not steps of the run.
   those of ``u_lane_se`` differ by less than 0.02 ns. The change was not made in
   the flow.
 
-6 Not done
+After the last ECO round the same readings were taken with the routed
+lane's views. ``make sram-slew`` gave the same figures as above. On the
+``rb_valid`` path, the delay cell gives 1.008 ns at ss_100C_1v60 and
+0.345 ns at ff_n40C_1v95, where the lane's view asks 1.910 ns and 0.654 ns
+of hold at the pin, and hold there is met by +0.993 ns and +0.309 ns
+(``u_lane_nw``; ``u_lane_se`` +1.063 and +0.337 ns).
+
+8 Not done
 ==========
 
-* The run was stopped at the hand-in, after the lane's finish, GDS and
-  views, while the top's GDS, the sign-off runs and the idle power check
-  were running. Its
-  build folder (``/var/cache/upland-release-build``, clone in
-  ``/var/cache/upland-release``) stays on the machine while the machine is
-  kept, and the same command in that clone continues it: the stages whose
-  inputs are unchanged are not rebuilt.
-* The lane's GDS and views, both sign-off runs, the flat timing, port
-  budget, idle power, scan, lookup, separation and netlist reset checks,
-  ``make handoff`` and a lane picture of this run.
-* The antenna round of section 4 was tried on the routed lane before its
-  ECO, not after it, and at 6 threads, not at the flow's 8; it is not part
-  of the flow.
-* The shorter hold delay on ``rb_valid`` of section 5 was not made in the
-  top's ECO.
+* The run was not made in one piece, and its second part ran with the top's
+  last ECO round, which was added to the flow during the run. No clean run
+  has gone through ``make signoff`` with that round from the start.
+* The sign-off steps of the first part were not repeated before the last
+  round: the first top sign-off read the second round's database.
+* The lane's antenna round of section 6 was tried on the routed lane before
+  its ECO, not after it, and at 6 threads, not at the flow's 8; it is not
+  part of the flow.
+* The shorter hold delay on ``rb_valid`` of section 7 was not made in the
+  top's ECO, and the load pin of the lane (section 4.1) was not repaired.
+* ``make check-idle-activity`` was not run on the final databases.

@@ -39,10 +39,19 @@ the run.
 | T9 | 351ffd0 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds with driver buffers, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
 | R2 | 596da6b | both levels, clean checkout | `make -j2 signoff` cut off at the hand-in during the top's sign-off and the idle power check; lane sign-off OPEN (22 groups pass); lane through two ECO rounds, GDS and views; top through two ECO rounds (as run T9) and GDS; flat timing met | +0.032 (lane, sign-off slack group), +0.133 (flat, top) | 0 | +0.098 (lane, sign-off), +0.066 fast (flat) | 0 | lane 128 markers, top 0 | - | [R2](R2_release.rst) |
 | M3 | 755bfe4 | both levels, RTL | bench with checked waits (16 of 16 top, 15 of 15 lane), mutants and coverage; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 20 of 20 | - | - | - | - | - | - | specification, sections 4.4 and 4.5 |
-| R3 | 2bb4237 | both levels, clean checkout | `make -j3 signoff`, meant to end in parts; at the hand-in in the lane's finish stage, after both lane ECO rounds (128 markers, setup +0.034 ns in the flow's view, as in run R2); every figure reached repeats run R2 (lane route 108 markers after 25 passes, 14,347 s; lane ECO rounds -2.566 and +0.034 ns in the flow's view; top through two ECO rounds) | +1.461 (top, flow) | 0 | +0.093 fast (top, flow) | 0 | lane 108 after the route, 120 and 128 after the ECO rounds; top 0 | - | [R3](R3_release.rst) |
+| R3 | 2bb4237, top's last ECO round 619521e | both levels, clean checkout | `make -j3 signoff` in parts over two sessions on one build folder; repeats run R2 through the lane's ECO; lane sign-off SIGNOFF OPEN (22 passed); top's first sign-off SIGNOFF FAIL (clock slew 165 ps at 27 flops, 29 slew pins into the lanes), then the top's last ECO round (5 clock leaf drivers, round on the lane's final views) and SIGNOFF OPEN (26 passed, open drc, lvs and levels from the lane); flat timing passes; port budgets and netlist reset fail | +0.032 (lane), +1.352 (top) | 0 | +0.098 (lane), +0.069 (top) | 0 | lane 117 in sign-off (108 after the route, 128 after the ECO rounds); top 0 | lane 179,172; top 144,355 | [R3](R3_release.rst) |
 | A1 | 2bb4237 | cfg_lane, finish stage with one antenna round on the route of run R3 | one antenna round, 734 diodes on 233 nets, then its detailed route; stopped at the hand-in after nine passes | - | - | - | - | 10,662 after the first pass, 1,719 after the ninth | - | [R3](R3_release.rst) |
 
-Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its ECO (`upland_cfg_final.png`), both of run R2, are in `img/`.
+The rows of `signoff/pending` are counted by class in the following table,
+before and after run R3.
+
+| Class | Before run R3 (22b9f69) | After run R3 (b86f308) |
+|---|---|---|
+| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 5: the same |
+| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 3: drc, lvs, levels |
+| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 3: port budgets, netlist reset, idle activity |
+
+Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, are in `img/`.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
-figures of the last recorded sign-off run of each level (run R2 for the lane, run T8 for the top).
+figures of the last recorded sign-off run of each level (run R3 for both).
