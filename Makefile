@@ -27,12 +27,16 @@ LANE_JSON    ?= designs/cfg_lane.json
 LANE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON) 2>/dev/null)
 
 # Settings that a run may override on make's command line, such as the
-# channel width of a check's bad input (LANE_CHANNEL_UM=18)
-LANE_VARS    := $(foreach name,$(sort $(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT,$(.VARIABLES))),$(name)=$($(name)))
+# channel width of a check's bad input (LANE_CHANNEL_UM=18). The ECO's own
+# settings are left out: the back end exports them, so a make below make
+# signoff saw LANE_ECO_ROOM_UM and one run from the shell did not, and the
+# two disagreed on every stamp from the floorplan on (run R3).
+LANE_FRONT_NAMES := $(filter-out LANE_ECO_%,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT,$(.VARIABLES)))
+LANE_VARS    := $(foreach name,$(sort $(LANE_FRONT_NAMES)),$(name)=$($(name)))
 LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl
 
 export LANE_BUILD_DIR := $(LANE_BUILD)
-$(foreach name,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT,$(.VARIABLES)),$(eval export $(name)))
+$(foreach name,$(LANE_FRONT_NAMES),$(eval export $(name)))
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-report lane-setup lane-setup-bad \
         lane-early lane-check-floorplan lane-check-floorplan-bad lane-check-replicas \
