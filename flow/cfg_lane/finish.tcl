@@ -15,6 +15,94 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set repair_iterations [setting LANE_REPAIR_ITERATIONS 8]
 
 #------------------------------------------------------------------------------
+# Load pins
+#------------------------------------------------------------------------------
+
+# The second ECO round reroutes nets after its own repair, and left one
+# driver at its load limit in run R3 (u_rep0/_6105_/Y, a nand3_1, 63.48 fF
+# against 63.18 in sign-off and on the kit's extraction). repair_design runs
+# once more on the kit's extraction of eco.odb, with no margin: at 2% it
+# put 5 buffers on 8 nets, two of them in the crowded part of u_rep1, and
+# three router passes left 271 markers (trial L9). Every cell stays locked
+# but those that it changes and their neighbours within 2 um, and only the
+# nets on moved or changed cells are routed again, with as many passes as
+# an ECO round.
+set cap_margin [setting LANE_FINISH_CAP_MARGIN_PCT 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+kit_extract $build_dir/finish_parasitics {slow fast} $build_dir/eco.odb
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set before [instance_names]
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin 0
+set added [adopt_new_cells $before]
+global_connect
+
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lassign [$inst getLocation] x y
+        lappend boxes [list $x $y $x $y]
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+set room [expr {int(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq $kit_tap_cell || $master eq $kit_tie_cell} continue
+    set box [$inst getBBox]
+    foreach changed $boxes {
+        lassign $changed x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $room && [$box xMin] <= $x1 + $room && [$box yMax] >= $y0 - $room && [$box yMin] <= $y1 + $room} {
+            $inst setPlacementStatus PLACED
+            break
+        }
+    }
+}
+puts "finish: [llength $boxes] cells new or resized for load, $added of them new"
+
+if {[llength $boxes]} {
+    pad_replicas $::detail_pad_sites
+    set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+puts "finish: [dict size $touched] nets routed again for load"
+if {[dict size $touched]} {
+    set_thread_count $route_threads
+    detailed_route -output_drc $build_dir/reports/finish_load_drc.rpt \
+        -droute_end_iter [setting LANE_ECO_ITERATIONS 12] -verbose 1
+}
+
+#------------------------------------------------------------------------------
 # Antennas
 #------------------------------------------------------------------------------
 
