@@ -19,16 +19,17 @@ floorplan and the cfg_lane floorplan.
 
 The figures in this document come from the final databases of run R3,
 unless a figure names another run. Run R3 is a ``make signoff`` from a clean
-checkout, made in parts on one build folder. Its lane was routed and
-repaired in two ECO rounds, and its top was finished on the lane's views
-from its global route and repaired in two ECO rounds on those views. A last
-round on the top (``make top-eco-final``, commit 619521e) then sized five
-clock balance buffers for the clock slew limit at tt_025C_1v80 and repaired
-once more on the routed lane's own views. The placements, pins and power
-grid below were read from the final DEF of each level. ``make handoff`` and
-``make sram-slew`` wrote the views, the clock figures of section 6 and the
-SRAM slew of section 12 from these databases. The Liberty comparison of
-section 10 was not repeated on them and is that of run L6.
+checkout, made in parts on one build folder. Its lane was routed,
+repaired in two ECO rounds and finished with a load repair (commit
+81dc9e6), and its top was finished on the lane's views from its global
+route and repaired in two ECO rounds on those views. A last round on the
+top (``make top-eco-final``, commit 619521e) then sized five clock balance
+buffers for the clock slew limit at tt_025C_1v80 and repaired once more on
+the routed lane's own views. The placements, pins and power grid below were
+read from the final DEF of each level. ``make handoff`` and ``make
+sram-slew`` wrote the views, the clock figures of section 6 and the SRAM
+slew of section 12 from these databases. The Liberty comparison of section
+10 was not repeated on them and is that of run L6.
 
 Neither level is signed off. The sign-off result of each level in run R3
 is given in the following table.
@@ -36,25 +37,26 @@ is given in the following table.
 ============== ===== =============== ==========================================
 Level          Run   Result          Open groups
 ============== ===== =============== ==========================================
-``cfg_lane``   R3    SIGNOFF OPEN,   routing (117 router markers, all in
-                     22 groups pass  ``u_rep1``), drc and lvs (15 shorts) from
-                                     the same markers, antenna (218 nets),
-                                     electrical (1 load pin at ss_100C_1v60,
-                                     ``u_rep0/_6105_/Y`` at 63.48 fF against
-                                     63.18 fF)
-``upland_cfg`` R3    SIGNOFF OPEN,   drc, lvs and levels, which rest on the
-                     26 groups pass  lane
+``cfg_lane``   R3    SIGNOFF OPEN,   routing (9 met1 shorts, all in
+                     23 groups pass  ``u_rep1``), lvs (6 shorts) from the same
+                                     places, antenna (218 nets), electrical
+                                     (1 net at ss_100C_1v60, ``u_rep1/_6674_``
+                                     at 26.1 fF against 20.15 fF, 1.834 ns of
+                                     slew)
+``upland_cfg`` R3    SIGNOFF OPEN,   lvs and levels, which rest on the lane
+                     27 groups pass
 ============== ===== =============== ==========================================
 
 Setup and hold are met at both levels in sign-off, with worst slacks of
-+0.032 ns (setup) and +0.098 ns (hold) in the lane and +1.352 ns and
-+0.069 ns at the top. The top's clocks and electrical groups pass after its
-last ECO round. The flat timing across both levels meets setup and hold at
-every corner in both modes, with a worst setup slack of +0.133 ns (``func``
-at ss_100C_1v60) and a worst hold slack of +0.067 ns (ff_n40C_1v95), and it
-finds no slew, load or fanout pin over its limit at any corner. The lane's
-drc markers (34 m1.2, 3 m1.7 and 3 m2.2) lie inside every placement, so the
-GDS of neither level is clean.
++0.032 ns (setup) and +0.098 ns (hold) in the lane and +1.355 ns and
++0.069 ns at the top. Both levels pass drc, and the top's clocks and
+electrical groups pass after its last ECO round. The flat timing across
+both levels meets setup and hold at every corner in both modes, with a
+worst setup slack of +0.133 ns (``func`` at ss_100C_1v60) and a worst hold
+slack of +0.067 ns (ff_n40C_1v95). It fails only on the lane net
+``u_rep1/_6674_`` (2 slew pins and 1 load pin in each lane at
+ss_100C_1v60). The lane's 6 shorts lie inside every placement, so the GDS
+of neither level passes lvs.
 
 2 Views
 =======
@@ -243,12 +245,12 @@ each corner, without derates, for the rising edge.
 =============================== ================ ================ ================
 Figure                          ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =============================== ================ ================ ================
-Arrival at the four lane pins   2.653 to 2.729   1.464 to 1.509   0.960 to 0.988
+Arrival at the four lane pins   2.653 to 2.728   1.464 to 1.509   0.960 to 0.988
 Skew between the lane pins      0.075            0.045            0.028
 Slew at the lane pins           0.517 to 0.519   0.319 to 0.320   0.224 to 0.225
 Lane insertion                  2.162 to 2.445   1.207 to 1.373   0.790 to 0.904
 Lane skew                       0.283            0.166            0.114
-Lane registers                  4.815 to 5.174   2.671 to 2.882   1.750 to 1.892
+Lane registers                  4.815 to 5.173   2.671 to 2.882   1.750 to 1.892
 Top registers on ``clk``        4.241 to 5.522   2.367 to 3.047   1.545 to 1.989
 =============================== ================ ================ ================
 

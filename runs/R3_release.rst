@@ -104,6 +104,36 @@ row of the pins that the round had repaired; the third ran after commit
 b86f308 removed it. Times that a later run of the same step overwrote are
 left blank.
 
+After the lane's finish with the load repair (section 4.5) replaced the
+lane's folder, the following steps ran again. Their results are those of
+release 1.0.
+
+=========================== ======= ========= ===============================
+Step                        Result  Seconds   Note
+=========================== ======= ========= ===============================
+signoff-lane                FAIL              SIGNOFF FAIL, a pending row
+signoff-lane                FAIL    651       SIGNOFF OPEN, 23 passed
+top-eco-final               pass    859       clock leaves and round 3
+top-gds                     pass    8       
+lane-separation             pass    4        
+separation-top              pass    21      
+check-reset-x-netlist       FAIL    44        ``scan_out`` unknown
+check-scan-top              pass    480       21 chains
+check-flat-timing           FAIL    777       1 lane net, 2 slew, 1 load pin
+check-port-budgets          FAIL    167       16 maximum, 6 minimum misses
+check-lookup-bound          pass    6      
+signoff-top                 FAIL    1,177     SIGNOFF OPEN, 27 passed
+signoff-top                 FAIL    897       SIGNOFF OPEN, 27 passed
+check-idle-power            pass    3,170     11.18%
+=========================== ======= ========= ===============================
+
+The first lane sign-off after the repair failed only because
+``signoff/pending`` still held the drc row, and commit a3bf165 removed the
+drc rows of both levels. The first top sign-off after the repair ran beside
+the lane's second one, which empties its folder when it starts, so it read
+no lane power (30.98 mW, IR drop 0.048%), and it was run again once the
+lane's had ended.
+
 3 Repeatability
 ===============
 
@@ -251,8 +281,11 @@ The step took 1,074 s in all.
 
 The open groups rest on the lane: the drc markers (34 m1.2, 3 m1.7, 3 m2.2)
 all lie inside the lane's layout, lvs finds nothing that shows the lane
-clean, and the lane's GDS has no passing run of its own. The following table
-compares the top's figures before and after the last round.
+clean, and the lane's GDS has no passing run of its own. After the lane's
+load repair (section 4.5) the top's drc passes too, and its sign-off ends
+with 27 groups passing, lvs and levels open. The following table compares
+the top's figures before and after the last round, on R3's first lane
+folder.
 
 ============================== ====================== ======================
 Figure                         Second round           Last round
@@ -273,34 +306,93 @@ The first top run gave 30.97 mW. It ran beside the lane's sign-off, which
 empties its folder when it starts, and its levels group found no run of
 the lane either, so it read no lane figure.
 
+4.5 Lane finish with a load repair
+----------------------------------
+
+The lane's finish stage then got a load repair (commit 81dc9e6). It runs
+``repair_design`` once more on the kit's extraction of the ECO's database,
+legalizes the changed cells with their neighbours within 2 um, and routes the
+changed nets again. It was tried twice on a copy of this run's lane folder,
+in a clone of its own, where only the finish stage ran again (its stamp alone
+changed), with the thread counts of the flow.
+
+====== ========== ======================== ======== ================
+Trial  Margin     Repair                   Passes   Markers at end
+====== ========== ======================== ======== ================
+L9     2%         5 buffers on 8 nets      3        271
+L9b    none       1 buffer on 2 nets       13       11
+====== ========== ======================== ======== ================
+
+With a margin of 2% two of the buffers went into the crowded part of
+``u_rep1``. Without one, the repair found the two nets over their limit on
+the kit's extraction, ``u_rep0/_6105_/Y`` among them, and the router's
+count went from 367 after the first pass to 128 after the second, 118
+after the ninth, 92 after the eleventh and 11 after the thirteenth, in
+1,903 s for the stage. The lane folder of trial L9b then replaced this
+run's lane folder in the build (R3's is kept beside it), and the lane's
+sign-off, the top's last ECO round and every step after it ran again::
+
+   SIGNOFF OPEN cfg_lane (not signed off): 23 passed; open: routing, antenna, lvs, electrical
+
+The following table compares the lane's open groups before and after the
+load repair.
+
+=========== ============================== ==============================
+Group       Before                         After
+=========== ============================== ==============================
+routing     117 markers, 30 shorts         9 met1 shorts, 7 shorts
+drc         34 m1.2, 3 m1.7, 3 m2.2        passes
+lvs         15 shorts                      6 shorts
+antenna     218 nets                       218 nets
+electrical  1 load pin (``_6105_``)        1 net (``u_rep1/_6674_``)
+=========== ============================== ==============================
+
+The last pass rerouted the net from ``u_rep1/_6674_`` (a ``nor4_1``) to
+``u_rep1/_6675_`` (60 um apart) in the crowded area, and it now carries
+26.1 fF against the driver's 20.15 fF and 1.834 ns of slew. Setup and hold
+are unchanged (+0.032 and +0.098 ns). The top's last ECO round gave the
+same figures on the new lane views as on the old ones.
+
+A make from the shell on a copy of this run's build started again from the
+lane's floorplan, since the stamps of the floorplan, grid and placement
+held ``LANE_ECO_ROOM_UM=2`` under ``make signoff`` and nothing from the
+shell. Commit 73751f1 leaves the ECO's settings out of those stamps, so a
+build stamped before it starts again from the floorplan once. The trials
+ran with that variable set, to match this run's stamps.
+
 5 Own checks
 ============
 
-The own checks after the last round gave the following results.
+The own checks after the lane's load repair gave the following results.
+Where they differ from those after the top's last round on R3's first lane
+folder, both are given.
 
-* Flat timing passes: setup +0.133 ns in ``func`` and +1.436 ns in
-  ``shift`` at ss_100C_1v60, +3.411 ns at tt_025C_1v80 and +4.209 ns at
-  ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns, with no slew or load pin
-  over its limit at any corner. Before the last round the check failed on
-  62 slew pins (46 in the lanes) and 1 load pin at ss_100C_1v60, as in
-  run R2.
+* Flat timing meets setup and hold: setup +0.133 ns in ``func`` and
+  +1.436 ns in ``shift`` at ss_100C_1v60, +3.411 ns at tt_025C_1v80 and
+  +4.209 ns at ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns. It fails on
+  the lane net of section 4.5 alone, 2 slew pins and 1 load pin in each
+  lane at ss_100C_1v60 (8 and 4 in the flat top). On the first lane
+  folder, after the top's last round, the check passed with no slew or load
+  pin over its limit, and before that round it failed on 62 slew pins (46
+  in the lanes) and 1 load pin at ss_100C_1v60, as in run R2.
 * Port budgets fail as in run R2. At ss_100C_1v60 the scan ports miss
   their 5.333 ns in ``func`` in every lane (up to 1.856 ns over),
   ``rb_valid`` by 0.622 to 0.687 ns and ``fw_data[1]`` by 0.241 to
-  0.315 ns. At ff_n40C_1v95 ``rb_data[12]`` and ``rb_data[13]`` miss the
-  0 ns minimum by up to 0.266 ns, ``gl_wr_bank[0]`` by 0.041 ns and
-  ``in_data[22]`` by 0.018 ns.
-* Scan: 21 chains shift through the routed top (461 s), with 14,108 scan
+  0.314 ns. At ff_n40C_1v95 ``rb_data[12]`` and ``rb_data[13]`` miss the
+  0 ns minimum by up to 0.266 ns, ``gl_wr_bank[0]`` by 0.042 ns and
+  ``in_data[22]`` by 0.018 ns. The load repair moved these by 1 ps at
+  most.
+* Scan: 21 chains shift through the routed top (480 s), with 14,108 scan
   flops traced (2,136 in the top and 2,993 in each lane).
 * Golden lookup: 6 cycles for all 16 lane and bank pairs.
-* Replica separation: passes in each of the four placements (gaps 21.76,
-  21.76 and 171.36 um, lanes 20.24 um apart).
+* Replica separation: passes on the lane and in each of the four
+  placements (gaps 21.76, 21.76 and 171.36 um, lanes 20.24 um apart).
 * Four-state reset on the final netlists: fails on ``scan_out`` only, as
   in runs T8 and R2.
-* Idle power passes at 11.17% (limit 15%) at tt_025C_1v80: 5.21 mW idle
+* Idle power passes at 11.18% (limit 15%) at tt_025C_1v80: 5.21 mW idle
   against 46.59 mW in the sustained window (36.95 mW in the lanes), every
-  cell pin annotated from the Icarus replay, SRAM macros excluded. Runs L8
-  and T8 gave 11.03%.
+  cell pin annotated from the Icarus replay, SRAM macros excluded (11.17%
+  on the first lane folder; 11.03% in runs L8 and T8).
 
 6 Antenna round
 ===============
@@ -403,5 +495,13 @@ of hold at the pin, and hold there is met by +0.993 ns and +0.309 ns
   its ECO, not after it, and at 6 threads, not at the flow's 8; it is not
   part of the flow.
 * The shorter hold delay on ``rb_valid`` of section 7 was not made in the
-  top's ECO, and the load pin of the lane (section 4.1) was not repaired.
-* ``make check-idle-activity`` was not run on the final databases.
+  top's ECO.
+* The lane net that the load repair's last router pass lengthened
+  (section 4.5) was not repaired, and no run tried more router passes in
+  the finish stage, although the last of the 13 took the markers from 92
+  to 11.
+* The lane's finish with the load repair ran in a copy of the lane's
+  folder, not through ``make signoff`` in this build, and its stamps are
+  those of the flow before commit 73751f1.
+* ``make check-idle-activity`` ran on R3's first lane folder, not on the
+  lane after the load repair (section 7).

@@ -17,32 +17,36 @@ The picture shows the top of run R3 after its last ECO round, with the four
 lanes and the four banks as abstracts (`make top-layout-image`).
 
 **Release 1.0** is the commit of this README. Its RTL and flow are those of
-commit 5590741, and the later commits change only documents. Its figures
-come from run R3, a `make signoff` that started from a clean checkout of
-commit 2bb4237 with an empty `build/` and was made in parts on the same
-build folder over two sessions, since a clean run on this machine takes
-longer than a session (about six and a half hours). In its second part, the top's
-first sign-off failed on clock slew and on slew pins at the lanes' inputs,
-and commit 619521e added a last ECO round to the top (`make
-top-eco-final`), which reads the lane's final views. That round and every
-step that reads the top were run on the saved database of the second round,
-which every run that reached it has repeated exactly. The record of the run
-is `runs/R3_release.rst`.
+commit 81dc9e6, and the later commits change only documents and
+`signoff/pending`. Its figures come from run R3, a `make signoff` that
+started from a clean checkout of commit 2bb4237 with an empty `build/` and
+was made in parts on the same build folder over two sessions, since a clean
+run on this machine takes longer than a session (about seven hours). In its second part, the top's first sign-off failed on clock slew
+and on slew pins at the lanes' inputs, and commit 619521e added a last ECO
+round to the top (`make top-eco-final`), which reads the lane's final
+views. The lane's first sign-off left one load pin over its limit, and
+commit 81dc9e6 added a load repair to the lane's finish stage. Each new
+stage ran on the saved database of the stage before it, which every run
+that reached it has repeated exactly, the lane's finish in a copy of the
+lane's folder (trial L9b) that then replaced it, and every step after it
+ran again. The record of the run is `runs/R3_release.rst`.
 
 The design is **not signed off**. The lane's sign-off ends SIGNOFF OPEN
-with 22 groups passing, slack, clocks, ir, gatesim and mutants among them.
-Its detailed route leaves 117 markers in one congested area of `u_rep1`,
-from which its drc and lvs misses follow, and 218 nets break the antenna
-rule, since the lane's finish stage runs no antenna round. One load pin is
-0.3 fF over its limit. The top's sign-off ends SIGNOFF OPEN with 26 groups
-passing, and its three open groups (drc, lvs and levels) rest on the lane
-alone: the drc markers all lie inside the lane's layout, and no passing run
-of the lane shows its GDS clean. The top's own layout has no marker, no
-antenna net and no slew, load or clock slew pin over its limit. Flat timing
-across both levels meets setup and hold at every corner in both modes with
-no slew or load pin over its limit. The port-budget and the netlist
-four-state reset checks fail. Every miss is listed in `signoff/pending`
-and under Open items below.
+with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
+them. Its detailed route leaves 9 met1 shorts in one congested area of
+`u_rep1` (7 in sign-off's shorts check), from which its 6 lvs shorts
+follow, and 218 nets break the antenna rule, since the lane's finish stage
+runs no antenna round. One net of `u_rep1`, rerouted around that area by
+the router's last pass, is over its load and slew limits (26.1 fF against
+20.15 fF). The top's sign-off ends SIGNOFF OPEN with 27 groups passing, drc
+among them, and its two open groups (lvs and levels) rest on the lane
+alone, since no passing run of the lane shows its GDS clean. The top's own
+layout has no marker, no antenna net and no slew, load or clock slew pin
+over its limit. Flat timing across both levels meets setup and hold at
+every corner in both modes, and fails only on that lane net (2 slew pins
+and 1 load pin in each lane at ss_100C_1v60). The port-budget and the
+netlist four-state reset checks fail too. Every miss is listed in
+`signoff/pending` and under Open items below.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -59,17 +63,17 @@ The targets of the requirements are compared with the measured results of
 release 1.0 in the following table. Every figure names the run (see
 `runs/README.md`) and the commit of the files that made it. R3 stands for
 run R3 on commit 2bb4237 (flow of 596da6b) with the top's last ECO round of
-commit 619521e. The SRAM has a typical-only Liberty, so every figure
+commit 619521e and the lane's finish of commit 81dc9e6. The SRAM has a typical-only Liberty, so every figure
 through a bank is an estimate.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.032 ns (`fw_valid` to `gl_wr_data[15]`) and hold +0.098 ns (ff_n40C_1v95) at worst, met in both modes at every corner; clock slew 118.9 ps and port skew 0.157 ns | R3 |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.352 ns and hold +0.069 ns at worst, met in both modes at every corner; clock slew 134.3 ps (at most 150) and port skew 0.357 ns (at most 0.5); flat timing with the four lanes' routed netlist and SPEF: setup +0.133 ns in `func` and +1.436 ns in `shift` at ss_100C_1v60, +3.411 ns at tt_025C_1v80, +4.209 ns at ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns, no slew or load pin over its limit (`make check-flat-timing` passes) | R3 |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.355 ns and hold +0.069 ns at worst, met in both modes at every corner; clock slew 134.3 ps (at most 150) and port skew 0.357 ns (at most 0.5); flat timing with the four lanes' routed netlist and SPEF: setup +0.133 ns in `func` and +1.436 ns in `shift` at ss_100C_1v60, +3.411 ns at tt_025C_1v80, +4.209 ns at ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns; the check fails on 2 slew pins and 1 load pin in each lane at ss_100C_1v60, all on the lane net `u_rep1/_6674_` (`make check-flat-timing`) | R3 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R3 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | sign-off bench, R3 |
 | Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | R3 |
-| Lane size | about 17,000 cells | 15,707 after synthesis, 17,154 routed (179,172 um2 of cells) | R3 |
+| Lane size | about 17,000 cells | 15,707 after synthesis, 17,155 routed (179,179 um2 of cells) | R3 |
 | Top's own logic | about 12,000 cells | 9,385 after synthesis | R3 |
 | Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569; R3 |
 | Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um (`make lane-separation`, `make separation-top`) | R3 |
@@ -78,15 +82,15 @@ through a bank is an estimate.
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | R3 |
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R3 |
 | Coverage | 90% of lines and branches | passes at both levels in sign-off | R3 |
-| Idle power ratio | at most 15% | 11.17% at tt_025C_1v80: 5.21 mW idle against 46.59 mW with all four lanes scrubbing (36.95 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 3,557 s) | R3 |
+| Idle power ratio | at most 15% | 11.18% at tt_025C_1v80: 5.21 mW idle against 46.59 mW with all four lanes scrubbing (36.95 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 3,170 s) | R3 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV, VGND) and top 0.139% (2.50 mV, VGND) on the worse rail, 0.173% with both added (sign-off's static runs) | R3 |
 | Scan | every chain shifts | all 21 chains shift their length through the routed top and the routed lane's netlist, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 461 s (`make check-scan-top`, Icarus) | R3 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 522 s) | P1, abdb48b; R3 |
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | R3 |
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`) | R3 |
-| Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 117 in sign-off (and 30 shorts), all in one congested area of `u_rep1`; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
+| Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 11 after the 13 passes of the finish stage's load repair; in sign-off 9 met1 shorts and 7 in the shorts check, all in one congested area of `u_rep1`, and drc passes; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
 | Routing, top | no overflow, no DRC marker | no overflow; no marker, no antenna net and no open after the last ECO round, in the router and in sign-off | R3 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 22 groups pass; routing, drc, lvs, antenna (218 nets) and electrical (1 load pin, 63.48 fF against 63.18) are open. Top: SIGNOFF OPEN, 26 groups pass; drc, lvs and levels are open and rest on the lane | R3 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, drc among them; routing (9 met1 shorts), lvs (6 shorts), antenna (218 nets) and electrical (1 net, 26.1 fF against 20.15 fF and 1.834 ns of slew) are open. Top: SIGNOFF OPEN, 27 groups pass, drc among them; lvs and levels are open and rest on the lane | R3 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
 the clean runs R1 and R2, are given in their records.
@@ -208,26 +212,31 @@ ones.
 
 * The lane's detailed route does not end without markers. Runs R1, R2 and
   R3 end the route at 108 markers after 25 passes and the two ECO rounds
-  at 128 (117 in sign-off), all in the west part of `u_rep1`. That replica
-  lies between the other two, the voter nets between `u_rep0` and `u_rep2`
-  cross it, and global route uses 90 to 100% of its tracks there.
-  Spreading the cells at the markers did not remove them (run L8). A
-  placement that gives that area more tracks needs a full rebuild of the
-  lane and the top, which was not run. The lane's drc and lvs follow from
-  the markers, and the top's drc, lvs and levels from the lane's.
+  at 128, all in the west part of `u_rep1`. That replica lies between the
+  other two, the voter nets between `u_rep0` and `u_rep2` cross it, and
+  global route uses 90 to 100% of its tracks there. The 13 passes of the
+  finish stage's load repair took the count to 11 (92 before the last
+  pass), and sign-off finds 9 met1 shorts and 6 lvs shorts there. Whether
+  more passes remove them was not tried. A placement that gives that area
+  more tracks needs a full rebuild of the lane and the top, which was not
+  run.
 * The lane has no antenna round (218 nets in runs R2 and R3), since each
   round needs detailed-route passes over the same area. One round tried on
   the route of run R3 (trial A1) put 734 diodes on 233 nets, and its
   detailed route began again from 10,662 markers and still had 1,719 after
   nine passes (58 minutes at 6 threads), against 108 before.
-* One load pin of the lane is over its limit in sign-off:
-  `u_rep0/_6105_/Y`, a `nand3_1` driving four `nor2_4` and `nor2_8`
-  inputs, at 63.48 fF against 63.18 fF. The kit's extraction gives the same
-  figure, and the ECO's repair leaves it at its limit.
-* A clean `make signoff` takes about six and a half hours on this machine,
-  of which the lane's detailed route and two ECO rounds take about five
-  (run R3: route 14,347 s, ECO rounds 2,990 s and 2,395 s), so it cannot
-  end within the six hours in which a session's work is handed in. Run R3
+* One net of the lane is over its limits in sign-off and in the flat
+  timing: the last router pass of the finish stage rerouted the net from
+  `u_rep1/_6674_` (a `nor4_1`) to `u_rep1/_6675_` around the crowded area,
+  and it carries 26.1 fF against 20.15 fF, with 1.834 ns of slew against
+  1.5 ns. The load repair ran before that route and did not see it. The
+  load pin that the repair closed (`u_rep0/_6105_/Y`, 63.48 fF against
+  63.18 fF) was in the lane of the first lane sign-off.
+* A clean `make signoff` takes about seven hours on this machine, of which
+  the lane's detailed route, its two ECO rounds and its finish take about
+  five and a half (run R3: route 14,347 s, ECO rounds 2,990 s and 2,395 s,
+  finish with the load repair 1,903 s), so it cannot end within the six
+  hours in which a session's work is handed in. Run R3
   was made in parts on one build folder, which rebuilds no stage whose
   inputs are unchanged.
 * The four-state reset check on the final netlists finds `scan_out` unknown
@@ -252,10 +261,13 @@ ones.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
-* Verilator at zero delay lets a lane's flops take `ctl_run` on the edge
-  where the lane's clock gate opens, and so differs from Icarus on 16 clock
-  gates in the idle window (`make check-idle-activity` fails). The power
-  check takes its activity from Icarus.
+* Verilator at zero delay and Icarus differ on the rising edges of some
+  clock gates (`make check-idle-activity` fails): on the final databases of
+  run R3, before the lane's load repair, on 16 gates of the top in the idle
+  window and 45 in the workload window. On the databases of run T7 the
+  cause was that Verilator lets a lane's flops take `ctl_run` on the edge
+  where the lane's clock gate opens; it was not read again on run R3. The
+  power check takes its activity from Icarus.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.

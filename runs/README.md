@@ -39,17 +39,19 @@ the run.
 | T9 | 351ffd0 | upland_cfg, ECO on the finish stage of run R1 | two ECO rounds with driver buffers, no GDS | +1.461 (flow) | 0 | +0.093 fast (flow) | 0 | 0 | - | [T9](T9_top_eco.rst) |
 | R2 | 596da6b | both levels, clean checkout | `make -j2 signoff` cut off at the hand-in during the top's sign-off and the idle power check; lane sign-off OPEN (22 groups pass); lane through two ECO rounds, GDS and views; top through two ECO rounds (as run T9) and GDS; flat timing met | +0.032 (lane, sign-off slack group), +0.133 (flat, top) | 0 | +0.098 (lane, sign-off), +0.066 fast (flat) | 0 | lane 128 markers, top 0 | - | [R2](R2_release.rst) |
 | M3 | 755bfe4 | both levels, RTL | bench with checked waits (16 of 16 top, 15 of 15 lane), mutants and coverage; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 20 of 20 | - | - | - | - | - | - | specification, sections 4.4 and 4.5 |
-| R3 | 2bb4237, top's last ECO round 619521e | both levels, clean checkout | `make -j3 signoff` in parts over two sessions on one build folder; repeats run R2 through the lane's ECO; lane sign-off SIGNOFF OPEN (22 passed); top's first sign-off SIGNOFF FAIL (clock slew 165 ps at 27 flops, 29 slew pins into the lanes), then the top's last ECO round (5 clock leaf drivers, round on the lane's final views) and SIGNOFF OPEN (26 passed, open drc, lvs and levels from the lane); flat timing passes; port budgets and netlist reset fail | +0.032 (lane), +1.352 (top) | 0 | +0.098 (lane), +0.069 (top) | 0 | lane 117 in sign-off (108 after the route, 128 after the ECO rounds); top 0 | lane 179,172; top 144,355 | [R3](R3_release.rst) |
+| R3 | 2bb4237, top's last ECO round 619521e, lane finish 81dc9e6 | both levels, clean checkout | `make -j3 signoff` in parts over two sessions on one build folder; repeats run R2 through the lane's ECO; the top's first sign-off SIGNOFF FAIL (clock slew 165 ps at 27 flops, 29 slew pins into the lanes), then the top's last ECO round (5 clock leaf drivers, a round on the lane's final views); the lane's first sign-off SIGNOFF OPEN (22 passed, 117 markers), then its finish with the load repair of trial L9b; final: lane SIGNOFF OPEN (23 passed, drc passes; routing 9 shorts, lvs 6, antenna 218, 1 net over load and slew), top SIGNOFF OPEN (27 passed; lvs and levels from the lane); flat timing fails on that lane net only; port budgets and netlist reset fail | +0.032 (lane), +1.355 (top) | 0 | +0.098 (lane), +0.069 (top) | 0 | lane 11 after the finish (9 met1 shorts in sign-off); top 0 | lane 179,179; top 144,355 | [R3](R3_release.rst) |
 | A1 | 2bb4237 | cfg_lane, finish stage with one antenna round on the route of run R3 | one antenna round, 734 diodes on 233 nets, then its detailed route; stopped at the hand-in after nine passes | - | - | - | - | 10,662 after the first pass, 1,719 after the ninth | - | [R3](R3_release.rst) |
+| L9 | 2bb4237 + lane finish with a load repair at 2% margin | cfg_lane, finish stage on the ECO database of run R3 | 8 capacitance nets, 5 buffers, 3 router passes | - | - | - | - | 367, 283, 271 | - | [R3](R3_release.rst) |
+| L9b | 81dc9e6 | cfg_lane, finish stage on the ECO database of run R3 | 2 capacitance nets, 1 buffer, 13 router passes; its lane folder became run R3's | +0.034 (flow) | 0 | +0.100 fast (flow) | - | 367 after the first pass, 128, 92, 11 after the last | 179,179 | [R3](R3_release.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3.
 
-| Class | Before run R3 (22b9f69) | After run R3 (b86f308) |
+| Class | Before run R3 (22b9f69) | After run R3 |
 |---|---|---|
-| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 5: the same |
-| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 3: drc, lvs, levels |
-| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 3: port budgets, netlist reset, idle activity |
+| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 4: routing, lvs, antenna, electrical |
+| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels |
+| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same |
 
 Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, are in `img/`.
 
