@@ -360,6 +360,33 @@ shell. Commit 73751f1 leaves the ECO's settings out of those stamps, so a
 build stamped before it starts again from the floorplan once. The trials
 ran with that variable set, to match this run's stamps.
 
+4.6 Second load round (trial L9c)
+---------------------------------
+
+A second load round on the kit's extraction of the first round's route was
+tried in the same way (``LANE_FINISH_LOAD_ROUNDS=2``, a setting that
+defaults to one round and so leaves the flow's result as above). The first
+round repeated trial L9b exactly (11 markers). The second resized one cell
+and routed 10 nets again, and its 13 passes went from 263 markers to 19,
+in 4,138 s for the whole stage. Its lane sign-off, with the pending rows of
+the flow before commit a3bf165, gave:
+
+=========== ============================== ==============================
+Group       One round (release)            Two rounds (trial L9c)
+=========== ============================== ==============================
+routing     9 met1 shorts, 7 shorts        6 met1 and 1 met2 short, 5
+                                           shorts (one with ``VGND``)
+lvs         6 shorts                       4 shorts (one with ``VGND``)
+electrical  ``u_rep1/_6674_``: 26.1 fF,    ``u_rep2/_6694_/Y``: 20.38 fF
+            1.834 ns                       against 20.15
+drc         passes                         passes
+antenna     218 nets                       218 nets
+=========== ============================== ==============================
+
+The second round removed the long net's slew miss but left another pin
+1% over its load limit and a short to ``VGND``, so it was not made the
+default.
+
 5 Own checks
 ============
 

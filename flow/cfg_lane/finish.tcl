@@ -30,76 +30,91 @@ set repair_iterations [setting LANE_REPAIR_ITERATIONS 8]
 set cap_margin [setting LANE_FINISH_CAP_MARGIN_PCT 0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-kit_extract $build_dir/finish_parasitics {slow fast} $build_dir/eco.odb
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-set before [instance_names]
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
 
-global_route -start_incremental
-repair_design -cap_margin $cap_margin -slew_margin 0
-set added [adopt_new_cells $before]
-global_connect
-
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lassign [$inst getLocation] x y
-        lappend boxes [list $x $y $x $y]
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# A round's last router passes can lengthen a net in the crowded part of
+# u_rep1 (trial L9b: u_rep1/_6674_, a nor4_1, to 26.1 fF against 20.15), so
+# LANE_FINISH_LOAD_ROUNDS rounds may run, each on the kit's extraction of
+# the one before, until one changes nothing.
+set load_rounds [setting LANE_FINISH_LOAD_ROUNDS 1]
+for {set load_round 1} {$load_round <= $load_rounds} {incr load_round} {
+    if {$load_round == 1} {
+        kit_extract $build_dir/finish_parasitics {slow fast} $build_dir/eco.odb
+    } else {
+        write_db $build_dir/finish_load.odb
+        kit_extract $build_dir/finish_parasitics_$load_round {slow fast} $build_dir/finish_load.odb
     }
-}
-set room [expr {int(2.0 * $dbu)}]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    set master [[$inst getMaster] getName]
-    if {$master eq $kit_tap_cell || $master eq $kit_tie_cell} continue
-    set box [$inst getBBox]
-    foreach changed $boxes {
-        lassign $changed x0 y0 x1 y1
-        if {[$box xMax] >= $x0 - $room && [$box xMin] <= $x1 + $room && [$box yMax] >= $y0 - $room && [$box yMin] <= $y1 + $room} {
-            $inst setPlacementStatus PLACED
-            break
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    set before [instance_names]
+    set masters {}
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    repair_design -cap_margin $cap_margin -slew_margin 0
+    set added [adopt_new_cells $before]
+    global_connect
+
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lassign [$inst getLocation] x y
+            lappend boxes [list $x $y $x $y]
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
         }
     }
-}
-puts "finish: [llength $boxes] cells new or resized for load, $added of them new"
+    set room [expr {int(2.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED"} continue
+        set master [[$inst getMaster] getName]
+        if {$master eq $kit_tap_cell || $master eq $kit_tie_cell} continue
+        set box [$inst getBBox]
+        foreach changed $boxes {
+            lassign $changed x0 y0 x1 y1
+            if {[$box xMax] >= $x0 - $room && [$box xMin] <= $x1 + $room && [$box yMax] >= $y0 - $room && [$box yMin] <= $y1 + $room} {
+                $inst setPlacementStatus PLACED
+                break
+            }
+        }
+    }
+    puts "finish: load round $load_round, [llength $boxes] cells new or resized, $added of them new"
+    if {![llength $boxes]} {
+        global_route -end_incremental
+        break
+    }
 
-if {[llength $boxes]} {
     pad_replicas $::detail_pad_sites
     set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
     detailed_placement
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
-puts "finish: [dict size $touched] nets routed again for load"
-if {[dict size $touched]} {
-    set_thread_count $route_threads
-    detailed_route -output_drc $build_dir/reports/finish_load_drc.rpt \
-        -droute_end_iter [setting LANE_ECO_ITERATIONS 12] -verbose 1
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    puts "finish: load round $load_round, [dict size $touched] nets routed again"
+    if {[dict size $touched]} {
+        set_thread_count $route_threads
+        detailed_route -output_drc $build_dir/reports/finish_load${load_round}_drc.rpt \
+            -droute_end_iter [setting LANE_ECO_ITERATIONS 12] -verbose 1
+    }
 }
 
 #------------------------------------------------------------------------------

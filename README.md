@@ -17,8 +17,9 @@ The picture shows the top of run R3 after its last ECO round, with the four
 lanes and the four banks as abstracts (`make top-layout-image`).
 
 **Release 1.0** is the commit of this README. Its RTL and flow are those of
-commit 81dc9e6, and the later commits change only documents and
-`signoff/pending`. Its figures come from run R3, a `make signoff` that
+commit 81dc9e6, and the later commits change only documents,
+`signoff/pending` and a setting whose default leaves the flow's result
+unchanged. Its figures come from run R3, a `make signoff` that
 started from a clean checkout of commit 2bb4237 with an empty `build/` and
 was made in parts on the same build folder over two sessions, since a clean
 run on this machine takes longer than a session (about seven hours). In its second part, the top's first sign-off failed on clock slew
@@ -216,8 +217,9 @@ ones.
   other two, the voter nets between `u_rep0` and `u_rep2` cross it, and
   global route uses 90 to 100% of its tracks there. The 13 passes of the
   finish stage's load repair took the count to 11 (92 before the last
-  pass), and sign-off finds 9 met1 shorts and 6 lvs shorts there. Whether
-  more passes remove them was not tried. A placement that gives that area
+  pass), and sign-off finds 9 met1 shorts and 6 lvs shorts there. A second
+  load round (trial L9c, `LANE_FINISH_LOAD_ROUNDS=2`) ended at 19 markers
+  with 4 lvs shorts, one of them with `VGND`, and is not the default. A placement that gives that area
   more tracks needs a full rebuild of the lane and the top, which was not
   run.
 * The lane has no antenna round (218 nets in runs R2 and R3), since each
