@@ -19,18 +19,19 @@ lanes and the four banks as abstracts (`make top-layout-image`).
 **Release 1.0** is the commit of this README. Its RTL and flow are those of
 commit 81dc9e6, and the later commits change only documents,
 `signoff/pending` and a setting whose default leaves the flow's result
-unchanged. Its figures come from run R3, a `make signoff` that
-started from a clean checkout of commit 2bb4237 with an empty `build/` and
-was made in parts on the same build folder over two sessions, since a clean
-run on this machine takes longer than a session (about seven hours). In its second part, the top's first sign-off failed on clock slew
-and on slew pins at the lanes' inputs, and commit 619521e added a last ECO
-round to the top (`make top-eco-final`), which reads the lane's final
-views. The lane's first sign-off left one load pin over its limit, and
-commit 81dc9e6 added a load repair to the lane's finish stage. Each new
-stage ran on the saved database of the stage before it, which every run
-that reached it has repeated exactly, the lane's finish in a copy of the
-lane's folder (trial L9b) that then replaced it, and every step after it
-ran again. The record of the run is `runs/R3_release.rst`.
+unchanged. Its figures come from run R3, a `make signoff` that started from
+a clean checkout of commit 2bb4237 with an empty `build/` and was made in
+parts on the same build folder over two sessions, since a clean run on this
+machine takes longer than a session (about seven hours). In its second part,
+the top's first sign-off failed on clock slew and on slew pins at the lanes'
+inputs, and commit 619521e added a last ECO round to the top (`make
+top-eco-final`), which reads the lane's final views. The lane's first
+sign-off left one load pin over its limit, and commit 81dc9e6 added a load
+repair to the lane's finish stage. Each new stage ran on the saved database
+of the stage before it, which every run that reached it has repeated
+exactly, the lane's finish in a copy of the lane's folder (trial L9b) that
+then replaced it, and every step after it ran again. The record of the run
+is `runs/R3_release.rst`.
 
 The design is **not signed off**. The lane's sign-off ends SIGNOFF OPEN
 with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
