@@ -1,5 +1,5 @@
 #==============================================================================
-# images.mk : congestion and layout pictures of the lane, layout of the top
+# images.mk : lane pictures and reports, layout of the top
 #==============================================================================
 
 IMAGE_OPENROAD          := openroad -threads 2 -no_init -exit
@@ -76,3 +76,32 @@ top-layout-image:
 	  -rd lef_paths=$(subst $(TOP_SPACE),$(TOP_COMMA),$(abspath $(TOP_IMAGE_LEFS))) > $(TOP_LAYOUT_PNG:.png=.log) 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT_PNG:.png=.log); exit 1; }
 	@cat $(TOP_LAYOUT_PNG:.png=.log)
+
+#------------------------------------------------------------------------------
+# Hot spots and area growth
+#------------------------------------------------------------------------------
+
+LANE_HOTSPOT_DB     ?= $(LANE_BUILD)/global_route.odb
+LANE_HOTSPOT_GUIDE  ?= $(LANE_BUILD)/global_route.guide
+LANE_HOTSPOT_REPORT ?= $(LANE_BUILD)/reports/hotspot.txt
+LANE_AREA_REPORT    ?= $(LANE_BUILD)/reports/area_growth.txt
+
+.PHONY: lane-hotspot lane-area-growth
+
+lane-hotspot:
+	$(call image_need,$(LANE_HOTSPOT_DB))
+	$(call image_need,$(LANE_HOTSPOT_GUIDE))
+	@mkdir -p $(dir $(LANE_HOTSPOT_REPORT))
+	HOTSPOT_DB=$(LANE_HOTSPOT_DB) HOTSPOT_GUIDE=$(LANE_HOTSPOT_GUIDE) HOTSPOT_REPORT=$(LANE_HOTSPOT_REPORT) \
+	$(IMAGE_OPENROAD) $(LANE_FLOW)/hotspot.tcl > $(LANE_HOTSPOT_REPORT:.txt=.log) 2>&1 \
+	  || { tail -20 $(LANE_HOTSPOT_REPORT:.txt=.log); exit 1; }
+	@cat $(LANE_HOTSPOT_REPORT)
+
+lane-area-growth:
+	@for stage in floorplan placed cts global_route route eco_round1 eco final; do \
+	  test -s $(LANE_BUILD)/$$stage.odb || { echo "$@: $(LANE_BUILD)/$$stage.odb is missing (this target reads it and never builds it)"; exit 1; }; done
+	@mkdir -p $(dir $(LANE_AREA_REPORT))
+	AREA_BUILD=$(LANE_BUILD) AREA_REPORT=$(LANE_AREA_REPORT) \
+	$(IMAGE_OPENROAD) $(LANE_FLOW)/area_growth.tcl > $(LANE_AREA_REPORT:.txt=.log) 2>&1 \
+	  || { tail -20 $(LANE_AREA_REPORT:.txt=.log); exit 1; }
+	@cat $(LANE_AREA_REPORT)
