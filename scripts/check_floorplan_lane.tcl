@@ -38,6 +38,42 @@ proc physical_only {inst} {
                   [string match ENDCAP* $type] || [[$inst getMaster] getName] eq $::kit_tap_cell}]
 }
 
+# The flow ends every scan chain on a common AND gate that holds scan_out
+# low outside shift: one input from the scan_en branch, the output on to a
+# scan_out port directly or through one buffer.
+proc scan_output_gate {inst} {
+    if {![regexp {__and2_[0-9]+$} [[$inst getMaster] getName]]} { return 0 }
+    set enabled 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 12 && $net ne "NULL" && !$enabled} {incr depth} {
+            foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_en"} { set enabled 1 } }
+            set next "NULL"
+            foreach source [$net getITerms] {
+                if {[$source isOutputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+                    set next [[[$source getInst] findITerm A] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    set output ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+    if {!$enabled || $output eq "" || $output eq "NULL"} { return 0 }
+    set nets [list $output]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [regexp {__buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { return 1 } }
+    }
+    return 0
+}
+
 proc box_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -198,7 +234,9 @@ foreach inst [$block getInsts] {
                 }
             }
         }
-        if {$member ne "" && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $type]} {
+        if {[scan_output_gate $inst]} {
+            if {$member ne ""} { set problem "is a scan output gate in group $member" }
+        } elseif {$member ne "" && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $type]} {
             set problem "was added to group $member but is a $type"
         } elseif {!$from_port && $member ne $driver_group} {
             set problem "was added to group '$member' but its driver is in group '$driver_group'"

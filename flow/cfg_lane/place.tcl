@@ -185,12 +185,26 @@ foreach chain $chains {
             [$inst findITerm Q] connect $previous
         }
     }
+    # Every chain ends on a data flop without reset, so its scan_out would be
+    # unknown after reset until the chain is loaded. A common gate beside the
+    # pin holds the port low whenever scan_en is low.
+    set enable_buffer [$block findInst scan_en_in_common]
+    if {$enable_buffer eq "NULL"} { error "place: no common scan_en branch" }
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$enable_buffer findITerm X] getNet]
+    [$gate findITerm X] connect $gated
+    set pin [$scan_out getBBox]
+    $gate setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+    $gate setPlacementStatus PLACED
+
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         lappend tie_nets $old
         $scan_out disconnect
     }
-    $scan_out connect $previous
+    $scan_out connect $gated
     branch_port $scan_in
     puts "place: chain $index ($chain) holds [llength $order] flops"
     incr index

@@ -93,5 +93,6 @@ proc pad_replicas {sites} {
 }
 set branch_buffer  sky130_fd_sc_hd__buf_4
 set port_buffer    sky130_fd_sc_hd__buf_4
+set scan_out_gate  sky130_fd_sc_hd__and2_1
 set sdc_file       [setting LANE_SDC constraints/cfg_lane.sdc]
 set sdc_mode       flow

@@ -129,6 +129,7 @@ dict for {port insts} $flops {
 #------------------------------------------------------------------------------
 
 set chain_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set chain_output_gate [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
 set row_step [expr {round($kit_row_height * [$chain_block getDbUnitsPerMicron])}]
 
 proc output_net {inst pin} {
@@ -213,7 +214,18 @@ dict for {index members} $chains {
         connect_scan_input $inst $net
         set previous $inst
     }
-    scan_output_join $index [output_net $previous Q]
+
+    # The last flop has no reset, so the port would be unknown after reset
+    # until the chain is loaded. A gate on the flop's own scan enable holds
+    # the port low outside shift.
+    set gate [odb::dbInst_create $chain_block $chain_output_gate scan_out_gate_$index]
+    set gated [odb::dbNet_create $chain_block scan_out_gated_$index]
+    [$gate findITerm A] connect [output_net $previous Q]
+    [$gate findITerm B] connect [[$previous findITerm SCE] getNet]
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
+    scan_output_join $index $gated
     set domain [expr {$index == 20 ? "ring_clk" : "clk"}]
     puts [format "chains: scan_in\[%d\] to scan_out\[%d\], %4d flops on %s, %d changes of clock net, %.0f um between flops" \
         $index $index [llength $members] $domain $branches $length]

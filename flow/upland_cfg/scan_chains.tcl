@@ -32,6 +32,24 @@ proc driver_of {net} {
     return ""
 }
 
+# Whether a net comes from scan_en through buffers alone
+proc on_scan_enable {net} {
+    for {set depth 0} {$depth < 12 && $net ne "NULL" && $net ne $::enable_port} {incr depth} {
+        set driver [driver_of $net]
+        if {[lindex $driver 0] ne "pin" || [repeater_kind [[lindex $driver 1] getInst]] ne "buffer"} { return 0 }
+        set net [[[[lindex $driver 1] getInst] findITerm A] getNet]
+    }
+    return [expr {$net eq $::enable_port}]
+}
+
+# A chain's last flop reaches its port through an AND gate on the scan
+# enable, which holds the port low outside shift. Repair may swap its inputs.
+proc is_output_gate {inst pin} {
+    if {$pin ni {A B} || ![regexp {__and2_[0-9]+$} [[$inst getMaster] getName]]} { return 0 }
+    set other [expr {$pin eq "A" ? "B" : "A"}]
+    return [on_scan_enable [[$inst findITerm $other] getNet]]
+}
+
 # The chain members that a net reaches through buffers and inverters: scan
 # inputs of flops, lane scan inputs and scan output ports, each with the
 # number of inversions on the way.
@@ -55,6 +73,8 @@ proc chain_loads {net} {
                 lappend found [list flop $inst $inversions]
             } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
                 lappend found [list lane $iterm $inversions]
+            } elseif {[is_output_gate $inst $pin]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inversions]
             } elseif {[set kind [repeater_kind $inst]] ne ""} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -88,13 +108,7 @@ foreach inst [$block getInsts] {
     }
 
     # SCE must come from scan_en through buffers alone
-    set net [[$inst findITerm SCE] getNet]
-    for {set depth 0} {$depth < 12 && $net ne "NULL" && $net ne $enable_port} {incr depth} {
-        set driver [driver_of $net]
-        if {[lindex $driver 0] ne "pin" || [repeater_kind [[lindex $driver 1] getInst]] ne "buffer"} { set net NULL; break }
-        set net [[[[lindex $driver 1] getInst] findITerm A] getNet]
-    }
-    if {$net ne $enable_port} { lappend not_enabled [$inst getName] }
+    if {![on_scan_enable [[$inst findITerm SCE] getNet]]} { lappend not_enabled [$inst getName] }
 }
 puts [format "scan_chains: %d scan flops, %d with SCD undriven, %d with SCD tied, %d with SCE not on scan_en" \
     [dict size $flops] [llength $undriven] [llength $tied] [llength $not_enabled]]
