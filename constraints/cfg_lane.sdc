@@ -75,8 +75,28 @@ set bank_out     {gl_rd_req gl_rd_frame* gl_wr_req gl_wr_frame* gl_wr_data* gl_w
 set bank_in      {gl_rd_bank* gl_rd_valid gl_rd_data* gl_rd_uncorr gl_wr_bank*}
 set control_in   {ctl_*}
 set status_out   {sts_*}
-set other_in     {rst_n scan_en test_mode scan_in*}
-set other_out    {in_room scan_out*}
+set other_in     {rst_n scan_en test_mode}
+set other_out    {in_room}
+set chain_in     {scan_in*}
+set chain_out    {scan_out*}
+
+# Inputs may arrive ahead of the lane's mean clock. The top times its ports
+# from its own mean, whose early arrival lies 0.25 ns below it at slow by the
+# 5% derate, and a quadrant input reaches the lane through one port buffer.
+# In run R3 rb_data came 0.88 ns (slow) and 0.27 ns (fast) ahead of the
+# lane's mean, 0.38 and 0.09 ns of it because the top balanced its flops to
+# the early view's insertion (2.06 ns, the routed lane's is 2.45 ns). Once
+# the top balances to the routed insertion about 0.5 and 0.17 ns remain.
+# Every capture register of an input holds such data wherever it lies in the
+# lane's clock spread (2.84 to 3.10 ns about 3.00 ns at slow in run R3).
+set quadrant_early -0.7
+set input_early    -0.2
+
+# In shift the top gives its scan ports 40% of the period outside and
+# delivered scan_in up to 1.9 ns later at the lane pin in run R3. The chain
+# ends take half the period, which keeps 24.6 ns for the lane's first and
+# last chain stages.
+set chain_budget [expr {0.5 * $lane_period}]
 
 if {$lane_mode eq "shift"} {
     set inputs  [concat $quadrant_in $stream_in $bank_in $control_in $other_in]
@@ -85,34 +105,43 @@ if {$lane_mode eq "shift"} {
     set_input_delay  {*}$outside -min 0.0             [get_ports $inputs]
     set_output_delay {*}$outside -max $default_budget [get_ports $outputs]
     set_output_delay {*}$outside -min 0.0             [get_ports $outputs]
+    set_input_delay  {*}$outside -max $chain_budget   [get_ports $chain_in]
+    set_input_delay  {*}$outside -min $input_early    [get_ports $chain_in]
+    set_output_delay {*}$outside -max $chain_budget   [get_ports $chain_out]
+    set_output_delay {*}$outside -min 0.0             [get_ports $chain_out]
 } else {
-    # Quadrant frame write and readback
-    set_output_delay {*}$outside -max 8.0 [get_ports $quadrant_out]
+    # Quadrant frame write and readback. In run R3 fw_data[1] reached its
+    # top port 0.46 ns after the lane pin, through a port buffer at the end
+    # of 0.14 pF of wire, and the port counts from a mean clock 0.61 ns ahead
+    # of the lane's. The outputs take 9.0 ns, which leaves the lane 3.9 ns
+    # after its mean clock, where its worst output used 2.4 ns.
+    set_output_delay {*}$outside -max 9.0 [get_ports $quadrant_out]
     set_output_delay {*}$outside -min 0.0 [get_ports $quadrant_out]
     set_input_delay  {*}$outside -max 8.0 [get_ports $quadrant_in]
-    set_input_delay  {*}$outside -min 0.0 [get_ports $quadrant_in]
+    set_input_delay  {*}$outside -min $quadrant_early [get_ports $quadrant_in]
 
     # Stream slot. The routed top of run T5 delivers in_valid 4.4 ns after its
     # launching register's clock, so 8.0 ns still leaves the top 0.3 ns over
     # its placed estimate of 7.68 ns.
     set_input_delay  {*}$outside -max 8.0 [get_ports $stream_in]
-    set_input_delay  {*}$outside -min 0.0 [get_ports $stream_in]
+    set_input_delay  {*}$outside -min $input_early [get_ports $stream_in]
 
     # Bank read and write
     set_output_delay {*}$outside -max 9.0 [get_ports $bank_out]
     set_output_delay {*}$outside -min 0.0 [get_ports $bank_out]
     set_input_delay  {*}$outside -max 9.0 [get_ports $bank_in]
-    set_input_delay  {*}$outside -min 0.0 [get_ports $bank_in]
+    set_input_delay  {*}$outside -min $input_early [get_ports $bank_in]
 
     # Sequencer
     set_input_delay  {*}$outside -max 9.0 [get_ports $control_in]
-    set_input_delay  {*}$outside -min 0.0 [get_ports $control_in]
+    set_input_delay  {*}$outside -min $input_early [get_ports $control_in]
     set_output_delay {*}$outside -max 9.0 [get_ports $status_out]
     set_output_delay {*}$outside -min 0.0 [get_ports $status_out]
 
-    # Reset, test and stream room
-    set_input_delay  {*}$outside -max $default_budget [get_ports $other_in]
-    set_input_delay  {*}$outside -min 0.0             [get_ports $other_in]
-    set_output_delay {*}$outside -max $default_budget [get_ports $other_out]
-    set_output_delay {*}$outside -min 0.0             [get_ports $other_out]
+    # Reset, test, stream room and chain ends. The chains carry no data in
+    # this mode, and their ends keep the default budget.
+    set_input_delay  {*}$outside -max $default_budget [get_ports [concat $other_in $chain_in]]
+    set_input_delay  {*}$outside -min 0.0             [get_ports [concat $other_in $chain_in]]
+    set_output_delay {*}$outside -max $default_budget [get_ports [concat $other_out $chain_out]]
+    set_output_delay {*}$outside -min 0.0             [get_ports [concat $other_out $chain_out]]
 }

@@ -131,7 +131,7 @@ if {$step eq "lane"} {
 
     # The groups are the port lists of the constraints' budget section. Each
     # list's name ends in the direction of its ports.
-    set group_lists {quadrant_out quadrant_in stream_in bank_out bank_in control_in status_out other_in other_out}
+    set group_lists {quadrant_out quadrant_in stream_in bank_out bank_in control_in status_out other_in other_out chain_in chain_out}
     set clock_ports [get_full_name [get_property [get_clocks clk] sources]]
     set grouped {}
     set rows {}
