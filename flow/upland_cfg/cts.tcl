@@ -422,7 +422,18 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 estimate_parasitics -placement
+# Hold at a lane input is closed inside the lane, against its early input
+# budget, and check-port-budgets holds the top's arrivals to that budget. The
+# repair leaves the lane pins out, since a lane view can ask more hold there
+# than the routed lane does: in run R3 a dlygate4sd3_1 (1.0 to 1.2 ns at
+# slow) went onto each rb_valid, sized on the lane's early view.
+set lane_inputs {}
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $lane_master"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend lane_inputs $pin }
+}
+set_false_path -hold -to $lane_inputs
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $lane_inputs
 global_connect
 legalize
 

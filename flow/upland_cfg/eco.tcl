@@ -122,7 +122,18 @@ dict for {name net} $weak_nets {
 puts "eco: [dict size $weak_nets] nets over a limit after repair, $driver_buffers driver buffers"
 
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
+# Hold at a lane input is closed inside the lane, against its early input
+# budget, and check-port-budgets holds the top's arrivals to that budget. The
+# repair leaves the lane pins out, since a lane view can ask more hold there
+# than the routed lane does: in run R3 a dlygate4sd3_1 (1.0 to 1.2 ns at
+# slow) went onto each rb_valid, sized on the lane's early view.
+set lane_inputs {}
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $lane_master"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend lane_inputs $pin }
+}
+set_false_path -hold -to $lane_inputs
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
+unset_path_exceptions -hold -to $lane_inputs
 
 # The resizer gives the nets that it makes no wire (EST-0027), so a buffer
 # that it puts ahead of a long net can be far too weak. In run T8 a clkbuf_1
