@@ -29,9 +29,21 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # Views written ahead of routing, from the clock tree's database, rest on
-# estimated wires.
+# estimated wires. The top balances its flops to the insertion that the view
+# states, and the routed clock nets carry more than their estimate (the
+# lane's clk net 0.337 against 0.218 pF in run R3), so the early view stated
+# 2.06 ns where the routed lane has 2.45 ns at slow. The clock wires' RC is
+# scaled by the factor that gave run R3's routed mean insertion from its
+# global-route database (2.29 ns at slow, 0.85 ns at fast, within 1%):
+# about 1.7 for the routed length, with the slow and fast extraction rules'
+# 11% above and below it.
 if {[setting LANE_VIEW_PARASITICS extract] eq "estimate"} {
     kit_wire_rc
+    set clock_wire_scale [dict get {slow 1.9 typical 1.7 fast 1.5} $corner]
+    set scene [sta::cmd_scene]
+    set_wire_rc -clock \
+        -resistance  [expr {[est::wire_clk_resistance $scene] * 1e-9 * $clock_wire_scale}] \
+        -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $clock_wire_scale}]
     estimate_parasitics -placement
 } else {
     kit_extract $view_dir/parasitics [list $corner]
