@@ -23,13 +23,14 @@ check-idle-power-bad:
 
 IDLE_ACTIVITY_BUILD ?= build/idle_activity
 
-.PHONY: check-idle-activity check-idle-activity-bad
+.PHONY: check-idle-activity check-idle-activity-bad check-gate-edge
 
 # Verilator at zero delay against Icarus with a 1 ps flop delay, over the
 # same port traffic on the same netlists: every clock gate output must rise
-# exactly as often in both. Run T7's databases failed it, since Verilator
-# lets a lane's flops take a value that changes on the edge where the lane's
-# gate opens, and the power check therefore takes its activity from Icarus.
+# exactly as often in both. It fails on runs T7 and R3, since Verilator lets
+# the lanes take ctl_run on the edge that launches it, the first edge of the
+# opened lane gates, and the power check therefore takes its activity from
+# Icarus (run I1).
 check-idle-activity:
 	scripts/idle_activity.sh --out $(IDLE_ACTIVITY_BUILD)/run \
 	  --top-database $(IDLE_POWER_TOP_DB) --lane-database $(IDLE_POWER_LANE_DB)
@@ -37,3 +38,9 @@ check-idle-activity:
 # The comparison must fail when the Icarus replay alone holds one lane gate open.
 check-idle-activity-bad:
 	tests/cases/idle_activity_bad/run.sh $(IDLE_POWER_TOP_DB) $(IDLE_POWER_LANE_DB) $(IDLE_ACTIVITY_BUILD)/bad
+
+# Edges of the lane, bank and SRAM read gates on the kit's cell models and
+# the routed lane's netlist, in both simulators, with a bad input whose lane
+# clock pin comes 1 ns late.
+check-gate-edge:
+	tests/cases/gate_edge/run.sh $(IDLE_POWER_LANE_DB) $(IDLE_ACTIVITY_BUILD)/gate_edge
