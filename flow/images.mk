@@ -105,3 +105,39 @@ lane-area-growth:
 	$(IMAGE_OPENROAD) $(LANE_FLOW)/area_growth.tcl > $(LANE_AREA_REPORT:.txt=.log) 2>&1 \
 	  || { tail -20 $(LANE_AREA_REPORT:.txt=.log); exit 1; }
 	@cat $(LANE_AREA_REPORT)
+
+#------------------------------------------------------------------------------
+# Repair margins
+#------------------------------------------------------------------------------
+
+# The global-route estimate of global_route.odb against the kit's extraction
+# of route.odb at ss_100C_1v60, net by net. LANE_MARGIN_SPEF names an
+# extraction of route.odb to read in place of a new one. Each pair of
+# LANE_MARGIN_TRIALS (slew/cap, in percent) repeats the global-route repair
+# on LANE_MARGIN_STAGE.odb at those margins (cts, as the stage does, or
+# global_route, to repair the stage's result again).
+LANE_MARGIN_REPORT ?= $(LANE_BUILD)/reports/margin_correlation.txt
+LANE_MARGIN_SPEF   ?=
+LANE_MARGIN_TRIALS ?=
+LANE_MARGIN_STAGE  ?= cts
+LANE_MARGIN_DIR     = $(dir $(LANE_MARGIN_REPORT))margin_correlation
+LANE_MARGIN_RUN     = LANE_THREADS=2 MARGIN_SPEF=$(LANE_MARGIN_SPEF) $(IMAGE_OPENROAD) $(LANE_FLOW)/margin_correlation.tcl
+
+.PHONY: lane-margin-correlation
+
+lane-margin-correlation:
+	$(call image_need,$(LANE_BUILD)/global_route.odb)
+	$(call image_need,$(LANE_BUILD)/route.odb)
+	$(if $(LANE_MARGIN_TRIALS),$(call image_need,$(LANE_BUILD)/$(LANE_MARGIN_STAGE).odb))
+	@mkdir -p $(LANE_MARGIN_DIR)
+	MARGIN_SOURCE=estimate MARGIN_DATA=$(LANE_MARGIN_DIR)/estimate.data $(LANE_MARGIN_RUN) \
+	  > $(LANE_MARGIN_DIR)/estimate.log 2>&1 || { tail -20 $(LANE_MARGIN_DIR)/estimate.log; exit 1; }
+	MARGIN_SOURCE=extraction MARGIN_DATA=$(LANE_MARGIN_DIR)/extraction.data $(LANE_MARGIN_RUN) \
+	  > $(LANE_MARGIN_DIR)/extraction.log 2>&1 || { tail -20 $(LANE_MARGIN_DIR)/extraction.log; exit 1; }
+	@for trial in $(LANE_MARGIN_TRIALS); do \
+	  slew=$${trial%/*}; cap=$${trial#*/}; data=$(LANE_MARGIN_DIR)/repair_$(LANE_MARGIN_STAGE)_$${slew}_$${cap}.data; \
+	  log=$${data%.data}.log; echo "repair trial on $(LANE_MARGIN_STAGE).odb at slew $$slew %, cap $$cap %"; \
+	  MARGIN_SOURCE=repair MARGIN_REPAIR_STAGE=$(LANE_MARGIN_STAGE) MARGIN_SLEW_PCT=$$slew MARGIN_CAP_PCT=$$cap MARGIN_DATA=$$data \
+	    $(LANE_MARGIN_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; done
+	$(PYTHON) $(LANE_FLOW)/margin_correlation.py $(LANE_MARGIN_DIR)/estimate.data $(LANE_MARGIN_DIR)/extraction.data \
+	  $(LANE_MARGIN_REPORT) $(foreach trial,$(LANE_MARGIN_TRIALS),$(LANE_MARGIN_DIR)/repair_$(LANE_MARGIN_STAGE)_$(subst /,_,$(trial)).data)
