@@ -45,6 +45,7 @@ the run.
 | L9b | 81dc9e6 | cfg_lane, finish stage on the ECO database of run R3 | 2 capacitance nets, 1 buffer, 13 router passes; its lane folder became run R3's | +0.034 (flow) | 0 | +0.100 fast (flow) | - | 367 after the first pass, 128, 92, 11 after the last | 179,179 | [R3](R3_release.rst) |
 | L9c | finish.tcl with `LANE_FINISH_LOAD_ROUNDS=2` | cfg_lane, finish stage on the ECO database of run R3 | round 1 as L9b (11 markers); round 2: 1 cell resized, 10 nets, 13 passes; lane sign-off: 6 met1 and 1 met2 short (one with VGND), 4 lvs shorts, 1 load pin 20.38 fF against 20.15, drc passes | - | - | - | - | 263 after the first pass of round 2, 19 after the last | 179,186 | [R3](R3_release.rst) |
 | L10 | ef0954d | cfg_lane, databases of run R3 | analysis of the hot gcells and of the area growth, no new layout | - | - | - | - | - | 152,930 to 179,172 | [L10](L10_hotspot.rst) |
+| L11 | 88690a5 | cfg_lane, databases of run R3 | global-route estimate against the kit's extraction per net, repair_design trials on cts.odb at eight margin pairs (101 to 188 buffers), no new layout | - | - | - | - | - | - | [L11](L11_margins.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3.
