@@ -54,9 +54,10 @@ endef
 # Stages
 #------------------------------------------------------------------------------
 
+LANE_ROUTE_INPUTS := $(LANE_BUILD)/global_route.def $(LANE_BUILD)/global_route.guide $(LANE_BUILD)/global_route_keep.tcl
 $(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,$(LANE_TREE_VARS)))
 $(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,$(LANE_TREE_VARS)))
-$(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_BUILD)/global_route.odb,$(LANE_ROUTE_VARS)))
+$(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_ROUTE_INPUTS),$(LANE_ROUTE_VARS)))
 $(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb $(LANE_BUILD)/reports/route_drc.rpt constraints/cfg_lane.sdc,$(LANE_ECO_VARS)))
 $(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_FINISH_VARS)))
 $(eval $(call lane_stamp,gds,$(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def,))
@@ -67,6 +68,11 @@ $(LANE_BUILD)/cts.odb: $(LANE_STAMPS)/cts.sha
 
 $(LANE_BUILD)/global_route.odb: $(LANE_STAMPS)/global_route.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/global_route.tcl,global_route)
+
+# The route reads the DEF, guides and kept flags that global route writes
+# beside its database.
+$(filter-out %.odb,$(LANE_ROUTE_INPUTS)): $(LANE_BUILD)/global_route.odb
+	@test -f $@ || { echo "$@ is missing"; exit 1; }
 
 $(LANE_BUILD)/route.odb: $(LANE_STAMPS)/route.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/route.tcl,route)

@@ -122,3 +122,17 @@ puts "global_route: [expr {[clock seconds] - $start}] s"
 
 write_db $build_dir/global_route.odb
 write_guides $build_dir/global_route.guide
+
+# The detailed route starts from the DEF, which lists every object by name.
+# The flags that DEF does not carry go beside it.
+write_def $build_dir/global_route.def
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend kept "\[\$block findNet {[$net getName]}\] setDoNotTouch 1" }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { lappend kept "\[\$block findInst {[$inst getName]}\] setDoNotTouch 1" }
+}
+set keep [open $build_dir/global_route_keep.tcl w]
+puts $keep [join [lsort $kept] \n]
+close $keep

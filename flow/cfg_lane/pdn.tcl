@@ -15,10 +15,7 @@ set core_w [expr {double([$core xMax] - [$core xMin]) / $dbu}]
 # Supply nets
 #------------------------------------------------------------------------------
 
-add_global_connection -net $power_net  -pin_pattern {^VPWR$} -power
-add_global_connection -net $power_net  -pin_pattern {^VPB$}
-add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
-add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_lane_supplies
 global_connect
 
 set_voltage_domain -name CORE -power $power_net -ground $ground_net

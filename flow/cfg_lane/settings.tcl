@@ -55,6 +55,14 @@ set south_pins {
 
 set power_net      VPWR
 set ground_net     VGND
+
+proc add_lane_supplies {} {
+    add_global_connection -net $::power_net  -pin_pattern {^VPWR$} -power
+    add_global_connection -net $::power_net  -pin_pattern {^VPB$}
+    add_global_connection -net $::ground_net -pin_pattern {^VGND$} -ground
+    add_global_connection -net $::ground_net -pin_pattern {^VNB$}
+}
+
 set rail_width     0.48
 set stripe_width   1.6
 # Each stripe stacks vias from met1 to met4 on every rail of its net, which
