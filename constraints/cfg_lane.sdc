@@ -52,6 +52,12 @@ if {$lane_mode eq "func"} {
     # through SCE, so only the chains are timed, at the scan clock's period.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Flow mode times scan_en and test_mode at the functional period, at which
+    # they never change. Sign-off times their paths in shift, at 50 ns. Their
+    # port nets and branch buffers are fixed, so setup repair is kept off
+    # them here (it stopped with ODB-0373 on scan_en in runs L9 and L12).
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 #------------------------------------------------------------------------------

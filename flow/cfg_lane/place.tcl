@@ -34,8 +34,10 @@ proc branch_port {bterm} {
     if {![dict size $loads]} return
     set master [$::db findMaster $::branch_buffer]
     set port [safe_name [$bterm getName]]
+    set buffers {}
     dict for {label iterms} $loads {
         set buffer [odb::dbInst_create $::block $master ${port}_in_$label]
+        lappend buffers ${port}_in_$label
         set branch [odb::dbNet_create $::block ${port}_$label]
         foreach iterm $iterms {
             $iterm disconnect
@@ -64,8 +66,11 @@ proc branch_port {bterm} {
         }
     }
     # The port's own net only runs to the branch buffers and is left alone by
-    # repair, which would otherwise share a buffer between groups.
+    # repair, which would otherwise share a buffer between groups. The branch
+    # buffers are kept too, since cloning one connects the clone to the
+    # port's net.
     set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells $buffers]
 }
 
 proc instance_names {} {
@@ -126,6 +131,94 @@ foreach bterm [$block getBTerms] {
 }
 
 #------------------------------------------------------------------------------
+# Input buffer array
+#------------------------------------------------------------------------------
+
+# The state logic of the three replicas lined up across the stripes, and
+# their voter nets filled met2 and met4 of the middle stripe over the 60% of
+# its width that the state logic took (run L10). The buffer's flops are
+# therefore placed as an array in the rows along one edge of each fence,
+# and the rest of the replica spreads over the full width of the others.
+proc place_buffer_array {replica side} {
+    set box [lindex [[$::block findRegion ${replica}_fence] getBoundaries] 0]
+    set flops {}
+    set bits 0
+    set pattern [string map [list @ $replica] {^@/buffer\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\]}]
+    foreach inst [$::block getInsts] {
+        if {[regexp $pattern [$inst getName] -> entry bit]} {
+            dict set flops $entry $bit $inst
+            set bits [expr {max($bits, $bit + 1)}]
+        }
+    }
+    if {![dict size $flops]} { error "place: no input buffer flops in $replica" }
+
+    set site [[lindex [$::block getRows] 0] getSite]
+    set site_w [$site getWidth]
+    set row_h [$site getHeight]
+    set pitch [expr {([$box xMax] - [$box xMin]) / $bits}]
+    set fixed {}
+    foreach inst [$::block getInsts] {
+        if {[$inst isFixed]} { lappend fixed [$inst getBBox] }
+    }
+    set count 0
+    foreach entry [lsort -integer [dict keys $flops]] {
+        if {$side eq "south"} {
+            set y [expr {[$box yMin] + $entry * $row_h}]
+        } else {
+            set y [expr {[$box yMax] - ($entry + 1) * $row_h}]
+        }
+        set rows {}
+        set taken {}
+        foreach row [$::block getRows] {
+            lassign [$row getOrigin] row_x row_y
+            if {$row_y != $y} continue
+            set row_box [$row getBBox]
+            if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+            lappend rows $row
+        }
+        if {![llength $rows]} { error "place: no row at y $y in $replica" }
+        set orient [[lindex $rows 0] getOrient]
+        foreach inst_box $fixed {
+            if {[$inst_box yMin] <= $y && [$inst_box yMax] > $y} { lappend taken [list [$inst_box xMin] [$inst_box xMax]] }
+        }
+        dict for {bit inst} [dict get $flops $entry] {
+            set width [[$inst getMaster] getWidth]
+            set x [expr {[$box xMin] + $bit * $pitch + ($pitch - $width) / 2}]
+            set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_w) * $site_w}]
+            set found ""
+            for {set step 0} {$step < 200 && $found eq ""} {incr step} {
+                foreach candidate [list [expr {$x + $step * $site_w}] [expr {$x - $step * $site_w}]] {
+                    if {$found ne "" || $candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+                    set clear 1
+                    foreach span $taken {
+                        lassign $span x0 x1
+                        if {$candidate < $x1 && $candidate + $width > $x0} { set clear 0 }
+                    }
+                    if {$clear} { set found $candidate }
+                }
+            }
+            if {$found eq ""} { error "place: no free sites for buffer flop [$inst getName] in its row" }
+            set x $found
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend taken [list $x [expr {$x + $width}]]
+            incr count
+        }
+    }
+    return $count
+}
+
+set arrays {}
+if {$buffer_array} {
+    foreach replica $replicas {
+        set count [place_buffer_array $replica [dict get $buffer_sides $replica]]
+        puts "place: $count input buffer flops of $replica in an array on its [dict get $buffer_sides $replica] edge"
+        lappend arrays $replica
+    }
+}
+
+#------------------------------------------------------------------------------
 # Global placement
 #------------------------------------------------------------------------------
 
@@ -138,6 +231,11 @@ if {$place_routability} {
     global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 }
 puts "place: [adopt_new_cells $before] cells from timing-driven placement"
+
+# The array's flops may move again from here on, in legalization only.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
 
 #------------------------------------------------------------------------------
 # Scan chains

@@ -85,6 +85,13 @@ set place_routability [setting LANE_PLACE_ROUTABILITY 0]
 set pad_sites        [setting LANE_PAD_SITES 0]
 set detail_pad_sites [setting LANE_DETAIL_PAD_SITES 0]
 
+# With LANE_BUFFER_ARRAY=1 the input buffer's flops of each replica go in an
+# array along one edge of its fence, one row an entry and one column a bit:
+# north in u_rep0 and south in the others. Run L12 tried it: the wire grew
+# by a quarter and global route overflowed, so it stays off.
+set buffer_array   [setting LANE_BUFFER_ARRAY 0]
+set buffer_sides   {u_rep0 north u_rep1 south u_rep2 south}
+
 proc pad_replicas {sites} {
     dpl::set_padding_global 0 0
     set count 0
