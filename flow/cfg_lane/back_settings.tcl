@@ -32,7 +32,11 @@ set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set setup_margin_ns    [setting LANE_SETUP_MARGIN_NS 0.05]
 set hold_margin_ns     [setting LANE_HOLD_MARGIN_NS 0.10]
 set slew_margin_pct    [setting LANE_SLEW_MARGIN_PCT 25]
-set cap_margin_pct     [setting LANE_CAP_MARGIN_PCT 20]
+# The kit's extraction of the routed lane reads slew and load above this
+# stage's estimate by 17 and 18% at the median and 35 to 37% at the 90th
+# percentile on nets over 100 um; at 25% a net repaired to its margin ends
+# over its limit in 7 to 9% of the nets near their limits (run L11).
+set cap_margin_pct     [setting LANE_CAP_MARGIN_PCT 25]
 
 #------------------------------------------------------------------------------
 # Routing

@@ -54,7 +54,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -unique_paths_to
 # L6 met every limit here and had 2,167 pins over the slew limit once
 # extracted, so slew and capacitance are repaired with a margin.
 set before [instance_names]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 puts "global_route: [adopt_new_cells $before] cells from repair_design"
 set before [instance_names]
@@ -63,7 +63,7 @@ legalize
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair_timing -setup -setup_margin $setup_margin_ns
     repair_timing -hold -hold_margin $hold_margin_ns
     puts "global_route: round $round, [adopt_new_cells $before] cells from repair"
@@ -75,6 +75,17 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     report_slacks global_route_round_$round {slow fast}
 }
+
+# Legalization and the timing rounds leave nets over the margins that the
+# first repair met: 20 of the 30 pins over their slew limit once extracted
+# were already over the margin in this stage's estimate (run L11).
+set before [instance_names]
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+puts "global_route: [adopt_new_cells $before] cells from the second repair_design"
+global_connect
+legalize
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 #------------------------------------------------------------------------------
 # Antennas
@@ -98,7 +109,7 @@ if {$grt_antenna_iterations > 0} {
     set before [instance_names]
     repair_antennas $diode_cell -iterations $grt_antenna_iterations -ratio_margin $antenna_margin_pct
     foreach net $kept { $net setDoNotTouch 1 }
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     puts "global_route: [adopt_by_region $before] antenna diodes"
     global_connect
     legalize
