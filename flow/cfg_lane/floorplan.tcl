@@ -98,8 +98,8 @@ switch $arrangement {
         set rows [expr {($free_rows - 2 * $channel_rows) / 3}]
         set stripe_h [expr {$rows * $kit_row_height}]
         set y1 [expr {$stripes_y0 + 3 * $stripe_h + 2 * $channel}]
-        foreach replica $replicas {
-            set y0 [expr {$y1 - $stripe_h}]
+        foreach replica $replicas share [list -$middle_rows [expr {2 * $middle_rows}] -$middle_rows] {
+            set y0 [expr {$y1 - $stripe_h - $share * $kit_row_height}]
             dict set regions $replica [list $stripes_x0 $y0 $stripes_x1 $y1]
             if {$y0 > $stripes_y0} {
                 lappend keepouts [list $stripes_x0 [expr {$y0 - $channel}] $stripes_x1 $y0]

@@ -27,6 +27,9 @@ set channel_um        [setting LANE_CHANNEL_UM 20.0]
 set column_um         [setting LANE_COLUMN_UM 20.0]
 set band_rows         [setting LANE_BAND_ROWS 4]
 set arrangement       [setting LANE_ARRANGEMENT stacked]
+# Rows that each outer stripe gives to the middle one in the stacked
+# arrangement
+set middle_rows       [setting LANE_MIDDLE_ROWS 0]
 set replicas          {u_rep0 u_rep1 u_rep2}
 set top_layer         met4
 set pin_layer_h       met3
