@@ -93,10 +93,18 @@ set chain_out    {scan_out*}
 # lane's mean, 0.38 and 0.09 ns of it because the top balanced its flops to
 # the early view's insertion (2.06 ns, the routed lane's is 2.45 ns). Once
 # the top balances to the routed insertion about 0.5 and 0.17 ns remain.
-# Every capture register of an input holds such data wherever it lies in the
-# lane's clock spread (2.84 to 3.10 ns about 3.00 ns at slow in run R3).
+# Every capture register of a quadrant input holds such data wherever it
+# lies in the lane's clock spread (2.84 to 3.10 ns about 3.00 ns at slow in
+# run R3). The other inputs keep a minimum of 0 ns. Held to -0.2 ns, they
+# took delay cells on the in_data (96) and ctl_inj (81) branches inside the
+# replicas, the tree stage added 340 cells more than with every minimum at
+# 0 ns, and the first detailed-route pass left 51,904 markers against
+# 32,882 (run L15). The top, balanced to the routed insertion, is expected
+# to deliver them after the lane's mean: in_data[22] and gl_wr_bank[0] came
+# 0.018 and 0.042 ns early at ff_n40C_1v95 in run R3, 0.09 ns of it from
+# the early view.
 set quadrant_early -0.7
-set input_early    -0.2
+set input_early    0.0
 
 # In shift the top gives its scan ports 40% of the period outside and
 # delivered scan_in up to 1.9 ns later at the lane pin in run R3. The chain

@@ -44,7 +44,11 @@ set cap_margin_pct     [setting LANE_CAP_MARGIN_PCT 25]
 
 set signal_layers      met1-$top_layer
 set clock_layers       met3-$top_layer
-set layer_adjustments  [setting LANE_LAYER_ADJUST {met1 0.20 met2 0.20 met3 0.20 met4 0.20}]
+# met3 and met4 keep less in reserve than the pin layers. On one placement
+# the first global route overflowed by 76 with 0.2 on every layer and by
+# none with these, and the first detailed-route pass left 40,937 markers
+# against 51,904 (run L15).
+set layer_adjustments  [setting LANE_LAYER_ADJUST {met1 0.20 met2 0.20 met3 0.10 met4 0.05}]
 set route_iterations   [setting LANE_ROUTE_ITERATIONS 64]
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin_pct 30

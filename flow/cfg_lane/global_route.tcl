@@ -62,6 +62,7 @@ global_connect
 legalize
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
+
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental -allow_congestion
     repair_timing -setup -setup_margin $setup_margin_ns
@@ -75,17 +76,6 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     report_slacks global_route_round_$round {slow fast}
 }
-
-# Legalization and the timing rounds leave nets over the margins that the
-# first repair met: 20 of the 30 pins over their slew limit once extracted
-# were already over the margin in this stage's estimate (run L11).
-set before [instance_names]
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-puts "global_route: [adopt_new_cells $before] cells from the second repair_design"
-global_connect
-legalize
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 #------------------------------------------------------------------------------
 # Antennas

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. B2_port_budgets.rst : lane port budgets against run R3's databases
+.. B3_port_budgets.rst : lane port budgets against run R3's databases
 .. ==========================================================================
 
 ==========================================
-Run B2: lane port budgets on run R3's top
+Run B3: lane port budgets on run R3's top
 ==========================================
 
 1 Run
@@ -133,3 +133,12 @@ in ``func`` and on chain ends of 20 ns in ``shift``, in all four lanes.
 * The lane's sign-off configuration still states the quadrant outputs at
   8.0 ns and every minimum at 0 ns, so the budget Liberty of the hand-off
   does not carry the new figures.
+
+Later change
+============
+
+Run L15 set the minimum of the stream, bank and sequencer inputs back to
+0 ns, since the delay cells that -0.2 ns took inside the replicas made the
+lane's first detailed-route pass leave 51,904 markers against 32,882. The
+quadrant inputs keep -0.7 ns. The check was not run again with that
+change.

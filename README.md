@@ -33,6 +33,37 @@ exactly, the lane's finish in a copy of the lane's folder (trial L9b) that
 then replaced it, and every step after it ran again. The record of the run
 is `runs/R3_release.rst`.
 
+Release 1.0's figures come from a run that a clean run did not repeat. A
+clean `make -j2 signoff` of commit fb95df8 on another machine of the same
+kind routed the lane as run L7 had (29,713, 24,346 and 22,232 markers after
+the first three passes) and not as runs R1 to R3 (29,674, 23,091 and
+22,357). Stopped after the lane's route, it gave 203 markers after 25
+passes in 15,820 s (159 in `u_rep1` at x 100 to 300 um, 44 at x 600 to
+690 um), against 108 in run R3. The top's finish and ECO rounds differed
+too: its second round routed 22 nets again and added no driver buffer,
+with setup +1.318 ns and fast hold +0.076 ns in the flow's view, against
+48 nets, 4 buffers, +1.461 and +0.093 ns in run R3. Its steps took 114 s
+(lane placement), 316 s (the lane's early views), 414 s (netlist proof),
+2,839 s (the top's finish) and 2,522 s (the top's ECO). Run L13 found the
+cause: the lane's global-route database holds the same objects in an order
+that depends on the machine, and the router follows it. Since commit
+8be9a0e the route starts from the DEF, which lists them by name
+(`runs/L13_route_repeat.rst`).
+
+**Since release 1.0** the flow and constraints have changed on the way to
+the next release, and no full run has been made with them, so main no
+longer rebuilds the figures of release 1.0. Each chain now reaches
+`scan_out` through an AND gate with `scan_en` (29ed95e), the lane's port
+budgets give the quadrant inputs an early window of 0.7 ns and the
+quadrant outputs 9.0 ns, and the port-budget check compares the chain ends
+in shift (run B3, f7617bc to 2239632), the lane's global route repairs
+load with the same 25% margin as slew (run L11) and keeps less of met3
+and met4 in reserve (run L15), and the route starts from the DEF (run
+L13).
+The lane's hot spot was read (run L10) and three placements against it
+were tried at global route (runs L12, L14 and L15), none of which was
+carried to a full route.
+
 The design is **not signed off**. The lane's sign-off ends SIGNOFF OPEN
 with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
 them. Its detailed route leaves 9 met1 shorts in one congested area of

@@ -47,6 +47,11 @@ the run.
 | L10 | ef0954d | cfg_lane, databases of run R3 | analysis of the hot gcells and of the area growth, no new layout | - | - | - | - | - | 152,930 to 179,172 | [L10](L10_hotspot.rst) |
 | I1 | fb95df8 | both levels, final databases of run R3 | `make check-idle-activity` (FAIL, 16 and 45 gates) and the directed case `make check-gate-edge`; Verilator takes `ctl_run` into the lanes on its launch edge, Icarus one edge later as the RTL and the path's hold; the power check keeps Icarus | - | - | - | - | - | - | [I1](I1_idle_activity.rst) |
 | L11 | 88690a5 | cfg_lane, databases of run R3 | global-route estimate against the kit's extraction per net, repair_design trials on cts.odb at eight margin pairs (101 to 188 buffers), no new layout | - | - | - | - | - | - | [L11](L11_margins.rst) |
+| B3 | f631af5 | both levels, databases of run R3 | port-budget check with the new budgets and modes: 22 failures before, 9 after; the scan ports compared in shift (3.144 ns to spare of 25 ns), `fw_data[1]` 0.686 ns to spare of 9.0 ns, `rb_valid` still 0.687 ns over behind run R3's delay cell | - | - | - | - | - | - | [B3](B3_port_budgets.rst) |
+| L12 | 4f5ebf4 with `LANE_BUFFER_ARRAY=1` | cfg_lane, input buffer as an array of rows | first global route; its repair stopped after 15 minutes | -3.659 (first route) | -98.87 | - | 8,944 (85.3%) | - | - | [L12](L12_buffer_array.rst) |
+| L13 | 8be9a0e | cfg_lane, route of run R3 and of its rebuild | three router passes on each database and on their DEF: 29,674 (R3), 29,713 (rebuild), 30,255 (DEF) after the first | - | - | - | - | 30,255, 24,101, 22,001 (DEF) | - | [L13](L13_route_repeat.rst) |
+| L14 | 4f5ebf4 with `LANE_PLACE_ROUTABILITY=1` | cfg_lane, routability-driven placement, and two control lanes | first global route; every stage stopped with GRT-0232 in its repair | -2.834 (first route; control -1.988) | -59.06 | - | 152 (control 76, budgets at 0 ns 78) | - | 178,802 (tree) | [L14](L14_routability.rst) |
+| L15 | 253e9b2 with `LANE_LAYER_ADJUST` and `LANE_MIDDLE_ROWS=2` | cfg_lane, layer reserves 0.2/0.2/0.1/0.05 and a taller middle stripe | global route and first router passes | -0.761 (stage's end) | -4.634 | -0.413 fast | 0 | 37,203 after the first pass (control 51,904; reserves alone 40,937, 33,069; budgets at 0 ns 32,882) | 184,160 | [L15](L15_layers.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3.
