@@ -70,6 +70,15 @@ proc branch_port {bterm} {
     # buffers are kept too, since cloning one connects the clone to the
     # port's net.
     set_dont_touch [get_nets [$net getName]]
+
+    # global_connect leaves kept cells alone, so their supplies go on here.
+    set supplies [dict create VPWR $::power_net VPB $::power_net VGND $::ground_net VNB $::ground_net]
+    foreach name $buffers {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $supplies $pin]} { $iterm connect [$::block findNet [dict get $supplies $pin]] }
+        }
+    }
     set_dont_touch [get_cells $buffers]
 }
 
