@@ -28,8 +28,11 @@ set column_um         [setting LANE_COLUMN_UM 20.0]
 set band_rows         [setting LANE_BAND_ROWS 4]
 set arrangement       [setting LANE_ARRANGEMENT stacked]
 # Rows that each outer stripe gives to the middle one in the stacked
-# arrangement
-set middle_rows       [setting LANE_MIDDLE_ROWS 0]
+# arrangement. The middle stripe carries the state nets of all three
+# replicas (run L10), and with two rows from each outer stripe the first
+# detailed-route pass left 32,185 markers against 33,899, and 37,203
+# against 40,937 with other input budgets (runs L15 and L16).
+set middle_rows       [setting LANE_MIDDLE_ROWS 2]
 set replicas          {u_rep0 u_rep1 u_rep2}
 set top_layer         met4
 set pin_layer_h       met3
