@@ -344,24 +344,30 @@ The lane's port budgets are the external delays that the top may use at
 the lane's pins, at the slow corner, counted from the mean clock arrival at
 the lane's registers. They stand in the lane's sign-off configuration, which
 holds the lane's own timing to them, and are given in the following table.
-Every minimum delay is 0 ns, every input is driven by
-``sky130_fd_sc_hd__buf_4`` and every output is loaded with 10 fF.
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output is
+loaded with 10 fF. The minimum delay is 0 ns except where the table gives
+it: the quadrant inputs may arrive 0.7 ns before the lane's mean clock, and
+the lane repairs hold against that window.
 
-================================================== ======= ======== =========
-Ports                                              Dir     ``func`` ``shift``
-================================================== ======= ======== =========
-``fw_*``, ``rb_req``, ``rb_addr``, ``rb_word``     out     8.0 ns   20.0 ns
-``rb_valid``, ``rb_data``                          in      8.0 ns   20.0 ns
-``in_valid``, ``in_data``                          in      8.0 ns   20.0 ns
-``gl_*``                                           in, out 9.0 ns   20.0 ns
-``ctl_*``                                          in      9.0 ns   20.0 ns
-``sts_*``                                          out     9.0 ns   20.0 ns
-``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` in      5.33 ns  20.0 ns
-``in_room``, ``scan_out``                          out     5.33 ns  20.0 ns
-================================================== ======= ======== =========
+================================================== ======= ============== =========
+Ports                                              Dir     ``func``       ``shift``
+================================================== ======= ============== =========
+``fw_*``, ``rb_req``, ``rb_addr``, ``rb_word``     out     9.0 ns         20.0 ns
+``rb_valid``, ``rb_data``                          in      -0.7 to 8.0 ns 20.0 ns
+``in_valid``, ``in_data``                          in      8.0 ns         20.0 ns
+``gl_*``                                           in, out 9.0 ns         20.0 ns
+``ctl_*``                                          in      9.0 ns         20.0 ns
+``sts_*``                                          out     9.0 ns         20.0 ns
+``rst_n``, ``scan_en``, ``test_mode``              in      5.33 ns        20.0 ns
+``in_room``                                        out     5.33 ns        20.0 ns
+``scan_in``                                        in      5.33 ns        25.0 ns
+``scan_out``                                       out     5.33 ns        25.0 ns
+================================================== ======= ============== =========
 
 The budgets of the ports that the requirements do not name are 40% of the
-period. The derivation of each budget from the top's floorplan is given in
+period, and the chain ends take half of it in ``shift``, the only mode in
+which they carry data. These budgets were changed after run R3 (runs B3 and
+L15) and no routed top has been built on them yet. The derivation of each budget from the top's floorplan is given in
 the cfg_lane floorplan, section 6.
 
 The lane's SDC of each mode sets these budgets as input and output delays,

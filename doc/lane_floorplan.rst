@@ -108,8 +108,13 @@ rows high, and rows that the stripes leave over go to the north band:
     h = floor((H - 2 b - 2 c) / 3), in whole rows
 
 where ``H`` is the core height, ``b`` the band height and ``c`` the
-channel. With these sizes the common logic sits at about the stripes'
-density, as given in the following table for run L4.
+channel. The middle stripe then takes two rows of each outer stripe
+(``LANE_MIDDLE_ROWS``), since it carries the voter nets of all three
+replicas across its full height and its west part was the lane's routing
+hot spot (runs L10, L15 and L16). With these sizes the common logic sits at
+about the stripes' density, as given in the following table for run L4,
+before the middle stripe grew. Since then the middle fence is 138.72 um
+high at 51.5% and the outer ones 122.40 um at 58.4%.
 
 =========================== ==================
 Figure                      Run L4
@@ -133,7 +138,11 @@ Cells that the flow adds join groups by rule:
 * Every input port except ``clk`` drives one buffer for each group of its
   loads (each replica and the common logic), placed in that group. The
   port's own net then runs only to these buffers and is kept from repair,
-  which would otherwise share one buffer between groups.
+  which would otherwise share one buffer between groups. The branch buffers
+  are kept too, since cloning one connects the clone to the port's net.
+* Each scan chain reaches its ``scan_out`` port through an AND gate with
+  the common ``scan_en`` branch, placed beside the pin in the common logic,
+  so that the port is low outside shift and known after reset.
 * An output buffer joins the group of the register that drives it.
 * A buffer that repair adds joins the group of the cell that drives its
   net, traced back through other new buffers, before legalization. A net
@@ -211,21 +220,28 @@ following table, where the time left inside the lane is the period of
 ============================= ========== ========== =============================================
 Ports                         Budget     Lane keeps Reason
 ============================= ========== ========== =============================================
-``fw_*``, ``rb_*`` out and in 8.0 ns     4.93 ns    7.3 ns at the die pins, plus the top's port
+``fw_*``, ``rb_req``,         9.0 ns     3.93 ns    7.3 ns at the die pins, plus the top's port
+``rb_addr``, ``rb_word`` out                        buffer, its wire and the offset of the top's
+                                                    mean clock from the lane's
+``rb_valid``, ``rb_data`` in  8.0 ns     4.93 ns    7.3 ns at the die pins, plus the top's port
                                                     buffer and about 50 um of wire
 ``in_valid``, ``in_data``     8.0 ns     4.93 ns    5.3 ns at the die pins, plus about 1.3 mm of
                                                     buffered wire from the west edge
 ``gl_*``, ``ctl_*``,          9.0 ns     3.93 ns    registered at both ends with one top hop of
 ``sts_*`` out and in                                at most about 800 um
 ``rst_n``, ``scan_en``,       5.33 ns    7.60 ns    not named by the requirements: 40% of the
-``test_mode``, ``scan_in``,                         period
-``scan_out``, ``in_room``
+``test_mode``, ``in_room``                          period
+``scan_in``, ``scan_out``     25.0 ns    24.6 ns    in ``shift`` only: half of the 50 ns period
 ============================= ========== ========== =============================================
 
 The requirements set 7.3 ns at the die pins for the quadrant ports. The
 top's port buffer and about 50 um of wire between a lane's north edge and
 the die edge are allowed 0.7 ns at the slow corner, which gives 8.0 ns at the
-lane. The stream's 5.3 ns at the west die pins leaves 3.2 ns for about
+lane. The quadrant outputs take 9.0 ns, since in run R3 the port buffer of
+``fw_data[1]`` alone took 0.46 ns at the end of 0.14 pF of wire and the top
+counts its ports from a mean clock 0.61 ns ahead of the lane's, while the
+lane's worst output used 2.4 ns of the 3.93 ns that it keeps (run B3).
+The stream's 5.3 ns at the west die pins leaves 3.2 ns for about
 1.3 mm of buffered wire to the farthest lane's inner end, which first gave
 8.5 ns. That left the lane 2.6 ns from ``in_valid`` to the clock gates of its
 buffer words, which run ahead of the flops' mean clock arrival, and the
@@ -238,18 +254,31 @@ of 9.0 ns each way leaves the top 9.0 ns, less its register's clock-to-output
 or setup time, for one hop of at most about 800 um, and leaves the lane
 3.93 ns for its register and the wire to its pin, or for the logic from
 ``gl_rd_bank`` and ``gl_wr_bank`` to the request registers' load enable.
+The chain ends carry data in ``shift`` only, so the port-budget check
+compares them there (run B3).
 
-Every minimum delay is 0 ns. Every input is driven by
-``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. Cells and
-nets are derated by 5% early and late.
+The quadrant inputs may arrive 0.7 ns before the lane's mean clock: the top
+times its ports from its own mean and reaches the lane through one port
+buffer, and in run R3 ``rb_data`` came 0.88 ns (slow) and 0.27 ns (fast)
+ahead of the lane's mean, 0.38 and 0.09 ns of it because the top had
+balanced its flops to the early view's insertion. The lane repairs hold
+against that window. Every other minimum delay is 0 ns: a window of 0.2 ns
+on the stream, bank and sequencer inputs put delay cells on their branches
+in every replica and made the lane's detailed route much harder (run L15).
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output
+loaded with 10 fF. Cells and nets are derated by 5% early and late.
 
 The constraints have three modes, chosen by ``LANE_MODE``. In ``func``,
 ``clk`` has a period of 13.333 ns and case analysis holds ``scan_en`` and
 ``test_mode`` at 0. In ``shift``, ``clk`` has a period of 50 ns, both test
-inputs are held at 1 and every port has 40% of the period (20 ns). The
-flow's own mode ``flow`` is ``func`` with the test inputs left free, so that
-placement and repair also see the shift paths. Sign-off reads ``func`` and
-``shift`` only.
+inputs are held at 1, the chain ends have half the period and every other
+port 40% of it (20 ns). The flow's own mode ``flow`` is ``func`` with the
+test inputs left free, so that placement and repair also see the shift
+paths, and with a setup false path from ``scan_en`` and ``test_mode``, which
+never change at the functional period and whose port nets and branch
+buffers repair must leave alone. Sign-off reads ``func`` and ``shift``
+only.
 
 7 Flow
 ======

@@ -26,12 +26,17 @@ vars = { LANE_MODE = "shift" }
 # Port budgets at the slow corner from the mean clock arrival, derived from
 # the top's floorplan in "cfg_lane floorplan", section 6
 
-# Quadrant frame-write outputs and readback inputs
+# Quadrant frame-write outputs and readback requests
 [[timing.port]]
-name      = ["fw_*", "rb_*"]
+name      = ["fw_*", "rb_req", "rb_addr*", "rb_word*"]
 modes     = ["func"]
-input_ns  = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
+
+# Readback inputs, which may arrive 0.7 ns before the lane's mean clock
+[[timing.port]]
+name     = ["rb_valid", "rb_data*"]
+modes    = ["func"]
+input_ns = [-0.7, 8.0]
 
 # Stream slot inputs
 [[timing.port]]
