@@ -119,8 +119,8 @@ through a bank is an estimate.
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV, VGND) and top 0.139% (2.50 mV, VGND) on the worse rail, 0.173% with both added (sign-off's static runs) | R3 |
 | Scan | every chain shifts | all 21 chains shift their length through the routed top and the routed lane's netlist, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 461 s (`make check-scan-top`, Icarus) | R3 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 522 s) | P1, abdb48b; R3 |
-| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of each lane chain, a data flop without reset (`make check-reset-x-netlist`) | R3 |
-| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`) | R3 |
+| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of every chain, a data flop without reset (`make check-reset-x-netlist`). Since commit 29ed95e every chain ends on an AND gate with `scan_en`; on placed netlists of both levels the check passes (41,062 samples, 0 unknown), and no final netlist has been built with it | R3; placed netlists of 29ed95e |
+| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`). With the budgets and modes of run B3 on the same databases: 9 failures instead of 22, the scan ports pass in `shift` and `fw_data[1]` against 9.0 ns, `rb_valid` is still 0.687 ns over behind run R3's delay cell; the new budgets need a rebuild of both levels | R3; B3 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 11 after the 13 passes of the finish stage's load repair; in sign-off 9 met1 shorts and 7 in the shorts check, all in one congested area of `u_rep1`, and drc passes; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
 | Routing, top | no overflow, no DRC marker | no overflow; no marker, no antenna net and no open after the last ECO round, in the router and in sign-off | R3 |
 | Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, drc among them; routing (9 met1 shorts), lvs (6 shorts), antenna (218 nets) and electrical (1 net, 26.1 fF against 20.15 fF and 1.834 ns of slew) are open. Top: SIGNOFF OPEN, 27 groups pass, drc among them; lvs and levels are open and rest on the lane | R3 |
@@ -245,20 +245,28 @@ ones.
 
 * The lane's detailed route does not end without markers. Runs R1, R2 and
   R3 end the route at 108 markers after 25 passes and the two ECO rounds
-  at 128, all in the west part of `u_rep1`. That replica lies between the
-  other two, the voter nets between `u_rep0` and `u_rep2` cross it, and
-  global route uses 90 to 100% of its tracks there. The 13 passes of the
-  finish stage's load repair took the count to 11 (92 before the last
-  pass), and sign-off finds 9 met1 shorts and 6 lvs shorts there. A second
-  load round (trial L9c, `LANE_FINISH_LOAD_ROUNDS=2`) ended at 19 markers
-  with 4 lvs shorts, one of them with `VGND`, and is not the default. A placement that gives that area
-  more tracks needs a full rebuild of the lane and the top, which was not
-  run.
+  at 128, all in the west part of `u_rep1`. Run L10 measured the cause on
+  run R3's global route: `u_rep1`'s hot gcells are bound on met2 and met4,
+  the vertical layers, by the state nets of all three replicas, whose state
+  logic lines up over the west 60% of every stripe. Every outer replica's
+  state net has a voter in `u_rep1`, so the middle stripe carries the
+  traffic of all three. Three placements were tried against it at global
+  route: the input buffer as an array of rows, to spread the state logic
+  over the full width (run L12: a quarter more wire, overflow 8,944),
+  routability-driven placement (run L14: 152 overflow against the
+  control's 76), and lower met3 and met4 reserves with a taller middle
+  stripe (runs L15 and L16), now the default. The last reaches about run
+  R3's first router pass (32,185 markers against 30,255), not better. Run
+  L16 carried that default to a full detailed route; its figures are in
+  its record. The finish stage's load repair of
+  release 1.0 took the count to 11, and sign-off finds 9 met1 shorts and 6
+  lvs shorts there.
 * The lane has no antenna round (218 nets in runs R2 and R3), since each
   round needs detailed-route passes over the same area. One round tried on
   the route of run R3 (trial A1) put 734 diodes on 233 nets, and its
   detailed route began again from 10,662 markers and still had 1,719 after
-  nine passes (58 minutes at 6 threads), against 108 before.
+  nine passes (58 minutes at 6 threads), against 108 before. Diodes placed
+  before the detailed route were not tried.
 * One net of the lane is over its limits in sign-off and in the flat
   timing: the last router pass of the finish stage rerouted the net from
   `u_rep1/_6674_` (a `nor4_1`) to `u_rep1/_6675_` around the crowded area,
@@ -273,35 +281,34 @@ ones.
   hours in which a session's work is handed in. Run R3
   was made in parts on one build folder, which rebuilds no stage whose
   inputs are unchanged.
-* The four-state reset check on the final netlists finds `scan_out` unknown
-  until the chains are loaded: each lane chain ends on a data flop without
-  reset.
-* The port-budget check finds the scan ports outside their 5.333 ns in
-  mode `func` in every lane (the top's scan ports reach them through
-  buffers only), `rb_valid` up to 0.687 ns and `fw_data[1]` up to
-  0.315 ns over 8.0 ns, and minimum budgets of 0 ns missed by up to
-  0.266 ns at the fast corner. The `rb_valid` input of every lane passes a
-  `dlygate4sd3_1` (`hold5300` to `hold5303`) that the top's hold repair
-  put there on the lane's early view, which asks 1.605 ns of hold at that
-  pin at ss_100C_1v60. On the final top with the lane's final views, the
-  cell gives 1.0 ns at ss_100C_1v60 and 0.345 ns at ff_n40C_1v95, where
-  hold at the pin is met by +0.99 ns and +0.31 ns and the lane's view asks
-  1.910 ns and 0.654 ns of hold. A shorter delay cell would hold at both
-  corners: with `dlygate4sd1_1` in its place (same wires, an analysis on
-  the top of run R3 with the lane's early views) the input arrives 0.72 ns
-  earlier at ss_100C_1v60 with 0.16 ns of hold slack at ff_n40C_1v95. That
-  change was not made in the flow. The other misses were not read from
-  their paths.
+* The four-state reset check on the final netlists of run R3 finds
+  `scan_out` unknown until the chains are loaded. Every chain now ends on an
+  AND gate with `scan_en`, and the check passes on placed netlists; a final
+  netlist with the gates has not been built.
+* The port-budget check on run R3 finds `rb_valid` up to 0.687 ns over
+  8.0 ns behind a `dlygate4sd3_1` that the top's hold repair put on every
+  lane's `rb_valid` from the lane's early view, which asked 1.605 ns of
+  hold there against the routed lane's 1.910 ns. The top's hold repair now
+  leaves the lanes' inputs to the lanes, which repair hold against their
+  minimum budgets, and the early views scale the clock wires to the routed
+  lane's resistance and capacitance (factors 1.9, 1.7 and 1.5, fitted on
+  run R3 only). The stream, bank and sequencer inputs keep a 0 ns minimum,
+  against which `in_data[22]` and `gl_wr_bank[0]` came 0.018 and 0.042 ns
+  early at ff_n40C_1v95 in run R3; the top is expected to deliver them
+  later once it balances to the routed insertion, which no run has shown.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
 * Verilator at zero delay and Icarus differ on the rising edges of some
   clock gates (`make check-idle-activity` fails): on the final databases of
   run R3, before the lane's load repair, on 16 gates of the top in the idle
-  window and 45 in the workload window. On the databases of run T7 the
-  cause was that Verilator lets a lane's flops take `ctl_run` on the edge
-  where the lane's clock gate opens; it was not read again on run R3. The
-  power check takes its activity from Icarus.
+  window and 45 in the workload window. The two simulations part at core
+  cycle 588, where Verilator lets the lanes take `ctl_run` on the edge that
+  launches it, while Icarus, the RTL simulation and the path's hold
+  (+0.783 ns at ff_n40C_1v95) take it one edge later; the gate differences
+  that follow are consequences of that edge. The directed case `make
+  check-gate-edge` shows Icarus giving the circuit's edges (run I1), so the
+  power check keeps its activity from Icarus.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
