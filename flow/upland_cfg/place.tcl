@@ -32,6 +32,76 @@ repair_tie_fanout -separation 5 $tie_lib/$kit_tie_cell/HI
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 #------------------------------------------------------------------------------
+# SRAM address drivers
+#------------------------------------------------------------------------------
+
+# Each addr0 and addr1 pin gets its own buffer, placed just outside the
+# bank's halo in line with the pin, so that only a few microns of wire are
+# left between them. The pin takes 6.9 fF and that wire about 2 fF. Into
+# 8 to 10 fF at ss_100C_1v60 a buf_12 gives 44 to 54 ps, the least of the
+# kit's buffers: a buf_8 gives 47 to 59 ps and a buf_16, with its own larger
+# output, 47 to 57 ps. The buffer is fixed and its output net kept from
+# repair, so no later stage moves it or buffers that net. The path from the
+# bank logic to the buffer's input is repaired as any other.
+set driver_cell [setting TOP_SRAM_DRIVER sky130_fd_sc_hd__buf_12]
+set driver_master [[ord::get_db] findMaster $driver_cell]
+set driver_width [expr {[$driver_master getWidth]}]
+set driver_height [expr {[$driver_master getHeight]}]
+set halo [expr {round([setting TOP_FP_HALO_UM 2.0] * $dbu)}]
+set driver_gap [expr {$halo + round(0.5 * $dbu)}]
+
+# The lower left corner of a DRIVER cell in line with an SRAM pin, its near
+# edge GAP from the macro edge on which the pin lies
+proc outside_pin {iterm gap} {
+    global driver_width driver_height
+    set pin [$iterm getBBox]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set sides [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - $driver_width}] [expr {$y - $driver_height / 2}]] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] [expr {$y - $driver_height / 2}]] \
+        [expr {$y - [$box yMin]}] [list [expr {$x - $driver_width / 2}] [expr {[$box yMin] - $gap - $driver_height}]] \
+        [expr {[$box yMax] - $y}] [list [expr {$x - $driver_width / 2}] [expr {[$box yMax] + $gap}]]]
+    set best ""
+    foreach {distance point} $sides {
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point] }
+    }
+    return [lindex $best 1]
+}
+
+set sram_drivers {}
+foreach bank {0 1 2 3} {
+    set sram [$block findInst u_bank$bank/u_sram]
+    foreach iterm [$sram getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match addr* $pin] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        regexp {^(addr[01])\[([0-9]+)\]$} $pin -> bus bit
+        set name sram_driver_bank${bank}_${bus}_$bit
+        set driver [odb::dbInst_create $block $driver_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $output
+        [$driver findITerm A] connect $net
+        [$driver findITerm X] connect $output
+        lassign [outside_pin $iterm $driver_gap] x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus FIRM
+        lappend sram_drivers [list $driver $iterm $x $y]
+    }
+}
+global_connect
+
+# Only the output net is kept from repair. A buffer that is itself kept
+# stops the resizer from buffering its input net (RSZ-3006).
+foreach entry $sram_drivers {
+    set_dont_touch [get_nets [[[lindex $entry 1] getNet] getName]]
+}
+puts "place: [llength $sram_drivers] SRAM address drivers ($driver_cell) beside their pins"
+if {[llength $sram_drivers] != 72} { error "place: expected 72 SRAM address pins, found [llength $sram_drivers]" }
+
+#------------------------------------------------------------------------------
 # Pipeline registers by their pins
 #------------------------------------------------------------------------------
 
@@ -159,7 +229,8 @@ foreach bank {u_bank0/u_sram u_bank1/u_sram u_bank2/u_sram u_bank3/u_sram} {
         if {[string match addr1* $pin] || $pin eq "csb1"} {
             set flop [flop_driving $iterm]
             if {$flop eq ""} { puts "place: no register drives $bank/$pin"; continue }
-            pin_near $flop [beside $iterm $clearance]
+            set depth [expr {[string match addr1* $pin] ? $clearance + double($driver_width) / $dbu : $clearance}]
+            pin_near $flop [beside $iterm $depth]
             dict incr counts request
         } elseif {[string match dout1* $pin] && [$iterm getNet] ne "NULL"} {
             foreach flop [flops_loading [$iterm getNet]] {
@@ -256,7 +327,25 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 global_placement -density [setting TOP_PLACE_DENSITY 0.60] -pad_left 1 -pad_right 1 -timing_driven
 
 foreach inst $pinned { $inst setPlacementStatus PLACED }
+foreach entry $sram_drivers { [lindex $entry 0] setPlacementStatus PLACED }
 detailed_placement
+
+# The drivers keep the places that legalization gave them.
+set moved 0.0
+set reach 0.0
+foreach entry $sram_drivers {
+    lassign $entry driver iterm x y
+    $driver setPlacementStatus FIRM
+    lassign [$driver getLocation] placed_x placed_y
+    set moved [expr {max($moved, (abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu))}]
+    set pin [$iterm getBBox]
+    set output [[$driver findITerm X] getBBox]
+    set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$output xMin] - [$output xMax]) / 2) \
+        + abs(([$pin yMin] + [$pin yMax] - [$output yMin] - [$output yMax]) / 2)}]
+    set reach [expr {max($reach, $distance / double($dbu))}]
+}
+puts [format "place: SRAM address drivers fixed, moved at most %.2f um by legalization, outputs at most %.2f um from their pins" \
+    $moved $reach]
 
 #------------------------------------------------------------------------------
 # Scan chains
