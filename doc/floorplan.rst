@@ -252,8 +252,9 @@ table.
 ======================== ===================================== ==========
 Registers                Place                                 Count T1
 ======================== ===================================== ==========
-Top request registers    6 um outside their bank's ``addr1``   40
-                         or ``csb1`` pin, along the spine
+Top request registers    13.4 um outside their bank's          40
+                         ``addr1`` pin, behind its driver, or
+                         6 um outside ``csb1``, along the spine
 Read data registers      6 um outside their ``dout1`` pin,     128
                          in the hub
 Return registers         hub, at the mouth of their lane's     112
@@ -264,6 +265,20 @@ Ring output registers    hub, 25 um inside the east edge       9
 
 The corrected data registers, the sequencer, the error log and the register
 map are left to the placer, which puts them in the hub.
+
+Each of the 72 ``addr0`` and ``addr1`` pins of the banks is driven by a
+``sky130_fd_sc_hd__buf_12`` of its own, which the placement script puts in
+line with the pin just outside the bank's 2 um halo before global
+placement. Its output net is kept from repair, and the cell is fixed after
+the first legalization, so no later stage moves it or puts a buffer between
+it and the pin. The pin takes 6.9 fF and the few microns of wire left about
+2 fF more. Into that load at ss_100C_1v60 the ``buf_12`` gives the least
+transition of the kit's buffers (44 to 54 ps, against 47 to 59 ps for a
+``buf_8`` and 47 to 57 ps for a ``buf_16``, whose own output capacitance
+is larger). The drivers on the bottom edge of the lower banks and the top
+edge of the upper banks lie in the channels' soft blockages, which keep out
+only the global placer. The path from the bank logic to each driver's input
+is repaired against the design's 1.5 ns limit like any other net.
 ``check_floorplan_top`` fails if a corrected data register lies outside it.
 
 9 Lane port budgets

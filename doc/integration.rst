@@ -476,38 +476,48 @@ The SRAM's Liberty limits the transition at ``addr0``, ``addr1`` and
 ``sky130_fd_sc_hd__buf_16``, reaches about 46 ps into the pin's own 6.9 fF
 with no wire at all, so no driver meets the limit, and ``repair_design``
 stops on it (RSZ-0090). The top's flow therefore reads a generated copy of
-the view in which these pins ask 350 ps, which a driver beside each pin
-meets. ``flow/upland_cfg/kit_views.sh`` writes that copy into the top's
-build folder at run time. The hand-off views and ``make sram-slew`` read the
-macro's own Liberty. Sign-off holds these pins to the SDC's design limit of
-1.5 ns in place of the macro's 40 ps. The macro's setup and hold tables are
-characterized only up to 40 ps and are flat, so the timer takes their
-values unchanged at the slews below, and the SRAM's behaviour there is not
-characterized.
+the view in which these pins ask 350 ps. ``flow/upland_cfg/kit_views.sh``
+writes that copy into the top's build folder at run time. The hand-off views
+and ``make sram-slew`` read the macro's own Liberty. Sign-off holds these
+pins to the SDC's design limit of 1.5 ns in place of the macro's 40 ps. The
+macro's setup and hold tables are characterized only up to 40 ps and are
+flat, so the timer takes their values unchanged at the slews below, and the
+SRAM's behaviour there is not characterized.
+
+Each of the 72 driven address pins has a ``sky130_fd_sc_hd__buf_12`` of its
+own, which the top's placement puts in line with the pin just outside the
+bank's 2 um halo and fixes there. Its output net is kept from repair, so no
+later stage puts a buffer between the driver and the pin, and 5.6 to
+10.6 um of wire is left between the driver's output and the pin. The path
+from the bank logic to the driver's input is repaired against the design's
+1.5 ns like any other net. The 16 ``wmask0`` pins, 4 in each bank, are tied
+high and have no transition.
 
 ``make sram-slew`` reads the final top and reports the slew at every
 ``addr*`` and ``wmask*`` pin of the four banks, with the kit's extraction at
-each corner and the lane's final views. On the final top of run R3 it gave
-the figures in the following table, over the 72 address pins that are
-driven. The 16 ``wmask0`` pins, 4 in each bank, are tied high and have no
-transition.
+each corner and the lane's final views. Run T10 built the top with the
+drivers from placement through its finish stage, on the netlist, floorplan
+and lane views of run R3, and gave the figures in the following table. Its
+ECO rounds were not run to their end.
 
 ============== ================ ================================= ======== ========= ========
 Corner         Slew (ns)        Worst pin                         > 40 ps  > 350 ps  > 1.5 ns
 ============== ================ ================================= ======== ========= ========
-ss_100C_1v60   0.123 to 0.424   ``u_bank2/u_sram/addr0[0]``       72       2         0
-tt_025C_1v80   0.075 to 0.267   ``u_bank2/u_sram/addr0[0]``       72       0         0
-ff_n40C_1v95   0.056 to 0.185   ``u_bank2/u_sram/addr0[0]``       72       0         0
+ss_100C_1v60   0.060 to 0.099   ``u_bank3/u_sram/addr1[2]``       72       0         0
+tt_025C_1v80   0.038 to 0.059   ``u_bank3/u_sram/addr1[2]``       64       0         0
+ff_n40C_1v95   0.028 to 0.044   ``u_bank3/u_sram/addr1[2]``       5        0         0
 ============== ================ ================================= ======== ========= ========
 
-Every driven pin is over the macro's 40 ps at every corner, and every pin
-stays within sign-off's 1.5 ns. The ECO of run R3 upsizes the banks'
-port-0 drivers (131 cells in its first round and 3 in each of the two
-later rounds), yet two port-0 address pins of ``u_bank2`` (``addr0[0]`` and
-``addr0[1]``, 0.424 and 0.368 ns in sign-off's electrical group) still
-exceed the flow's 350 ps at the slow corner. Every other group of pins
-stays within 0.325 ns there. The same ranges were read on the top of run
-R3 before its last ECO round, with the lane's views from its global route.
-The top of run T8 gave 0.125 to 0.433 ns at the slow corner, and the
-finished top of run T7, without an ECO, 0.126 to 0.451 ns, both also with
-two pins over 350 ps.
+Every driven pin stays within the flow's 350 ps at every corner, and 67
+pins meet the macro's own 40 ps at the fast corner. The slowest pins are
+those whose driver input arrives slowest, behind request registers
+(``sdfxtp_1``) that also drive a row register of the read pipeline and a
+scan input (1.57 ns at ``sram_driver_bank1_addr1_2/A`` at the slow corner
+before the ECO).
+
+Without the drivers, the final top of run R3 gave 0.123 to 0.424 ns at
+ss_100C_1v60, 0.075 to 0.267 ns at tt_025C_1v80 and 0.056 to 0.185 ns at
+ff_n40C_1v95, and two port-0 address pins of ``u_bank2`` (``addr0[0]`` and
+``addr0[1]``, 0.424 and 0.368 ns) exceeded the flow's 350 ps at the slow
+corner. Their nets ran from drivers in the hub around the bank, over 400 um
+of wire, which the ECO's upsizing could not shorten.

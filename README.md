@@ -193,17 +193,21 @@ on it. The top's flow therefore reads a copy of the view, generated at run
 time, in which these pins ask 350 ps, and sign-off holds them to the
 design's 1.5 ns limit in the SDC. The macro's setup and hold tables are
 characterized only up to 40 ps, so its behaviour at the slews below is not
-characterized. `make sram-slew` gave the following slews over the 72 driven
-address pins (the 16 `wmask0` pins are tied).
+characterized. The top's placement puts a fixed `buf_12` beside each of the
+72 driven address pins, with its output net kept from repair (the 16
+`wmask0` pins are tied). `make sram-slew` gave the following slews over
+those pins, before the drivers (run R3, final top) and with them (run T10,
+finish stage).
 
-| Corner | Run R3, pins over 350 ps |
-|---|---|
-| ss_100C_1v60 | 0.123 to 0.424 ns, 2 (`u_bank2/u_sram/addr0[0]` worst) |
-| tt_025C_1v80 | 0.075 to 0.267 ns, 0 |
-| ff_n40C_1v95 | 0.056 to 0.185 ns, 0 |
+| Corner | Run R3 | Run T10 |
+|---|---|---|
+| ss_100C_1v60 | 0.123 to 0.424 ns, 2 over 350 ps (`u_bank2/u_sram/addr0[0]` worst) | 0.060 to 0.099 ns, none over 350 ps (`u_bank3/u_sram/addr1[2]` worst) |
+| tt_025C_1v80 | 0.075 to 0.267 ns, none over 350 ps | 0.038 to 0.059 ns, none over 350 ps, 8 within 40 ps |
+| ff_n40C_1v95 | 0.056 to 0.185 ns, none over 350 ps | 0.028 to 0.044 ns, none over 350 ps, 67 within 40 ps |
 
-These figures were read on the final top of run R3 with the routed lane's
-views, and they equal those read after the second ECO round. The
+Both were read with the routed lane's views. Run T10 rebuilt the top from
+placement through its finish stage on run R3's netlist, floorplan and lane
+views. Its ECO rounds, GDS and sign-off were not run to their end. The
 integration notes give the same exception with the pin groups.
 
 ## Open items
