@@ -269,9 +269,11 @@ map are left to the placer, which puts them in the hub.
 Each of the 72 ``addr0`` and ``addr1`` pins of the banks is driven by a
 ``sky130_fd_sc_hd__buf_12`` of its own, which the placement script puts in
 line with the pin just outside the bank's 2 um halo before global
-placement. Its output net is kept from repair, and the cell is fixed after
-the first legalization, so no later stage moves it or puts a buffer between
-it and the pin. The pin takes 6.9 fF and the few microns of wire left about
+placement. The cell is fixed after the first legalization, and its output
+net is kept from repair, so no later stage puts a buffer between it and the
+pin. The antenna repair of the global route stage leaves one of them
+(``sram_driver_bank2_addr0_7``) placed but no longer fixed, in run T10
+whether it was ``FIRM`` or ``LOCKED``. The pin takes 6.9 fF and the few microns of wire left about
 2 fF more. Into that load at ss_100C_1v60 the ``buf_12`` gives the least
 transition of the kit's buffers (44 to 54 ps, against 47 to 59 ps for a
 ``buf_8`` and 47 to 57 ps for a ``buf_16``, whose own output capacitance

@@ -148,6 +148,11 @@ Hold, ff_n40C_1v95           +0.067 ns          +0.131 ns
   not those of a final top.
 * The global route stage's antenna repair turned one driver
   (``sram_driver_bank2_addr0_7``) from ``FIRM`` to ``PLACED`` at the same
-  place. Later legalization may move it, within the ECO's 6 um.
+  place. The clock tree and global route stages were run again in a folder
+  of their own with the drivers ``LOCKED`` in place of ``FIRM``, and the
+  same driver came out ``PLACED``, with the stages' slacks unchanged. The
+  ECO's legalization may move it within 6 um of a changed cell. Setting it
+  fixed again after the antenna repair would need a change in the global
+  route stage, which was not made.
 * The driver inputs were not held to a tighter limit than the design's
   1.5 ns. At 0.5 ns or less the slowest pins would come to about 60 ps.

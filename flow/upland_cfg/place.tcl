@@ -40,9 +40,10 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # left between them. The pin takes 6.9 fF and that wire about 2 fF. Into
 # 8 to 10 fF at ss_100C_1v60 a buf_12 gives 44 to 54 ps, the least of the
 # kit's buffers: a buf_8 gives 47 to 59 ps and a buf_16, with its own larger
-# output, 47 to 57 ps. The buffer is fixed and its output net kept from
-# repair, so no later stage moves it or buffers that net. The path from the
-# bank logic to the buffer's input is repaired as any other.
+# output, 47 to 57 ps. The buffer is fixed after the first legalization,
+# and its output net is kept from repair, so no later stage buffers that
+# net. The path from the bank logic to the buffer's input is repaired as any
+# other.
 set driver_cell [setting TOP_SRAM_DRIVER sky130_fd_sc_hd__buf_12]
 set driver_master [[ord::get_db] findMaster $driver_cell]
 set driver_width [expr {[$driver_master getWidth]}]
