@@ -63,9 +63,9 @@ synthesis, scan, floorplan and grid databases of run R3, copied with their
 stamps, and with run R3's lane views as ``make signoff`` sets them (the
 lane's global-route views for the stages, its final views for
 ``make sram-slew``). The stages ran at the flow's 6 threads, held to 4
-cores with ``taskset``, on a machine shared with other work. The ECO rounds
-were started after the finish stage and had not ended when this record was
-written.
+cores with ``taskset``, on a machine shared with other work. ``make
+top-eco`` was started after the finish stage and stopped in the antenna
+rounds of its first round, as the time of the task ran out.
 
 The stages gave the following figures in the flow's own view, against the
 logs of run R3.
@@ -85,7 +85,19 @@ route            0 markers, 2,466 s             0 markers, 2,047 s
 finish, slow     setup +1.399, hold +0.142 ns   setup +1.216, hold +0.294 ns
 finish, fast     setup +4.705, hold +0.008 ns   setup +4.698, hold +0.066 ns
 finish           2 antenna nets, 2,662 s         1 antenna net, 4,778 s
+ECO round 1,     setup +1.461, hold +0.230 ns   setup +1.423, hold +0.186 ns
+slow, routed
+ECO round 1,     setup +4.369, hold +0.072 ns   setup +4.694, hold +0.047 ns
+fast, routed
 ================ ============================== ==============================
+
+The ECO's first round upsized 121 port-0 drivers (131 in run R3), none of
+them on an address pin, since none of those pins reached the round's 1 ns
+threshold. It found no net over a limit after its repair, routed 662 nets
+again (678 in run R3) and ended its detailed route with no marker. The
+detailed route of its first antenna round then went from 1,869 markers to
+14 in ten passes and stayed there for three, and it was stopped after about
+20 minutes, so the round wrote no database.
 
 The worst slow hold at global route (+0.027 ns) is ``csb1`` of
 ``u_bank2``, which has no driver: the tree clocks that bank's ``clk1``
@@ -143,9 +155,10 @@ Hold, ff_n40C_1v95           +0.067 ns          +0.131 ns
 5 Not done
 ==========
 
-* The ECO rounds, the top's GDS and the sign-off of this database were not
-  run to their end, so the table above holds the finish stage's figures,
-  not those of a final top.
+* The ECO rounds, the top's last ECO round, the GDS, sign-off and the own
+  checks were not run to their end, so the slews above are the finish
+  stage's, not those of a final top. Whether the ECO moves the one driver
+  that is no longer fixed was not read.
 * The global route stage's antenna repair turned one driver
   (``sram_driver_bank2_addr0_7``) from ``FIRM`` to ``PLACED`` at the same
   place. The clock tree and global route stages were run again in a folder

@@ -44,7 +44,7 @@ the run.
 | L9 | 2bb4237 + lane finish with a load repair at 2% margin | cfg_lane, finish stage on the ECO database of run R3 | 8 capacitance nets, 5 buffers, 3 router passes | - | - | - | - | 367, 283, 271 | - | [R3](R3_release.rst) |
 | L9b | 81dc9e6 | cfg_lane, finish stage on the ECO database of run R3 | 2 capacitance nets, 1 buffer, 13 router passes; its lane folder became run R3's | +0.034 (flow) | 0 | +0.100 fast (flow) | - | 367 after the first pass, 128, 92, 11 after the last | 179,179 | [R3](R3_release.rst) |
 | L9c | finish.tcl with `LANE_FINISH_LOAD_ROUNDS=2` | cfg_lane, finish stage on the ECO database of run R3 | round 1 as L9b (11 markers); round 2: 1 cell resized, 10 nets, 13 passes; lane sign-off: 6 met1 and 1 met2 short (one with VGND), 4 lvs shorts, 1 load pin 20.38 fF against 20.15, drc passes | - | - | - | - | 263 after the first pass of round 2, 19 after the last | 179,186 | [R3](R3_release.rst) |
-| T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; ECO not ended | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
+| T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; first ECO round routed with no marker, stopped in its antenna round | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3.
