@@ -253,8 +253,9 @@ table.
 Registers                Place                                 Count T1
 ======================== ===================================== ==========
 Top request registers    13.4 um outside their bank's          40
-                         ``addr1`` pin, behind its driver, or
-                         6 um outside ``csb1``, along the spine
+                         ``addr1`` pin, behind its driver,
+                         or 6 um outside ``csb1``, along the
+                         spine
 Read data registers      6 um outside their ``dout1`` pin,     128
                          in the hub
 Return registers         hub, at the mouth of their lane's     112
