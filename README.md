@@ -58,8 +58,9 @@ budgets give the quadrant inputs an early window of 0.7 ns and the
 quadrant outputs 9.0 ns, and the port-budget check compares the chain ends
 in shift (run B3, f7617bc to 2239632), the lane's global route repairs
 load with the same 25% margin as slew (run L11) and keeps less of met3
-and met4 in reserve (run L15), and the route starts from the DEF (run
-L13).
+and met4 in reserve (run L15), the route starts from the DEF (run L13),
+and the top's placement puts a fixed driver beside every SRAM address pin
+(run T10).
 The lane's hot spot was read (run L10) and three placements against it
 were tried at global route (runs L12, L14 and L15), none of which was
 carried to a full route.
