@@ -2,9 +2,9 @@
 .. B3_port_budgets.rst : lane port budgets against run R3's databases
 .. ==========================================================================
 
-==========================================
+=========================================
 Run B3: lane port budgets on run R3's top
-==========================================
+=========================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. L10_hotspot.rst : what fills the routing hot spot of the lane
 .. ==========================================================================
 
-=============================================
+========================================
 Run L10: what fills the routing hot spot
-=============================================
+========================================
 
 1 Method
 ========
@@ -55,25 +55,25 @@ In the 948 hot gcells of ``u_rep1`` the demand splits as in the following
 table (track-gcells, run R3's ``global_route.odb`` and
 ``global_route.guide``).
 
-========================================== ===== ====== ====== ===== =====
-Class                                      Nets  met1   met2   met3  met4
-========================================== ===== ====== ====== ===== =====
-own pin, own replica only                  2,842 5,638  4,542  3,547   270
-own pin, clock                               244 1,023    915    829   261
-own pin, peer from u_rep0, on to u_rep2      173   287  1,262    409   755
-own pin, peer from u_rep2, on to u_rep0      180   168  1,209    166   901
-own pin, own state to both peers             171   363  1,353    613   744
-own pin, other peer                           21    32     43    145    74
-own pin, port or common band                 122   265    371    447   437
-passing, port or common band                 128   182    569    316   824
-passing, clock                                 9     2     31     14    82
-passing, other                                12     5     30     35    61
-all nets (guides)                          3,902 7,965 10,325  6,521 4,409
-router usage                                     18,429 13,764  8,725 6,548
-capacity                                         19,210 14,220  9,598 7,080
-usage over capacity                              95.9%  96.8%  90.9% 92.5%
-capacity per gcell (tracks)                       20.3   15.0   10.1   7.5
-========================================== ===== ====== ====== ===== =====
+=========================================== ====== ======= ======= ======= =======
+Class                                       Nets   met1    met2    met3    met4
+=========================================== ====== ======= ======= ======= =======
+own pin, own replica only                   2,842  5,638   4,542   3,547   270
+own pin, clock                              244    1,023   915     829     261
+own pin, peer from u_rep0, on to u_rep2     173    287     1,262   409     755
+own pin, peer from u_rep2, on to u_rep0     180    168     1,209   166     901
+own pin, own state to both peers            171    363     1,353   613     744
+own pin, other peer                         21     32      43      145     74
+own pin, port or common band                122    265     371     447     437
+passing, port or common band                128    182     569     316     824
+passing, clock                              9      2       31      14      82
+passing, other                              12     5       30      35      61
+all nets (guides)                           3,902  7,965   10,325  6,521   4,409
+router usage                                       18,429  13,764  8,725   6,548
+capacity                                           19,210  14,220  9,598   7,080
+usage over capacity                                95.9%   96.8%   90.9%   92.5%
+capacity per gcell (tracks)                        20.3    15.0    10.1    7.5
+=========================================== ====== ======= ======= ======= =======
 
 The voter nets are three-replica nets: a state bit of ``u_rep0`` runs to
 the voters and XOR trees of ``u_rep1`` and ``u_rep2`` on one net, so it

@@ -2,9 +2,9 @@
 .. L11_margins.rst : global-route repair margins against the extraction
 .. ==========================================================================
 
-==================================================
+==============================================
 Run L11: repair margins against the extraction
-==================================================
+==============================================
 
 1 Method
 ========

@@ -2,9 +2,9 @@
 .. L12_buffer_array.rst : the input buffer as an array along a fence edge
 .. ==========================================================================
 
-===============================================
+=============================================
 Run L12: the input buffer as an array of rows
-===============================================
+=============================================
 
 1 Idea
 ======

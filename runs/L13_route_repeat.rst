@@ -2,9 +2,9 @@
 .. L13_route_repeat.rst : why the lane's detailed route did not repeat
 .. ==========================================================================
 
-=========================================
+============================================
 Run L13: why the lane's route did not repeat
-=========================================
+============================================
 
 1 Observation
 =============

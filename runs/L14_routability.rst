@@ -71,7 +71,8 @@ south edge to the branch buffers of all three replicas.
 .. image:: img/L15_control_congestion.png
 
 The first picture is run L14, the second the control with the new
-budgets, both recomputed from the clock tree's database.
+budgets, both recomputed from the clock tree's database. The placed layout
+of run L14 is ``img/L14_placed.png``.
 
 3 Fix that followed
 ===================

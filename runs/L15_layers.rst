@@ -2,9 +2,9 @@
 .. L15_layers.rst : layer reserves, a taller middle stripe, input budgets
 .. ==========================================================================
 
-==========================================================
+========================================================
 Run L15: layer reserves, a taller middle stripe, budgets
-==========================================================
+========================================================
 
 1 Ideas
 =======
@@ -67,4 +67,5 @@ second repair after the rounds (-0.761 ns against -0.214 ns before it).
 .. image:: img/L15_congestion.png
 
 The picture is the first global route of the trial with reserves and a
-taller middle stripe, recomputed from its clock tree's database.
+taller middle stripe, recomputed from its clock tree's database. Its
+placed layout is ``img/L15_placed.png``.

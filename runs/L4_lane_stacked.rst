@@ -2,9 +2,9 @@
 .. L4_lane_stacked.rst : stacked replica stripes and the lane's routing room
 .. ==========================================================================
 
-=================================================
+==================================================
 Run L4: stacked replica stripes at 50% utilization
-=================================================
+==================================================
 
 Run L3 showed that side-by-side replica stripes put about 540 voter nets on
 met3 across the middle stripe. Run L4 stacks the three stripes from north to

@@ -2,9 +2,9 @@
 .. L7_lane_50.rst : the lane at 50% starting utilization
 .. ==========================================================================
 
-==========================================
+============================================
 Run L7: the lane at 50% starting utilization
-==========================================
+============================================
 
 1 Causes
 ========

@@ -2,9 +2,9 @@
 .. L9_lane_middle.rst : a taller middle replica, judged at global route
 .. ==========================================================================
 
-=============================================
+===============================================
 Run L9: a taller middle replica at global route
-=============================================
+===============================================
 
 1 Idea
 ======

@@ -2,9 +2,9 @@
 .. R1_release.rst : make signoff from a clean checkout, cut off
 .. ==========================================================================
 
-==============================================================
+==================================================================
 Run R1: make signoff from a clean checkout, cut off before its end
-==============================================================
+==================================================================
 
 1 Run
 =====
