@@ -86,24 +86,19 @@ set other_out    {in_room}
 set chain_in     {scan_in*}
 set chain_out    {scan_out*}
 
-# Inputs may arrive ahead of the lane's mean clock. The top times its ports
-# from its own mean, whose early arrival lies 0.25 ns below it at slow by the
-# 5% derate, and a quadrant input reaches the lane through one port buffer.
-# In run R3 rb_data came 0.88 ns (slow) and 0.27 ns (fast) ahead of the
-# lane's mean, 0.38 and 0.09 ns of it because the top balanced its flops to
-# the early view's insertion (2.06 ns, the routed lane's is 2.45 ns). Once
-# the top balances to the routed insertion about 0.5 and 0.17 ns remain.
-# Every capture register of a quadrant input holds such data wherever it
-# lies in the lane's clock spread (2.84 to 3.10 ns about 3.00 ns at slow in
-# run R3). The other inputs keep a minimum of 0 ns. Held to -0.2 ns, they
-# took delay cells on the in_data (96) and ctl_inj (81) branches inside the
-# replicas, the tree stage added 340 cells more than with every minimum at
-# 0 ns, and the first detailed-route pass left 51,904 markers against
-# 32,882 (run L15). The top, balanced to the routed insertion, is expected
-# to deliver them after the lane's mean: in_data[22] and gl_wr_bank[0] came
-# 0.018 and 0.042 ns early at ff_n40C_1v95 in run R3, 0.09 ns of it from
-# the early view.
-set quadrant_early -0.7
+# Every input has a minimum of 0 ns from the lane's mean clock. A window of
+# 0.2 ns on the stream, bank and sequencer inputs put delay cells on their
+# branches in every replica, and the first detailed-route pass left 51,904
+# markers against 32,882 (run L15); a window of 0.7 ns on the quadrant
+# inputs, whose delay cells went on the rb_data branch of the common logic
+# and the rb_valid branch of every replica, left 32,150 against 27,694
+# (run L17). The top repairs hold at the quadrant inputs on the lane's
+# views, whose early version states the routed lane's hold at rb_valid
+# within 0.05 ns since run B3. It delivers the other inputs after the
+# lane's mean once it balances to the routed insertion: in_data[22] and
+# gl_wr_bank[0] came 0.018 and 0.042 ns early at ff_n40C_1v95 in run R3,
+# 0.09 ns of it from the early view.
+set quadrant_early 0.0
 set input_early    0.0
 
 # In shift the top gives its scan ports 40% of the period outside and

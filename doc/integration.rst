@@ -344,16 +344,16 @@ The lane's port budgets are the external delays that the top may use at
 the lane's pins, at the slow corner, counted from the mean clock arrival at
 the lane's registers. They stand in the lane's sign-off configuration, which
 holds the lane's own timing to them, and are given in the following table.
-Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output is
-loaded with 10 fF. The minimum delay is 0 ns except where the table gives
-it: the quadrant inputs may arrive 0.7 ns before the lane's mean clock, and
-the lane repairs hold against that window.
+Every minimum delay is 0 ns, every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output is loaded with 10 fF. The top
+repairs hold at the quadrant inputs (``rb_valid``, ``rb_data``) on the
+lane's views and leaves every other lane input to the lane.
 
 ================================================== ======= ============== =========
 Ports                                              Dir     ``func``       ``shift``
 ================================================== ======= ============== =========
 ``fw_*``, ``rb_req``, ``rb_addr``, ``rb_word``     out     9.0 ns         20.0 ns
-``rb_valid``, ``rb_data``                          in      -0.7 to 8.0 ns 20.0 ns
+``rb_valid``, ``rb_data``                          in      8.0 ns         20.0 ns
 ``in_valid``, ``in_data``                          in      8.0 ns         20.0 ns
 ``gl_*``                                           in, out 9.0 ns         20.0 ns
 ``ctl_*``                                          in      9.0 ns         20.0 ns
@@ -366,8 +366,8 @@ Ports                                              Dir     ``func``       ``shif
 
 The budgets of the ports that the requirements do not name are 40% of the
 period, and the chain ends take half of it in ``shift``, the only mode in
-which they carry data. These budgets were changed after run R3 (runs B3 and
-L15) and no routed top has been built on them yet. The derivation of each budget from the top's floorplan is given in
+which they carry data. These budgets were changed after run R3 (runs B3,
+L15 and L17) and no routed top has been built on them yet. The derivation of each budget from the top's floorplan is given in
 the cfg_lane floorplan, section 6.
 
 The lane's SDC of each mode sets these budgets as input and output delays,

@@ -257,14 +257,15 @@ or setup time, for one hop of at most about 800 um, and leaves the lane
 The chain ends carry data in ``shift`` only, so the port-budget check
 compares them there (run B3).
 
-The quadrant inputs may arrive 0.7 ns before the lane's mean clock: the top
-times its ports from its own mean and reaches the lane through one port
-buffer, and in run R3 ``rb_data`` came 0.88 ns (slow) and 0.27 ns (fast)
-ahead of the lane's mean, 0.38 and 0.09 ns of it because the top had
-balanced its flops to the early view's insertion. The lane repairs hold
-against that window. Every other minimum delay is 0 ns: a window of 0.2 ns
-on the stream, bank and sequencer inputs put delay cells on their branches
-in every replica and made the lane's detailed route much harder (run L15).
+Every minimum delay is 0 ns. The quadrant inputs come straight from the
+top's ports through one port buffer, and in run R3 ``rb_data`` came 0.88 ns
+(slow) and 0.27 ns (fast) ahead of the lane's mean, 0.38 and 0.09 ns of it
+because the top had balanced its flops to the early view's insertion. The
+top repairs their hold on the lane's views, whose early version now states
+the routed lane's hold at ``rb_valid`` within 0.05 ns. A window of 0.7 ns
+there, repaired inside the lane, and one of 0.2 ns on the stream, bank and
+sequencer inputs put delay cells into the lane and made its detailed route
+much harder (runs L15 and L17).
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output
 loaded with 10 fF. Cells and nets are derated by 5% early and late.

@@ -139,6 +139,7 @@ Later change
 
 Run L15 set the minimum of the stream, bank and sequencer inputs back to
 0 ns, since the delay cells that -0.2 ns took inside the replicas made the
-lane's first detailed-route pass leave 51,904 markers against 32,882. The
-quadrant inputs keep -0.7 ns. The check was not run again with that
-change.
+lane's first detailed-route pass leave 51,904 markers against 32,882. Run
+L17 did the same for the quadrant inputs (32,150 markers against 27,694),
+and the top's hold repair covers the quadrant inputs again, on the early
+views of this record. The check was not run again with those changes.

@@ -70,12 +70,13 @@ Pass  R3          L16         L16 pass
 9     2,193       5,232       8.2
 10    1,865       4,167       9.2
 11    955         2,580       10.6
+12    785         2,092       11.7
 ===== =========== =========== ===========
 
-From its fourth pass on, the route of run L16 lags run R3's, so the taller
-middle stripe and the lower reserves, which gave fewer markers in the
-first pass than the trials beside them, did not give a faster route than
-run R3's placement.
+From its fourth pass on, the route of run L16 lags run R3's. It was
+stopped after the twelfth pass, so that the cause could be looked for
+(run L17): the quadrant inputs' window of 0.7 ns before the lane's mean,
+repaired inside the lane, was it.
 
 4 Antennas at global route
 ==========================

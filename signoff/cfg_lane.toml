@@ -32,11 +32,11 @@ name      = ["fw_*", "rb_req", "rb_addr*", "rb_word*"]
 modes     = ["func"]
 output_ns = [0.0, 9.0]
 
-# Readback inputs, which may arrive 0.7 ns before the lane's mean clock
+# Readback inputs
 [[timing.port]]
 name     = ["rb_valid", "rb_data*"]
 modes    = ["func"]
-input_ns = [-0.7, 8.0]
+input_ns = [0.0, 8.0]
 
 # Stream slot inputs
 [[timing.port]]

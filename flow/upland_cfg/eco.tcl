@@ -122,14 +122,17 @@ dict for {name net} $weak_nets {
 puts "eco: [dict size $weak_nets] nets over a limit after repair, $driver_buffers driver buffers"
 
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
-# Hold at a lane input is closed inside the lane, against its early input
-# budget, and check-port-budgets holds the top's arrivals to that budget. The
-# repair leaves the lane pins out, since a lane view can ask more hold there
-# than the routed lane does: in run R3 a dlygate4sd3_1 (1.0 to 1.2 ns at
-# slow) went onto each rb_valid, sized on the lane's early view.
+# Hold at a lane input other than the quadrant inputs is closed inside the
+# lane, against its minimum budget of 0 ns, and check-port-budgets holds the
+# top's arrivals to it, so the repair leaves those pins out. The quadrant
+# inputs come straight from the top's ports, well ahead of the lane's
+# registers, and their hold is repaired here on the lane's views. Since run
+# B3 the early view states the routed lane's hold at rb_valid within
+# 0.05 ns (1.955 against 1.910 ns at slow, on run R3's lane).
 set lane_inputs {}
 foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $lane_master"] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "clk"} { lappend lane_inputs $pin }
+    set name [get_property $pin lib_pin_name]
+    if {$name ne "clk" && ![string match rb_valid $name] && ![string match rb_data* $name]} { lappend lane_inputs $pin }
 }
 set_false_path -hold -to $lane_inputs
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]

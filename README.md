@@ -54,8 +54,9 @@ that depends on the machine, and the router follows it. Since commit
 the next release, and no full run has been made with them, so main no
 longer rebuilds the figures of release 1.0. Each chain now reaches
 `scan_out` through an AND gate with `scan_en` (29ed95e), the lane's port
-budgets give the quadrant inputs an early window of 0.7 ns and the
-quadrant outputs 9.0 ns, and the port-budget check compares the chain ends
+budgets give the quadrant outputs 9.0 ns and every input a 0 ns minimum,
+the top repairs hold at the quadrant inputs only, and the port-budget
+check compares the chain ends
 in shift (run B3, f7617bc to 2239632), the lane's global route repairs
 load with the same 25% margin as slew (run L11) and keeps less of met3
 and met4 in reserve (run L15), the route starts from the DEF (run L13),
@@ -293,14 +294,17 @@ ones.
 * The port-budget check on run R3 finds `rb_valid` up to 0.687 ns over
   8.0 ns behind a `dlygate4sd3_1` that the top's hold repair put on every
   lane's `rb_valid` from the lane's early view, which asked 1.605 ns of
-  hold there against the routed lane's 1.910 ns. The top's hold repair now
-  leaves the lanes' inputs to the lanes, which repair hold against their
-  minimum budgets, and the early views scale the clock wires to the routed
-  lane's resistance and capacitance (factors 1.9, 1.7 and 1.5, fitted on
-  run R3 only). The stream, bank and sequencer inputs keep a 0 ns minimum,
-  against which `in_data[22]` and `gl_wr_bank[0]` came 0.018 and 0.042 ns
-  early at ff_n40C_1v95 in run R3; the top is expected to deliver them
-  later once it balances to the routed insertion, which no run has shown.
+  hold there against the routed lane's 1.910 ns. The early views now scale
+  the clock wires to the routed lane's resistance and capacitance (factors
+  1.9, 1.7 and 1.5, fitted on run R3 only) and state 1.955 ns there. The
+  top repairs hold at the quadrant inputs on those views and leaves the
+  other lane inputs to the lanes. Windows before the lane's mean, repaired
+  inside the lane, made its route much harder (runs L15 and L17), so every
+  input keeps a 0 ns minimum, against which `in_data[22]` and
+  `gl_wr_bank[0]` came 0.018 and 0.042 ns early at ff_n40C_1v95 in run R3;
+  the top is expected to deliver them later once it balances to the routed
+  insertion, which no run has shown, and the delay cell on `rb_valid` may
+  again take it over its 8.0 ns.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
