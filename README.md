@@ -212,7 +212,11 @@ must fail.
 | `check-netlist-proof` | k-induction proof (SymbiYosys, smtbmc with z3) on the synthesized lane netlist that an upset of any state registers of one replica is masked and repaired in the next cycle, the method of "Automated formal verification of hardware designs" (sections Solution and Certificate); its `-bad` twin proves a netlist in which one state bit's registers of `u_rep1` and `u_rep2` are merged into `u_rep0`'s, which must fail with the upset leaving its replica (run P1). It is a step of `make signoff` and is not run in CI |
 
 `make check-idle-activity` compares the rising edges of every clock-gate
-output in Verilator and in Icarus over an idle and a workload window. `make
+output in Verilator and in Icarus over an idle and a workload window, and
+`make check-gate-edge` runs the directed case that shows which of the two
+gives the circuit's edges (run I1). `make lane-hotspot`, `make
+lane-area-growth` and `make lane-margin-correlation` write the reports of
+runs L10 and L11 from the lane's saved databases. `make
 handoff` writes the hand-off views of both levels from the final databases
 into `build/handoff/`, and `make sram-slew` reports the slew at the banks'
 address and mask pins.
