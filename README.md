@@ -16,10 +16,9 @@ log and the register ring node.
 The picture shows the top of run R3 after its last ECO round, with the four
 lanes and the four banks as abstracts (`make top-layout-image`).
 
-**Release 1.0** is the commit of this README. Its RTL and flow are those of
-commit 81dc9e6, and the later commits change only documents,
-`signoff/pending` and a setting whose default leaves the flow's result
-unchanged. Its figures come from run R3, a `make signoff` that started from
+**Release 1.0** is commit fb95df8. Its RTL and flow are those of commit
+81dc9e6, and the commits between change only documents, `signoff/pending`
+and a setting whose default leaves the flow's result unchanged. Its figures come from run R3, a `make signoff` that started from
 a clean checkout of commit 2bb4237 with an empty `build/` and was made in
 parts on the same build folder over two sessions, since a clean run on this
 machine takes longer than a session (about seven hours). In its second part,
@@ -63,8 +62,10 @@ and met4 in reserve (run L15), the route starts from the DEF (run L13),
 and the top's placement puts a fixed driver beside every SRAM address pin
 (run T10).
 The lane's hot spot was read (run L10) and three placements against it
-were tried at global route (runs L12, L14 and L15), none of which was
-carried to a full route.
+were tried (runs L12, L14 and L15 to L17). The last, now the default, was
+routed for 12 passes (run L16), and no full route, ECO or sign-off has been
+run on the current flow. The design figures below are those of release
+1.0.
 
 The design is **not signed off**. The lane's sign-off ends SIGNOFF OPEN
 with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
