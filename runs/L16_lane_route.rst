@@ -76,7 +76,8 @@ Pass  R3          L16         L16 pass
 From its fourth pass on, the route of run L16 lags run R3's. It was
 stopped after the twelfth pass, so that the cause could be looked for
 (run L17): the quadrant inputs' window of 0.7 ns before the lane's mean,
-repaired inside the lane, was it.
+repaired inside the lane, accounts for part of it, and the rest was not
+found.
 
 4 Antennas at global route
 ==========================

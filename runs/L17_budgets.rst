@@ -27,28 +27,45 @@ each from its synthesis to its detailed route at 6 router threads:
 2 Results
 =========
 
-The markers after each pass are given in the following table.
+The markers after each pass are given in the following table, with run
+R3's route of its own database for reference (its DEF routes 30,255,
+24,101 and 22,001 after the first three passes, run L13).
 
 ===== ============ ============ ============ ============
-Pass  R3 (DEF)     L16          L17a         L17b
+Pass  R3           L16          L17a         L17b
 ===== ============ ============ ============ ============
-1     30,255       32,150       28,126       27,694
-2     24,101       26,245       22,553       -
-3     22,001       24,796       20,884       -
+1     29,674       32,150       28,126       27,694
+2     23,091       26,245       22,553       22,744
+3     22,357       24,796       20,884       21,389
+4     11,421       14,865       11,891       12,344
+5     6,256        10,174       7,625        8,149
+6     4,286        7,782        5,816        6,609
+7     3,354        6,543        4,815        5,534
+8     2,898        5,760        4,347        4,768
+9     2,193        5,232        3,850        4,362
+10    1,865        4,167        3,200        3,190
+11    955          2,580        2,362        2,195
 ===== ============ ============ ============ ============
 
-The quadrant inputs' window alone accounts for L16's lag: without it the
-lane starts with the fewest markers of every trial, below run R3's
-placement. Its delay cells went on the ``rb_data`` branch of the common
-logic and the ``rb_valid`` branch of every replica. Every lane input now
-has a minimum of 0 ns, and the top repairs hold at the quadrant inputs
-again, on the lane's early views, which since run B3 state the routed
-lane's hold at ``rb_valid`` within 0.05 ns. The other changes of run B3
-stay.
+Without the quadrant inputs' window the lane starts with the fewest
+markers of every trial, below run R3's placement, and stays ahead of run
+L16 at every pass, so the window cost the route. Its delay cells went on
+the ``rb_data`` branch of the common logic and the ``rb_valid`` branch of
+every replica. From the fourth pass on, however, both lanes of this run
+still lag run R3's route (2,195 and 2,362 markers after eleven passes
+against 955), so the window is not the whole cause of run L16's lag, and
+the changes since release 1.0 give no faster route than release 1.0's
+placement. L17a, with release 1.0's constraints, and L17b stay within 15%
+of each other.
+
+Every lane input now has a minimum of 0 ns, and the top repairs hold at
+the quadrant inputs again, on the lane's early views, which since run B3
+state the routed lane's hold at ``rb_valid`` within 0.05 ns. The other
+changes of run B3 stay.
 
 3 Not done
 ==========
 
-Both routes were stopped after the passes in the table, for lack of time
-in which to end them. No lane or top has been routed to the end with the
+Both routes were stopped after the passes in the table (about 95 minutes
+each at 6 router threads). No lane or top has been routed to the end with the
 constraints of this record, and the port-budget check was not run on them.

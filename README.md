@@ -268,8 +268,11 @@ ones.
   control's 76), and lower met3 and met4 reserves with a taller middle
   stripe (runs L15 and L16), now the default. The last reaches about run
   R3's first router pass (32,185 markers against 30,255), not better. Run
-  L16 carried that default to a full detailed route; its figures are in
-  its record. The finish stage's load repair of
+  L16 routed that default for 12 passes (2,092 markers against run R3's
+  785), and run L17 found part of the lag in a hold window on the quadrant
+  inputs, since removed: the current default leaves 2,195 markers after
+  eleven passes against run R3's 955, so the hot spot is reduced at global
+  route but the detailed route is not yet faster. The finish stage's load repair of
   release 1.0 took the count to 11, and sign-off finds 9 met1 shorts and 6
   lvs shorts there.
 * The lane has no antenna round (218 nets in runs R2 and R3), since each

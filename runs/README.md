@@ -53,7 +53,7 @@ the run.
 | L14 | 4f5ebf4 with `LANE_PLACE_ROUTABILITY=1` | cfg_lane, routability-driven placement, and two control lanes | first global route; every stage stopped with GRT-0232 in its repair | -2.834 (first route; control -1.988) | -59.06 | - | 152 (control 76, budgets at 0 ns 78) | - | 178,802 (tree) | [L14](L14_routability.rst) |
 | L15 | 253e9b2 with `LANE_LAYER_ADJUST` and `LANE_MIDDLE_ROWS=2` | cfg_lane, layer reserves 0.2/0.2/0.1/0.05 and a taller middle stripe | global route and first router passes | -0.761 (stage's end) | -4.634 | -0.413 fast | 0 | 37,203 after the first pass (control 51,904; reserves alone 40,937, 33,069; budgets at 0 ns 32,882) | 184,160 | [L15](L15_layers.rst) |
 | L16 | 3856538 | cfg_lane, every change since release 1.0, middle stripe 2 rows taller, met3/met4 reserves 0.1/0.05 | global route, detailed route stopped after 12 passes | +0.096 (stage's end, flow) | 0 | +0.314 slow, +0.101 fast | 0 (70.2/69.6/69.2/54.9%) | 32,150, 26,245, 24,796 after the first three passes, 2,092 after the twelfth (R3: 785) | 180,337 | [L16](L16_lane_route.rst) |
-| L17 | cd0baed with the lane constraints of release 1.0 (a) and with the quadrant inputs' minimum at 0 ns (b) | cfg_lane, input windows against the route | detailed route, first passes | - | - | - | - | (a) 28,126, 22,553, 20,884; (b) 27,694 after the first pass | - | [L17](L17_budgets.rst) |
+| L17 | cd0baed with the lane constraints of release 1.0 (a) and with the quadrant inputs' minimum at 0 ns (b) | cfg_lane, input windows against the route | detailed route, first passes | - | - | - | - | (a) 28,126, 22,553, 20,884 after the first three passes, 2,362 after the eleventh; (b) 27,694, 22,744, 21,389, then 2,195 (R3: 955) | - | [L17](L17_budgets.rst) |
 | T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; first ECO round routed with no marker, stopped in its antenna round | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
