@@ -7,12 +7,17 @@ LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 
-# The detailed route of the delivered lane ends with pass 24 (run L7). The
-# ECO sets the margin blockages back, repairs slew, capacitance and timing
-# on the routed lane and routes the nets it touched in up to 13 passes
-# (run L8). Antenna rounds stay off: each needs detailed-route passes over
-# the congested area of u_rep1, at 4 to 7 minutes a pass.
-LANE_ROUTE_ITERATIONS  ?= 24
+# The detailed route runs 12 passes, then the ECO's two rounds of 13
+# passes each go on clearing the markers that remain. With the 25 passes of
+# release 1.0 the lane's route alone took 4.0 hours (run R3: 108 markers
+# after pass 24, 955 after pass 10) and a clean make signoff about seven,
+# so a release run did not end within a session. The current placement
+# left 2,195 markers after pass 10 in 75 minutes at 8 threads (run L17).
+# The ECO sets the margin blockages back, repairs slew, capacitance and
+# timing on the routed lane and routes the nets it touched (run L8).
+# Antenna rounds stay off: each needs detailed-route passes over the
+# congested area of u_rep1, at 4 to 7 minutes a pass.
+LANE_ROUTE_ITERATIONS  ?= 11
 LANE_ECO               ?= 1
 LANE_ECO_SPREAD        ?= 0
 LANE_ECO_ROOM_UM       ?= 2
