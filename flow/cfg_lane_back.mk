@@ -12,7 +12,7 @@ LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
 # release 1.0 the lane's route alone took 4.0 hours (run R3: 108 markers
 # after pass 24, 955 after pass 10) and a clean make signoff about seven,
 # so a release run did not end within a session. The current placement
-# left 2,195 markers after pass 10 in 75 minutes at 8 threads (run L17).
+# left 2,195 markers after pass 10 in 75 minutes at 6 threads (run L17).
 # The ECO sets the margin blockages back, repairs slew, capacitance and
 # timing on the routed lane and routes the nets it touched (run L8).
 # Antenna rounds stay off: each needs detailed-route passes over the

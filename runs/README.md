@@ -55,6 +55,7 @@ the run.
 | L16 | 3856538 | cfg_lane, every change since release 1.0, middle stripe 2 rows taller, met3/met4 reserves 0.1/0.05 | global route, detailed route stopped after 12 passes | +0.096 (stage's end, flow) | 0 | +0.314 slow, +0.101 fast | 0 (70.2/69.6/69.2/54.9%) | 32,150, 26,245, 24,796 after the first three passes, 2,092 after the twelfth (R3: 785) | 180,337 | [L16](L16_lane_route.rst) |
 | L17 | cd0baed with the lane constraints of release 1.0 (a) and with the quadrant inputs' minimum at 0 ns (b) | cfg_lane, input windows against the route | detailed route, first passes | - | - | - | - | (a) 28,126, 22,553, 20,884 after the first three passes, 2,362 after the eleventh; (b) 27,694, 22,744, 21,389, then 2,195 (R3: 955) | - | [L17](L17_budgets.rst) |
 | T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; first ECO round routed with no marker, stopped in its antenna round | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
+| L18 | d8f695e with `LANE_LAYER_ADJUST` | cfg_lane, clock tree of run L17b, met1 and met2 reserves raised to 0.40/0.20 and 0.45/0.30 | first global route; stages stopped in their repair | - | - | - | 150 and 736 (control 0) | - | - | [L18](L18_pin_layer_reserves.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3. Runs L10 to L17, B3, I1 and T10 reached no
