@@ -37,14 +37,38 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # nets that it touched.
 set violations [check_antennas -report_file $report_dir/antenna_route.rpt]
 puts "finish: $violations antenna violations after detailed routing"
+# The router can stop a round with DRT-1231 on a pin whose net the repair
+# did not touch (u_ring.reply_rdata[4] RESET_B in run R4). That net's wires
+# are taken up, and the round is routed again.
+proc route_round {round} {
+    global block report_dir
+    set log $report_dir/route_round$round.log
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        if {![catch {tee -file $log {detailed_route -output_drc $report_dir/drc_round$round.rpt \
+                -droute_end_iter 64 -verbose 1}} message]} return
+        set source [open $log]
+        set text [read $source]
+        close $source
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+            error "finish: detailed route of round $round failed: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "finish: $inst_name of DRT-1231 not found" }
+        set net [[$inst findITerm $pin_name] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "finish: round $round, $inst_name/$pin_name had no access point, net [$net getName] routed again"
+    }
+    error "finish: round $round still stopped with DRT-1231 after 8 attempts"
+}
+
 set rounds [setting TOP_ANTENNA_ROUNDS 2]
 set round 0
 while {$violations && $round < $rounds} {
     incr round
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
-    detailed_route -output_drc $report_dir/drc_round$round.rpt \
-        -droute_end_iter 64 -verbose 1
+    route_round $round
     set violations [check_antennas -report_file $report_dir/antenna_round$round.rpt]
     puts "finish: $violations antenna violations after repair round $round"
 }
