@@ -44,8 +44,8 @@ proc route_round {round} {
     global block report_dir
     set log $report_dir/route_round$round.log
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        if {![catch {tee -file $log {detailed_route -output_drc $report_dir/drc_round$round.rpt \
-                -droute_end_iter 64 -verbose 1}} message]} return
+        set command [list detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -file $log $command} message]} return
         set source [open $log]
         set text [read $source]
         close $source
