@@ -27,10 +27,10 @@ IDLE_ACTIVITY_BUILD ?= build/idle_activity
 
 # Verilator at zero delay against Icarus with a 1 ps flop delay, over the
 # same port traffic on the same netlists: every clock gate output must rise
-# exactly as often in both. It fails on runs T7 and R3, since Verilator lets
-# the lanes take ctl_run on the edge that launches it, the first edge of the
-# opened lane gates, and the power check therefore takes its activity from
-# Icarus (run I1).
+# exactly as often in both. Verilator takes its flip-flop primitives from
+# scripts/idle_activity/flop_models.v, because with the kit's UDPs it let the
+# lanes take ctl_run on the edge that launches it. With them the check passes
+# on run R3 (run I1, section 6).
 check-idle-activity:
 	scripts/idle_activity.sh --out $(IDLE_ACTIVITY_BUILD)/run \
 	  --top-database $(IDLE_POWER_TOP_DB) --lane-database $(IDLE_POWER_LANE_DB)
@@ -41,6 +41,7 @@ check-idle-activity-bad:
 
 # Edges of the lane, bank and SRAM read gates on the kit's cell models and
 # the routed lane's netlist, in both simulators, with a bad input whose lane
-# clock pin comes 1 ns late.
+# clock pin comes 1 ns late. Verilator runs with the flop models of the
+# activity check, and once more with the kit's UDPs, shown and not judged.
 check-gate-edge:
 	tests/cases/gate_edge/run.sh $(IDLE_POWER_LANE_DB) $(IDLE_ACTIVITY_BUILD)/gate_edge

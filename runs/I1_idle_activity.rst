@@ -168,3 +168,128 @@ Power activity               Icarus                          Icarus
   changed.
 * The hold paths of section 3 were read on the lane ``u_lane_nw`` alone,
   at ff_n40C_1v95 and ss_100C_1v60.
+
+6 Flop order in Verilator
+=========================
+
+The kit's flip-flops are UDPs (``sky130_fd_sc_hd__udp_dff$P``, ``$PR`` and
+``$PS``). Verilator 5.046 turns each into a process that writes its output
+with a blocking assignment. In the C++ of the netlist bench of section 1,
+every assignment to a UDP flop output lies in Verilator's ``act`` region
+and none in ``nba``. The lane register ``u_rep0/export_state[6]`` is
+evaluated there on ``@(edge u_lane_ne.clk__VforceRd)``, which is the lane
+clock pin with its buffers and the gate folded into ``~m0 & clk``.
+``_eval_act`` calls it in the same pass as ``ctl_run$_DFFE_PN0P_`` and
+after it (names shortened)::
+
+   if (((mux_out & clk__VforceRd) & ~bank_ticked$_DFF_PN0_.RESET)) u_rep0/export_state[6]$_DFF_PN0_.buf_Q = 1U;
+
+The register therefore reads the ``ctl_run`` of the new cycle. The
+following table counts those assignments when Verilator is given the
+netlists with and without parts of the bench (C++ only, not built).
+
+=============================================== ======== ======= =======
+Sources given to Verilator                      act      nba     ico
+=============================================== ======== ======= =======
+Netlist bench as run (``idle_activity_tb``)     15,735   0       0
+Same, without the lane clock force              15,735   0       0
+Same, SRAM model without its read delays        15,735   0       0
+``upland_cfg_tb`` and the netlists              14,829   0       0
+Netlists alone, top ``upland_cfg``              5,103    27,274  3,951
+=============================================== ======== ======= =======
+
+The element that moves the flops into ``act`` is therefore in the
+top-level testbench, and the likely one is its port interface
+``tb_ports``. The ``tb_env`` class drives it through ``virtual tb_ports``,
+and Verilator gives every member of it an ``act`` trigger (``virtual
+interface member: tb_ports.rst_n`` and so on in the C++). The directed case
+of section 3 drives its inputs from module code and keeps 4,331 of its
+4,471 flop assignments in ``nba``, which is why it gave the right edge once
+its zero-delay assignment was taken out. Driven from a class through a
+virtual interface instead, it keeps none of 3,664 there (see section 7).
+
+Verilator ignores a delay on a UDP instance. Built with
+``-DUNIT_DELAY=#0.001``, its flop assignments carry no delay and the
+directed case still failed, so the kit's unit delay cannot give Verilator
+the 1 ps of the Icarus replay.
+
+The fix is ``scripts/idle_activity/flop_models.v``. It holds three modules
+with the names and pins of the kit's flop UDPs, which update their output
+by a non-blocking assignment on the clock edge or the reset edge.
+``idle_activity.sh`` and the directed case give it to Verilator ahead of
+``primitives.v``, so Verilator discards the kit's three (a ``MODDUP``
+warning each), and both scripts fail unless all three warnings are in the
+build log. In the generated C++ a flop now computes a shadow value in
+``act`` and writes its output in ``nba``, so every flop sampled on one edge
+reads the values from before that edge. A 1 ps intra-assignment delay in
+the same models also gave the right lane edges in the directed case. It was
+not used, because it schedules a timed event for every flop on every clock
+edge. Note that the models take a reset on its edge only, where the UDP
+also resets at time zero from the level. The directed case therefore now
+drives ``rst_n`` high at time zero and low 1 ps later, as the top-level
+testbench already does.
+
+The directed case now judges Verilator as well. Its results are given in
+the following table (edge after which each register is first seen high).
+
+======================================= ========= ======== ========== ========= =======
+Run                                     Lane gate lane_run state0[15] SRAM gate Verdict
+======================================= ========= ======== ========== ========= =======
+Icarus, good input                      5         6        6          9 to 12   PASS
+Verilator with the models, good input   5         6        6          9 to 12   PASS
+Icarus, bad input                       5         5        5          9 to 12   FAIL
+Verilator with the models, bad input    5         5        5          9 to 12   FAIL
+Verilator with the kit's UDPs, good     5         5        5          9 to 12   FAIL
+======================================= ========= ======== ========== ========= =======
+
+The last row is shown and not judged. ``make check-gate-edge`` passes.
+
+``make check-idle-activity`` was run again on the same copies of run R3's
+final databases (top ``52974808f656``, lane ``6244c0919ac6``) with two
+Verilator build threads (``IDLE_ACTIVITY_THREADS=2``), and passed::
+
+   idle_activity: idle 387 gates compared, 71 toggling, rising edges Verilator 22512 Icarus 22512, 0 mismatches, 0 unknown in Icarus
+   idle_activity: idle ports differ at 1 of 8010 falling edges from time zero, first at 39521977 ps (core cycle 2964) on ring_out_data, unknown in Icarus at 1972, most often scan_out (1972) (not judged)
+   idle_activity: workload 387 gates compared, 318 toggling, rising edges Verilator 67880 Icarus 67880, 0 mismatches, 0 unknown in Icarus
+   idle_activity: workload ports differ at 1 of 3563 falling edges from time zero, first at 24534561 ps (core cycle 1840) on ring_out_data, unknown in Icarus at 3563, most often scan_out (3563) (not judged)
+   idle_activity: PASS in 872 s
+
+The one port difference left in each window is a sampling artefact. Both
+times ``ring_clk`` rises 1 ps before a falling edge of ``clk`` (39521976
+and 24534560 ps). Icarus moves the ring output flops 1 ps later, in the
+step in which the response is sampled, and Verilator moves them before it.
+
+``make check-idle-activity-bad`` still fails the comparison, as it must,
+on the gate that the Icarus replay alone holds open, and on no other::
+
+   idle_activity: idle differs: gate u_cg_lane0/u_cell GCLK Verilator 954 Icarus 4603
+   idle_activity_bad: PASS the comparison failed on u_cg_lane0/u_cell, held open in Icarus alone (rising edges Verilator 954, Icarus 4603)
+
+The results before and after are given in the following table.
+
+============================== ================================ ===========================
+Item                           Before (section 1)               After
+============================== ================================ ===========================
+Idle window, gates             16 mismatches                    0 mismatches
+Idle window, rising edges      22499 and 22499                  22512 and 22512
+Idle window, ports             2626 of 8010, from cycle 588     1 of 8010 (not judged)
+Workload window, gates         45 mismatches                    0 mismatches
+Workload window, rising edges  67872 and 67683                  67880 and 67880
+check-idle-activity            FAIL                             PASS
+check-gate-edge, Verilator     FAIL (not judged)                PASS good, FAIL bad
+============================== ================================ ===========================
+
+7 Not done
+==========
+
+* The rule inside Verilator that places the logic behind a virtual
+  interface member in ``act`` was not read in its source. The directed
+  case with its inputs driven from a class through a virtual interface put
+  all its flops in ``act``, but its flops then did not capture at all, with
+  the kit's UDPs and with the models alike. That form was not understood
+  and was not kept as a test.
+* ``make check-idle-power`` was not run again. It simulates the RTL in
+  Verilator and the netlists in Icarus only, and neither changed.
+* The models were written for the three flop UDPs that the final netlists
+  use. A netlist with another sequential UDP would keep the kit's model of
+  that cell in Verilator.

@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-threads=3
+threads=${IDLE_ACTIVITY_THREADS:-3}
 
 fail() {
   echo "idle_activity: FAIL $*" >&2
@@ -40,7 +40,8 @@ done
 kit_models=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram_model=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 for file in "$top_database" "$lane_database" $kit_models/primitives.v $kit_models/sky130_fd_sc_hd.v $sram_model \
-    scripts/lookup_bound/write_netlist.tcl scripts/idle_power/idle_power_tb.sv designs/upland_cfg.json; do
+    scripts/lookup_bound/write_netlist.tcl scripts/idle_power/idle_power_tb.sv scripts/idle_activity/flop_models.v \
+    designs/upland_cfg.json; do
   [ -f "$file" ] || fail "$file is missing"
 done
 for window in $windows; do
@@ -107,14 +108,22 @@ sed 's/^clock_nets:/idle_activity:/' "$out/clock_nets.log"
 #------------------------------------------------------------------------------
 
 # The options and trace settings are those of the idle power check, so that
-# the edges counted here are those that its VCD gives.
-printf '`verilator_config\ntracing_off -file "%s"\n' "$kit_models/primitives.v" > "$out/trace.vlt"
+# the edges counted here are those that its VCD gives. The kit's flip-flop
+# UDPs are replaced by flop_models.v, which Verilator reads first, and the
+# build must show that it discarded each of the kit's three.
+flop_models=scripts/idle_activity/flop_models.v
+printf '`verilator_config\ntracing_off -file "%s"\ntracing_off -file "%s"\n' "$kit_models/primitives.v" \
+  "$flop_models" > "$out/trace.vlt"
 verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style --top-module idle_activity_tb \
   -DFUNCTIONAL -DUNIT_DELAY= --trace-vcd --trace-underscore --x-initial unique --x-assign unique \
-  -Iscripts/idle_activity -Mdir "$out/verilator" "$out/trace.vlt" $kit_models/primitives.v \
+  -Iscripts/idle_activity -Mdir "$out/verilator" "$out/trace.vlt" $flop_models $kit_models/primitives.v \
   $kit_models/sky130_fd_sc_hd.v $sram_model "$out/cfg_lane.v" "$out/upland_cfg.v" "${bench[@]}" \
   scripts/idle_power/idle_power_tb.sv scripts/idle_activity/idle_activity_tb.sv > "$out/verilator_build.log" 2>&1 \
   || { tail -20 "$out/verilator_build.log"; fail "Verilator could not build the netlist bench"; }
+for primitive in 'dff$P' 'dff$PR' 'dff$PS'; do
+  grep -q -F "Duplicate declaration of primitive: 'sky130_fd_sc_hd__udp_$primitive'" "$out/verilator_build.log" \
+    || fail "Verilator did not replace the kit's udp_$primitive with $flop_models"
+done
 echo "idle_activity: Verilator netlist bench built in $(( $(date +%s) - start )) s"
 
 # Whole runs first, for the testbench's marks
@@ -164,8 +173,8 @@ done
 
 # Icarus gives every flop output a delay of 1 ps, so that a flop behind a
 # clock gate samples the old value of a flop on the free clock, as the
-# hardware does. Zero-delay Verilator can let such a flop take the new value. The kit's 1 ns unit delay is not used, because
-# it would also move the edge on which a clock crossing first sees a change.
+# hardware does. The kit's 1 ns unit delay is not used, because it would
+# also move the edge on which a clock crossing first sees a change.
 flop_delay_ps=1
 defines=()
 if [ -n "$open_gate" ]; then
@@ -218,7 +227,8 @@ for window in $windows; do
     | sed 's/^activity:/idle_activity:/' || verdict=FAIL
 done
 
-echo "idle_activity: method: the idle power check's Verilator netlist bench (zero delay) runs the testbench" \
+echo "idle_activity: method: the idle power check's Verilator netlist bench (zero delay, flops updated by" \
+  "non-blocking assignment) runs the testbench" \
   "and records every input of upland_cfg; Icarus (kit models, $flop_delay_ps ps on every flop output) replays" \
   "those inputs on the same netlists; rising edges of every sdlclkp GCLK of the top and of each lane instance" \
   "are counted in both VCDs, one settled value per time step, and must be equal (tolerance 0)"

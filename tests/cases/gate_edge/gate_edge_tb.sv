@@ -8,8 +8,8 @@ module gate_edge_tb;
   localparam HALF_PS = 6667;
 
   // The lane's clock pin passes a continuous assignment with this delay.
-  // At 0 it adds no time, only a later step of the same time slot, which
-  // the zero-delay simulator orders after the flop outputs. The bad input
+  // At 0 it adds no time, only a later step of the same time slot, by which
+  // the kit's UDP flops in Verilator have already changed. The bad input
   // sets 1 ns, which breaks hold from ctl_run, so the lane takes ctl_run on
   // its launch edge.
   parameter LANE_CLOCK_DELAY_PS = 0;
@@ -199,7 +199,7 @@ module gate_edge_tb;
 
   initial begin
     clk      = 1'b0;
-    rst_n    = 1'b0;
+    rst_n    = 1'b1;
     en_next  = 1'b0;
     run_next = 1'b0;
     pick     = 1'b0;
@@ -208,6 +208,11 @@ module gate_edge_tb;
       $dumpfile("gate_edge.vcd");
       $dumpvars(0, gate_edge_tb);
     end
+
+    // Reset falls after time zero, so that flop models with an edge
+    // triggered reset see it asserted as well.
+    #1;
+    rst_n = 1'b0;
   end
 
   always #HALF_PS clk = ~clk;

@@ -30,32 +30,56 @@ NETLIST_DB=$lane_database NETLIST_OUT=$out/cfg_lane.v \
   openroad -threads 2 -no_init -exit scripts/lookup_bound/write_netlist.tcl > "$out/netlist.log" 2>&1 \
   || fail "openroad could not write the lane netlist (see $out/netlist.log)"
 sources=("$kit_models/primitives.v" "$kit_models/sky130_fd_sc_hd.v" "$out/cfg_lane.v" "$bench")
+flop_models=scripts/idle_activity/flop_models.v
+[ -f "$flop_models" ] || fail "$flop_models is missing"
 
-# Icarus with 1 ps on every flop output, Verilator at zero delay, as in the
-# idle power and idle activity checks
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0.001 -DGATE_EDGE_LANE -s gate_edge_tb -o "$out/icarus.vvp" \
-  "${sources[@]}" > "$out/icarus_build.log" 2>&1 || fail "iverilog could not compile the bench (see $out/icarus_build.log)"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module gate_edge_tb -DFUNCTIONAL -DUNIT_DELAY= \
-  -DGATE_EDGE_LANE --x-initial unique --x-assign unique -Mdir "$out/verilator" "${sources[@]}" \
-  > "$out/verilator_build.log" 2>&1 || fail "Verilator could not build the bench (see $out/verilator_build.log)"
+# Icarus with 1 ps on every flop output, as in the idle power and idle
+# activity checks
+for input in good bad; do
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0.001 -DGATE_EDGE_LANE \
+    -Pgate_edge_tb.LANE_CLOCK_DELAY_PS=$([ $input = bad ] && echo 1000 || echo 0) -s gate_edge_tb \
+    -o "$out/icarus_$input.vvp" "${sources[@]}" > "$out/icarus_${input}_build.log" 2>&1 \
+    || fail "iverilog could not compile the $input bench (see $out/icarus_${input}_build.log)"
+done
 
-# The bad input delays the lane's clock pin by 1 ns
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0.001 -DGATE_EDGE_LANE -Pgate_edge_tb.LANE_CLOCK_DELAY_PS=1000 \
-  -s gate_edge_tb -o "$out/icarus_bad.vvp" "${sources[@]}" > "$out/icarus_bad_build.log" 2>&1 \
-  || fail "iverilog could not compile the bad bench (see $out/icarus_bad_build.log)"
+# Verilator at zero delay with the idle activity check's flop models, and
+# once with the kit's own UDP flops, which is shown and not judged
+build_verilator() {
+  local name=$1 delay=$2
+  shift 2
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module gate_edge_tb -DFUNCTIONAL \
+    -DUNIT_DELAY= -DGATE_EDGE_LANE -GLANE_CLOCK_DELAY_PS=$delay --x-initial unique --x-assign unique \
+    -Mdir "$out/$name" "$@" "${sources[@]}" > "$out/${name}_build.log" 2>&1 \
+    || fail "Verilator could not build the bench $name (see $out/${name}_build.log)"
+}
+build_verilator verilator_good 0 "$flop_models"
+build_verilator verilator_bad 1000 "$flop_models"
+build_verilator verilator_kit_udp 0
+for primitive in 'dff$P' 'dff$PR' 'dff$PS'; do
+  grep -q -F "Duplicate declaration of primitive: 'sky130_fd_sc_hd__udp_$primitive'" "$out/verilator_good_build.log" \
+    || fail "Verilator did not replace the kit's udp_$primitive with $flop_models"
+done
 
-(cd "$out" && vvp -n icarus.vvp +vcd) > "$out/icarus.log" 2>&1 || fail "the Icarus run crashed"
-"$out/verilator/Vgate_edge_tb" +verilator+rand+reset+2 > "$out/verilator.log" 2>&1 || fail "the Verilator run crashed"
-(cd "$out" && vvp -n icarus_bad.vvp) > "$out/icarus_bad.log" 2>&1 || fail "the bad Icarus run crashed"
+for input in good bad; do
+  (cd "$out" && vvp -n icarus_$input.vvp) > "$out/icarus_$input.log" 2>&1 || fail "the Icarus run of the $input input crashed"
+done
+for name in verilator_good verilator_bad verilator_kit_udp; do
+  "$out/$name/Vgate_edge_tb" +verilator+rand+reset+2 > "$out/$name.log" 2>&1 || fail "the Verilator run $name crashed"
+done
 
-# Icarus is the power check's simulator and must give the circuit's edges.
-# Verilator's result is shown and not judged.
+# Both simulators must give the circuit's edges on the good input and
+# miss them on the bad one.
 verdict=PASS
-for run in icarus verilator icarus_bad; do
+for run in icarus_good verilator_good icarus_bad verilator_bad verilator_kit_udp; do
   grep -E '^GATE_EDGE (edge [4-6]|edge (9|12)|[lS]|PASS|FAIL)' "$out/$run.log" | sed "s/^GATE_EDGE/gate_edge: $run/"
 done
-grep -q '^GATE_EDGE PASS$' "$out/icarus.log" || verdict=FAIL
-grep -q '^GATE_EDGE FAIL$' "$out/icarus_bad.log" || { echo "gate_edge: the bad input passed"; verdict=FAIL; }
-echo "gate_edge: Verilator $(grep -E '^GATE_EDGE (PASS|FAIL)$' "$out/verilator.log" | cut -d' ' -f2) (not judged)"
+for run in icarus_good verilator_good; do
+  grep -q '^GATE_EDGE PASS$' "$out/$run.log" || { echo "gate_edge: $run missed the edges of the good input"; verdict=FAIL; }
+done
+for run in icarus_bad verilator_bad; do
+  grep -q '^GATE_EDGE FAIL$' "$out/$run.log" || { echo "gate_edge: $run passed the bad input"; verdict=FAIL; }
+done
+echo "gate_edge: Verilator with the kit's UDP flops $(grep -E '^GATE_EDGE (PASS|FAIL)$' "$out/verilator_kit_udp.log" \
+  | cut -d' ' -f2) (not judged)"
 echo "gate_edge: $verdict"
 [ $verdict = PASS ]
