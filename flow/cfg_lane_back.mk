@@ -59,7 +59,7 @@ endef
 # Stages
 #------------------------------------------------------------------------------
 
-LANE_ROUTE_INPUTS := $(LANE_BUILD)/global_route.def $(LANE_BUILD)/global_route.guide $(LANE_BUILD)/global_route_keep.tcl
+LANE_ROUTE_INPUTS := $(LANE_BUILD)/global_route.odb $(LANE_BUILD)/global_route.guide
 $(eval $(call lane_stamp,cts,$(LANE_BACK_SETUP) $(LANE_FLOW)/cts.tcl $(LANE_BUILD)/placed.odb constraints/cfg_lane.sdc,$(LANE_TREE_VARS)))
 $(eval $(call lane_stamp,global_route,$(LANE_BACK_SETUP) $(LANE_FLOW)/global_route.tcl $(LANE_BUILD)/cts.odb,$(LANE_TREE_VARS)))
 $(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_ROUTE_INPUTS),$(LANE_ROUTE_VARS)))
@@ -74,8 +74,7 @@ $(LANE_BUILD)/cts.odb: $(LANE_STAMPS)/cts.sha
 $(LANE_BUILD)/global_route.odb: $(LANE_STAMPS)/global_route.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/global_route.tcl,global_route)
 
-# The route reads the DEF, guides and kept flags that global route writes
-# beside its database.
+# The route reads the guides that global route writes beside its database.
 $(filter-out %.odb,$(LANE_ROUTE_INPUTS)): $(LANE_BUILD)/global_route.odb
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
 

@@ -4,18 +4,11 @@
 
 source flow/cfg_lane/back_settings.tcl
 
-# The database of global route holds its objects in the order in which the
-# stages made them, and that order differed between two machines of the
-# same kind while the placement, the guides and every reported figure were
-# equal. The router's track assignment follows it, so the two routes parted
-# from the first pass (run L13). The route starts from the DEF instead.
-read_lef $kit_tech_lef
-read_lef $kit_cell_lef
-read_def $build_dir/global_route.def
-set block [ord::get_db_block]
-source $build_dir/global_route_keep.tcl
-add_lane_supplies
-global_connect
+# The route reads the global route's database. A route from its DEF
+# repeated on every machine (run L13), but a database read from DEF has no
+# module hierarchy, so the timer could not read the ECO's extraction back
+# (run R4: no parasitics on 15,434 drivers).
+read_db $build_dir/global_route.odb
 set start [clock seconds]
 file mkdir $build_dir/reports
 
