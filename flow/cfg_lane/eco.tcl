@@ -154,7 +154,10 @@ puts "eco: [llength $markers] markers, [llength $inner] inside the core, [dict s
 # Every cell is locked through the repair. Afterwards the cells around the
 # markers, and those within LANE_ECO_ROOM_UM of a new or resized cell, are
 # freed, so that legalization finds room next to the cells that changed.
-set room_um [setting LANE_ECO_ROOM_UM 2]
+# The default of 0 frees only the cells that abut them. Each freed cell that
+# moves has its nets routed again, and in run R3's first round one such net
+# grew from 464 to 1,458 um (run L19).
+set room_um [setting LANE_ECO_ROOM_UM 0]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -211,7 +214,40 @@ puts "eco: [llength $changed] new or resized cells, $freed cells free to move"
 pad_replicas $::detail_pad_sites
 dict for {inst unused} $padded { dpl::set_padding_inst $inst 1 1 }
 set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { lappend locked $inst }
+}
 detailed_placement
+
+# In the packed bands a resized cell can find room only far from its place
+# (run L19: an o21ai_4 moved by 158 um), and its rerouted nets then cost more
+# than the resize gained. Such a cell gets its old master back, every cell
+# goes back to its place, and the rest is legalized again.
+set move_limit [expr {int([setting LANE_ECO_MOVE_LIMIT_UM 10] * $dbu)}]
+set far {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    lassign [lindex [dict get $places $name] 0] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $move_limit} { lappend far $inst }
+}
+if {[llength $far]} {
+    foreach inst $far {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [$inst getPlacementStatus] eq "LOCKED"} continue
+        lassign [dict get $places $name] location orient
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+    }
+    foreach inst $locked { $inst setPlacementStatus LOCKED }
+    detailed_placement
+}
+puts "eco: [llength $far] resized cells moved over [setting LANE_ECO_MOVE_LIMIT_UM 10] um, resize undone"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

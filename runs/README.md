@@ -56,6 +56,7 @@ the run.
 | L17 | cd0baed with the lane constraints of release 1.0 (a) and with the quadrant inputs' minimum at 0 ns (b) | cfg_lane, input windows against the route | detailed route, first passes | - | - | - | - | (a) 28,126, 22,553, 20,884 after the first three passes, 2,362 after the eleventh; (b) 27,694, 22,744, 21,389, then 2,195 (R3: 955) | - | [L17](L17_budgets.rst) |
 | T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; first ECO round routed with no marker, stopped in its antenna round | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
 | L18 | d8f695e with `LANE_LAYER_ADJUST` | cfg_lane, clock tree of run L17b, met1 and met2 reserves raised to 0.40/0.20 and 0.45/0.30 | first global route; stages stopped in their repair | - | - | - | 150 and 736 (control 0) | - | - | [L18](L18_pin_layer_reserves.rst) |
+| L19 | 81dc9e6 with the ECO changes of trials a to d | cfg_lane, first ECO round on the route of run R3 | four first rounds at 3 threads: the round lengthens the nets that it routes again (one from 464 to 1,458 um); freeing only abutting cells and undoing resizes moved over 10 um leaves -1.468 ns against run R3's -2.566 ns (before the round -0.615 ns) | -1.468 (flow, trial d) | -17.61 | +0.103 fast | - | 83 after the round (R3: 120) | - | [L19](L19_eco_rounds.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before and after run R3. Runs L10 to L17, B3, I1 and T10 reached no
