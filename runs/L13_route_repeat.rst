@@ -81,3 +81,12 @@ Both databases of the table gave the same DEF, guides and flag list
   cells, so their order may again depend on the machine; their routes
   were not compared across machines.
 * The route from the DEF was run on this machine only.
+
+5 Later
+=======
+
+Run R4 routed the lane from the DEF and then stopped in its first ECO
+round: a database read from DEF has no module hierarchy, and the timer
+found none of the instances that the kit's extraction named. Commit
+cc51106 routes from the global route's database again, so the route may
+again differ between machines.

@@ -124,8 +124,9 @@ puts "global_route: [expr {[clock seconds] - $start}] s"
 write_db $build_dir/global_route.odb
 write_guides $build_dir/global_route.guide
 
-# The detailed route starts from the DEF, which lists every object by name.
-# The flags that DEF does not carry go beside it.
+# The DEF lists every object by name, whatever order the database holds,
+# and the flags that DEF does not carry go beside it. The route read them
+# in run L13, and reads the database again since run R4.
 write_def $build_dir/global_route.def
 set kept {}
 foreach net [$block getNets] {

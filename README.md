@@ -45,29 +45,45 @@ with setup +1.318 ns and fast hold +0.076 ns in the flow's view, against
 (lane placement), 316 s (the lane's early views), 414 s (netlist proof),
 2,839 s (the top's finish) and 2,522 s (the top's ECO). Run L13 found the
 cause: the lane's global-route database holds the same objects in an order
-that depends on the machine, and the router follows it. Since commit
-8be9a0e the route starts from the DEF, which lists them by name
-(`runs/L13_route_repeat.rst`).
+that depends on the machine, and the router follows it. Commit 8be9a0e
+made the route start from the DEF, which lists them by name
+(`runs/L13_route_repeat.rst`), and commit cc51106 undid it (run R4).
 
 **Since release 1.0** the flow and constraints have changed on the way to
-the next release, and no full run has been made with them, so main no
-longer rebuilds the figures of release 1.0. Each chain now reaches
-`scan_out` through an AND gate with `scan_en` (29ed95e), the lane's port
-budgets give the quadrant outputs 9.0 ns and every input a 0 ns minimum,
-the top repairs hold at the quadrant inputs only, and the port-budget
-check compares the chain ends
-in shift (run B3, f7617bc to 2239632), the lane's global route repairs
-load with the same 25% margin as slew (run L11) and keeps less of met3
-and met4 in reserve (run L15), the route starts from the DEF (run L13),
-and the top's placement puts a fixed driver beside every SRAM address pin
-(run T10).
-The lane's hot spot was read (run L10) and three placements against it
-were tried (runs L12, L14 and L15 to L17). The last, now the default, was
-routed for 12 passes (run L16), and no full route, ECO or sign-off has been
-run on the current flow. The design figures below are those of release
-1.0.
+the next release, so main no longer rebuilds the figures of release 1.0.
+Each chain now reaches `scan_out` through an AND gate with `scan_en`
+(29ed95e), the lane's port budgets give the quadrant outputs 9.0 ns and
+every input a 0 ns minimum, the top repairs hold at the quadrant inputs
+only, and the port-budget check compares the chain ends in shift (run B3,
+f7617bc to 2239632). The lane's global route repairs load with the same
+25% margin as slew (run L11) and keeps less of met3 and met4 in reserve
+(run L15), and the top's placement puts a fixed driver beside every SRAM
+address pin (run T10). The lane's hot spot was read (run L10) and three
+placements against it were tried (runs L12, L14 and L15 to L17). The last
+is the default. Larger reserves on met1 and met2 overflow its global route
+(run L18). The lane's detailed route now runs 12 passes ahead of its ECO
+(e5ae0a6), the ECO frees only the cells that abut a changed one and undoes
+a resize that legalization moved over 10 um (run L19, abc2e29), the top's
+finish routes an antenna round again when the router finds a pin without
+access (129f547, 6fdae2b), and the idle activity check gives Verilator
+flop models that update by non-blocking assignment (run I1, 4c38bc4).
 
-The design is **not signed off**. The lane's sign-off ends SIGNOFF OPEN
+Run R4 was a `make -j3 signoff` of a clean checkout of e5ae0a6. Two faults
+of the flow stopped steps, and each step ran again on the same build
+folder after its fix, so no release was made from it. The second fault
+undid run L13's route from the DEF, which had made the route repeat across
+machines: a database read from DEF has no module hierarchy, and the ECO's
+extraction could not be read back into it (cc51106). Run R4's lane was
+routed in 12 passes to 1,309 markers, and its first ECO round left 990
+markers with setup -0.769 ns in the flow's view. Its second ECO round had
+not ended at the hand-in, so the lane did not reach its finish and neither
+level reached sign-off. Its top was routed, finished and taken through its two ECO
+rounds on the lane's early views with no marker and no antenna net. The
+design figures below are those of release 1.0 where run R4 has none
+(`runs/R4_release.rst`).
+
+The design is **not signed off**. In release 1.0 (run R3) the lane's
+sign-off ends SIGNOFF OPEN
 with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
 them. Its detailed route leaves 9 met1 shorts in one congested area of
 `u_rep1` (7 in sign-off's shorts check), from which its 6 lvs shorts
@@ -96,7 +112,8 @@ required 50% starting utilization.
 ## Targets and results
 
 The targets of the requirements are compared with the measured results of
-release 1.0 in the following table. Every figure names the run (see
+release 1.0 in the following table, and with those of run R4 in the rows
+marked "current flow". Every figure names the run (see
 `runs/README.md`) and the commit of the files that made it. R3 stands for
 run R3 on commit 2bb4237 (flow of 596da6b) with the top's last ECO round of
 commit 619521e and the lane's finish of commit 81dc9e6. The SRAM has a typical-only Liberty, so every figure
@@ -125,7 +142,9 @@ through a bank is an estimate.
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of every chain, a data flop without reset (`make check-reset-x-netlist`). Since commit 29ed95e every chain ends on an AND gate with `scan_en`; on placed netlists of both levels the check passes (41,062 samples, 0 unknown), and no final netlist has been built with it | R3; placed netlists of 29ed95e |
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`). With the budgets and modes of run B3 on the same databases: 9 failures instead of 22, the scan ports pass in `shift` and `fw_data[1]` against 9.0 ns, `rb_valid` is still 0.687 ns over behind run R3's delay cell; the new budgets need a rebuild of both levels | R3; B3 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 11 after the 13 passes of the finish stage's load repair; in sign-off 9 met1 shorts and 7 in the shorts check, all in one congested area of `u_rep1`, and drc passes; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
+| Routing, lane (current flow) | as above | no overflow at global route (70/68/68/54% on met1 to met4); 1,309 markers after 12 detailed-route passes, 1,218 of them at x 100 to 300 um in the three stripes; 990 after the first ECO round; the second round, finish and sign-off not reached | R4, cc51106 and abc2e29 |
 | Routing, top | no overflow, no DRC marker | no overflow; no marker, no antenna net and no open after the last ECO round, in the router and in sign-off | R3 |
+| Routing, top (current flow) | as above | on the lane's early views: no overflow, no router marker; 150 antenna nets after the route, none after the finish stage's second antenna round; no marker and no antenna net after the two ECO rounds, setup +1.041 ns and hold +0.085 ns in the flow's view; last ECO round, GDS and sign-off not reached | R4, 6fdae2b |
 | Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, drc among them; routing (9 met1 shorts), lvs (6 shorts), antenna (218 nets) and electrical (1 net, 26.1 fF against 20.15 fF and 1.834 ns of slew) are open. Top: SIGNOFF OPEN, 27 groups pass, drc among them; lvs and levels are open and rest on the lane | R3 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
@@ -274,7 +293,12 @@ ones.
   eleven passes against run R3's 955, so the hot spot is reduced at global
   route but the detailed route is not yet faster. The finish stage's load repair of
   release 1.0 took the count to 11, and sign-off finds 9 met1 shorts and 6
-  lvs shorts there.
+  lvs shorts there. Run R4's route of the default (1,309 markers after 12
+  passes) put 1,218 of its markers at x 100 to 300 um in all three stripes,
+  where the replicas' small gates reach 0.59 to 0.65 pins per um2, while
+  the global route of the outer stripes is hottest in their east halves.
+  The route is therefore bound by met1 pin access where the pins are
+  densest, which the attempts above did not address.
 * The lane has no antenna round (218 nets in runs R2 and R3), since each
   round needs detailed-route passes over the same area. One round tried on
   the route of run R3 (trial A1) put 734 diodes on 233 nets, and its
@@ -288,13 +312,21 @@ ones.
   1.5 ns. The load repair ran before that route and did not see it. The
   load pin that the repair closed (`u_rep0/_6105_/Y`, 63.48 fF against
   63.18 fF) was in the lane of the first lane sign-off.
-* A clean `make signoff` takes about seven hours on this machine, of which
-  the lane's detailed route, its two ECO rounds and its finish take about
-  five and a half (run R3: route 14,347 s, ECO rounds 2,990 s and 2,395 s,
-  finish with the load repair 1,903 s), so it cannot end within the six
-  hours in which a session's work is handed in. Run R3
-  was made in parts on one build folder, which rebuilds no stage whose
-  inputs are unchanged.
+* No clean `make signoff` has yet ended within a session. Release 1.0's
+  run took about seven hours (run R3: route 14,347 s, ECO rounds 2,990 s
+  and 2,395 s, finish with the load repair 1,903 s). With 12 route passes,
+  run R4's lane route took 5,852 s and the top's finish and ECO 1,522 s and
+  2,121 s, beside it. Its first ECO round took 3,539 s, so the two rounds
+  alone take about two hours while the route leaves over 1,000 markers.
+* The lane's first ECO round leaves setup worse than it found it: in run
+  R3 from -0.615 to -2.566 ns, since a net that it routes again can take a
+  long detour (464 to 1,458 um). Freeing only the cells that abut a changed
+  one and undoing a resize moved over 10 um gave -1.468 ns on the same
+  route (run L19), now the default, and the second round recovers. What
+  lengthens the rerouted nets was not found.
+* Since cc51106 the lane's route starts from its global route's database
+  again, whose order of objects differed between two machines (run L13),
+  so a route on another machine may differ from the figures here.
 * The four-state reset check on the final netlists of run R3 finds
   `scan_out` unknown until the chains are loaded. Every chain now ends on an
   AND gate with `scan_en`, and the check passes on placed netlists; a final
@@ -316,16 +348,14 @@ ones.
 * The port-budget check finds no clock path through 16 of the lane's bank
   outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
   leaves them out.
-* Verilator at zero delay and Icarus differ on the rising edges of some
-  clock gates (`make check-idle-activity` fails): on the final databases of
-  run R3, before the lane's load repair, on 16 gates of the top in the idle
-  window and 45 in the workload window. The two simulations part at core
-  cycle 588, where Verilator lets the lanes take `ctl_run` on the edge that
-  launches it, while Icarus, the RTL simulation and the path's hold
-  (+0.783 ns at ff_n40C_1v95) take it one edge later; the gate differences
-  that follow are consequences of that edge. The directed case `make
-  check-gate-edge` shows Icarus giving the circuit's edges (run I1), so the
-  power check keeps its activity from Icarus.
+* Verilator ran the kit's flop UDPs as blocking processes and let the
+  lanes take `ctl_run` on the edge that launches it, so `make
+  check-idle-activity` failed against Icarus on release 1.0. The Verilator
+  bench now takes flop models that update by non-blocking assignment, and
+  the check passes on copies of run R3's final databases (0 gate
+  mismatches in both windows, run I1, section 6). It has not been run on a
+  final database of the current flow. The power check keeps its activity
+  from Icarus.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.

@@ -57,11 +57,15 @@ the run.
 | T10 | 8d93a9a | upland_cfg, placement to finish again on run R3's netlist, floorplan and lane views, a fixed `buf_12` beside each of the 72 SRAM address pins | finish stage; first ECO round routed with no marker, stopped in its antenna round | +1.216 (flow) | 0 | +0.066 fast (flow) | 0 | 0 | 137,626 (placed) | [T10](T10_sram_drivers.rst) |
 | L18 | d8f695e with `LANE_LAYER_ADJUST` | cfg_lane, clock tree of run L17b, met1 and met2 reserves raised to 0.40/0.20 and 0.45/0.30 | first global route; stages stopped in their repair | - | - | - | 150 and 736 (control 0) | - | - | [L18](L18_pin_layer_reserves.rst) |
 | L19 | 81dc9e6 with the ECO changes of trials a to d | cfg_lane, first ECO round on the route of run R3 | four first rounds at 3 threads: the round lengthens the nets that it routes again (one from 464 to 1,458 um); freeing only abutting cells and undoing resizes moved over 10 um leaves -1.468 ns against run R3's -2.566 ns (before the round -0.615 ns) | -1.468 (flow, trial d) | -17.61 | +0.103 fast | - | 83 after the round (R3: 120) | - | [L19](L19_eco_rounds.rst) |
+| R4 | e5ae0a6; top finish 6fdae2b, lane route cc51106, lane ECO abc2e29 | both levels, clean checkout | `make -j3 signoff` in parts on one build folder: the top's finish stopped with DRT-1231 and the lane's first ECO round found no parasitics after the route from the DEF, each fixed and run again; lane routed in 12 passes and through its first ECO round; top through its finish and two ECO rounds on the lane's early views; the lane's second ECO round stopped at the hand-in, no sign-off | -0.769 (lane, flow, after the first ECO round); +1.041 (top, flow) | -7.745 (lane) | +0.096 fast (lane), +0.085 fast (top) | 0 | lane 1,309 after the route, 990 after the first ECO round; top 0 | lane 17,196 cells | [R4](R4_release.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
-before and after run R3. Runs L10 to L17, B3, I1 and T10 reached no
+before and after run R3. Runs L10 to L19, B3, I1, T10 and R4 reached no
 sign-off run and left the count as it stands after run R3; they changed
-the text of the rows port_budgets, reset_x_netlist and idle_activity.
+the text of the rows port_budgets, reset_x_netlist and idle_activity. The
+idle activity check now passes on run R3's databases (run I1, section 6),
+and its row stays until it has run on a final database of the current
+flow.
 
 | Class | Before run R3 (22b9f69) | After run R3 |
 |---|---|---|
@@ -69,7 +73,7 @@ the text of the rows port_budgets, reset_x_netlist and idle_activity.
 | `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels |
 | Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same |
 
-Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, are in `img/`.
+Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, and of run R4's lane route and its global route's congestion (`R4_lane_route.png`, `R4_congestion.png`) are in `img/`.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
 figures of the last recorded sign-off run of each level (run R3 for both).
