@@ -137,8 +137,10 @@ Cells                          17,156       17,196
 ============================== ============ ============
 
 The round lost 0.233 ns of setup at the worst endpoint, against 1.951 ns
-in run R3's first round, and improved hold. The second round started at
-02:46 UTC and had not ended at the hand-in.
+in run R3's first round, and improved hold. The second round changed 35
+cells, undid 2 resizes, moved 4 other cells and routed 80 nets again. It
+had 906 markers after 9 of its 13 router passes, at 03:27 UTC, when the
+hand-in stopped it.
 
 6 Not run
 =========

@@ -76,7 +76,7 @@ machines: a database read from DEF has no module hierarchy, and the ECO's
 extraction could not be read back into it (cc51106). Run R4's lane was
 routed in 12 passes to 1,309 markers, and its first ECO round left 990
 markers with setup -0.769 ns in the flow's view. Its second ECO round had
-not ended at the hand-in, so the lane did not reach its finish and neither
+906 markers after 9 of its 13 passes when the hand-in stopped it, so the lane did not reach its finish and neither
 level reached sign-off. Its top was routed, finished and taken through its two ECO
 rounds on the lane's early views with no marker and no antenna net. The
 design figures below are those of release 1.0 where run R4 has none
@@ -142,7 +142,7 @@ through a bank is an estimate.
 | Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of every chain, a data flop without reset (`make check-reset-x-netlist`). Since commit 29ed95e every chain ends on an AND gate with `scan_en`; on placed netlists of both levels the check passes (41,062 samples, 0 unknown), and no final netlist has been built with it | R3; placed netlists of 29ed95e |
 | Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`). With the budgets and modes of run B3 on the same databases: 9 failures instead of 22, the scan ports pass in `shift` and `fw_data[1]` against 9.0 ns, `rb_valid` is still 0.687 ns over behind run R3's delay cell; the new budgets need a rebuild of both levels | R3; B3 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 11 after the 13 passes of the finish stage's load repair; in sign-off 9 met1 shorts and 7 in the shorts check, all in one congested area of `u_rep1`, and drc passes; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
-| Routing, lane (current flow) | as above | no overflow at global route (70/68/68/54% on met1 to met4); 1,309 markers after 12 detailed-route passes, 1,218 of them at x 100 to 300 um in the three stripes; 990 after the first ECO round; the second round, finish and sign-off not reached | R4, cc51106 and abc2e29 |
+| Routing, lane (current flow) | as above | no overflow at global route (70/68/68/54% on met1 to met4); 1,309 markers after 12 detailed-route passes, 1,218 of them at x 100 to 300 um in the three stripes; 990 after the first ECO round, 906 after 9 of the second round's 13 passes; the rest of that round, the finish and sign-off not reached | R4, cc51106 and abc2e29 |
 | Routing, top | no overflow, no DRC marker | no overflow; no marker, no antenna net and no open after the last ECO round, in the router and in sign-off | R3 |
 | Routing, top (current flow) | as above | on the lane's early views: no overflow, no router marker; 150 antenna nets after the route, none after the finish stage's second antenna round; no marker and no antenna net after the two ECO rounds, setup +1.041 ns and hold +0.085 ns in the flow's view; last ECO round, GDS and sign-off not reached | R4, 6fdae2b |
 | Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, drc among them; routing (9 met1 shorts), lvs (6 shorts), antenna (218 nets) and electrical (1 net, 26.1 fF against 20.15 fF and 1.834 ns of slew) are open. Top: SIGNOFF OPEN, 27 groups pass, drc among them; lvs and levels are open and rest on the lane | R3 |
