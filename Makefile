@@ -31,7 +31,7 @@ LANE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(
 # settings are left out: the back end exports them, so a make below make
 # signoff saw LANE_ECO_ROOM_UM and one run from the shell did not, and the
 # two disagreed on every stamp from the floorplan on (run R3).
-LANE_FRONT_NAMES := $(filter-out LANE_ECO_%,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_ARRANGEMENT LANE_BUFFER_ARRAY LANE_MIDDLE_ROWS,$(.VARIABLES)))
+LANE_FRONT_NAMES := $(filter-out LANE_ECO_%,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_PAD_PIN_DENSITY LANE_PAD_PIN_MASTER LANE_PAD_PIN_SITES LANE_PAD_PIN_BIN_UM LANE_PLACE_PAD_SITES LANE_ARRANGEMENT LANE_BUFFER_ARRAY LANE_MIDDLE_ROWS,$(.VARIABLES)))
 LANE_VARS    := $(foreach name,$(sort $(LANE_FRONT_NAMES)),$(name)=$($(name)))
 LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl
 

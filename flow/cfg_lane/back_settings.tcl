@@ -131,6 +131,7 @@ proc legalize {} {
     pad_replicas $::detail_pad_sites
     set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
     detailed_placement
+    settle_padding
     check_placement -verbose
 }
 

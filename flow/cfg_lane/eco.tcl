@@ -247,6 +247,7 @@ if {[llength $far]} {
     foreach inst $locked { $inst setPlacementStatus LOCKED }
     detailed_placement
 }
+settle_padding $padded
 puts "eco: [llength $far] resized cells moved over [setting LANE_ECO_MOVE_LIMIT_UM 10] um, resize undone"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

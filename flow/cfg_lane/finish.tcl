@@ -91,6 +91,7 @@ for {set load_round 1} {$load_round <= $load_rounds} {incr load_round} {
     pad_replicas $::detail_pad_sites
     set_placement_padding -masters $::kit_tie_cell -left 1 -right 1
     detailed_placement
+    settle_padding
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }

@@ -234,11 +234,10 @@ if {$buffer_array} {
 # The placer's timing repair adds buffers that join no group.
 set before [instance_names]
 puts "place: [pad_replicas $pad_sites] replica cells padded by $pad_sites sites for global placement"
-if {$place_routability} {
-    global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-} else {
-    global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
-}
+set place_options [list -timing_driven -density $place_density -keep_resize_below_overflow 0]
+if {$place_routability} { lappend place_options -routability_driven }
+if {$place_pad_sites > 0} { lappend place_options -pad_left $place_pad_sites -pad_right $place_pad_sites }
+global_placement {*}$place_options
 puts "place: [adopt_new_cells $before] cells from timing-driven placement"
 
 # The array's flops may move again from here on, in legalization only.
@@ -352,9 +351,11 @@ global_connect
 # Legalization
 #------------------------------------------------------------------------------
 
-pad_replicas $detail_pad_sites
+mark_pin_pad
+puts "place: [pad_replicas $detail_pad_sites] replica cells padded for legalization"
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement
+settle_padding
 check_placement -verbose
 
 #------------------------------------------------------------------------------

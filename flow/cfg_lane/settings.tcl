@@ -90,6 +90,125 @@ set place_routability [setting LANE_PLACE_ROUTABILITY 0]
 # legalized far from their pins.
 set pad_sites        [setting LANE_PAD_SITES 0]
 set detail_pad_sites [setting LANE_DETAIL_PAD_SITES 0]
+# Padding against pin crowding. In run R4 the route's markers followed the
+# signal pins per area of 20 um bins, not their cell area: the 21 bins of
+# 0.35 signal pins per um2 or more held 808 of the fences' 1,280 markers,
+# and the 374 bins under 0.20 held 49, at the same cell area (run L20). After global placement,
+# each replica cell in a bin of LANE_PAD_PIN_BIN_UM with at least
+# LANE_PAD_PIN_DENSITY signal pins per um2 (0: none), whose master has at
+# least LANE_PAD_PIN_MASTER signal pins per um2 of its own area, is marked
+# with the property pin_pad, and every legalization from then on gives it
+# LANE_PAD_PIN_SITES sites on each side. Global placement does not see
+# the padding of single cells, and padding every cell for it overfills the
+# outer fences (run L20), so the marked cells spread in legalization.
+set place_pad_sites  [setting LANE_PLACE_PAD_SITES 0]
+set pin_pad_density  [setting LANE_PAD_PIN_DENSITY 0]
+set pin_pad_master   [setting LANE_PAD_PIN_MASTER 0.6]
+set pin_pad_sites    [setting LANE_PAD_PIN_SITES 1]
+set pin_pad_bin_um   [setting LANE_PAD_PIN_BIN_UM 20]
+
+proc signal_pins {master} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} { incr signals }
+    }
+    return $signals
+}
+
+# Marks the crowded cells with pin_pad and returns their count.
+proc mark_pin_pad {} {
+    if {$::pin_pad_density <= 0} { return 0 }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {$::pin_pad_bin_um * $dbu}]
+    set pins [dict create]
+    set members [dict create]
+    foreach group [$block getGroups] {
+        if {![string match u_rep* [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            set box [$inst getBBox]
+            set key [list [expr {(([$box xMin] + [$box xMax]) / 2) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]]
+            set master [$inst getMaster]
+            dict incr pins $key [signal_pins $master]
+            set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            if {$area > 0 && [signal_pins $master] / $area >= $::pin_pad_master} { dict lappend members $key $inst }
+        }
+    }
+    set marked 0
+    set crowded 0
+    dict for {key count} $pins {
+        if {$count / double($::pin_pad_bin_um * $::pin_pad_bin_um) < $::pin_pad_density} continue
+        incr crowded
+        if {![dict exists $members $key]} continue
+        foreach inst [dict get $members $key] {
+            if {[odb::dbIntProperty_find $inst pin_pad] eq "NULL"} { odb::dbIntProperty_create $inst pin_pad 1 }
+            incr marked
+        }
+    }
+    puts "place: $crowded bins of $::pin_pad_bin_um um at $::pin_pad_density signal pins per um2 or more, $marked cells in them marked for padding"
+    return $marked
+}
+
+# Marked cells whose padding legalization could not keep lose their mark
+# and their padding, and the cells are legalized again; returns their count.
+# Two neighbours need the sum of their facing paddings between them; tie
+# cells are padded by one site, and so are the cells in the dict EXTRA.
+proc settle_padding {{extra {}} {rounds 3}} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set dropped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set rows [dict create]
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+        set bad [dict create]
+        # A row's ends count as neighbours.
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[dict exists $rows [$box yMin]]} {
+                dict lappend rows [$box yMin] [list [expr {[$box xMin] - 1}] [$box xMin] ROW] [list [$box xMax] [expr {[$box xMax] + 1}] ROW]
+            }
+        }
+        dict for {y cells} $rows {
+            set cells [lsort -integer -index 0 $cells]
+            for {set i 1} {$i < [llength $cells]} {incr i} {
+                lassign [lindex $cells [expr {$i - 1}]] x0 x1 left
+                lassign [lindex $cells $i] x2 x3 right
+                set need 0
+                foreach inst [list $left $right] {
+                    if {$inst eq "ROW"} continue
+                    if {[odb::dbIntProperty_find $inst pin_pad] ne "NULL"} {
+                        incr need [expr {$::pin_pad_sites * $site}]
+                    } elseif {[dict exists $extra $inst] || [[$inst getMaster] getName] eq $::kit_tie_cell} {
+                        incr need $site
+                    }
+                }
+                if {$x2 - $x1 >= $need} continue
+                foreach inst [list $left $right] {
+                    if {$inst eq "ROW"} continue
+                    if {[odb::dbIntProperty_find $inst pin_pad] ne "NULL"} { dict set bad $inst 1 }
+                }
+            }
+        }
+        if {![dict size $bad]} { return $dropped }
+        dict for {inst unused} $bad {
+            odb::dbProperty_destroy [odb::dbIntProperty_find $inst pin_pad]
+            dpl::set_padding_inst $inst $::detail_pad_sites $::detail_pad_sites
+            incr dropped
+        }
+        puts "padding: [dict size $bad] marked cells could not keep their padding and lose it"
+        detailed_placement
+    }
+    error "padding: marked cells still lack their padding after $rounds rounds"
+}
+
+proc pin_pad {inst sites} {
+    if {[odb::dbIntProperty_find $inst pin_pad] eq "NULL"} { return $sites }
+    return [expr {max($sites, $::pin_pad_sites)}]
+}
 
 # With LANE_BUFFER_ARRAY=1 the input buffer's flops of each replica go in an
 # array along one edge of its fence, one row an entry and one column a bit:
@@ -106,8 +225,9 @@ proc pad_replicas {sites} {
         foreach inst [$group getInsts] {
             # Tie cells keep the padding of their master.
             if {[[$inst getMaster] getName] eq $::kit_tie_cell} continue
-            dpl::set_padding_inst $inst $sites $sites
-            incr count
+            set inst_sites [pin_pad $inst $sites]
+            dpl::set_padding_inst $inst $inst_sites $inst_sites
+            if {$inst_sites > 0} { incr count }
         }
     }
     return $count
