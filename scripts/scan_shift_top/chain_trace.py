@@ -20,6 +20,7 @@ LANE_CHAINS = 4
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+AND2 = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 
 
 class TraceError(Exception):
@@ -39,6 +40,7 @@ class Module:
         self.loads = defaultdict(list)
         self.aliases = {}
         self.scan_outputs = {}
+        self.drivers = {}
 
     def bits(self, name):
         if name not in self.widths:
@@ -174,6 +176,8 @@ def read_netlist(path):
                 for offset, bit in enumerate(bits):
                     label = pin if width == 1 else f"{pin}[{width - 1 - offset}]"
                     module.loads[module.net(bit)].append((name, label))
+                    if pin in ("X", "Y"):
+                        module.drivers[module.net(bit)] = name
     return modules
 
 
@@ -191,6 +195,24 @@ def is_plain_state(cell):
 
 def flop_outputs(pins):
     return [(pin, pin == "Q_N") for pin in ("Q", "Q_N") if pins.get(pin)]
+
+
+def from_scan_enable(module, net):
+    """True when a net is the scan_en port, or is driven from it through buffers."""
+    seen = set()
+    net = module.net(net)
+    while net not in seen:
+        seen.add(net)
+        if net == module.net("scan_en"):
+            return True
+        name = module.drivers.get(net)
+        if name is None:
+            return False
+        cell, pins = module.instances[name]
+        if not BUFFER.match(cell) or not pins.get("A"):
+            return False
+        net = module.net(pins["A"][0])
+    return False
 
 
 def members(module, net, lane_module):
@@ -215,6 +237,14 @@ def members(module, net, lane_module):
                 output = pins.get("X") or pins.get("Y")
                 if output:
                     queue.append((module.net(output[0]), inversions + (1 if INVERTER.match(cell) else 0)))
+            elif pin in ("A", "B") and AND2.match(cell):
+                # A chain's last flop reaches scan_out through an and2 whose
+                # other input is the scan enable (either pin, since repair
+                # may swap them); it passes the chain only in shift.
+                other = pins.get("B" if pin == "A" else "A")
+                output = pins.get("X")
+                if other and output and from_scan_enable(module, other[0]):
+                    queue.append((module.net(output[0]), inversions))
     return found
 
 
@@ -244,6 +274,8 @@ def trace(module, start, lane_module=None, lane_chains=None, path=None, limit=20
             if (name, bit) in visited:
                 raise TraceError(f"passes {name}/scan_in[{bit}] twice")
             visited.add((name, bit))
+            if bit not in lane_chains:
+                raise TraceError(f"reaches {name}/scan_in[{bit}], whose lane chain could not be traced")
             lane_bit, lane_flops, lane_inversions = lane_chains[bit]
             lanes.append((name, bit, lane_bit, lane_flops))
             inversions += lane_inversions
