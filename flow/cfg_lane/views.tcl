@@ -24,7 +24,12 @@ foreach line [split $text "\n"] {
 }
 close $copy
 
-set ::env(LANE_MODE) func
+# One view serves both of the top's modes, so it is written in the flow mode,
+# with scan_en and test_mode free: the func arcs are those of the func mode,
+# and the chains add their own. In the func mode scan_out is held at 0 by the
+# and2 with scan_en at the end of each chain, so a func view has no arc to it
+# and the top could not time scan_out in either mode (run R5).
+set ::env(LANE_MODE) flow
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
