@@ -2,7 +2,7 @@
 # cfg_lane_back.mk : lane clock tree, routing, GDS, views and sign-off
 #==============================================================================
 
-LANE_BACK_OPENROAD := openroad -threads 6 -no_init -exit
+LANE_BACK_OPENROAD := flow/common/openroad.sh -threads 6 -no_init -exit
 LANE_BACK_SETUP    := $(LANE_SETUP) $(LANE_FLOW)/back_settings.tcl
 LANE_VIEW_CORNERS  := slow typical fast
 LANE_SIGNOFF_OUT   ?= build/signoff/cfg_lane
@@ -68,7 +68,7 @@ $(eval $(call lane_stamp,route,$(LANE_BACK_SETUP) $(LANE_FLOW)/route.tcl $(LANE_
 $(eval $(call lane_stamp,eco,$(LANE_BACK_SETUP) $(LANE_FLOW)/eco.tcl $(LANE_BUILD)/route.odb $(LANE_BUILD)/reports/route_drc.rpt constraints/cfg_lane.sdc,$(LANE_ECO_VARS)))
 $(eval $(call lane_stamp,finish,$(LANE_BACK_SETUP) $(LANE_FLOW)/finish.tcl $(LANE_BUILD)/eco.odb,$(LANE_FINISH_VARS)))
 $(eval $(call lane_stamp,gds,$(LANE_FLOW)/gds.py $(LANE_BUILD)/final.def,))
-$(eval $(call lane_stamp,views,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_BUILD)/final.odb constraints/cfg_lane.sdc,))
+$(eval $(call lane_stamp,views,$(LANE_BACK_SETUP) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/model.py $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v constraints/cfg_lane.sdc,))
 
 $(LANE_BUILD)/cts.odb: $(LANE_STAMPS)/cts.sha
 	$(call lane_back_openroad,$(LANE_FLOW)/cts.tcl,cts)
@@ -119,6 +119,7 @@ $(LANE_BUILD)/views/cfg_lane.lef: $(LANE_STAMPS)/views.sha
 	    || { tail -30 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
 	  grep '^views:' $(LANE_LOGS)/views_$$corner.log; \
 	done
+	$(PYTHON_EXE) $(LANE_FLOW)/model.py $(LANE_BUILD)/final.v $(LANE_BUILD)/model.v
 
 # Views of the lane after global route, with estimated wires, let the top
 # start ahead of the lane's detailed route. Same outline and pins as the
