@@ -5,7 +5,7 @@
 SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 PYTHON       := python3
-OPENROAD     := openroad -threads 4 -no_init -exit
+OPENROAD     := flow/common/openroad.sh -threads 4 -no_init -exit
 KIT_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export TMPDIR := /tmp
 
@@ -33,7 +33,7 @@ LANE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(
 # two disagreed on every stamp from the floorplan on (run R3).
 LANE_FRONT_NAMES := $(filter-out LANE_ECO_%,$(filter LANE_%_UM LANE_UTILIZATION LANE_ASPECT LANE_BAND_ROWS LANE_PLACE_DENSITY LANE_PLACE_ROUTABILITY LANE_PAD_SITES LANE_DETAIL_PAD_SITES LANE_PAD_PIN_DENSITY LANE_PAD_PIN_MASTER LANE_PAD_PIN_SITES LANE_PAD_PIN_BIN_UM LANE_PLACE_PAD_SITES LANE_ARRANGEMENT LANE_BUFFER_ARRAY LANE_MIDDLE_ROWS,$(.VARIABLES)))
 LANE_VARS    := $(foreach name,$(sort $(LANE_FRONT_NAMES)),$(name)=$($(name)))
-LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl
+LANE_SETUP   := $(LANE_FLOW)/settings.tcl flow/common/kit.tcl flow/common/openroad.sh
 
 export LANE_BUILD_DIR := $(LANE_BUILD)
 $(foreach name,$(LANE_FRONT_NAMES),$(eval export $(name)))
@@ -86,7 +86,7 @@ $(LANE_BUILD)/synth.v: $(LANE_STAMPS)/synth.sha
 # Scan, floorplan, power grid and placement
 #------------------------------------------------------------------------------
 
-$(eval $(call lane_stamp,scan,flow/common/kit.tcl flow/common/scan.tcl $(LANE_BUILD)/synth.v,))
+$(eval $(call lane_stamp,scan,flow/common/kit.tcl flow/common/openroad.sh flow/common/scan.tcl $(LANE_BUILD)/synth.v,))
 $(eval $(call lane_stamp,floorplan,$(LANE_SETUP) $(LANE_FLOW)/floorplan.tcl $(LANE_BUILD)/scan.odb,$(LANE_VARS)))
 $(eval $(call lane_stamp,pdn,$(LANE_SETUP) $(LANE_FLOW)/pdn.tcl $(LANE_BUILD)/floorplan.odb,$(LANE_VARS)))
 $(eval $(call lane_stamp,place,$(LANE_SETUP) $(LANE_FLOW)/place.tcl $(LANE_BUILD)/pdn.odb constraints/cfg_lane.sdc,$(LANE_VARS)))

@@ -9,7 +9,7 @@ BUDGET_LANE_VIEWS ?= $(LANE_BUILD)/views
 BUDGET_PARASITICS ?= extract
 BUDGET_CORNERS    := ss_100C_1v60 ff_n40C_1v95
 BUDGET_MODES      := func shift
-BUDGET_OPENROAD   := openroad -threads 2 -no_init -exit
+BUDGET_OPENROAD   := flow/common/openroad.sh -threads 2 -no_init -exit
 
 .PHONY: check-port-budgets check-port-budgets-bad budget-inputs
 

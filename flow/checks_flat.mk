@@ -9,7 +9,7 @@ FLAT_PARASITICS ?= extract
 FLAT_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FLAT_MODES      := func shift
 FLAT_LEVELS     := cfg_lane upland_cfg
-FLAT_OPENROAD   := openroad -threads 2 -no_init -exit
+FLAT_OPENROAD   := flow/common/openroad.sh -threads 2 -no_init -exit
 FLAT_SRAM_LIB   := $(FLAT_BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 FLAT_LANES      := u_lane_nw u_lane_ne u_lane_sw u_lane_se
 

@@ -5,7 +5,7 @@
 SEPARATION_TOP_DB   ?= $(TOP_BUILD)/final.odb
 SEPARATION_LANE_DB  ?= $(LANE_BUILD)/final.odb
 SEPARATION_OUT      ?= $(TOP_BUILD)/separation
-SEPARATION_OPENROAD := openroad -threads 1 -no_init -exit
+SEPARATION_OPENROAD := flow/common/openroad.sh -threads 1 -no_init -exit
 
 .PHONY: separation-top separation-top-bad
 

@@ -6,7 +6,7 @@ HANDOFF_BUILD    ?= build/handoff
 HANDOFF_WORK     := $(HANDOFF_BUILD)/work
 HANDOFF_LANE     := $(HANDOFF_BUILD)/cfg_lane
 HANDOFF_TOP      := $(HANDOFF_BUILD)/upland_cfg
-HANDOFF_OPENROAD := openroad -threads 4 -no_init -exit
+HANDOFF_OPENROAD := flow/common/openroad.sh -threads 4 -no_init -exit
 HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The final databases, read as they stand and never built here

@@ -2,7 +2,7 @@
 # images.mk : lane pictures and reports, layout of the top
 #==============================================================================
 
-IMAGE_OPENROAD          := openroad -threads 2 -no_init -exit
+IMAGE_OPENROAD          := flow/common/openroad.sh -threads 2 -no_init -exit
 
 # The databases are read as they stand and never built here.
 LANE_CONGESTION_DB      ?= $(LANE_BUILD)/global_route.odb

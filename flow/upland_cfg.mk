@@ -6,7 +6,7 @@ TOP_BUILD    := build/upland_cfg
 TOP_FLOW     := flow/upland_cfg
 TOP_VIEWS    := $(TOP_BUILD)/views
 TOP_STAMPS   := $(TOP_BUILD)/stamps
-TOP_OPENROAD := openroad -threads 6 -no_init -exit
+TOP_OPENROAD := flow/common/openroad.sh -threads 6 -no_init -exit
 TOP_PYTHON   := python3
 KIT_SRAM     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -107,7 +107,7 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.md5
 # Scan, floorplan, power grid and placement
 #------------------------------------------------------------------------------
 
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common/kit.tcl
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common/kit.tcl flow/common/openroad.sh
 TOP_SPACE  := $(subst ,, )
 TOP_COMMA  := ,
 TOP_IMAGE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \

@@ -2,7 +2,7 @@
 # upland_cfg_back.mk : top clock tree, routing, GDS and sign-off
 #==============================================================================
 
-TOP_BACK_OPENROAD := openroad -threads 6 -no_init -exit
+TOP_BACK_OPENROAD := flow/common/openroad.sh -threads 6 -no_init -exit
 TOP_SIGNOFF_OUT   ?= build/signoff/upland_cfg
 TOP_LANE_GDS      := build/cfg_lane/final.gds
 TOP_SRAM_GDS      := $(KIT_SRAM)/gds/$(SRAM).gds
