@@ -206,3 +206,4 @@ include flow/checks_separation.mk
 include flow/images.mk
 include flow/checks_budgets.mk
 include flow/checks_proof.mk
+include flow/checks_gatesim.mk

@@ -65,6 +65,7 @@ $(eval $(call signoff_step, lane-separation,      lane-separation,      lane-fin
 $(eval $(call signoff_step, separation-top,       signoff-separation-top, top-eco-final lane-final))
 $(eval $(call signoff_step, top-check-floorplan,  top-check-floorplan,  top-place))
 $(eval $(call signoff_step, check-scan-top,       check-scan-top,       top-eco-final lane-final))
+$(eval $(call signoff_step, check-gatesim-lanes,  check-gatesim-lanes,  top-gds lane-views))
 $(eval $(call signoff_step, check-flat-timing,    check-flat-timing,    top-eco-final lane-final))
 $(eval $(call signoff_step, check-port-budgets,   check-port-budgets,   top-eco-final lane-views))
 $(eval $(call signoff_step, check-lookup-bound,   check-lookup-bound,   top-eco-final lane-final))

@@ -21,18 +21,12 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/upland_cfg/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The top is placed with the flow's antenna copy of the lane's LEF, timed
-# with the routed lane's own views, and simulated with the routed lane's
-# netlist (model.v: final.v without its filler and tap cells, written by
-# make lane-views), whose flops start as the kit's do at power-on. The
-# lane's RTL has no such start: when the core reset synchronizer starts low,
-# rst_n falls on a lane reset that is already low, and no edge resets the
-# lane's RTL flops, which keep their random start.
+# The top is placed with the flow's antenna copy of the lane's LEF, and timed
+# with the routed lane's own views.
 [[macro]]
-name  = "cfg_lane"
-lef   = "build/upland_cfg/views/cfg_lane.lef"
-gds   = "build/cfg_lane/final.gds"
-model = ["build/cfg_lane/model.v"]
+name = "cfg_lane"
+lef  = "build/upland_cfg/views/cfg_lane.lef"
+gds  = "build/cfg_lane/final.gds"
 lib  = { slow = "build/cfg_lane/views/cfg_lane_ss_100C_1v60.lib", typical = "build/cfg_lane/views/cfg_lane_tt_025C_1v80.lib", fast = "build/cfg_lane/views/cfg_lane_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
