@@ -100,9 +100,17 @@ top-eco:
 # top's sign-off of run R3 found 29 slew pins at ss_100C_1v60, on nets into
 # the lanes, after the two rounds on the early views. It first sizes the
 # clock leaf drivers for the clock slew limit at the typical corner
-# (clock_leaf.tcl), and then repairs as the rounds above. It reads
-# eco/round2.odb, so it may run again, and writes final.odb.
+# (clock_leaf.tcl), and then repairs as the rounds above, in up to
+# TOP_ECO_FINAL_ROUNDS rounds (3 to 6). Each round times the wires that it
+# reads and not those that its own reroute makes: in run T11 the third
+# round's reroute left ctl_inj_word[5] at 1.56 ns of slew against 1.5 ns at
+# a lane pin, and the fourth round's left 4 slew pins at 1.516 ns and one
+# load pin at 199.1 fF against 198.7 fF, each seen by the next round's
+# extraction. A round after the third passes its database on unchanged
+# when that extraction shows nothing to repair, and the rounds stop there.
+# It reads eco/round2.odb, so it may run again, and writes final.odb.
 TOP_ECO_FINAL_LANE_VIEWS ?= $(LANE_BUILD)/views
+TOP_ECO_FINAL_ROUNDS ?= 4
 top-eco-final:
 	@for file in $(TOP_BUILD)/eco/round2.odb $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP_ECO_FINAL_LANE_VIEWS)/cfg_lane_$(corner).lib); do \
 	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
@@ -111,11 +119,19 @@ top-eco-final:
 	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clock_leaf.tcl > $(TOP_BUILD)/clock_leaf.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/clock_leaf.log; exit 1; }
 	@grep '^clock_leaf:' $(TOP_BUILD)/clock_leaf.log
-	TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round3 \
-	  TOP_INPUT=$(TOP_BUILD)/eco/clock.odb TOP_OUTPUT=$(TOP_BUILD)/final.odb \
-	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round3.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/eco_round3.log; exit 1; }
-	@grep '^eco:' $(TOP_BUILD)/eco_round3.log
+	@input=$(TOP_BUILD)/eco/clock.odb; \
+	for round in $$(seq 3 $$((2 + $(TOP_ECO_FINAL_ROUNDS)))); do \
+	  skip=$$([ $$round -gt 3 ] && echo 1 || echo 0); \
+	  echo "eco: round $$round on $$input"; \
+	  TOP_ECO_SKIP_CLEAN=$$skip TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round$$round \
+	    TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/eco/round$$round.odb \
+	    $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round$$round.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/eco_round$$round.log; exit 1; }; \
+	  grep '^eco:' $(TOP_BUILD)/eco_round$$round.log; \
+	  input=$(TOP_BUILD)/eco/round$$round.odb; \
+	  if grep -q '^eco: nothing to repair' $(TOP_BUILD)/eco_round$$round.log; then break; fi; \
+	done; \
+	cp $$input $(TOP_BUILD)/final.odb && cp $${input%.odb}.def $(TOP_BUILD)/final.def && cp $${input%.odb}.v $(TOP_BUILD)/final.v
 
 #------------------------------------------------------------------------------
 # Reports

@@ -20,9 +20,6 @@ dict for {scene name} $corners {
     read_liberty -corner $scene $views_dir/${sram_master}_flow.lib
     read_liberty -corner $scene $lane_views/${lane_master}_$name.lib
 }
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 kit_wire_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal met1-met5 -clock met3-met5
@@ -38,6 +35,17 @@ if {$spef_dir eq ""} {
     }
 }
 
+# The SDC is read after the parasitics, as sign-off reads it: its port
+# delays refer to the flop whose clock arrival is nearest the mean, which
+# it measures as it is read. Read before them, on wires without
+# parasitics, it chose str_ready's flop, whose extracted arrival is later
+# than the one sign-off chooses, and the rounds of run R5 saw the input
+# paths about 0.4 ns better than sign-off (+0.249 ns after the last round
+# against -0.151 ns, str_valid to the lanes' in_valid; run T11).
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -52,6 +60,26 @@ proc report_slacks {stage} {
     }
 }
 report_slacks eco
+
+# The later rounds of make top-eco-final pass their database on unchanged
+# when its extraction shows no setup or hold miss, no slew or load pin over
+# its limit and no antenna net (TOP_ECO_SKIP_CLEAN=1).
+if {[setting TOP_ECO_SKIP_CLEAN 0]} {
+    set setup  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set antennas [check_antennas -report_file $report_dir/antenna_input.rpt]
+    puts [format "eco: input setup %.3f ns, hold %.3f ns, %d slew or load pins over, %d antenna violations" \
+        $setup $hold $limits $antennas]
+    if {$setup >= 0 && $hold >= 0 && $limits == 0 && $antennas == 0} {
+        set output [setting TOP_OUTPUT $report_dir/final.odb]
+        write_def [file rootname $output].def
+        write_verilog [file rootname $output].v
+        puts "eco: nothing to repair, the database is passed on unchanged"
+        stage_done eco $output
+        exit
+    }
+}
 
 #------------------------------------------------------------------------------
 # Repair
@@ -121,6 +149,16 @@ dict for {name net} $weak_nets {
 }
 puts "eco: [dict size $weak_nets] nets over a limit after repair, $driver_buffers driver buffers"
 
+# In shift the reset synchronizers are bypassed, and rst_n reaches every
+# reset pin through the synchronizers' output gates within one core period.
+# The rounds timed func alone, in which test_mode holds the bypass shut, so
+# they never saw that path: run R5's sign-off found it 0.198 ns over in
+# shift, through a reset tree of five buffers in series. The repair sees the
+# bypass too, with test_mode left free; the paths from test_mode itself are
+# set aside, since both modes hold it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN_NS 0.35] -skip_last_gasp
 # Hold at a lane input other than the quadrant inputs is closed inside the
 # lane, against its minimum budget of 0 ns, and check-port-budgets holds the
@@ -137,6 +175,7 @@ foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $lane_master
 set_false_path -hold -to $lane_inputs
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN_NS 0.05]
 unset_path_exceptions -hold -to $lane_inputs
+set_case_analysis 0 [get_ports test_mode]
 
 # The resizer gives the nets that it makes no wire (EST-0027), so a buffer
 # that it puts ahead of a long net can be far too weak. In run T8 a clkbuf_1
@@ -236,10 +275,14 @@ puts "eco: $markers router violations"
 #------------------------------------------------------------------------------
 
 # The rerouted nets break the antenna rule (30 nets in a trial of run T8
-# at 4 threads), and two rounds left none.
+# at 4 threads), and two rounds left none there. In run R5's third round
+# the first repair fixed the 12 nets that it found and the second the 2
+# that its reroute had broken, both of sts_resync_frame, but that reroute
+# broke the rule on 2 other nets of the bus, and the round ended with them;
+# up to four repairs follow the bus.
 report_slacks eco
 set violations [check_antennas -report_file $report_dir/antenna.rpt]
-for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 2]} {incr round} {
+for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 4]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
     detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1
