@@ -183,12 +183,23 @@ proc adopt_by_region {before} {
     return $count
 }
 
-proc read_stage {stage corners} {
+# A stage that extracts the routed database reads the SDC after the
+# parasitics (read_stage with sdc 0, then read_lane_sdc), as sign-off reads
+# it: the port delays count from the register whose clock arrival is
+# nearest the mean (at_mean_arrival), which the SDC measures as it is read.
+# Run R5's ECO rounds read it ahead of them and ended at -0.214 ns in the
+# flow's view against -0.258 ns in sign-off (in_valid to u_rep2); at the
+# top the same order made a 0.4 ns difference (run T11).
+proc read_stage {stage corners {sdc 1}} {
     read_db $::build_dir/$stage.odb
     read_corners $corners
+    if {$sdc} { read_lane_sdc }
+    kit_wire_rc
+    set_dont_use $::kit_dont_use
+}
+
+proc read_lane_sdc {} {
     set ::env(LANE_MODE) $::sdc_mode
     set ::clock_tree_built 1
     read_sdc $::sdc_file
-    kit_wire_rc
-    set_dont_use $::kit_dont_use
 }

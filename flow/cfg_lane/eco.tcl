@@ -14,7 +14,7 @@ source flow/cfg_lane/back_settings.tcl
 # round can repair the first round's routes.
 set eco_input  [setting LANE_ECO_INPUT route]
 set eco_output [setting LANE_ECO_OUTPUT eco]
-read_stage $eco_input {slow fast}
+read_stage $eco_input {slow fast} 0
 set start [clock seconds]
 
 # LANE_ECO=0 passes the routed database on untouched, for a run that stops
@@ -33,6 +33,7 @@ set core  [$block getCoreArea]
 
 # Extracted parasitics
 kit_extract $build_dir/${eco_output}_parasitics/before {slow fast} $build_dir/$eco_input.odb
+read_lane_sdc
 report_slacks eco_before {slow fast}
 
 #------------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 source flow/cfg_lane/back_settings.tcl
 
-read_stage eco {slow fast}
+read_stage eco {slow fast} 0
+set sdc_read 0
 set start [clock seconds]
 file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -39,6 +40,8 @@ set load_rounds [setting LANE_FINISH_LOAD_ROUNDS 1]
 for {set load_round 1} {$load_round <= $load_rounds} {incr load_round} {
     if {$load_round == 1} {
         kit_extract $build_dir/finish_parasitics {slow fast} $build_dir/eco.odb
+        read_lane_sdc
+        set sdc_read 1
     } else {
         write_db $build_dir/finish_load.odb
         kit_extract $build_dir/finish_parasitics_$load_round {slow fast} $build_dir/finish_load.odb
@@ -177,6 +180,7 @@ if {[catch {check_placement -verbose} message]} {
 # The kit's extraction rules of each corner, close to but not the same as
 # sign-off's extraction.
 kit_extract $build_dir/parasitics {slow fast}
+if {!$sdc_read} { read_lane_sdc }
 report_cells finish
 report_slacks finish {slow fast}
 report_clock_skew -setup

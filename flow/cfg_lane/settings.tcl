@@ -101,10 +101,15 @@ set detail_pad_sites [setting LANE_DETAIL_PAD_SITES 0]
 # LANE_PAD_PIN_SITES sites on each side. Global placement does not see
 # the padding of single cells, and padding every cell for it overfills the
 # outer fences (run L20), so the marked cells spread in legalization.
+# The default, 0.28 pins per um2 and two sites, routed run R4's netlist to
+# 797 markers after 12 passes against 1,309 unpadded, and its first ECO
+# round left 615 (run R5's: 990) with setup going from -0.455 to -0.413 ns
+# (run L20, trial C); under the fixed environment of every OpenROAD stage
+# the placement and the route repeated pass for pass (run L21).
 set place_pad_sites  [setting LANE_PLACE_PAD_SITES 0]
-set pin_pad_density  [setting LANE_PAD_PIN_DENSITY 0]
+set pin_pad_density  [setting LANE_PAD_PIN_DENSITY 0.28]
 set pin_pad_master   [setting LANE_PAD_PIN_MASTER 0.6]
-set pin_pad_sites    [setting LANE_PAD_PIN_SITES 1]
+set pin_pad_sites    [setting LANE_PAD_PIN_SITES 2]
 set pin_pad_bin_um   [setting LANE_PAD_PIN_BIN_UM 20]
 
 proc signal_pins {master} {
