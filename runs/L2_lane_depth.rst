@@ -29,16 +29,16 @@ Run L1 placed the lane at ``DEPTH`` 16 and run L2 at ``DEPTH`` 22, both with
 scan flops and clock gates, ideal clocks, 5% OCV and 400 ps of setup
 uncertainty.
 
-============================== ============== ==============
-Figure                         L1             L2
-============================== ============== ==============
-Cells at synthesis             15,254         17,088
-Die (um)                       644.92 x 429.76 693.68 x 462.40
-Utilization at floorplan       50.02 %        50.01 %
-Utilization placed             52.30 %        52.02 %
-Setup WNS / TNS (ns)           +0.643 / 0     +0.520 / 0
-Hold WNS (ns)                  +0.010         +0.130
-============================== ============== ==============
+======================== =============== ===============
+Figure                   L1              L2
+======================== =============== ===============
+Cells at synthesis       15,254          17,088
+Die (um)                 644.92 x 429.76 693.68 x 462.40
+Utilization at floorplan 50.02 %         50.01 %
+Utilization placed       52.30 %         52.02 %
+Setup WNS / TNS (ns)     +0.643 / 0      +0.520 / 0
+Hold WNS (ns)            +0.010          +0.130
+======================== =============== ===============
 
 The worst paths of L2 run from ``in_valid`` into the replicas' buffer write
 pointers (10 to 12 levels, +0.520 to +0.606 ns). The input has an 8.5 ns

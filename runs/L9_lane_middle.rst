@@ -33,19 +33,18 @@ stopped with GPL-0301: the outer fences need 104.6% of their area, against
 following, and the first global route gave the figures in the table
 against the delivered floorplan.
 
-=============================== ====================== ======================
-Figure                          Delivered (L7 to R1)   L9, 2 rows
-=============================== ====================== ======================
-``u_rep1`` fence height         127.84 um              138.72 um
-Outer fence height              127.84 um              122.40 um
-Fence density, outer / middle   55.9% / 55.9%          58.4% / 51.5%
-Placer's fence use, outer       91.1%                  97.4%
-Usage met1 / met2 / met3 / met4 73.8 / 71.7 / 70.6 /  74.4 / 72.8 / 71.9 /
-                                55.7%                  57.7%
-Usage, all layers               69.62%                 70.76%
-Wire length                     1.464 m                1.484 m
-Overflow                        0                      0
-=============================== ====================== ======================
+=============================== ========================== ==========================
+Figure                          Delivered (L7 to R1)       L9, 2 rows
+=============================== ========================== ==========================
+``u_rep1`` fence height         127.84 um                  138.72 um
+Outer fence height              127.84 um                  122.40 um
+Fence density, outer / middle   55.9% / 55.9%              58.4% / 51.5%
+Placer's fence use, outer       91.1%                      97.4%
+Usage met1 / met2 / met3 / met4 73.8 / 71.7 / 70.6 / 55.7% 74.4 / 72.8 / 71.9 / 57.7%
+Usage, all layers               69.62%                     70.76%
+Wire length                     1.464 m                    1.484 m
+Overflow                        0                          0
+=============================== ========================== ==========================
 
 The taller middle stripe made the wire 1.4% longer and raised the demand
 on every layer, since the outer replicas' voter nets cross a taller

@@ -61,18 +61,18 @@ too. The second round, on the kit's extraction of the first round's
 routes, is new. The flow's figures at ss_100C_1v60 in mode ``func``, on the
 kit's extraction, are given in the following table.
 
-=============================== ============== ============== ==============
-Figure                          Route          ECO round 1    ECO round 2
-=============================== ============== ============== ==============
-Cells new or resized            -              77             26
-Cells moved                     -              43             9
-Nets routed again               -              285            102
-Router markers                  108            120            128
-Setup WNS (ns)                  -0.615         -2.566         +0.034
-Setup TNS (ns)                  -15.764        -64.032        0
-Hold WNS, slow / fast (ns)      +0.364 / +0.099 +0.363 / +0.100 +0.360 / +0.100
-Time (s)                        12,905         2,017          1,771
-=============================== ============== ============== ==============
+========================== =============== =============== ===============
+Figure                     Route           ECO round 1     ECO round 2
+========================== =============== =============== ===============
+Cells new or resized       -               77              26
+Cells moved                -               43              9
+Nets routed again          -               285             102
+Router markers             108             120             128
+Setup WNS (ns)             -0.615          -2.566          +0.034
+Setup TNS (ns)             -15.764         -64.032         0
+Hold WNS, slow / fast (ns) +0.364 / +0.099 +0.363 / +0.100 +0.360 / +0.100
+Time (s)                   12,905          2,017           1,771
+========================== =============== =============== ===============
 
 The second round repaired the path from ``fw_data[24]`` that the first
 round's reroute had lengthened, and left setup met in the flow's view. Its

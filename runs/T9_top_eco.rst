@@ -50,18 +50,18 @@ limit at ss_100C_1v60 in mode ``func`` on the kit's extraction of the
 result, SRAM pins left out, read with ``report_check_types -violators``.
 The run's own ECO is the one-round ECO of runs T8 and R1.
 
-=============================== ============== ============== ==============
-Figure                          R1 (one round) T9a            T9
-=============================== ============== ============== ==============
-Rounds                          1              2              2
-Placement-estimate repair       no             yes            yes
-Driver buffers                  no             no             4 (round 2)
-Pins over a limit               25             16             0
-Nets routed again               676            678 + 19       678 + 48
-Router markers, antenna nets    0, 0           0, 0           0, 0
-Setup / hold, slow (flow)       +1.399 / +0.142 +1.461 / +0.292 +1.461 / +0.292
-Hold, fast (flow)               +0.056         +0.093         +0.093
-=============================== ============== ============== ==============
+============================ =============== =============== ===============
+Figure                       R1 (one round)  T9a             T9
+============================ =============== =============== ===============
+Rounds                       1               2               2
+Placement-estimate repair    no              yes             yes
+Driver buffers               no              no              4 (round 2)
+Pins over a limit            25              16              0
+Nets routed again            676             678 + 19        678 + 48
+Router markers, antenna nets 0, 0            0, 0            0, 0
+Setup / hold, slow (flow)    +1.399 / +0.142 +1.461 / +0.292 +1.461 / +0.292
+Hold, fast (flow)            +0.056          +0.093          +0.093
+============================ =============== =============== ===============
 
 The GDS and sign-off of this database were not run: the machine that held
 it was replaced first. The ECO as committed (351ffd0) runs in release run
