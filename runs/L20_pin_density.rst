@@ -56,7 +56,8 @@ um2 of their own area, a flop 0.15.
 ===========================
 
 Global placement spreads cells by area, so it packs the small gates as
-densely as the flops. The flow now has padding for them, off by default:
+densely as the flops. The flow has padding for them (off by default in
+commit 6ad3356):
 
 * ``LANE_PAD_PIN_DENSITY``: after global placement, every replica cell in a
   20 um bin (``LANE_PAD_PIN_BIN_UM``) at this many signal pins per um2 or
@@ -132,6 +133,34 @@ effect lies in pin access inside them.
 
 .. image:: img/L20_C_congestion.png
 
+Trial C's route then went through the lane's first ECO round, with the
+padding kept (the ECO's legalization kept every marked cell's padding),
+at 4 threads and the lowest priority, in 7,862 s. The round resized or
+added 99 cells, undid 7 resizes moved over 10 um and routed 244 nets
+again. It left 615 markers (run R5's first round: 990), with setup going
+from -0.455 to -0.413 ns (TNS -8.232 to -3.800 ns) at ss_100C_1v60 and
+hold from +0.077 to +0.088 ns at ff_n40C_1v95 in the flow's view, on the
+kit's extraction (run R5: -0.536 to -0.769 ns). The second round was
+stopped after its third pass (2,335 markers) to free the machine for run
+R5's last steps.
+
+Run L21 repeated trial C on commit 4b817f4, with every OpenROAD stage in
+the fixed environment of ``flow/common/openroad.sh``, from a clean build
+folder at 4 threads. Its placed DEF was the same file as trial C's
+(checksum 5a5f651a), and its detailed route gave the same markers after
+each pass that was read, through the ninth (3,332). Its last three passes
+were not read before the machine was replaced.
+
+Run L22 routed trial D (0.25 pins per um2, two sites; 3,136 cells marked
+in 151 bins) on commit 2a6611b, from a clean lane folder beside run R6, at
+6 threads. Its global route matched the trial D of the table above (setup
+-0.040 ns, no overflow; summed usage 79.6% on average against 78.6% for
+trial C, ``img/L22_D_congestion.png`` against ``img/R6_lane_congestion.png``).
+Its first four passes left 30,165, 24,304, 22,582 and 13,241 markers,
+against trial C's 28,428, 21,918, 20,827 and 10,989 (run R6 repeats
+trial C), and it was stopped there: the lower threshold spreads more cells
+and lengthens the wires, and the route is worse from its first pass.
+
 5 Result
 ========
 
@@ -139,14 +168,15 @@ The route's markers follow the signal pins per area of the placement, and
 padding the small gates of the crowded bins by two sites lowers the
 markers after 12 passes from 1,309 to 797 at no cost in overflow or setup
 at global route. It does not remove them: the crowded bins of trial C
-still reach 0.39 pins per um2. The setting stays off by default
-(``LANE_PAD_PIN_DENSITY=0``), since no run has taken a padded lane through
-its ECO, finish and sign-off; run R5, which makes release 1.1, ran without
-it. A lower threshold (trial D: 2 of 715 bins at 0.35 pins per um2 or
-more) or more sites are the next candidates; neither was routed.
+still reach 0.39 pins per um2. The setting was off by default at first;
+commit 2a6611b makes trial C's setting the default (0.28 pins per um2, two sites), and run R6 is the first
+clean run with it. No run has yet taken a padded lane through both ECO
+rounds, its finish and sign-off. A lower threshold (trial D) routed worse in its first four passes (run
+L22); more sites were not tried.
 
 6 Not run
 =========
 
-The detailed route of trials B and D, the ECO, finish and sign-off of
-trial C, and any picture of trial C's route.
+The detailed route of trial B, trial D's passes after the fourth, the
+rest of trial C's second ECO round, its finish and sign-off (run R6 takes
+trial C's placement further), and any picture of trial C's route.

@@ -11,94 +11,109 @@ top level (`upland_cfg`) holds the lanes, the banks, the crossbars with their
 6-cycle golden lookup, the scrub sequencer with root clock gates, the error
 log and the register ring node.
 
-![Top level after its last ECO round in run R3](runs/img/upland_cfg_final.png)
+![Top level after its last ECO round in run R5](runs/img/R5_top_final.png)
 
-The picture shows the top of run R3 after its last ECO round, with the four
-lanes and the four banks as abstracts (`make top-layout-image`).
+The picture shows the top of run R5 after its last ECO round, with the four
+lanes and the four banks as abstracts (`make top-layout-image`); the routed
+lane of the same run, with its three replicas in red, green and blue, is
+`runs/img/R5_lane_final.png` (`make lane-layout-image`).
 
-**Release 1.0** is commit fb95df8. Its RTL and flow are those of commit
-81dc9e6, and the commits between change only documents, `signoff/pending`
-and a setting whose default leaves the flow's result unchanged. Its figures come from run R3, a `make signoff` that started from
-a clean checkout of commit 2bb4237 with an empty `build/` and was made in
-parts on the same build folder over two sessions, since a clean run on this
-machine takes longer than a session (about seven hours). In its second part,
-the top's first sign-off failed on clock slew and on slew pins at the lanes'
-inputs, and commit 619521e added a last ECO round to the top (`make
-top-eco-final`), which reads the lane's final views. The lane's first
-sign-off left one load pin over its limit, and commit 81dc9e6 added a load
-repair to the lane's finish stage. Each new stage ran on the saved database
-of the stage before it, which every run that reached it has repeated
-exactly, the lane's finish in a copy of the lane's folder (trial L9b) that
-then replaced it, and every step after it ran again. The record of the run
-is `runs/R3_release.rst`.
+**Release 1.1** is commit 091dae3. Its figures come from run R5, a `make
+-j3 signoff` of a fresh clone of that commit with an empty `build/`, which
+ran from start to end in one session (6 hours 44 minutes) with no stop, no
+fix and no step run again. Its RTL, constraints and flow are those of
+commit abc2e29, and the commits between change only documents and a
+comment. Release 1.1 is **not signed off**: both levels end SIGNOFF FAIL,
+and `signoff/pending` lists every miss with its figure and cause. The
+record of the run is `runs/R5_release.rst`.
 
-Release 1.0's figures come from a run that a clean run did not repeat. A
-clean `make -j2 signoff` of commit fb95df8 on another machine of the same
-kind routed the lane as run L7 had (29,713, 24,346 and 22,232 markers after
-the first three passes) and not as runs R1 to R3 (29,674, 23,091 and
-22,357). Stopped after the lane's route, it gave 203 markers after 25
-passes in 15,820 s (159 in `u_rep1` at x 100 to 300 um, 44 at x 600 to
-690 um), against 108 in run R3. The top's finish and ECO rounds differed
-too: its second round routed 22 nets again and added no driver buffer,
-with setup +1.318 ns and fast hold +0.076 ns in the flow's view, against
-48 nets, 4 buffers, +1.461 and +0.093 ns in run R3. Its steps took 114 s
-(lane placement), 316 s (the lane's early views), 414 s (netlist proof),
-2,839 s (the top's finish) and 2,522 s (the top's ECO). Run L13 found the
-cause: the lane's global-route database holds the same objects in an order
-that depends on the machine, and the router follows it. Commit 8be9a0e
-made the route start from the DEF, which lists them by name
-(`runs/L13_route_repeat.rst`), and commit cc51106 undid it (run R4).
+- The lane (20 groups pass, gatesim, mutants, equiv, crossings, power and
+  ir among them) is routed in 12 passes to 1,309 markers, which its two ECO
+  rounds take to 990 and 667 and its finish stage's load repair to 608 (412
+  in `u_rep1`, all but 2 at x 100 to 300 um). Sign-off fails on drc (169
+  rule violations there), setup (-0.258 ns in `func` at ss_100C_1v60, 7
+  endpoints) and port skew (0.348 ns against 0.3 ns), and routing (137
+  shorts), lvs (38 shorts), antenna (283 nets) and electrical (one load pin
+  at 20.74 fF against 20.15 fF) are open.
+- The top (21 groups pass, electrical, clocks, routing, ir, power and
+  mutants among them) is routed with no marker. Sign-off fails on gatesim,
+  crossings and constrained, which the commits after the release close on
+  the same databases (below), on setup in `func` (-0.151 ns, `str_valid`
+  to the lanes' `in_valid`) and in `shift` (-0.198 ns, `rst_n` through the
+  reset tree), on 2 antenna nets, and on drc inside the lanes; lvs and
+  levels rest on the lane.
+- Own checks: the four-state reset of the final netlists, the lookup
+  bound, idle power (11.47%), the netlist proof, the scan shift through the
+  lane and the floorplan and separation checks pass; the top's scan shift,
+  flat timing and port budgets fail.
 
-**Since release 1.0** the flow and constraints have changed on the way to
-the next release, so main no longer rebuilds the figures of release 1.0.
-Each chain now reaches `scan_out` through an AND gate with `scan_en`
-(29ed95e), the lane's port budgets give the quadrant outputs 9.0 ns and
-every input a 0 ns minimum, the top repairs hold at the quadrant inputs
-only, and the port-budget check compares the chain ends in shift (run B3,
-f7617bc to 2239632). The lane's global route repairs load with the same
-25% margin as slew (run L11) and keeps less of met3 and met4 in reserve
-(run L15), and the top's placement puts a fixed driver beside every SRAM
-address pin (run T10). The lane's hot spot was read (run L10) and three
-placements against it were tried (runs L12, L14 and L15 to L17). The last
-is the default. Larger reserves on met1 and met2 overflow its global route
-(run L18). The lane's detailed route now runs 12 passes ahead of its ECO
-(e5ae0a6), the ECO frees only the cells that abut a changed one and undoes
-a resize that legalization moved over 10 um (run L19, abc2e29), the top's
-finish routes an antenna round again when the router finds a pin without
-access (129f547, 6fdae2b), and the idle activity check gives Verilator
-flop models that update by non-blocking assignment (run I1, 4c38bc4).
+Run R5 repeated run R4's lane route pass for pass, but not its top, whose
+placement differed from the first iteration of the initial placement on
+the same files. Run T11 found the cause: OpenROAD's result depends on the
+size of its process environment (below).
 
-Run R4 was a `make -j3 signoff` of a clean checkout of e5ae0a6. Two faults
-of the flow stopped steps, and each step ran again on the same build
-folder after its fix, so no release was made from it. The second fault
-undid run L13's route from the DEF, which had made the route repeat across
-machines: a database read from DEF has no module hierarchy, and the ECO's
-extraction could not be read back into it (cc51106). Run R4's lane was
-routed in 12 passes to 1,309 markers, and its first ECO round left 990
-markers with setup -0.769 ns in the flow's view. Its second ECO round had
-906 markers after 9 of its 13 passes when the hand-in stopped it, so the lane did not reach its finish and neither
-level reached sign-off. Its top was routed, finished and taken through its two ECO
-rounds on the lane's early views with no marker and no antenna net. The
-design figures below are those of release 1.0 where run R4 has none
-(`runs/R4_release.rst`).
+**Since release 1.1** the following commits change the flow. Each was
+measured on run R5's databases (run T11, `runs/T11_top_on_R5.rst`) or on
+trial layouts (runs L20, L21); run R6, a clean `make -j3 signoff` of
+commit 2a6611b, was started with all of them and had not ended at the
+hand-in (`runs/R6_progress.rst`). In run R6 the lane routed to 797
+markers (1,309 in run R5), its two ECO rounds left 393 and 308 (990 and
+667), and its sign-off failed with 20 groups passing, 54 drc violations
+(169), 59 shorts (137), 31 lvs shorts (38), 266 antenna nets (283), setup
+-0.255 ns (-0.258 ns) and port skew 0.472 ns (0.348 ns); its steps from
+the clock tree to the finish took 3.8 hours (5.7). The second lane ECO
+round left setup worse than it found it (-0.403 to -0.545 ns in the
+flow's view), and the top's first ECO round, routed with no marker in run
+R5, stood at 469 markers after 15 router passes when the session ended,
+so no top sign-off was made.
 
-The design is **not signed off**. In release 1.0 (run R3) the lane's
-sign-off ends SIGNOFF OPEN
-with 23 groups passing, slack, clocks, drc, ir, gatesim and mutants among
-them. Its detailed route leaves 9 met1 shorts in one congested area of
-`u_rep1` (7 in sign-off's shorts check), from which its 6 lvs shorts
-follow, and 218 nets break the antenna rule, since the lane's finish stage
-runs no antenna round. One net of `u_rep1`, rerouted around that area by
-the router's last pass, is over its load and slew limits (26.1 fF against
-20.15 fF). The top's sign-off ends SIGNOFF OPEN with 27 groups passing, drc
-among them, and its two open groups (lvs and levels) rest on the lane
-alone, since no passing run of the lane shows its GDS clean. The top's own
-layout has no marker, no antenna net and no slew, load or clock slew pin
-over its limit. Flat timing across both levels meets setup and hold at
-every corner in both modes, and fails only on that lane net (2 slew pins
-and 1 load pin in each lane at ss_100C_1v60). The port-budget and the
-netlist four-state reset checks fail too. Every miss is listed in
-`signoff/pending` and under Open items below.
+- The top's scan-shift check follows the AND gate with `scan_en` that ends
+  each chain (c34e3bf): all 21 chains shift on run R5's databases.
+- The lane's views are written in the flow mode, with `scan_en` free, so
+  they hold the arcs from the clock to `scan_out` (244be8b): the top's
+  crossings and constrained groups pass.
+- Sign-off simulates each hardened lane inside the top as its RTL, whose
+  flops miss the reset edge from one random start (12 of 24 runs fail in
+  run R5). Giving the lane's routed netlist as its `[[macro]]` model
+  (2fffa93) passed 24 of 24 runs, but the model then replaced the RTL in
+  every simulation of the top, and the clean check failed the top's design,
+  bench and mutants groups; 95a4f33 took it out again. The top's gatesim
+  group stays open with a `tool:` reason, and `make check-gatesim-lanes`
+  stands in: sign-off's gatesim group alone, with the lanes as their routed
+  netlists (`signoff/upland_cfg_gates.toml`), 24 of 24 runs on run R5's
+  databases.
+- Every OpenROAD stage runs in a fixed environment (4b817f4): two top
+  placements from the same files gave different DEFs when only the parent
+  environment differed, and the same DEF through the wrapper.
+- The lane's placement can pad the small gates of crowded bins
+  (`LANE_PAD_PIN_DENSITY`, 6ad3356), on by default since 2a6611b: run L20
+  routed the lane with it to 797 markers in 12 passes against run R4's
+  1,309, and its first ECO round to 615 (run R5: 990) with setup improving
+  from -0.455 to -0.413 ns; run L21 repeated its placement and route pass
+  for pass under the fixed environment.
+- The top's ECO reads the SDC after the parasitics, as sign-off does
+  (862650f): read before them, the port delays counted from another
+  reference register, and the flow's view of the last round was 0.4 ns
+  better than sign-off's. Its repair also times the reset bypass with
+  `test_mode` free, runs up to four antenna repairs, and `make
+  top-eco-final` runs up to four rounds after the clock leaves, ending at
+  a round whose extraction shows nothing to repair. On run R5's databases
+  the fourth round's sign-off passed slack (45 of 45 items) and antenna,
+  and left 4 slew pins at 1.516 ns and one load pin at 199.1 fF that its
+  reroute made; a fifth round repaired them and a sixth found nothing to
+  repair, but the fifth round's sign-off did not end.
+- The lane's ECO and finish stages read the SDC after the parasitics too
+  (2a6611b); no run has yet measured the lane's ECO with it.
+
+**Release 1.0** is commit fb95df8, with the figures of run R3, a `make
+signoff` made in parts over two sessions. Its lane ended SIGNOFF OPEN with
+23 groups passing (9 met1 shorts, 6 lvs shorts, 218 antenna nets and one
+load pin open) and its top SIGNOFF OPEN with 27 groups passing (lvs and
+levels open on the lane). A clean run of fb95df8 on another machine of the
+same kind routed the lane differently (run L13), and run R4, a `make -j3
+signoff` of e5ae0a6 stopped twice by faults of the flow, reached no
+sign-off. Their records are `runs/R3_release.rst`, `runs/L13_route_repeat.rst`
+and `runs/R4_release.rst`.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
 changed twice since, each time with its reason in the commit and the run's
@@ -112,40 +127,39 @@ required 50% starting utilization.
 ## Targets and results
 
 The targets of the requirements are compared with the measured results of
-release 1.0 in the following table, and with those of run R4 in the rows
-marked "current flow". Every figure names the run (see
-`runs/README.md`) and the commit of the files that made it. R3 stands for
-run R3 on commit 2bb4237 (flow of 596da6b) with the top's last ECO round of
-commit 619521e and the lane's finish of commit 81dc9e6. The SRAM has a typical-only Liberty, so every figure
-through a bank is an estimate.
+release 1.1 (run R5 on commit 091dae3, flow of abc2e29) in the following
+table; where a figure comes from another run, the row names it (see
+`runs/README.md`). R6 is the clean run of commit 2a6611b, which had
+ended the lane's sign-off but not the top's at the hand-in. T11 stands for sign-off runs and own checks on run R5's
+databases with the commits after the release. The SRAM has a typical-only
+Liberty, so every figure through a bank is an estimate.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup +0.032 ns (`fw_valid` to `gl_wr_data[15]`) and hold +0.098 ns (ff_n40C_1v95) at worst, met in both modes at every corner; clock slew 118.9 ps and port skew 0.157 ns | R3 |
-| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup +1.355 ns and hold +0.069 ns at worst, met in both modes at every corner; clock slew 134.3 ps (at most 150) and port skew 0.357 ns (at most 0.5); flat timing with the four lanes' routed netlist and SPEF: setup +0.133 ns in `func` and +1.436 ns in `shift` at ss_100C_1v60, +3.411 ns at tt_025C_1v80, +4.209 ns at ff_n40C_1v95, hold +0.325, +0.150 and +0.067 ns; the check fails on 2 slew pins and 1 load pin in each lane at ss_100C_1v60, all on the lane net `u_rep1/_6674_` (`make check-flat-timing`) | R3 |
-| Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R3 |
-| Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | sign-off bench, R3 |
-| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | R3 |
-| Lane size | about 17,000 cells | 15,707 after synthesis, 17,155 routed (179,179 um2 of cells) | R3 |
-| Top's own logic | about 12,000 cells | 9,385 after synthesis | R3 |
-| Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569; R3 |
-| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top: gaps 21.76, 21.76 and 171.36 um (`make lane-separation`, `make separation-top`) | R3 |
-| Channel between lanes | at most 30 um | 20.24 um | R3 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.258 ns in `func` at ss_100C_1v60 (`in_valid` to `u_rep2/_7319_/GATE`, 7 of 6,058 endpoints), +2.241 ns at tt_025C_1v80, +20.757 ns in `shift`; hold +0.055 ns at worst (ff_n40C_1v95); clock slew 119.7 ps; port skew 0.348 ns against 0.3 ns (`sts_resync_rep[0]`, 20 of 2,993 port registers over). Release 1.0: setup +0.032 ns, port skew 0.157 ns. Run R6: setup -0.255 ns (11 endpoints), output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`), port skew 0.472 ns | R5; R6 |
+| Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup -0.151 ns in `func` (`str_valid` to `u_lane_se/in_valid`, 2 endpoints) and -0.198 ns in `shift` (`rst_n` through the reset tree, 44 endpoints), recovery -0.133 ns in `shift` (29 endpoints), all at ss_100C_1v60; hold +0.071 ns at worst; clock slew 134.9 ps (at most 150), port skew 0.235 ns (at most 0.5). Flat timing with the four lanes' routed netlist and SPEF: setup -0.017 ns in `func` at ss_100C_1v60, hold -0.179, -0.114 and -0.065 ns at the three corners (2 endpoints each), 3 slew pins in the lanes (`make check-flat-timing`) | R5 |
+| Core clock, top, with 862650f | as above | on run R5's databases after the fourth final ECO round: slack passes, 45 of 45 items; electrical fails on 4 slew pins at 1.516 ns and one load pin at 199.1 fF against 198.7 fF, left by the round's reroute; a fifth round repaired them, its sign-off did not end | T11 |
+| Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R5 |
+| Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | sign-off bench, R5 |
+| Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | R5 |
+| Lane size | about 17,000 cells | 15,707 after synthesis, 17,203 routed (179,880 um2 of cells, 58.84% of the core) | R5 |
+| Top's own logic | about 12,000 cells | 9,385 after synthesis | R5 |
+| Lane outline | one rectangle, 1.5:1 at 50% | 693.68 x 462.40 um, 1.500, 50.02% at the floorplan (320,757 um2, goal at most 330,000) | L7, 8efd569; R5 |
+| Replica separation | separate regions 20 um apart, no shared cells | passes on the routed lane and in each of its four placements at the top (`make lane-separation`, `make separation-top`) | R5 |
+| Channel between lanes | at most 30 um | 20.24 um | R3 (floorplan unchanged) |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed | T3, T4 |
-| Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,558 um2, goal at most 3,950,000) | R3 |
-| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R3 |
-| Coverage | 90% of lines and branches | passes at both levels in sign-off | R3 |
-| Idle power ratio | at most 15% | 11.18% at tt_025C_1v80: 5.21 mW idle against 46.59 mW with all four lanes scrubbing (36.95 mW in the lanes), every cell pin annotated from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 3,170 s) | R3 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.034% (0.61 mV, VGND) and top 0.139% (2.50 mV, VGND) on the worse rail, 0.173% with both added (sign-off's static runs) | R3 |
-| Scan | every chain shifts | all 21 chains shift their length through the routed top and the routed lane's netlist, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 461 s (`make check-scan-top`, Icarus) | R3 |
-| Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 522 s) | P1, abdb48b; R3 |
-| Four-state reset | no control output unknown after reset | RTL: passes (`make check-reset-x`); final netlists: fails on `scan_out` only, which leaves the last flop of every chain, a data flop without reset (`make check-reset-x-netlist`). Since commit 29ed95e every chain ends on an AND gate with `scan_en`; on placed netlists of both levels the check passes (41,062 samples, 0 unknown), and no final netlist has been built with it | R3; placed netlists of 29ed95e |
-| Port budgets | one set of lane constraints in all four placements | misses at ss_100C_1v60: the scan ports over their 5.333 ns in mode `func` in every lane (up to 1.856 ns), `rb_valid` by up to 0.687 ns and `fw_data[1]` by up to 0.315 ns over 8.0 ns; at ff_n40C_1v95 `rb_data[12]`, `rb_data[13]`, `gl_wr_bank[0]` and `in_data[22]` under the 0 ns minimum by up to 0.266 ns; every other group holds (`make check-port-budgets`). With the budgets and modes of run B3 on the same databases: 9 failures instead of 22, the scan ports pass in `shift` and `fw_data[1]` against 9.0 ns, `rb_valid` is still 0.687 ns over behind run R3's delay cell; the new budgets need a rebuild of both levels | R3; B3 |
-| Routing, lane | no overflow, no DRC marker | no overflow at global route; 108 markers after 25 detailed-route passes, 128 after the two ECO rounds, 11 after the 13 passes of the finish stage's load repair; in sign-off 9 met1 shorts and 7 in the shorts check, all in one congested area of `u_rep1`, and drc passes; 218 antenna nets after the finish stage, which runs no antenna round | R3 |
-| Routing, lane (current flow) | as above | no overflow at global route (70/68/68/54% on met1 to met4); 1,309 markers after 12 detailed-route passes, 1,218 of them at x 100 to 300 um in the three stripes; 990 after the first ECO round, 906 after 9 of the second round's 13 passes; the rest of that round, the finish and sign-off not reached | R4, cc51106 and abc2e29 |
-| Routing, top | no overflow, no DRC marker | no overflow; no marker, no antenna net and no open after the last ECO round, in the router and in sign-off | R3 |
-| Routing, top (current flow) | as above | on the lane's early views: no overflow, no router marker; 150 antenna nets after the route, none after the finish stage's second antenna round; no marker and no antenna net after the two ECO rounds, setup +1.041 ns and hold +0.085 ns in the flow's view; last ECO round, GDS and sign-off not reached | R4, 6fdae2b |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 23 groups pass, drc among them; routing (9 met1 shorts), lvs (6 shorts), antenna (218 nets) and electrical (1 net, 26.1 fF against 20.15 fF and 1.834 ns of slew) are open. Top: SIGNOFF OPEN, 27 groups pass, drc among them; lvs and levels are open and rest on the lane | R3 |
+| Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,595 um2, goal at most 3,950,000) | R5 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R5 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% (sign-off's coverage group) | R5 |
+| Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) | R5 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) | R5 |
+| Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
+| Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
+| Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns) | R5; T11 |
+| Routing, lane | no overflow, no DRC marker | no overflow at global route; 1,309 markers after 12 detailed-route passes, 990 and 667 after the two ECO rounds, 608 after the finish stage's load repair; in sign-off 169 rule violations (drc), 137 shorts (routing) and 38 lvs shorts, at x 100 to 300 um; 283 antenna nets, since the finish stage runs no antenna round. Run R6 (padded placement): 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; 54 rule violations, 59 shorts, 31 lvs shorts, 266 antenna nets | R5; R6 |
+| Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`) | R5 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off | R5; T11; R6 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
 the clean runs R1 and R2, are given in their records.
@@ -200,20 +214,23 @@ The stages of each level are make targets, each saving a database under
 checkout. A stage runs again when the content of its inputs or its settings
 change, not their dates.
 
-`make -j2 signoff` rebuilds both levels from a clean checkout to GDS with the
+`make -j3 signoff` rebuilds both levels from a clean checkout to GDS with the
 committed settings, ECOs included, runs `signoff run --record` on
 `signoff/cfg_lane.toml` and `signoff/upland_cfg.toml`, and then every own
 check of the project. It writes `build/signoff/summary.txt`, a line for
 each step, and fails when any step fails or cannot run. The top is placed
 and routed on the views that the lane writes after its global route
 (`build/cfg_lane/views_early`), so that it is built while the lane is
-routed (each step waits for the steps it needs, and at most two run at
-once). The top's last ECO round (`make top-eco-final`) waits for the routed
+routed (each step waits for the steps it needs, and make's `-j` sets how
+many run at once; run R5 used three). The top's last ECO round (`make top-eco-final`) waits for the routed
 lane's views, sizes the clock leaf drivers for the clock slew limit at the
 typical corner and repairs once more on those views. The top's sign-off and
 own checks read the routed lane. The
 thread counts are part of the settings, since a detailed route repeats
-exactly only at the same count (8 for the lane, 6 for the top).
+exactly only at the same count (8 for the lane, 6 for the top). Every
+OpenROAD stage runs through `flow/common/openroad.sh`, which gives it the
+same environment whatever the caller's, since OpenROAD's result depends on
+the size of its environment (run T11).
 
 The own checks are the following make targets. Each reads the final
 databases as they stand, never builds them, and has a `-bad` twin that
@@ -273,89 +290,81 @@ The design is not signed off. `signoff/pending` lists every miss of the
 sign-off runs with its figure and cause, and the following are the main
 ones.
 
-* The lane's detailed route does not end without markers. Runs R1, R2 and
-  R3 end the route at 108 markers after 25 passes and the two ECO rounds
-  at 128, all in the west part of `u_rep1`. Run L10 measured the cause on
-  run R3's global route: `u_rep1`'s hot gcells are bound on met2 and met4,
-  the vertical layers, by the state nets of all three replicas, whose state
-  logic lines up over the west 60% of every stripe. Every outer replica's
-  state net has a voter in `u_rep1`, so the middle stripe carries the
-  traffic of all three. Three placements were tried against it at global
-  route: the input buffer as an array of rows, to spread the state logic
-  over the full width (run L12: a quarter more wire, overflow 8,944),
-  routability-driven placement (run L14: 152 overflow against the
-  control's 76), and lower met3 and met4 reserves with a taller middle
-  stripe (runs L15 and L16), now the default. The last reaches about run
-  R3's first router pass (32,185 markers against 30,255), not better. Run
-  L16 routed that default for 12 passes (2,092 markers against run R3's
-  785), and run L17 found part of the lag in a hold window on the quadrant
-  inputs, since removed: the current default leaves 2,195 markers after
-  eleven passes against run R3's 955, so the hot spot is reduced at global
-  route but the detailed route is not yet faster. The finish stage's load repair of
-  release 1.0 took the count to 11, and sign-off finds 9 met1 shorts and 6
-  lvs shorts there. Run R4's route of the default (1,309 markers after 12
-  passes) put 1,218 of its markers at x 100 to 300 um in all three stripes,
-  where the replicas' small gates reach 0.59 to 0.65 pins per um2, while
-  the global route of the outer stripes is hottest in their east halves.
-  The route is therefore bound by met1 pin access where the pins are
-  densest, which the attempts above did not address.
-* The lane has no antenna round (218 nets in runs R2 and R3), since each
-  round needs detailed-route passes over the same area. One round tried on
-  the route of run R3 (trial A1) put 734 diodes on 233 nets, and its
-  detailed route began again from 10,662 markers and still had 1,719 after
-  nine passes (58 minutes at 6 threads), against 108 before. Diodes placed
-  before the detailed route were not tried.
-* One net of the lane is over its limits in sign-off and in the flat
-  timing: the last router pass of the finish stage rerouted the net from
-  `u_rep1/_6674_` (a `nor4_1`) to `u_rep1/_6675_` around the crowded area,
-  and it carries 26.1 fF against 20.15 fF, with 1.834 ns of slew against
-  1.5 ns. The load repair ran before that route and did not see it. The
-  load pin that the repair closed (`u_rep0/_6105_/Y`, 63.48 fF against
-  63.18 fF) was in the lane of the first lane sign-off.
-* No clean `make signoff` has yet ended within a session. Release 1.0's
-  run took about seven hours (run R3: route 14,347 s, ECO rounds 2,990 s
-  and 2,395 s, finish with the load repair 1,903 s). With 12 route passes,
-  run R4's lane route took 5,852 s and the top's finish and ECO 1,522 s and
-  2,121 s, beside it. Its first ECO round took 3,539 s, so the two rounds
-  alone take about two hours while the route leaves over 1,000 markers.
-* The lane's first ECO round leaves setup worse than it found it: in run
-  R3 from -0.615 to -2.566 ns, since a net that it routes again can take a
-  long detour (464 to 1,458 um). Freeing only the cells that abut a changed
-  one and undoing a resize moved over 10 um gave -1.468 ns on the same
-  route (run L19), now the default, and the second round recovers. What
-  lengthens the rerouted nets was not found.
-* Since cc51106 the lane's route starts from its global route's database
-  again, whose order of objects differed between two machines (run L13),
-  so a route on another machine may differ from the figures here.
-* The four-state reset check on the final netlists of run R3 finds
-  `scan_out` unknown until the chains are loaded. Every chain now ends on an
-  AND gate with `scan_en`, and the check passes on placed netlists; a final
-  netlist with the gates has not been built.
-* The port-budget check on run R3 finds `rb_valid` up to 0.687 ns over
-  8.0 ns behind a `dlygate4sd3_1` that the top's hold repair put on every
-  lane's `rb_valid` from the lane's early view, which asked 1.605 ns of
-  hold there against the routed lane's 1.910 ns. The early views now scale
-  the clock wires to the routed lane's resistance and capacitance (factors
-  1.9, 1.7 and 1.5, fitted on run R3 only) and state 1.955 ns there. The
-  top repairs hold at the quadrant inputs on those views and leaves the
-  other lane inputs to the lanes. Windows before the lane's mean, repaired
-  inside the lane, made its route much harder (runs L15 and L17), so every
-  input keeps a 0 ns minimum, against which `in_data[22]` and
-  `gl_wr_bank[0]` came 0.018 and 0.042 ns early at ff_n40C_1v95 in run R3;
-  the top is expected to deliver them later once it balances to the routed
-  insertion, which no run has shown, and the delay cell on `rb_valid` may
-  again take it over its 8.0 ns.
-* The port-budget check finds no clock path through 16 of the lane's bank
-  outputs (`gl_rd_frame[1:0]` and `gl_wr_frame[1:0]` of each lane) and
-  leaves them out.
-* Verilator ran the kit's flop UDPs as blocking processes and let the
-  lanes take `ctl_run` on the edge that launches it, so `make
-  check-idle-activity` failed against Icarus on release 1.0. The Verilator
-  bench now takes flop models that update by non-blocking assignment, and
-  the check passes on copies of run R3's final databases (0 gate
-  mismatches in both windows, run I1, section 6). It has not been run on a
-  final database of the current flow. The power check keeps its activity
-  from Icarus.
+* The lane's detailed route does not end without markers. In run R5 the
+  route left 1,309 markers after 12 passes and the finish stage 608, all
+  but 2 at x 100 to 300 um in the three stripes (412 in `u_rep1`), from
+  which follow its drc, routing and lvs misses and its setup and port-skew
+  misses (their cells sit in the same area). Run L10 measured the middle
+  stripe's global-route hot spot, and four placements were tried against
+  it (runs L12, L14, L15 to L18). Run L20 found that run R4's markers
+  follow the signal pins per area of 20 um bins (from 17 markers in the 175
+  bins under 0.15 pins/um2 to 547 in the 14 bins at 0.35 to 0.40) and not
+  the area density, which is 0.65 to 0.70 everywhere: the route is bound by
+  met1 pin access where the replicas' small gates crowd. Padding those gates
+  by two sites where a bin holds over 0.28 pins/um2 routed to 797 markers
+  in 12 passes against 1,309, with setup +0.082 ns at global route; one ECO
+  round on it left 615. It is on by default since 2a6611b. Run R6 carried
+  it to the lane's sign-off: 223 markers after the finish, 54 drc
+  violations, 59 shorts and 31 lvs shorts, still at x 100 to 300 um. A
+  lower threshold (0.25 pins/um2, run L22) routed worse from its first
+  pass; more sites were not tried.
+* The lane has no antenna round (283 nets in run R5, 266 in run R6), since
+  each round needs detailed-route passes over the same area. Diodes put in
+  at global route (887 on run R6's clock tree, run L23) stop its
+  incremental route with GRT-0232, as in run L7; diodes placed at
+  placement were not tried.
+* A clean `make signoff` takes 6 hours 44 minutes (run R5), of which the
+  lane's clock tree to finish take 5.7 hours (route 6,395 s, ECO rounds
+  5,213 s and 4,511 s, finish 4,392 s, each slowed by a trial that ran
+  beside it). It fits a session only with no time left to record it, so a
+  release run needs a faster lane route first. In run R6 the lane's clock
+  tree to finish took 3.8 hours, and the run still did not end within the
+  session, since the top's first ECO round did not converge (below).
+* The lane's first ECO round left setup worse than it found it in run R5
+  (from -0.536 to -0.769 ns in the flow's view); the second recovered to
+  -0.214 ns, which sign-off read as -0.258 ns. On the padded placement of
+  run L20 the first round improved setup (-0.455 to -0.413 ns). The lane's
+  ECO now reads the SDC after the parasitics (2a6611b). In run R6 the
+  first round took setup from -0.524 to -0.405 ns, and the second from
+  -0.403 to -0.545 ns (`in_valid` through a `nand3_1` of 1.22 ns into a
+  clock gate of `u_rep1`), so a round can still leave setup worse; no
+  round rejects its own result yet.
+* The top's first ECO round of run R6 routed 693 nets again (run R5: 726,
+  with no marker) and its detailed route went from 12,810 markers after
+  its first pass to 469 after its fifteenth; the changes to the ECO since
+  run R5 touch timing only, and the cause was not found.
+* Run R6's lane sign-off found 12 slew and 3 load pins over their limits,
+  the worst the `fw_addr[0]` flop's Q at 240 fF, and an output-setup miss
+  from that flop to `rb_addr[0]`; a short that joins those nets is the
+  likely reading, not traced.
+* The top misses setup by 0.151 ns in `func` on the path from `str_valid`
+  to the four lanes' `in_valid` (a 5.3 ns input budget, then 2.8 ns across
+  the die through an `inv_16` and a `buf_16` of 527 and 611 fF) and by
+  0.198 ns in `shift` through its reset tree, five buffers in series behind
+  the core reset synchronizer's output gate (run R5). The flow's view after
+  the last ECO round gave +0.249 ns, since the ECO read the SDC before the
+  parasitics and its port delays counted from another reference register.
+  With 862650f, a fourth final round on run R5's databases passed slack
+  and antenna in sign-off (run T11); no clean run has made it yet.
+* Each top ECO round times the wires that it reads and not those its own
+  reroute makes: on run R5's databases the third final round's reroute left
+  one slew pin and the fourth's five slew and load pins over their limits
+  (run T11). `make top-eco-final` now runs up to four rounds, until one
+  finds nothing to repair; the sign-off of the round that did so did not
+  end, so the electrical group of the top is not shown clean.
+* The top's gatesim group fails from one random start, because sign-off
+  simulates a hardened lane as its RTL (`tool:` row in `signoff/pending`);
+  `make check-gatesim-lanes` stands in. Tried again with sign-off 1.6d on
+  run R6's synthesized netlist, the group's runs passed from all four of
+  its starts, but the same compiled bench failed the same way from two of
+  37 other random seeds (run R6), so the cause stands.
+* Port budgets: the stream inputs and `rb_valid` arrive up to 0.90 ns after
+  their 8.0 ns in `func` at ss_100C_1v60, `rst_n` 0.23 ns after its
+  5.333 ns, and four status outputs leave before their 0 ns minimum at both
+  corners (run R5; 0.93 ns at worst in run T11, where `shift` passes).
+* The flow's result depends on the size of OpenROAD's process environment
+  (run T11). Since 4b817f4 every stage runs in a fixed environment; run
+  R6 is the first clean run with it, so its figures differ from run R5's.
 * The lane's Liberty views are written without the clock port's driving
   cell, while its budgets are counted behind it, so the budget Liberty's
   hold and latest-output arcs are about 0.1 ns lenient at the slow corner.
@@ -374,3 +383,5 @@ ones.
   two of its 20 in control logic, one of the lane's 30). No test at the
   ports can catch them, and the specification, section 4.5, gives the reason
   for each.
+* The and2 rule of the scan-shift check's chain tracer has no bad input of
+  its own.

@@ -58,22 +58,26 @@ the run.
 | L18 | d8f695e with `LANE_LAYER_ADJUST` | cfg_lane, clock tree of run L17b, met1 and met2 reserves raised to 0.40/0.20 and 0.45/0.30 | first global route; stages stopped in their repair | - | - | - | 150 and 736 (control 0) | - | - | [L18](L18_pin_layer_reserves.rst) |
 | L19 | 81dc9e6 with the ECO changes of trials a to d | cfg_lane, first ECO round on the route of run R3 | four first rounds at 3 threads: the round lengthens the nets that it routes again (one from 464 to 1,458 um); freeing only abutting cells and undoing resizes moved over 10 um leaves -1.468 ns against run R3's -2.566 ns (before the round -0.615 ns) | -1.468 (flow, trial d) | -17.61 | +0.103 fast | - | 83 after the round (R3: 120) | - | [L19](L19_eco_rounds.rst) |
 | R4 | e5ae0a6; top finish 6fdae2b, lane route cc51106, lane ECO abc2e29 | both levels, clean checkout | `make -j3 signoff` in parts on one build folder: the top's finish stopped with DRT-1231 and the lane's first ECO round found no parasitics after the route from the DEF, each fixed and run again; lane routed in 12 passes and through its first ECO round; top through its finish and two ECO rounds on the lane's early views; the lane's second ECO round stopped at the hand-in, no sign-off | -0.769 (lane, flow, after the first ECO round); +1.041 (top, flow) | -7.745 (lane) | +0.096 fast (lane), +0.085 fast (top) | 0 | lane 1,309 after the route, 990 after the first ECO round; top 0 | lane 17,196 cells | [R4](R4_release.rst) |
+| L20 | 6ad3356 with `LANE_PAD_PIN_DENSITY` (trials B to D) | cfg_lane, route markers of run R4 against pin density; small gates of crowded 20 um bins padded in legalization | placement to global route for trials A to D; trial C (0.28 pins/um2, 2 sites) routed in 12 passes at 4 threads | +0.082 (trial C, global route, flow) | 0 | +0.101 fast | 0 (70.9/69.6/68.7/54.2%) | 28,428, 21,918, 20,827 after the first three passes, 797 after the twelfth (R4: 1,309) | 179,301 | [L20](L20_pin_density.rst) |
+| R5 | 091dae3 (flow of abc2e29) | both levels, clean clone | `make -j3 signoff` from start to end in one session (6 h 44 min), no stop, fix or rerun; release 1.1; lane 5.7 h from clock tree to finish; SIGNOFF FAIL at both levels | -0.258 (lane, sign-off); -0.151 func, -0.198 shift (top, sign-off) | -0.857 (lane) | +0.055 fast (lane), +0.071 fast (top) | 0 | lane 1,309 after the route, 990 and 667 after the ECO rounds, 608 after the finish; 169 drc, 137 shorts, 38 lvs shorts, 283 antenna nets; top 0 markers, 2 antenna nets | lane 179,880 (17,203 cells); top 151,025 | [R5](R5_release.rst) |
+| L21 | 4b817f4 with `LANE_PAD_PIN_DENSITY=0.28` and `LANE_PAD_PIN_SITES=2` | cfg_lane, trial C of run L20 again with every OpenROAD stage in the fixed environment | placement to detailed route, 12 passes | - | - | - | 0 | placed DEF and markers of every pass as trial C (28,428 after the first pass, 3,332 after the ninth); the last passes were not read before the machine was replaced | - | [L20](L20_pin_density.rst) |
+| T11 | 4b817f4, then 862650f (top ECO) | upland_cfg on run R5's databases | sign-off of the top with lane views in the flow mode (crossings and constrained pass), gatesim with the lanes as their netlist (24 of 24), scan shift with the fixed tracer (21 chains); top placements in different environments; the top's final ECO rounds again: round 3 with the reset bypass timed and up to four antenna repairs, round 4 with the SDC read after the parasitics (sign-off: slack and antenna pass, 5 electrical pins), rounds 5 and 6 (nothing left to repair; sign-off lost) | met in sign-off after round 4 (45 of 45 slack items); before round 4 the flow's view -0.180 against sign-off's -0.187 | 0 | met in sign-off | 0 | 0 markers and 0 antenna nets in every round | - | [T11](T11_top_on_R5.rst) |
+| L22 | 2a6611b with `LANE_PAD_PIN_DENSITY=0.25` (trial D of run L20) | cfg_lane, 3,136 small gates in 151 bins padded by two sites | global route, first four detailed-route passes at 6 threads, then stopped | -0.040 (global route, flow) | -0.076 | +0.101 fast | 0 (summed 79.6% mean) | 30,165, 24,304, 22,582, 13,241 after the first four passes (trial C and run R6: 28,428, 21,918, 20,827, 10,989) | 179,447 | [L20](L20_pin_density.rst) |
+| L23 | 2a6611b with `LANE_GRT_ANTENNA_ITERATIONS=5` | cfg_lane, clock tree of run R6, antenna diodes at global route | global route: 887 diodes, then GRT-0232 in the incremental route after their legalization; no database | - | - | - | stopped (GRT-0232) | - | - | [R6](R6_progress.rst) |
+| R6 | 2a6611b | both levels, clean clone | `make -j3 signoff` from 16:45 UTC; lane placement and route as trial C of run L20; lane through both ECO rounds, finish, GDS, views and sign-off (SIGNOFF FAIL, 20 groups pass); top through its finish, then its first ECO round, whose route stood at 469 markers after 15 passes at the hand-in | -0.255 (lane, sign-off); -0.545 after the second lane ECO round, -0.405 after the first (flow) | -1.843 (lane, finish, flow) | +0.103 (lane, sign-off) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish | lane 179,556 (17,181 cells) | [R6](R6_progress.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
-before and after run R3. Runs L10 to L19, B3, I1, T10 and R4 reached no
-sign-off run and left the count as it stands after run R3; they changed
-the text of the rows port_budgets, reset_x_netlist and idle_activity. The
-idle activity check now passes on run R3's databases (run I1, section 6),
-and its row stays until it has run on a final database of the current
-flow.
+before run R3, after run R3 and after run R5 (with the commits after it, as
+measured in run T11). Runs L10 to L21, B3, I1, T10 and R4 reached no
+sign-off run.
 
-| Class | Before run R3 (22b9f69) | After run R3 |
-|---|---|---|
-| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 4: routing, lvs, antenna, electrical |
-| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels |
-| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same |
+| Class | Before run R3 (22b9f69) | After run R3 | After run R5 (and T11) |
+|---|---|---|---|
+| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 4: routing, lvs, antenna, electrical | 7: routing, drc, lvs, antenna, electrical, slack, clocks |
+| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels | 6: gatesim (tool), slack, antenna, drc, lvs, levels; crossings and constrained closed by run T11 |
+| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same | 2: flat timing, port budgets; netlist reset and idle activity pass on run R5's databases; the top's scan shift failed in run R5 and passes in run T11 |
 
-Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, and of run R4's lane route and its global route's congestion (`R4_lane_route.png`, `R4_congestion.png`) are in `img/`.
+Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, of run R4's lane route and its global route's congestion (`R4_lane_route.png`, `R4_congestion.png`), of run L20's trial C congestion (`L20_C_congestion.png`) of run R5's final lane and top (`R5_lane_final.png`, `R5_top_final.png`), and of run R6's lane global route and final lane and run L22's global route (`R6_lane_congestion.png`, `R6_lane_final.png`, `L22_D_congestion.png`) are in `img/`.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
-figures of the last recorded sign-off run of each level (run R3 for both).
+figures of the recorded sign-off runs of release 1.1 (run R5 for both levels). Run R6's lane sign-off wrote its figures in the run's own clone, and they are given in its record.
