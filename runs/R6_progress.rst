@@ -177,10 +177,17 @@ slew repair (6 driver buffers), resized one cell for setup, and routed 693
 nets again (828 cells new, resized or moved; run R5: 126 drivers, 726
 nets). Its detailed route, unlike run R5's, started from many markers:
 12,810 after the first pass, 1,717 after the tenth, 470 after the
-fourteenth and 469 after the fifteenth, at about 4 to 5 minutes a pass.
+fourteenth, 469 after the fifteenth and 570 after the eighteenth, at
+about 4 to 5 minutes a pass.
 The round's changes since run R5 touch timing only (the order of the SDC
 and the parasitics, ``test_mode`` free during the setup repair, the
-number of antenna repairs), and the cause of the markers was not found.
+number of antenna repairs). The ECO script of release 1.1 (commit 091dae3)
+was run on this run's finish database as a probe, once through
+``flow/common/openroad.sh`` and once in the shell's own environment: both
+made 186 new or resized cells, routed 690 nets again and left 12,796
+markers after the first pass. The markers therefore come from this run's
+top layout and not from the ECO's changes or the fixed environment; what
+in the layout causes them was not found.
 The round had not ended at the hand-in, so no later step of the top ran.
 
 6 Antenna diodes at global route (run L23)

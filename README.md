@@ -64,7 +64,7 @@ markers (1,309 in run R5), its two ECO rounds left 393 and 308 (990 and
 the clock tree to the finish took 3.8 hours (5.7). The second lane ECO
 round left setup worse than it found it (-0.403 to -0.545 ns in the
 flow's view), and the top's first ECO round, routed with no marker in run
-R5, stood at 469 markers after 15 router passes when the session ended,
+R5, stood at 570 markers after 18 router passes (469 after 15) when the records were written,
 so no top sign-off was made.
 
 - The top's scan-shift check follows the AND gate with `scan_en` that ends
@@ -331,8 +331,10 @@ ones.
   round rejects its own result yet.
 * The top's first ECO round of run R6 routed 693 nets again (run R5: 726,
   with no marker) and its detailed route went from 12,810 markers after
-  its first pass to 469 after its fifteenth; the changes to the ECO since
-  run R5 touch timing only, and the cause was not found.
+  its first pass to 469 after its fifteenth and 570 after its eighteenth. Release 1.1's ECO script on
+  the same database left 12,796 markers after the first pass too, in the
+  fixed and in the shell's environment, so the cause lies in run R6's top
+  layout; it was not found.
 * Run R6's lane sign-off found 12 slew and 3 load pins over their limits,
   the worst the `fw_addr[0]` flop's Q at 240 fF, and an output-setup miss
   from that flop to `rb_addr[0]`; a short that joins those nets is the

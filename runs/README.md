@@ -64,7 +64,7 @@ the run.
 | T11 | 4b817f4, then 862650f (top ECO) | upland_cfg on run R5's databases | sign-off of the top with lane views in the flow mode (crossings and constrained pass), gatesim with the lanes as their netlist (24 of 24), scan shift with the fixed tracer (21 chains); top placements in different environments; the top's final ECO rounds again: round 3 with the reset bypass timed and up to four antenna repairs, round 4 with the SDC read after the parasitics (sign-off: slack and antenna pass, 5 electrical pins), rounds 5 and 6 (nothing left to repair; sign-off lost) | met in sign-off after round 4 (45 of 45 slack items); before round 4 the flow's view -0.180 against sign-off's -0.187 | 0 | met in sign-off | 0 | 0 markers and 0 antenna nets in every round | - | [T11](T11_top_on_R5.rst) |
 | L22 | 2a6611b with `LANE_PAD_PIN_DENSITY=0.25` (trial D of run L20) | cfg_lane, 3,136 small gates in 151 bins padded by two sites | global route, first four detailed-route passes at 6 threads, then stopped | -0.040 (global route, flow) | -0.076 | +0.101 fast | 0 (summed 79.6% mean) | 30,165, 24,304, 22,582, 13,241 after the first four passes (trial C and run R6: 28,428, 21,918, 20,827, 10,989) | 179,447 | [L20](L20_pin_density.rst) |
 | L23 | 2a6611b with `LANE_GRT_ANTENNA_ITERATIONS=5` | cfg_lane, clock tree of run R6, antenna diodes at global route | global route: 887 diodes, then GRT-0232 in the incremental route after their legalization; no database | - | - | - | stopped (GRT-0232) | - | - | [R6](R6_progress.rst) |
-| R6 | 2a6611b | both levels, clean clone | `make -j3 signoff` from 16:45 UTC; lane placement and route as trial C of run L20; lane through both ECO rounds, finish, GDS, views and sign-off (SIGNOFF FAIL, 20 groups pass); top through its finish, then its first ECO round, whose route stood at 469 markers after 15 passes at the hand-in | -0.255 (lane, sign-off); -0.545 after the second lane ECO round, -0.405 after the first (flow) | -1.843 (lane, finish, flow) | +0.103 (lane, sign-off) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish | lane 179,556 (17,181 cells) | [R6](R6_progress.rst) |
+| R6 | 2a6611b | both levels, clean clone | `make -j3 signoff` from 16:45 UTC; lane placement and route as trial C of run L20; lane through both ECO rounds, finish, GDS, views and sign-off (SIGNOFF FAIL, 20 groups pass); top through its finish, then its first ECO round, whose route stood at 570 markers after 18 passes (469 after 15) when the records were written | -0.255 (lane, sign-off); -0.545 after the second lane ECO round, -0.405 after the first (flow) | -1.843 (lane, finish, flow) | +0.103 (lane, sign-off) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish | lane 179,556 (17,181 cells) | [R6](R6_progress.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before run R3, after run R3 and after run R5 (with the commits after it, as
