@@ -176,7 +176,8 @@ drivers, resized 44 cells and put 18 buffers on 48 nets in its load and
 slew repair (6 driver buffers), resized one cell for setup, and routed 693
 nets again (828 cells new, resized or moved; run R5: 126 drivers, 726
 nets). Its detailed route, unlike run R5's, started from many markers:
-12,810 after the first pass, 1,717 after the tenth, 470 after the
+12,810 after the first pass (9,503 shorts, on every layer from met1 to
+met5: 4,274 on met1, 3,358 on met2, 1,162 on met3), 1,717 after the tenth, 470 after the
 fourteenth, 469 after the fifteenth and 570 after the eighteenth, at
 about 4 to 5 minutes a pass.
 The round's changes since run R5 touch timing only (the order of the SDC
