@@ -48,15 +48,16 @@ if {$lane_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$lane_mode eq "shift"} {
-    # Shift mode: every scan flop takes SCD and every clock gate is held open
-    # through SCE, so only the chains are timed, at the scan clock's period.
-    set_case_analysis 1 [get_ports scan_en]
+    # Scan mode at the scan clock's period: test_mode is held high and
+    # scan_en is free, so the chains, the capture paths and the paths from
+    # scan_en to every SE and SCE pin are timed, scan_en against its budget.
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Flow mode times scan_en and test_mode at the functional period, at which
-    # they never change. Sign-off times their paths in shift, at 50 ns. Their
-    # port nets and branch buffers are fixed, so setup repair is kept off
-    # them here (it stopped with ODB-0373 on scan_en in runs L9 and L12).
+    # Flow mode leaves scan_en and test_mode free at the functional period,
+    # at which they never change. Sign-off times scan_en in shift, at 50 ns;
+    # test_mode is a static pin, held by case analysis in func and shift.
+    # Their port nets and branch buffers are fixed, so setup repair is kept
+    # off them here (it stopped with ODB-0373 on scan_en in runs L9 and L12).
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 

@@ -22,10 +22,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Mode
 #------------------------------------------------------------------------------
 
-# Scan shift holds the test controls high: the reset synchronizers are
-# bypassed, every clock gate is open and every flop takes its scan input.
+# Scan mode holds test_mode high, which bypasses the reset synchronizers.
+# scan_en is free, so the chains, the capture paths and the paths from
+# scan_en to every SE and SCE pin are timed, scan_en against its budget below.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Derates and limits

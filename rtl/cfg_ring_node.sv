@@ -118,13 +118,11 @@ module cfg_ring_node (
 
   assign accept = start && (hs_state == HS_IDLE);
 
-  // Address, data and direction stay put while req is high
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      req_write <= 1'b0;
-      req_addr  <= 8'h00;
-      req_wdata <= 8'h00;
-    end else if (accept) begin
+  // Address, data and direction stay put while req is high. They have no
+  // reset, so that a ring reset under an access that the core has taken
+  // drops only req and leaves the fields that the core loads as sent.
+  always_ff @(posedge ring_clk) begin
+    if (accept) begin
       req_write <= line_data[4][7];
       req_addr  <= line_data[3];
       req_wdata <= line_data[2];

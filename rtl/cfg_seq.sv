@@ -101,6 +101,11 @@ module cfg_seq (
   // more pass, after which the scrub ends
   assign pass_again = (ctrl_mode == MODE_SCRUB_LOOP) || ((ctrl_mode == MODE_SCRUB_ONCE) && (pass_mode == MODE_SCRUB_LOOP));
 
+  // The last single pass clears MODE in the cycle that ends it, so that a
+  // ring write of CTRL performed in the same cycle wins over the clear
+  assign mode_clear = ((state == SEQ_SCRUB) || (state == SEQ_PAUSING)) && all_done && !pass_again
+                      && (ctrl_mode == MODE_SCRUB_ONCE);
+
   //----------------------------------------------------------------------------
   // State machine
   //----------------------------------------------------------------------------
@@ -119,10 +124,8 @@ module cfg_seq (
       ctl_pause   <= 1'b0;
       pass_mode   <= MODE_IDLE;
       passes      <= 8'd0;
-      mode_clear  <= 1'b0;
     end else begin
       ctl_start  <= 1'b0;
-      mode_clear <= 1'b0;
       if (!settled) begin
         settle <= settle + 3'd1;
       end
@@ -201,7 +204,6 @@ module cfg_seq (
             end else begin
               state      <= SEQ_CLOSE;
               ctl_run    <= 1'b0;
-              mode_clear <= (ctrl_mode == MODE_SCRUB_ONCE);
             end
           end else if (state == SEQ_SCRUB) begin
             if (ctrl_pause) begin

@@ -320,13 +320,9 @@ module cfg_xbar (
 
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      injb_done <= 1'b0;
-    end else begin
-      injb_done <= |inj_hit;
-    end
-  end
+  // The arm is cleared in the cycle of the injected write, so that a ring
+  // write of INJB_CTRL performed in the same cycle wins over the clear
+  assign injb_done = |inj_hit;
 
   //----------------------------------------------------------------------------
   // Lane side

@@ -7,6 +7,9 @@ cells = 34000                      # twice the planned 17,000 cells of one lane
 [limits]
 ir_drop_pct = 1.0                  # the lane's share of the 3% static drop per rail
 
+[power]
+corner = "ss_100C_1v60"             # the requirements' corner for every figure, IR drop too
+
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"

@@ -10,6 +10,7 @@ ir_drop_pct = 2.0                  # the top's share of the 3% static drop per r
 top_layer = "met5"
 
 [power]
+corner = "ss_100C_1v60"             # the requirements' corner for every figure, idle power and IR drop too
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 
 [timing]
