@@ -136,8 +136,8 @@ current design, with the run of the run table that gave it.
        handshake was lost.
      - high
      - Every byte crosses the node with a fixed latency of 8 ring cycles, and
-       the node fills the reply bytes of a message in place. A second access
-       within 12 ring cycles is answered BUSY.
+       the node fills the reply bytes of a message in place. An access that
+       arrives during another access's handshake is answered BUSY.
      - bench run ``ring``
      - passes (B2)
    * - R13

@@ -190,18 +190,18 @@ clock is needed.
 The constraints are written per mode, ``func`` in
 ``constraints/upland_cfg.sdc`` and ``shift`` in
 ``constraints/upland_cfg_shift.sdc``. Each sets the two clocks, the mode's
-case analysis on ``test_mode`` and ``scan_en``, the derates, the port drive
-and load, and the port budgets of the specification, counted from the mean
-clock arrival. Crossings between ``clk`` and ``ring_clk`` and both resets are
-bounded by one core period with ``-ignore_clock_latency`` and have no hold
-check. The SRAM has a typical Liberty only, which is used at every corner
-with a derate of 10% on its arcs, so every figure through a bank is an
-estimate. Its 40 ps transition limit on ``addr*`` and ``wmask*`` is met by no
-kit cell. The flow reads a copy of the view that asks 350 ps there, which
-repair meets with a driver beside each pin, and sign-off holds the
-pins to the SDC's design limit. That limit is the cell library's own
-1.5 ns, since sign-off reads the lanes flat and the lanes are closed against
-that library.
+case analysis (on ``test_mode`` in both, and on ``scan_en`` in ``func``), the
+derates, the port drive and load, and the port budgets of the specification,
+counted from the mean clock arrival. Crossings between ``clk`` and
+``ring_clk`` and both resets are bounded by one core period with
+``-ignore_clock_latency`` and have no hold check. The SRAM has a typical
+Liberty only, which is used at every corner with a derate of 10% on its arcs,
+so every figure through a bank is an estimate. Its 40 ps transition limit on
+``addr*`` and ``wmask*`` is met by no kit cell. The flow reads a copy of the
+view that asks 350 ps there, which repair meets with a driver beside each pin,
+and sign-off holds the pins to the SDC's design limit. That limit is the cell
+library's own 1.5 ns, since sign-off reads the lanes flat and the lanes are
+closed against that library.
 
 The placement flow releases the case analysis on ``test_mode`` and
 ``scan_en``, so repair builds the trees of both nets and sees the scan

@@ -231,8 +231,10 @@ bound.
 
 ``clk`` must run at 75 MHz in mode ``func`` and at 20 MHz in scan shift.
 ``ring_clk`` runs at 20 MHz and may have any phase to ``clk``. The ring node
-relies on ``clk`` at 75 MHz to answer within its fixed latency, and with a
-slower core clock an access can be answered NO_REPLY.
+needs ``clk`` at 75 MHz whenever the ring addresses it. With ``clk`` stopped
+or slowed, an access can be answered NO_REPLY, and the access after it can
+then take the abandoned access's late acknowledge. That access is answered OK
+with the abandoned access's read data, and is not performed.
 
 Each lane's ``clk`` comes from its own root clock gate at the top
 (``u_cg_lane0`` to ``u_cg_lane3``). Inside the lane the pin fans out into one
@@ -332,10 +334,11 @@ Chains      Content                            Flops each   Clock
 20          ring domain                        126          ``ring_clk``
 =========== ================================== ============ ==========
 
-In mode ``shift``, ``scan_en`` and ``test_mode`` are held high and ``clk``
-runs at 20 MHz. The replica chains are longer than the 800 flops that were
-planned, because the input buffer depth was raised to 22 words. No chain
-link joins two replicas, and no chain ends on a synchronizer's first stage.
+In mode ``shift``, ``test_mode`` is held high and ``clk`` runs at 20 MHz.
+``scan_en`` is timed in that mode only (section 10). The replica chains are
+longer than the 800 flops that were planned, because the input buffer depth
+was raised to 22 words. No chain link joins two replicas, and no chain ends on
+a synchronizer's first stage.
 
 10 Lane port budgets
 ====================
@@ -358,7 +361,9 @@ Ports                                              Dir     ``func``       ``shif
 ``gl_*``                                           in, out 9.0 ns         20.0 ns
 ``ctl_*``                                          in      9.0 ns         20.0 ns
 ``sts_*``                                          out     9.0 ns         20.0 ns
-``rst_n``, ``scan_en``, ``test_mode``              in      5.33 ns        20.0 ns
+``rst_n``                                          in      5.33 ns        20.0 ns
+``scan_en``                                        in      held at 0      20.0 ns
+``test_mode``                                      in      held at 0      held at 1
 ``in_room``                                        out     5.33 ns        20.0 ns
 ``scan_in``                                        in      5.33 ns        25.0 ns
 ``scan_out``                                       out     5.33 ns        25.0 ns
@@ -366,9 +371,11 @@ Ports                                              Dir     ``func``       ``shif
 
 The budgets of the ports that the requirements do not name are 40% of the
 period, and the chain ends take half of it in ``shift``, the only mode in
-which they carry data. These budgets were changed after run R3 (runs B3,
-L15 and L17) and no routed top has been built on them yet. The derivation of each budget from the top's floorplan is given in
-the cfg_lane floorplan, section 6.
+which they carry data. A port held by case analysis has no budget in that
+mode, because no path from it is timed there. These budgets were changed after
+run R3 (runs B3, L15 and L17) and no routed top has been built on them yet.
+The derivation of each budget from the top's floorplan is given in the
+cfg_lane floorplan, section 6.
 
 The lane's SDC of each mode sets these budgets as input and output delays,
 so the SDC carries them. The hand-off also holds a budget Liberty of each
@@ -444,9 +451,11 @@ Ring clock crossings       ``set_max_delay`` of one core period with  the ring a
                            ``set_false_path -hold`` between ``clk``   two-flop synchronizers, and its address,
                            and ``ring_clk``, both ways (top SDC, both data and read-back registers are held stable
                            modes)                                     while a request is pending
-Test controls              case analysis on ``scan_en`` and           ``func`` times the functional paths,
-                           ``test_mode``, 0 in ``func`` and 1 in      ``shift`` only the chains at the scan
-                           ``shift`` (every SDC)                      clock's period
+Test controls              case analysis on ``scan_en`` and           ``func`` times the functional paths.
+                           ``test_mode`` at 0 in ``func``, and on     ``test_mode`` is static in both modes,
+                           ``test_mode`` alone at 1 in ``shift``      and ``shift`` times the chains, the
+                           (every SDC)                                capture paths and ``scan_en`` at the
+                                                                      scan clock's period
 SRAM address and mask slew ``set_max_transition 1.5`` on the design   the SRAM's 40 ps limit there is met by no
                            (top SDC), which sign-off's                kit cell, as section 12 explains
                            ``timing.macro_pin`` entry applies to the

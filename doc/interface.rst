@@ -63,7 +63,8 @@ stall that the buffers absorb are given in the specification, sections 2.2,
 3.2 and 3.3.
 
 ``str_ready`` is low while ``rst_n`` is asserted, during the bank
-initialization, outside load mode, and while any lane is short of room.
+initialization, outside load mode, for a few cycles while a mode write ends
+a load (specification, section 3.1), and while any lane is short of room.
 
 3 Quadrant ports
 ================
@@ -239,10 +240,11 @@ the message.
 Value   Name           Meaning
 ======= ============== =========================================================
 0x01    OK             the access was performed
-0x02    BUSY           a previous access to this node was still in its
-                       handshake, and this one was not performed
-0x03    NO_REPLY       the core did not answer in time (core reset or core
-                       clock stopped); a write may or may not have taken effect
+0x02    BUSY           the handshake of an earlier access to this node had
+                       not ended, and this one was not performed
+0x03    NO_REPLY       the core did not answer in time (core reset, or ``clk``
+                       stopped or slowed, see the integration notes, section
+                       6), and a write may or may not have taken effect
 0x04    UNMAPPED       no register at this address; a write is ignored and a
                        read returns 0x00
 ======= ============== =========================================================
@@ -259,17 +261,20 @@ the read data stable while its acknowledge is high, and lowers the acknowledge
 after the request falls. After a core reset the core side accepts no request
 until it has seen the request low.
 
-An access is performed once, in the core cycle that sees the request. The
-ring side waits for the acknowledge until byte 2 must leave. If it has not
-arrived by then, byte 2 leaves unchanged, byte 3 carries NO_REPLY and the ring side abandons the access, lowers
-its request and waits for the acknowledge to be low before it starts another.
+An access is performed in the core cycle that sees the request. The ring
+side waits for the acknowledge until byte 2 must leave. If it has not
+arrived by then, byte 2 leaves unchanged, byte 3 carries NO_REPLY and the
+ring side abandons the access, lowers its request and waits for the
+acknowledge to be low before it starts another.
 
-The header of an access to this node must follow the header of the previous
-access to this node by at least 12 ring cycles, and is then always performed.
-An access that arrives earlier is either performed or answered BUSY and not
-performed, depending on the phase of the two clocks. An access within 5 ring
-cycles is always answered BUSY. No access is performed twice or lost without
-a status. Messages for other nodes may be sent back to back.
+An access answered BUSY starts no handshake, so spacing counts from the
+header of the last access to this node that was not answered BUSY. An access
+whose header follows that header by at least 12 ring cycles is always
+performed. An access that arrives earlier is either performed or answered
+BUSY, depending on the phase of the two clocks, and one within 5 ring cycles
+is always answered BUSY. No access is performed twice or lost without a
+status while ``clk`` runs at 75 MHz. Messages for other nodes may be sent
+back to back.
 
 5.5 Resets
 ----------
@@ -308,7 +313,7 @@ Address Name               Access Reset    Fields
 0x06    ``LOG2``           RO     0x00     holding register bits 23:16
 0x07    ``LOG3``           RO     0x00     holding register bits 31:24
 0x08    ``LOG_CTRL``       WO     \-       writing bit 0 as 1 clears
-                                           ``LOG_OVERFLOW``
+                                           ``LOG_OVERFLOW``; reads 0x00
 0x10+4i ``RESYNC_LO``\ i   RO     0x00     lane i resynchronization counter bits
                                            7:0; reading it latches bits 15:8
 0x11+4i ``RESYNC_HI``\ i   RO     0x00     latched bits 15:8
@@ -325,8 +330,9 @@ Address Name               Access Reset    Fields
 0x27    ``INJR_CTRL``      RW     0x00     [0] ``ARM``, [1] ``HEADER``,
                                            [3:2] ``COUNT``
 0x28    ``HOLD_LANES``     RW     0x00     [3:0] lanes to hold
-0x29    ``HOLD_CYCLES``    RW     0x00     writing N starts a read hold of N
-                                           cycles; reads the cycles left
+0x29    ``HOLD_CYCLES``    RW     0x00     writing N restarts the read hold
+                                           with N cycles, and 0 ends it;
+                                           reads the cycles left
 0x30    ``INJB_MASK0``     RW     0x00     code word mask bits 7:0
 0x31    ``INJB_MASK1``     RW     0x00     code word mask bits 15:8
 0x32    ``INJB_MASK2``     RW     0x00     code word mask bits 23:16
@@ -347,12 +353,16 @@ first run, and ``STATUS`` reads 0x01 once the initialization has ended.
 6.1 Replica injection
 ---------------------
 
-Writing ``INJR_CTRL`` with ``ARM`` set arms the replica injection with the
-other ``INJR_*`` registers as they stand. The sequencer then drives lane
-``INJR_LANE[1:0]``'s ``ctl_inj_*`` inputs, with ``ctl_inj_mask`` from
-``INJR_LANE[6:4]``. ``ARM`` reads 1 until the lane reports ``sts_inj_done``,
-and is then cleared. An injection whose trigger never comes stays armed. The
-trigger and the effect of an injection are given in the specification,
+Writing ``INJR_CTRL`` with ``ARM`` set arms the replica injection. While it
+is armed, the sequencer drives the ``ctl_inj_*`` inputs of lane
+``INJR_LANE[1:0]`` from the ``INJR_*`` registers, with ``ctl_inj_mask`` from
+``INJR_LANE[6:4]``. An armed injection therefore follows later writes of the
+other ``INJR_*`` registers. ``ARM`` reads 1 until the lane reports
+``sts_inj_done``, and is then cleared. An ``INJR_CTRL`` write with ``ARM``
+set that is performed between the trigger and that clear is cleared with it,
+and never fires. An injection whose trigger never comes stays armed. While
+the replica mask is empty, an armed injection never fires and stays armed.
+The trigger and the effect of an injection are given in the specification,
 section 3.6.
 
 6.2 Bank injection
@@ -361,8 +371,11 @@ section 3.6.
 Writing ``INJB_CTRL`` with ``ARM`` set arms the bank injection. The next write
 of the entry of frame ``INJB_FRAME`` by lane ``INJB_LANE`` stores the code word
 XOR ``INJB_MASK``, where mask bits 25:0 cover the data field and bits 31:26
-the check bits. ``ARM`` is then cleared. Bank initialization writes are never
-injected.
+the check bits. An armed injection follows later writes of the other
+``INJB_*`` registers. ``ARM`` is cleared in the core cycle of the injected
+write. An ``INJB_CTRL`` write performed in that same cycle wins over the
+clear, and ``ARM`` takes the written value, so a new ``ARM`` is not lost.
+Bank initialization writes are never injected.
 
 6.3 Read hold
 -------------
@@ -397,8 +410,12 @@ Pop of an empty log                            record reads as zero
 A ring access during another's handshake       answered BUSY, not performed
 ``CTRL`` written during a pass                 takes effect at the end of the pass,
                                                except ``PAUSE``
-``INJR_CTRL`` or ``INJB_CTRL`` written while   the new values replace the armed
-armed                                          ones
+An ``INJR_*`` or ``INJB_*`` register written   the armed injection follows the
+while armed                                    new value (sections 6.1 and 6.2)
+``INJR_CTRL`` written with ``ARM`` while its   cleared with the applied injection,
+injection is applied                           never fires (section 6.1)
+``INJB_CTRL`` written in the cycle of the      the write wins over the clear of
+injected write                                 ``ARM`` (section 6.2)
 A core reset during a ring access              answered NO_REPLY
 A counter at 0xFFFF                            stays at 0xFFFF
 ============================================== ====================================

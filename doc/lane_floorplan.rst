@@ -214,8 +214,9 @@ met4        30,360        34,613        +14.0%
 The lane's port budgets are external delays at the slow corner, counted
 from the mean clock arrival at the lane's registers (``at_mean_arrival``).
 They follow from the top's requirements and its floorplan, as given in the
-following table, where the time left inside the lane is the period of
-13.333 ns less the budget and the setup uncertainty of 0.4 ns.
+following table, where the time left inside the lane is the period of the
+mode (13.333 ns, or 50 ns in ``shift``) less the budget and the setup
+uncertainty of 0.4 ns.
 
 ============================= ========== ========== =============================================
 Ports                         Budget     Lane keeps Reason
@@ -229,8 +230,11 @@ Ports                         Budget     Lane keeps Reason
                                                     buffered wire from the west edge
 ``gl_*``, ``ctl_*``,          9.0 ns     3.93 ns    registered at both ends with one top hop of
 ``sts_*`` out and in                                at most about 800 um
-``rst_n``, ``scan_en``,       5.33 ns    7.60 ns    not named by the requirements: 40% of the
-``test_mode``, ``in_room``                          period
+``rst_n``, ``in_room``        5.33 ns    7.60 ns    not named by the requirements: 40% of the
+                                                    period
+``scan_en``                   20.0 ns    29.6 ns    40% of the 50 ns period, timed in ``shift``
+                                                    only
+``test_mode``                 none       \-         static, timed in neither mode
 ``scan_in``, ``scan_out``     25.0 ns    24.6 ns    in ``shift`` only: half of the 50 ns period
 ============================= ========== ========== =============================================
 
@@ -272,14 +276,15 @@ loaded with 10 fF. Cells and nets are derated by 5% early and late.
 
 The constraints have three modes, chosen by ``LANE_MODE``. In ``func``,
 ``clk`` has a period of 13.333 ns and case analysis holds ``scan_en`` and
-``test_mode`` at 0. In ``shift``, ``clk`` has a period of 50 ns, both test
-inputs are held at 1, the chain ends have half the period and every other
-port 40% of it (20 ns). The flow's own mode ``flow`` is ``func`` with the
-test inputs left free, so that placement and repair also see the shift
-paths, and with a setup false path from ``scan_en`` and ``test_mode``, which
-never change at the functional period and whose port nets and branch
-buffers repair must leave alone. Sign-off reads ``func`` and ``shift``
-only.
+``test_mode`` at 0. In ``shift``, ``clk`` has a period of 50 ns and case
+analysis holds ``test_mode`` alone at 1. The chain ends have half the period
+and every other port 40% of it (20 ns), ``scan_en`` included, which is timed
+to the SCE pin of every scan flop and clock gate. The flow's own mode ``flow``
+is ``func`` with the test inputs left free, so that placement and repair also
+see the shift paths, and with a setup false path from ``scan_en`` and
+``test_mode``, which never change at the functional period and whose port nets
+and branch buffers repair must leave alone. Sign-off reads ``func`` and
+``shift`` only.
 
 7 Flow
 ======

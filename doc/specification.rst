@@ -246,12 +246,15 @@ Scrub
 
 A change of ``CTRL.MODE`` takes effect as follows. From idle, the new mode
 starts at once. Load mode ends when every lane is idle (its buffer is empty,
-no packet is in progress and its last entry write is done). A scrub pass always
-runs to its end. In single-pass scrub mode (``MODE`` 2) the sequencer then
-returns to idle and sets ``MODE`` to 0. In continuous mode (``MODE`` 3) the next
-pass starts at once and runs until ``MODE`` is written with another value, which
-takes effect at the end of the current pass. Every completed pass increments
-``PASSES``.
+no packet is in progress and its last entry write is done). A mode write can
+drop ``str_ready`` for a few cycles. A packet that the source starts meanwhile
+is finished, and the load ends when the lanes are next idle. A scrub pass
+always runs to its end. In single-pass scrub mode (``MODE`` 2) the sequencer
+then returns to idle and sets ``MODE`` to 0. In continuous mode (``MODE`` 3)
+the next pass starts at once and runs until ``MODE`` is written with another
+value, which takes effect at the end of the current pass. ``MODE`` 2 written
+during a continuous pass runs one more pass after it. Every completed pass
+increments ``PASSES``.
 
 3.2 Stream flow control
 -----------------------
@@ -302,13 +305,14 @@ read-backs at that frame boundary, and raises ``sts_idle`` once no read-back,
 lookup or entry write is outstanding. When all four lanes are idle, the
 sequencer drops the run flags, and one cycle later it closes the lane gates,
 the bank logic's gate and the SRAM gates on the same edge, and sets
-``STATUS.PAUSED``. The slot counter runs on the bank logic's gated clock, so it
-stops too. Clearing ``CTRL.PAUSE`` opens the gates first and raises the run
+``STATUS.PAUSED``. The slot counter runs on the bank logic's gated clock, so
+it stops too. Clearing ``CTRL.PAUSE`` opens the gates first and raises the run
 flags one cycle later, so no port takes a transfer while its logic is stopped.
-The scrub then goes on with the next frame. ``CTRL.PAUSE`` has no effect in idle
-or load mode. While paused, only the ring node, the sequencer, the register
-map, the error log, the root gates and the clock trunk up to them receive a
-running clock.
+The scrub then goes on with the next frame. A pass that starts with ``PAUSE``
+set reads frame 0 and then pauses. ``CTRL.PAUSE`` has no effect in idle or
+load mode. While paused, only the ring node, the sequencer, the register map,
+the error log, the root gates and the clock trunk up to them receive a running
+clock.
 
 3.5 Error log and counters
 --------------------------
@@ -354,14 +358,14 @@ specification.
 The replica injection inverts a chosen bit of the state vector of each chosen
 replica of one lane, at a chosen trigger: the cycle in which the replica
 writes word ``W`` of frame ``F`` (load mode), the cycle in which it decodes a
-header whose first frame is ``F`` (load mode, ``HEADER`` set), or the cycle in
-which it issues the read-back of word ``W`` of frame ``F`` (scrub mode). The
-injection repeats in the ``COUNT`` cycles that follow, so a repair in progress
-can be hit again. Every injected cycle in which at least one selected bit lies
-below ``STATE_W`` gives exactly one event of kind 4 (or kind 5 when all three
-replicas differ). Bits 0 to 31 of the state vector always exist
-(``STATE_W`` is at least 32). Selecting the same bit in two replicas is a
-double upset outside the fault model.
+header trigger (load mode, ``HEADER`` set), or the cycle in which it issues
+the read-back of word ``W`` of frame ``F`` (scrub mode). A header trigger is a
+write-frames header whose first frame is ``F``. The injection repeats in the
+``COUNT`` cycles that follow, so a repair in progress can be hit again. Every
+injected cycle in which at least one selected bit lies below ``STATE_W`` gives
+exactly one event of kind 4 (or kind 5 when all three replicas differ). Bits 0
+to 31 of the state vector always exist (``STATE_W`` is at least 32). Selecting
+the same bit in two replicas is a double upset outside the fault model.
 
 The state vector of a replica at ``DEPTH`` 22 is given in the following
 table. Bit selects 0 to 63 all reach a voted register (``STATE_W`` is 64).
@@ -386,7 +390,11 @@ Bits    Register                     Bits    Register
 
 The data trigger is taken at the address-generation stage. A resynchronization
 is reported with the voted frame address of the cycle after the injected
-cycle, so an injection at word 63 reports the next frame.
+cycle, so an injection at word 63 reports the next frame. The first injected
+cycle of a header trigger reports the frame address held before the header
+(the frame after the last frame of the previous write-frames packet, or 0
+after a core reset or a scrub pass), and the later ones the header's first
+frame.
 
 The bank injection inverts chosen bits of the next code word that a lane
 writes to the entry of a chosen frame, after encoding and poisoning.
