@@ -34,10 +34,11 @@ endef
 # The lane's budgets and mean insertion come from a session on the routed
 # lane, and each corner's arrivals from a session on the routed top, in each
 # mode. Mode func compares the functional ports and mode shift the chain
-# ends. The lane's views are of mode func, which serves the shift session:
-# an input's arrival needs only the pin's load, and scan_out leaves the last
-# flop of a chain, whose clock-to-output arc is the same in both modes. Every
-# session runs before the verdict.
+# ends, and both compare the reset and test inputs. The lane's views are of
+# the flow mode, which serves the shift session: an input's arrival needs
+# only the pin's load, and scan_out leaves the last flop of a chain, whose
+# clock-to-output arc is the same in both modes. Every session runs before
+# the verdict.
 check-port-budgets: budget-inputs
 	@mkdir -p $(BUDGET_BUILD)
 	@rm -f $(BUDGET_BUILD)/summary.txt

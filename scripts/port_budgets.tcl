@@ -26,10 +26,12 @@ set corner_sides  [dict create ss_100C_1v60 {max min} ff_n40C_1v95 {min}]
 # Each port list is compared in the mode in which its ports carry data. The
 # chains carry data only while they shift. In func the functional ports do,
 # and scan_in reaches only the scan inputs of flops whose multiplexers select
-# their data inputs, although the timer times those pins all the same.
+# their data inputs, although the timer times those pins all the same. The
+# reset and test inputs are compared in both modes, since scan_en is timed
+# only in shift, and a port that a mode holds constant is reported as such.
 set mode_lists [dict create \
     func  {quadrant_out quadrant_in stream_in bank_out bank_in control_in status_out other_in other_out} \
-    shift {chain_in chain_out}]
+    shift {chain_in chain_out other_in}]
 set top_sdcs [dict create func constraints/upland_cfg.sdc shift constraints/upland_cfg_shift.sdc]
 
 if {$step ni {lane top}} { error "port_budgets: unknown step $step" }
@@ -142,7 +144,7 @@ if {$step eq "lane"} {
 
     # The groups are the port lists of the constraints' budget section. Each
     # list's name ends in the direction of its ports.
-    set group_lists [concat {*}[dict values $mode_lists]]
+    set group_lists [lsort -unique [concat {*}[dict values $mode_lists]]]
     set compared [dict get $mode_lists $mode]
     set clock_ports [get_full_name [get_property [get_clocks clk] sources]]
     set grouped {}
@@ -226,9 +228,10 @@ if {$step eq "lane"} {
 
 set top_db   [setting BUDGET_TOP_DB build/upland_cfg/final.odb]
 set top_sdc  [setting BUDGET_TOP_SDC [dict get $top_sdcs $mode]]
-# The lane's views are of mode func, and a session in shift reads them too:
-# an input's arrival needs only the pin's load, and each chain ends on a
-# flop whose clock-to-output arc is the same in both modes.
+# The lane's views are written in the flow mode, with scan_en free, and a
+# session in shift reads them too: an input's arrival needs only the pin's
+# load, and each chain ends on a flop whose clock-to-output arc is the same
+# in both modes.
 set lane_lib [setting BUDGET_LANE_LIB build/cfg_lane/views/cfg_lane_$corner.lib]
 set sram_lib [setting BUDGET_SRAM_LIB $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 set report   [setting BUDGET_REPORT $out_dir/port_budgets_${mode}_$corner.txt]
