@@ -82,6 +82,14 @@ set_input_delay  {*}$ring_arrival -min 0.0 $ring_in
 set_output_delay {*}$ring_arrival -max $ring_budget $ring_out
 set_output_delay {*}$ring_arrival -min 0.0 $ring_out
 
+# scan_en also enables chain 20 and its output gate on ring_clk, so it takes
+# the ring budget as well. Each budget times the paths to its own clock's
+# endpoints, and the crossing bound below does not apply to the other.
+set_input_delay  {*}$ring_arrival -max $ring_budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_arrival -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 #------------------------------------------------------------------------------
 # Resets and clock crossings
 #------------------------------------------------------------------------------
