@@ -16,6 +16,15 @@ package tb_env_pkg;
   // Done flag in a replica's state vector
   localparam int DONE_BIT = 58;
 
+  // Core cycles from the one in which the ring side raises its request to the one in which
+  // the core performs the access: two synchronizer flops, then the access start register.
+  localparam int REQUEST_TO_ACCESS = 3;
+
+  // Core cycles from the answer of the last read-back word of a pass, given to every lane in
+  // one cycle, to the cycle in which the sequencer sees the pass end. The lanes then take
+  // their slots for frame 511 in four successive cycles, so the slot counter does not matter.
+  localparam int ANSWER_TO_PASS_END = 15;
+
   typedef struct packed {
     logic        valid;
     logic [7:0]  data;
@@ -49,6 +58,7 @@ package tb_env_pkg;
     event           core_tick;
     event           ring_tick;
     real            core_step_ns;
+    real            core_period_seen;
     int             waits_checked [2];
 
     // Resets, applied by the clock processes after their samples
@@ -74,6 +84,7 @@ package tb_env_pkg;
     int             last_accept_cycle;
     int             ready_low_cycles;
     bit             count_ready_low;
+    int             ready_rise_cycle;
     int             gap_after;
     int             gap_cycles;
     int             gap_left;
@@ -134,6 +145,7 @@ package tb_env_pkg;
       core_cycle = 0;
       ring_cycle = 0;
       core_step_ns = 0.0;
+      core_period_seen = period;
       waits_checked = '{0, 0};
       core_reset_request = 1'b0;
       ring_reset_request = 1'b0;
@@ -153,6 +165,7 @@ package tb_env_pkg;
       last_accept_cycle = 0;
       ready_low_cycles = 0;
       count_ready_low = 0;
+      ready_rise_cycle = -1;
       gap_after = -1;
       gap_cycles = 0;
       gap_left = 0;
@@ -247,6 +260,8 @@ package tb_env_pkg;
         fail("str_ready is high while the stream must not be accepted");
       if (count_ready_low && !vif.str_ready && stream.size() != 0)
         ready_low_cycles++;
+      if (vif.str_ready && ready_rise_cycle < 0)
+        ready_rise_cycle = core_cycle;
       // While str_ready is low in a load the source offers garbage, which must not be taken.
       if (gap_left > 0) begin
         gap_left--;
@@ -371,6 +386,8 @@ package tb_env_pkg;
         core_checks = 1;
 
       check_agents();
+      if (core_step_ns > 0.0)
+        core_period_seen = $realtime - core_step_ns;
       core_step_ns = $realtime;
       -> core_tick;
     endfunction
@@ -672,6 +689,52 @@ package tb_env_pkg;
           ready_forbidden = 1;
       end
     endfunction
+
+    // ========================================================================
+    // Ring accesses in core cycles
+    // ========================================================================
+    // The ring side raises its request at the rising edge of ring_clk after the one that takes
+    // byte 3, which is 4.5 ring periods after the step that sends the header. The core cycle
+    // that holds that edge ends with the edge at which the first synchronizer flop takes the
+    // request. Both clocks keep their periods, so the edge is found from the last step of each.
+    function int request_cycle(int header, output real offset_ns);
+      real edge_ns;
+      real steps;
+      real nearest;
+      edge_ns = ring_step_ns + (real'(header - ring_cycle) + 4.5) * ring_period_seen;
+      steps = (edge_ns - core_step_ns) / core_period_seen;
+      nearest = $floor(steps + 0.5);
+      offset_ns = (steps - nearest) * core_period_seen;
+      return core_cycle + int'(nearest);
+    endfunction
+
+    // The first header cycle from the given one on whose request edge lies at least 1 ns from
+    // every edge of clk, so that no race between the two clocks decides the core cycle.
+    function int clear_header(int earliest, output int request);
+      real offset_ns;
+      int  header = earliest;
+      request = request_cycle(header, offset_ns);
+      while (offset_ns < 1.0 - core_period_seen / 2.0 || offset_ns > core_period_seen / 2.0 - 1.0 ||
+             (offset_ns > -1.0 && offset_ns < 1.0)) begin
+        header++;
+        request = request_cycle(header, offset_ns);
+      end
+      return header;
+    endfunction
+
+    // Sends a message with its header at the given ring cycle, which must lie ahead.
+    task send_at(int header, logic [7:0] bytes [$], output int tag);
+      int cycle;
+      ring_until(header - 1);
+      if (ring_cycle != header - 1 || ring_schedule.size() != 0)
+        fail($sformatf("ring cycle %0d with %0d bytes queued, too late to send a header at %0d",
+                       ring_cycle, ring_schedule.size(), header));
+      ring_send(bytes, tag);
+      ring_header_cycle(tag, cycle);
+      last_access_header = cycle;
+      if (cycle != header)
+        fail($sformatf("header sent at ring cycle %0d, planned for %0d", cycle, header));
+    endtask
 
     // ========================================================================
     // Resets
@@ -1790,6 +1853,134 @@ package tb_env_pkg;
     endtask
 
     // ========================================================================
+    // CTRL written in the cycles around the end of a single pass
+    // ========================================================================
+    // The pass starts from idle or load mode. Once every lane has requested its last word,
+    // the write is sent at the first header cycle that lets it land in time, and the last
+    // words are answered in the cycle that puts the pass end at the chosen distance from it.
+    // The delay from the pass end to the first read-back of the next pass, or to the rise of
+    // str_ready, is returned.
+    task pass_end_trial(logic [7:0] value, int offset, output int delay);
+      logic [7:0] rdata;
+      logic [7:0] status;
+      int         start;
+      int         header;
+      int         request;
+      int         last_answer;
+      int         pass_end;
+      int         tag;
+      int         seen;
+      bit         scrub;
+
+      delay = -1;
+      scrub = value[1:0] == 2'd3;
+      for (int lane = 0; lane < 4; lane++)
+        set_latency(lane, 1, 1);
+      reg_write(REG_CTRL, 8'h02);
+
+      start = core_cycle;
+      while (quadrant[0].scrub_allowed || quadrant[1].scrub_allowed || quadrant[2].scrub_allowed ||
+             quadrant[3].scrub_allowed) begin
+        core_wait(1);
+        if (core_cycle - start > 40000) begin
+          fail("a single pass did not request its last words");
+          return;
+        end
+      end
+
+      // Write and last answers placed around the pass end
+      header = ring_cycle + 2;
+      if (header < last_access_header + ring_spacing)
+        header = last_access_header + ring_spacing;
+      header = clear_header(header, request);
+      last_answer = request + REQUEST_TO_ACCESS - offset - ANSWER_TO_PASS_END;
+      while (last_answer <= core_cycle) begin
+        header = clear_header(header + 1, request);
+        last_answer = request + REQUEST_TO_ACCESS - offset - ANSWER_TO_PASS_END;
+      end
+      pass_end = last_answer + ANSWER_TO_PASS_END;
+      for (int lane = 0; lane < 4; lane++)
+        if (quadrant[lane].retime_answers(last_answer) != 1)
+          fail($sformatf("lane %0d did not request its last word in the cycle of the other lanes", lane));
+
+      if (trace)
+        $display("TRACE pass end in core cycle %0d at %0.3f ns, CTRL write in cycle %0d, header at ring cycle %0d",
+                 pass_end, core_step_ns + real'(pass_end - core_cycle) * core_period_seen, pass_end + offset, header);
+      before_ctrl_write(value);
+      ready_rise_cycle = -1;
+      send_at(header, '{{1'b1, NODE_ADDRESS}, REG_CTRL, value, 8'h00}, tag);
+      access_collect(tag, rdata, status);
+      if (status != ST_OK || rdata != value)
+        fail($sformatf("CTRL write of 0x%02h at %0d cycles from the end of a single pass answered 0x%02h with 0x%02h",
+                       value, offset, status, rdata));
+      after_ctrl_write(value);
+
+      // The new mode starts
+      while (core_cycle < pass_end + 100 && (scrub ? scrub_first_request : ready_rise_cycle) < 0)
+        core_wait(1);
+      reg_expect(REG_CTRL, value);
+      seen = scrub ? scrub_first_request : ready_rise_cycle;
+      if (seen < 0)
+        fail($sformatf("CTRL 0x%02h written %0d cycles from the end of a single pass started no %s",
+                       value, offset, scrub ? "pass" : "load"));
+      else
+        delay = seen - pass_end;
+      if (!scrub) begin
+        reg_expect(REG_STATUS, 8'h03, 8'h0F);
+        load_frames('{1, 1, 1, 1}, '{offset + 100, offset + 200, offset + 300, offset + 400});
+      end else if (value[2]) begin
+        wait_paused();
+        reg_expect(REG_STATUS, 8'h0D, 8'h0F);
+      end else
+        reg_expect(REG_STATUS, 8'h05, 8'h0F);
+    endtask
+
+    // The pass that the write started runs to its end, and the next one follows.
+    task keep_scrubbing();
+      wait_passes(model.passes + 1, 40000);
+      wait_scrub_frame(0, 4, 2000);
+      reg_expect(REG_PASSES, 8'(model.passes));
+      reg_expect(REG_STATUS, 8'h05, 8'h0F);
+    endtask
+
+    // Writes of one value at successive offsets from the pass end. The delays show where the
+    // writes landed: a load starts one cycle later for every cycle that its write comes after
+    // the cycle that follows the pass end, and a scrub written before the pass end goes
+    // straight into the next pass, but one written in the last cycle or later goes through
+    // idle first. A step elsewhere means that the writes missed the cycles aimed at.
+    task pass_end_sweep(logic [7:0] value, int first_offset, int last_offset);
+      int    delays [int];
+      int    delay;
+      int    step;
+      string text;
+
+      text = "";
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        pass_end_trial(value, offset, delay);
+        delays[offset] = delay;
+        text = {text, $sformatf(" %0d", delay)};
+        if (value == 8'h03 && offset == 0)
+          keep_scrubbing();
+        if (value[1:0] == 2'd3) begin
+          core_reset_pulse(4);
+          wait_init();
+        end
+      end
+      $display("NOTE CTRL 0x%02h written at %0d to %0d cycles from the end of a single pass: new mode after%s cycles",
+               value, first_offset, last_offset, text);
+
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        if (value[1:0] == 2'd1)
+          step = (offset > 1) ? offset - 1 : 0;
+        else
+          step = (offset < 0) ? 0 : (offset < 1) ? 3 : offset + 2;
+        if (delays[offset] != delays[-1] + step)
+          fail($sformatf("CTRL 0x%02h written %0d cycles from the end of a single pass started its mode after %0d cycles, expected %0d",
+                         value, offset, delays[offset], delays[-1] + step));
+      end
+    endtask
+
+    // ========================================================================
     // Run: mode changes while a load or a pass is under way
     // ========================================================================
     task run_modes();
@@ -1848,7 +2039,13 @@ package tb_env_pkg;
       set_latency(0, 20, 24);
       wait_scrub_done();
       reg_expect(REG_CTRL, 8'h00);
-      pass("modes: scrub and idle mode written during a load");
+
+      // Load and scrub modes written in the cycles around the end of a single pass
+      pass_end_sweep(8'h01, -3, 3);
+      pass_end_sweep(8'h05, -1, 1);
+      pass_end_sweep(8'h03, -3, 3);
+      pass_end_sweep(8'h07, -1, 1);
+      pass("modes: scrub and idle mode written during a load, load and scrub mode around the end of a pass");
     endtask
 
     // ========================================================================
@@ -2543,6 +2740,113 @@ package tb_env_pkg;
       wait_init();
     endtask
 
+    // ========================================================================
+    // Ring resets once the core has taken a request
+    // ========================================================================
+    // The ring reset falls at the step of a core cycle counted from the one in which the ring
+    // side raises its request: 0 is before the first synchronizer flop takes it, 1 and 2 are
+    // while the synchronizer carries it, and 3 and 4 are after the core has loaded the access.
+    // From 1 on the core runs on and must perform exactly the access that was sent, and at 0 it
+    // must perform nothing. The reply is lost either way.
+    //
+    // A write of INJR_FRLO shows in the register. A read of LOG0 with one record in the log
+    // pops that record into the holding register, which read zero before, and a second pop
+    // would clear it again.
+    task ring_commit_trial(bit write, int cycles, logic [31:0] record, inout logic [7:0] previous,
+                           output bit performed);
+      logic [7:0]  value;
+      logic [7:0]  rdata;
+      logic [7:0]  status;
+      logic [7:0]  info;
+      logic [31:8] held;
+      int          header;
+      int          request;
+      int          tag;
+      int          unused;
+      string       name;
+
+      value = 8'hA0 + 8'(cycles);
+      if (value == previous)
+        value = ~value;
+      name = write ? $sformatf("write of 0x%02h to INJR_FRLO", value) : "read of LOG0";
+
+      header = ring_cycle + 2;
+      if (header < last_access_header + ring_spacing)
+        header = last_access_header + ring_spacing;
+      header = clear_header(header, request);
+      send_at(header, '{{write, NODE_ADDRESS}, write ? REG_INJR_FRLO : REG_LOG0, write ? value : 8'h00, 8'h00}, tag);
+      core_until(request + cycles - 1);
+      resets_assert(1'b0, 1'b1);
+      if (core_cycle != request + cycles)
+        fail($sformatf("ring reset fell in core cycle %0d, planned for %0d", core_cycle, request + cycles));
+      resets_release(1'b0, 1'b1, 0, 8'h00, unused);
+      access_collect(tag, rdata, status);
+      if (status != 8'h00)
+        fail($sformatf("%s cut by a ring reset answered 0x%02h", name, status));
+
+      if (write) begin
+        reg_read(REG_INJR_FRLO, rdata);
+        performed = rdata === value;
+        if (!performed && rdata !== previous)
+          fail($sformatf("INJR_FRLO reads 0x%02h after a ring reset cut its write of 0x%02h (was 0x%02h)",
+                         rdata, value, previous));
+        previous = rdata;
+      end else begin
+        reg_read(REG_LOG3, held[31:24]);
+        reg_read(REG_LOG2, held[23:16]);
+        reg_read(REG_LOG1, held[15:8]);
+        reg_read(REG_LOG0, info);
+        performed = held === record[31:8] && info === 8'h00;
+        if (!performed && !(held === 24'h000000 && info === record[7:0]))
+          fail($sformatf("a %s cut by a ring reset left the holding register at 0x%06h and LOG0 at 0x%02h, record %s",
+                         name, held, info, cfg_code::record_text(record)));
+        model.add_received(record);
+      end
+
+      if (performed != (cycles > 0))
+        fail($sformatf("%s cut by a ring reset %0d core cycles after its request rose was %s",
+                       name, cycles, performed ? "performed" : "not performed"));
+    endtask
+
+    // One record of lane 0 in an otherwise empty log, with the holding register cleared by a
+    // pop of the empty log
+    task single_record(int frame, output logic [31:0] record);
+      int bits [3];
+      drain_log();
+      pick_bits(bits);
+      arm_injection(0, 3'b001, bits, frame, 20, 1'b0, 0, 1'b0);
+      add_packet(0, frame, 1);
+      queue_stream();
+      wait_load_done();
+      wait_injection();
+      record = cfg_code::log_record(KIND_RESYNC, 0, frame, 8'h01);
+    endtask
+
+    task ring_commit_sweep();
+      logic [31:0] record;
+      logic [7:0]  previous;
+      bit          performed;
+      string       writes;
+      string       reads;
+
+      writes = "";
+      reads = "";
+      reg_write(REG_CTRL, 8'h01);
+      reg_read(REG_INJR_FRLO, previous);
+      for (int cycles = 0; cycles <= 4; cycles++) begin
+        ring_commit_trial(1'b1, cycles, '0, previous, performed);
+        writes = {writes, performed ? " yes" : " no"};
+      end
+      for (int cycles = 0; cycles <= 4; cycles++) begin
+        single_record(60 + cycles, record);
+        ring_commit_trial(1'b0, cycles, record, previous, performed);
+        reads = {reads, performed ? " yes" : " no"};
+      end
+      reg_write(REG_CTRL, 8'h00);
+      $display("NOTE ring reset 0 to 4 core cycles after the request rose: writes performed%s, reads performed%s",
+               writes, reads);
+    endtask
+
     task run_resets();
       int         first [4];
       int         frames [4] = '{20, 20, 20, 20};
@@ -2740,7 +3044,10 @@ package tb_env_pkg;
       // Core resets at every stage of a golden lookup
       lookup_sweep();
       handover_sweep();
-      pass("resets: both together, ring alone, core alone, at minimum length, test mode, every core cycle of a ring access, random points of loads and scrubs, every stage of a lookup, the same handover after five resets");
+
+      // Ring resets while the core takes a request
+      ring_commit_sweep();
+      pass("resets: both together, ring alone, core alone, at minimum length, test mode, every core cycle of a ring access, random points of loads and scrubs, every stage of a lookup, the same handover after five resets, ring resets once the core has taken a request");
     endtask
 
     // ========================================================================
@@ -2757,7 +3064,7 @@ package tb_env_pkg;
         "bank":     begin deadline_ns = 2.0e6; run_bank(); end
         "partial":  begin deadline_ns = 1.8e6; run_partial(); end
         "ring":     begin deadline_ns = 2.0e6; run_ring(); end
-        "modes":    begin deadline_ns = 1.8e6; run_modes(); end
+        "modes":    begin deadline_ns = 14.0e6; run_modes(); end
         "rate":     begin deadline_ns = 1.0e6; run_rate(); end
         "resets":   begin deadline_ns = 4.0e6; run_resets(); end
         default: finish($sformatf("BENCH FAIL unknown test %s", test_name));
