@@ -533,6 +533,14 @@ Every handshake cycle  A ring access is cut by a ring    OK or NO_REPLY after a 
                        resets at 10 successive ring      write was answered OK.
                        cycles after the header of a
                        write.
+Taken access           A ring write of an injection      No reply. With the ring reset 1
+                       register and a read of ``LOG0``,  to 4 cycles after the request,
+                       with the ring reset falling 0 to  the access as sent has been
+                       4 core cycles after the ring side performed (the register holds the
+                       raises its request. The core's    written value, or the popped
+                       synchronizer takes the request 1  record is in the holding
+                       cycle later and loads the fields  registers). At 0 cycles nothing
+                       at cycle 3.                       is performed.
 ====================== ================================= =================================
 
 The testbench checks the length of every reset that it applies. At each
@@ -654,9 +662,10 @@ Level          Mutant                              Reason
                                                    never comes again that soon.
 ============== =================================== ==========================================
 
-Some behaviour is only partly tested. The time from the ``CTRL`` write that
-starts a load to the rise of ``str_ready`` is not checked, because the write
-crosses from ``ring_clk`` and its core cycle is not known at the ports. Lane
+Some behaviour is only partly tested. The time from a ``CTRL`` write to the
+start of the new mode is checked only in the run ``modes``, which places its
+writes at known core cycles from the two clocks' edges, around the end of a
+single pass. Elsewhere the write's core cycle is not known at the ports. Lane
 clocks that run in idle mode or in a pause change no port, so only a measure of
 clock activity, such as the idle power check, can find them.
 
