@@ -25,6 +25,15 @@ package tb_env_pkg;
   // their slots for frame 511 in four successive cycles, so the slot counter does not matter.
   localparam int ANSWER_TO_PASS_END = 15;
 
+  // Core cycles from the frame write of a frame's last word at the quadrant port to the bank
+  // write of its entry, when the lane's bank slot comes at once.
+  localparam int LAST_WORD_TO_ENTRY_WRITE = 3;
+
+  // Bank slot counter in the cycle in which str_ready is first seen high after a core reset.
+  // It counts the bank logic's clock, which runs through the initialization and is stopped in
+  // idle mode, so the value holds only until the gates first close again.
+  localparam int SLOT_AT_FIRST_READY = 1;
+
   typedef struct packed {
     logic        valid;
     logic [7:0]  data;
@@ -85,6 +94,8 @@ package tb_env_pkg;
     int             ready_low_cycles;
     bit             count_ready_low;
     int             ready_rise_cycle;
+    int             first_ready_cycle;
+    bit             first_load;
     int             gap_after;
     int             gap_cycles;
     int             gap_left;
@@ -166,6 +177,8 @@ package tb_env_pkg;
       ready_low_cycles = 0;
       count_ready_low = 0;
       ready_rise_cycle = -1;
+      first_ready_cycle = -1;
+      first_load = 1;
       gap_after = -1;
       gap_cycles = 0;
       gap_left = 0;
@@ -262,6 +275,8 @@ package tb_env_pkg;
         ready_low_cycles++;
       if (vif.str_ready && ready_rise_cycle < 0)
         ready_rise_cycle = core_cycle;
+      if (vif.str_ready && first_ready_cycle < 0)
+        first_ready_cycle = core_cycle;
       // While str_ready is low in a load the source offers garbage, which must not be taken.
       if (gap_left > 0) begin
         gap_left--;
@@ -440,6 +455,8 @@ package tb_env_pkg;
       end
       stream.delete();
       ready_forbidden = 1;
+      first_ready_cycle = -1;
+      first_load = 1;
       load_after_pass = 0;
       scrub_after_load = 0;
       injection_armed = 0;
@@ -661,6 +678,8 @@ package tb_env_pkg;
 
     // Mode changes that the port checks follow
     function void before_ctrl_write(logic [7:0] value);
+      if (value[1:0] != 2'd1)
+        first_load = 0;
       if (value[1:0] == 2'd1 && quadrant[0].scrub_allowed)
         load_after_pass = 1;
       else if (value[1:0] == 2'd1)
@@ -1737,6 +1756,133 @@ package tb_env_pkg;
       wait_load_done();
     endtask
 
+    // ========================================================================
+    // INJB_CTRL written in the cycles around an injected write
+    // ========================================================================
+    // The top takes lane L's write for bank F[1:0] in a cycle whose slot is F - L, and writes
+    // the entry in the next cycle. The slot is known only in the first load after a core reset.
+    function int bank_slot(int cycle);
+      if (!first_load || first_ready_cycle < 0 || cycle < first_ready_cycle)
+        fail($sformatf("bank slot of core cycle %0d asked outside the first load after a core reset", cycle));
+      return (cycle - first_ready_cycle + SLOT_AT_FIRST_READY) % 4;
+    endfunction
+
+    function bit entry_write_fits(int lane, int frame, int cycle);
+      return bank_slot(cycle - 1) == (frame - lane) % 4;
+    endfunction
+
+    // The entry is armed with one flip and loaded with its last word held back. The word is
+    // then sent in the cycle that puts the entry write at the given offset from the core cycle
+    // of a second INJB_CTRL write of 0x01. From offset 0 on ARM must stay set, and the next
+    // matching write, of a second frame set up afterwards, takes a second flip. An earlier
+    // write is consumed by the first flip.
+    task rearm_trial(int offset, output logic [7:0] arm);
+      logic [31:0]  first_mask;
+      logic [31:0]  second_mask;
+      logic [31:0]  last_word;
+      logic [127:0] value;
+      logic [7:0]   rdata;
+      logic [7:0]   status;
+      int           lane;
+      int           frame;
+      int           second_frame;
+      int           header;
+      int           request;
+      int           entry_write;
+      int           word_cycle;
+      int           start;
+      int           tag;
+
+      arm = 8'hFF;
+      lane = $urandom_range(3, 0);
+      frame = 128 + 8 * offset + $urandom_range(7, 0);
+      second_frame = frame + 128;
+      first_mask = 32'h1 << $urandom_range(31, 0);
+      second_mask = 32'h1 << $urandom_range(31, 0);
+      if (fw_latency < 0) begin
+        fail("frame-write latency not known before the INJB_CTRL trials");
+        return;
+      end
+
+      // First arming, and the frame up to its last word
+      arm_bank_injection(lane, frame, first_mask);
+      add_packet(lane, frame, 1);
+      last_word = lane_words[lane].pop_back();
+      queue_stream();
+      start = core_cycle;
+      while (stream.size() != 0) begin
+        core_wait(1);
+        if (core_cycle - start > 2000) begin
+          fail($sformatf("lane %0d frame %0d was not taken up to its last word", lane, frame));
+          return;
+        end
+      end
+
+      // Second write and last word placed around the entry write
+      header = ring_cycle + 2;
+      if (header < last_access_header + ring_spacing)
+        header = last_access_header + ring_spacing;
+      header = clear_header(header, request);
+      entry_write = request + REQUEST_TO_ACCESS - offset;
+      word_cycle = entry_write - LAST_WORD_TO_ENTRY_WRITE - fw_latency;
+      while (word_cycle <= core_cycle + 1 || !entry_write_fits(lane, frame, entry_write)) begin
+        header = clear_header(header + 1, request);
+        entry_write = request + REQUEST_TO_ACCESS - offset;
+        word_cycle = entry_write - LAST_WORD_TO_ENTRY_WRITE - fw_latency;
+      end
+      if (trace)
+        $display("TRACE entry write of lane %0d frame %0d in core cycle %0d, INJB_CTRL write in cycle %0d, header at ring cycle %0d",
+                 lane, frame, entry_write, entry_write + offset, header);
+
+      value = '0;
+      value[32 * lane +: 32] = last_word;
+      fork
+        begin
+          core_until(word_cycle - 1);
+          stream.push_back(value);
+        end
+        send_at(header, '{{1'b1, NODE_ADDRESS}, REG_INJB_CTRL, 8'h01, 8'h00}, tag);
+      join
+      access_collect(tag, rdata, status);
+      if (status != ST_OK || rdata != 8'h01)
+        fail($sformatf("INJB_CTRL write at %0d cycles from an injected write answered 0x%02h with 0x%02h",
+                       offset, status, rdata));
+      if (last_accept_cycle != word_cycle)
+        fail($sformatf("last word of lane %0d frame %0d taken in core cycle %0d, planned for %0d",
+                       lane, frame, last_accept_cycle, word_cycle));
+      wait_load_done();
+
+      reg_read(REG_INJB_CTRL, arm);
+      if (arm !== {7'b0, offset >= 0})
+        fail($sformatf("INJB_CTRL written %0d cycles from the injected write of lane %0d frame %0d reads 0x%02h, expected 0x%02h",
+                       offset, lane, frame, arm, {7'b0, offset >= 0}));
+
+      // Second flip on another frame of the lane
+      for (int i = 0; i < 4; i++)
+        reg_update(8'(REG_INJB_MASK0 + i), second_mask[8 * i +: 8]);
+      reg_update(REG_INJB_FRLO, 8'(second_frame));
+      reg_update(REG_INJB_FRHI, {7'b0, 1'(second_frame >> 8)});
+      if (offset >= 0)
+        model.arm_bank(lane, second_frame, second_mask);
+      add_packet(lane, second_frame, 1);
+      queue_stream();
+      wait_load_done();
+      reg_expect(REG_INJB_CTRL, 8'h00);
+    endtask
+
+    task rearm_sweep(int first_offset, int last_offset);
+      logic [7:0] arm;
+      string      text;
+
+      text = "";
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        rearm_trial(offset, arm);
+        text = {text, $sformatf(" %0d", arm)};
+      end
+      $display("NOTE INJB_CTRL 0x01 written at %0d to %0d cycles from an injected write: ARM read%s",
+               first_offset, last_offset, text);
+    endtask
+
     task run_bank();
       int data_bit;
       int other_bit;
@@ -1770,10 +1916,13 @@ package tb_env_pkg;
       queue_stream();
       wait_load_done();
 
+      // INJB_CTRL written again around the injected write, checked by the scrub that follows
+      rearm_sweep(-3, 3);
+
       // Continuous scrub, with one more flip in the first write-back of a frame never loaded
       reg_write(REG_CTRL, 8'h03);
       arm_bank_injection(2, 302, 32'h1 << $urandom_range(25, 0));
-      wait_passes(1);
+      wait_passes(1, 200000, 1);
       drain_log();
       check_log(1);
       check_counters();
@@ -1790,7 +1939,7 @@ package tb_env_pkg;
       wait_load_done();
       reg_write(REG_CTRL, 8'h02);
       wait_scrub_done();
-      pass("bank: single, double and check-bit flips in every bank over three passes");
+      pass("bank: single, double and check-bit flips in every bank over three passes, INJB_CTRL written around an injected write");
     endtask
 
     // ========================================================================
@@ -3061,7 +3210,7 @@ package tb_env_pkg;
         "pause":    begin deadline_ns = 1.6e6; run_pause(); end
         "flow":     begin deadline_ns = 0.4e6; run_flow(); end
         "inject":   begin deadline_ns = 3.5e6; run_inject(); end
-        "bank":     begin deadline_ns = 2.0e6; run_bank(); end
+        "bank":     begin deadline_ns = 2.4e6; run_bank(); end
         "partial":  begin deadline_ns = 1.8e6; run_partial(); end
         "ring":     begin deadline_ns = 2.0e6; run_ring(); end
         "modes":    begin deadline_ns = 14.0e6; run_modes(); end
