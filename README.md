@@ -18,6 +18,52 @@ lanes and the four banks as abstracts (`make top-layout-image`); the routed
 lane of the same run, with its three replicas in red, green and blue, is
 `runs/img/R5_lane_final.png` (`make lane-layout-image`).
 
+**Current design.** The commits after release 1.1 change the top's RTL,
+the scan-mode constraints and the power corner, so the figures of release
+1.1 are not those of the current design, which has no complete layout
+and no sign-off yet.
+
+- The sequencer clears `MODE` at the end of a single pass in the cycle in
+  which it decides that end, so that a ring write of `CTRL` performed in
+  that cycle wins over the clear (3f4b801). Before, the clear was
+  registered and landed a cycle later, so such a write was answered OK but
+  lost its `MODE` field and started no load or pass. The bank injection
+  cleared its arm a cycle after the injected write in the same way, and
+  now clears it in that cycle. The ring node's request direction, address
+  and data have no reset, so that a ring reset under an access that the
+  core has taken drops only the request, and the core performs the access
+  as it was sent; before, the core could load cleared or partly cleared
+  fields. The testbench's runs `modes`, `resets` and `bank` hold a case
+  for each of the three, and each case fails on the RTL before the mends
+  (a872a04, dfdd8bc). Sign-off's bench (12 runs), coverage (97.8% of
+  lines, 97.5% of branches) and mutants (26 of 30, 18 of 20) pass on the
+  mended RTL with the same survivors as before.
+- In `shift` both levels hold `test_mode` alone by case analysis, and
+  `scan_en` is timed against its 20 ns budget to every SE and SCE pin
+  (3f4b801). At the top it takes the ring clock's budget too, since it
+  gates chain 20 on `ring_clk` (dd6c66c). On run R7's top at global route
+  with the early lane views, `shift` meets setup (`scan_en` +3.856 ns at
+  worst) and hold (+0.151 ns, `scan_en` +0.811 ns). The lane misses it:
+  sign-off's slack group on run R7's first lane ECO database gives -0.422
+  ns in `shift` from `scan_en` to `scan_out[1]`, through a chain-end gate
+  (`and2_1`) that drives 128 fF at a 1.93 ns slew, since the lane's flow
+  keeps setup repair off `scan_en`. That is listed as a miss in
+  `signoff/pending`; no lane ECO has been run for it. The port budget check
+  compares the reset and test inputs in `shift` as well (94dcf75).
+- Sign-off's power and IR groups and the idle power check take the
+  requirements' corner, ss_100C_1v60, from the limits.
+- Run R7, a clean `make -j3 signoff` of 3f4b801 (`runs/R7_progress.rst`),
+  lays these changes out. Its lane repeated run R6's placement, route
+  (797 markers) and first ECO round (393 markers, setup -0.405 ns in the
+  flow's view). Its top routed with no marker and ended its finish stage
+  with no antenna net, but the top's first ECO round started its detailed
+  route from 28,177 markers (run R6: 12,810) and was stopped as not
+  converging, so no top sign-off was made. Probes on the run's databases
+  found the lane's `shift` miss above, the lane's IR drop at ss_100C_1v60
+  within its limit (0.047%), and an idle power ratio of 12.92% at
+  ss_100C_1v60 (top before its ECO, lane after its route). The lane's second ECO round, finish and sign-off had not ended at the
+  hand-in.
+
 **Release 1.1** is commit 091dae3. Its figures come from run R5, a `make
 -j3 signoff` of a fresh clone of that commit with an empty `build/`, which
 ran from start to end in one session (6 hours 44 minutes) with no stop, no
@@ -116,11 +162,12 @@ sign-off. Their records are `runs/R3_release.rst`, `runs/L13_route_repeat.rst`
 and `runs/R4_release.rst`.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 3f49519. It has
-changed twice since, each time with its reason in the commit and the run's
-record: every voter became one `majority` instance that synthesis maps onto
-a `maj3` cell, and the ring read data now survive a core reset (0568c96,
-run L7); and the top holds the stream data at zero while `str_ready` is low
-(eb160dc, run T7). The outline is a die of 1786.18 x 2197.76 um
+changed three times since, each time with its reason in the commit and the
+run's record: every voter became one `majority` instance that synthesis
+maps onto a `maj3` cell, and the ring read data now survive a core reset
+(0568c96, run L7); the top holds the stream data at zero while `str_ready`
+is low (eb160dc, run T7); and the top's three mends above (3f4b801, run
+R7). The outline is a die of 1786.18 x 2197.76 um
 (3.926 mm2) for the top and 693.68 x 462.40 um for the lane at the
 required 50% starting utilization.
 
@@ -136,7 +183,7 @@ Liberty, so every figure through a bank is an estimate.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.258 ns in `func` at ss_100C_1v60 (`in_valid` to `u_rep2/_7319_/GATE`, 7 of 6,058 endpoints), +2.241 ns at tt_025C_1v80, +20.757 ns in `shift`; hold +0.055 ns at worst (ff_n40C_1v95); clock slew 119.7 ps; port skew 0.348 ns against 0.3 ns (`sts_resync_rep[0]`, 20 of 2,993 port registers over). Release 1.0: setup +0.032 ns, port skew 0.157 ns. Run R6: setup -0.255 ns (11 endpoints), output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`), port skew 0.472 ns | R5; R6 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.258 ns in `func` at ss_100C_1v60 (`in_valid` to `u_rep2/_7319_/GATE`, 7 of 6,058 endpoints), +2.241 ns at tt_025C_1v80, +20.757 ns in `shift`; hold +0.055 ns at worst (ff_n40C_1v95); clock slew 119.7 ps; port skew 0.348 ns against 0.3 ns (`sts_resync_rep[0]`, 20 of 2,993 port registers over). Release 1.0: setup +0.032 ns, port skew 0.157 ns. Run R6: setup -0.255 ns (11 endpoints), output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`), port skew 0.472 ns. Run R7 (probe on its first lane ECO database, `scan_en` free in `shift`): output setup -0.422 ns in `shift`, `scan_en` to `scan_out[1]` | R5; R6; R7 |
 | Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup -0.151 ns in `func` (`str_valid` to `u_lane_se/in_valid`, 2 endpoints) and -0.198 ns in `shift` (`rst_n` through the reset tree, 44 endpoints), recovery -0.133 ns in `shift` (29 endpoints), all at ss_100C_1v60; hold +0.071 ns at worst; clock slew 134.9 ps (at most 150), port skew 0.235 ns (at most 0.5). Flat timing with the four lanes' routed netlist and SPEF: setup -0.017 ns in `func` at ss_100C_1v60, hold -0.179, -0.114 and -0.065 ns at the three corners (2 endpoints each), 3 slew pins in the lanes (`make check-flat-timing`) | R5 |
 | Core clock, top, with 862650f | as above | on run R5's databases after the fourth final ECO round: slack passes, 45 of 45 items; electrical fails on 4 slew pins at 1.516 ns and one load pin at 199.1 fF against 198.7 fF, left by the round's reroute; a fifth round repaired them, its sign-off did not end | T11 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R5 |
@@ -151,8 +198,8 @@ Liberty, so every figure through a bank is an estimate.
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,595 um2, goal at most 3,950,000) | R5 |
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% (sign-off's coverage group) | R5 |
-| Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) | R5 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) | R5 |
+| Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) Probe at ss_100C_1v60, the requirements' corner now set in the limits: 12.92%, 4.87 mW idle against 37.73 mW, on run R7's top finish database (before its ECO) and lane route database, not final | R5; R7 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.747 mV, VGND), sign-off's ir group as a probe on run R7's first lane ECO database; the top was not measured at that corner | R5; R7 |
 | Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
@@ -329,12 +376,24 @@ ones.
   -0.403 to -0.545 ns (`in_valid` through a `nand3_1` of 1.22 ns into a
   clock gate of `u_rep1`), so a round can still leave setup worse; no
   round rejects its own result yet.
-* The top's first ECO round of run R6 routed 693 nets again (run R5: 726,
-  with no marker) and its detailed route went from 12,810 markers after
-  its first pass to 469 after its fifteenth and 570 after its eighteenth. Release 1.1's ECO script on
-  the same database left 12,796 markers after the first pass too, in the
-  fixed and in the shell's environment, so the cause lies in run R6's top
-  layout; it was not found.
+* The top's first ECO round does not converge on the layouts of runs R6
+  and R7. In run R6 it routed 693 nets again (run R5: 726, with no marker)
+  and its detailed route went from 12,810 markers after its first pass to
+  469 after its fifteenth and 570 after its eighteenth; release 1.1's ECO
+  script on the same database left 12,796 after the first pass too. In run
+  R7 it routed 835 nets again and started from 28,177, and was stopped.
+  Probes on run R7's finish database: routed again as it is, it has no
+  marker; the round puts 12,330 of the 12,968 markers of its report in the
+  die's centre (x 600 to 1,200 um, y 800 to 1,200 um), and without its
+  upsizing of 119 port-0 drivers it routes 440 nets again and still
+  starts from 7,907. The centre has too little room at the detailed level
+  for such a reroute, although the global route sees no congested gcell
+  there; what makes run R5's centre differ was not found.
+* In `shift` the lane misses the timing of `scan_en` to `scan_out[1]` by
+  0.422 ns (run R7, probe), through a chain-end `and2_1` that the flow
+  never sized for that path, since it keeps setup repair off `scan_en`. A
+  lane ECO that sizes the chain-end gates, or a flow mode that times
+  `scan_en` at the scan period, would close it; neither was run.
 * Run R6's lane sign-off found 12 slew and 3 load pins over their limits,
   the worst the `fw_addr[0]` flop's Q at 240 fF, and an output-setup miss
   from that flop to `rb_addr[0]`; a short that joins those nets is the
