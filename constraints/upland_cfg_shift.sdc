@@ -24,7 +24,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Scan mode holds test_mode high, which bypasses the reset synchronizers.
 # scan_en is free, so the chains, the capture paths and the paths from
-# scan_en to every SE and SCE pin are timed, scan_en against its budget below.
+# scan_en to every SE and SCE pin are timed, scan_en against the core
+# clock's budget below. Its paths to chain 20 and its gates on ring_clk keep
+# the crossing bound at the end of this file.
 set_case_analysis 1 [get_ports test_mode]
 
 #------------------------------------------------------------------------------
@@ -81,14 +83,6 @@ set_input_delay  {*}$ring_arrival -max $ring_budget $ring_in
 set_input_delay  {*}$ring_arrival -min 0.0 $ring_in
 set_output_delay {*}$ring_arrival -max $ring_budget $ring_out
 set_output_delay {*}$ring_arrival -min 0.0 $ring_out
-
-# scan_en also enables chain 20 and its output gate on ring_clk, so it takes
-# the ring budget as well. Each budget times the paths to its own clock's
-# endpoints, and the crossing bound below does not apply to the other.
-set_input_delay  {*}$ring_arrival -max $ring_budget -add_delay [get_ports scan_en]
-set_input_delay  {*}$ring_arrival -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 #------------------------------------------------------------------------------
 # Resets and clock crossings

@@ -93,6 +93,23 @@ The picture of the finish database is ``img/R7_top_finish.png``, with the
 four lanes and the four banks as abstracts. The centre, where the spines
 cross, holds the densest routing of the die.
 
+The top's ``shift`` constraints were read on the global-route database
+with the early lane views and the router's parasitic estimate, as a probe
+of ``scan_en`` free in that mode. Every path of the core clock meets
+setup, ``scan_en`` at worst by +3.856 ns (to ``scan_out[18]``), and hold
+by +0.151 ns (``scan_en`` +0.811 ns). The budget of ``scan_en`` counts
+from ``clk``, so its paths to the ``ring_clk`` side fall under the
+crossing bound of 13.333 ns with the 20 ns budget included: 129
+endpoints miss, by up to 35.764 ns (TNS -2,353.270 ns), 56 of them the
+SCE pins of ``u_ring.line_data``, and the worst ``scan_out[20]`` through
+its output gate. A second budget from ``ring_clk`` with the crossing cut
+for the other clock's launch met all of them (commit dd6c66c), but
+sign-off's early run in CI refused it (constrained: "ring_clk to clk: no
+bound on the paths to u_cg_bank/u_cell/SCE ... and 11 more"), and a
+bound of one scan period instead broke the SDC limit of 13.333 ns on
+``set_max_delay``. The constraints of 3f4b801 were restored, and the miss
+is listed.
+
 4 Top ECO round
 ===============
 

@@ -40,10 +40,15 @@ and no sign-off yet.
   mended RTL with the same survivors as before.
 - In `shift` both levels hold `test_mode` alone by case analysis, and
   `scan_en` is timed against its 20 ns budget to every SE and SCE pin
-  (3f4b801). At the top it takes the ring clock's budget too, since it
-  gates chain 20 on `ring_clk` (dd6c66c). On run R7's top at global route
-  with the early lane views, `shift` meets setup (`scan_en` +3.856 ns at
-  worst) and hold (+0.151 ns, `scan_en` +0.811 ns). The lane misses it:
+  (3f4b801). At the top the budget counts from `clk`, so its paths to the
+  129 SCE pins of chain 20 and its gates on `ring_clk` fall under the
+  crossing bound of 13.333 ns with the 20 ns included: on run R7's top at
+  global route they miss by up to 35.764 ns (`scan_en` to `scan_out[20]`),
+  while every other path of `shift` meets setup and hold (+0.151 ns). A
+  second budget from `ring_clk` with the crossing cut (dd6c66c) met them,
+  but sign-off's constrained group refused the cut, since a crossing must
+  keep a bound of at most one core period, so it was taken out again and
+  the miss is listed in `signoff/pending`. The lane misses it too:
   sign-off's slack group on run R7's first lane ECO database gives -0.422
   ns in `shift` from `scan_en` to `scan_out[1]`, through a chain-end gate
   (`and2_1`) that drives 128 fF at a 1.93 ns slew, since the lane's flow
@@ -389,6 +394,12 @@ ones.
   starts from 7,907. The centre has too little room at the detailed level
   for such a reroute, although the global route sees no congested gcell
   there; what makes run R5's centre differ was not found.
+* At the top, `scan_en`'s budget counts from `clk`, and its paths to the
+  `ring_clk` side (chain 20 and its gates) cannot meet the crossing bound
+  with the budget included (-35.764 ns at global route, run R7). Timing
+  them needs a budget from `ring_clk` that sign-off accepts beside the
+  crossing bound, or a scan enable of chain 20 that is taken from the ring
+  side; neither exists yet.
 * In `shift` the lane misses the timing of `scan_en` to `scan_out[1]` by
   0.422 ns (run R7, probe), through a chain-end `and2_1` that the flow
   never sized for that path, since it keeps setup repair off `scan_en`. A
