@@ -38,9 +38,11 @@ resizes undone, 147 nets routed again, 393 markers after it, and setup
 from -0.524 to -0.405 ns in the flow's view (TNS -10.887 to -4.920 ns),
 in 3,834 s.
 
-The second round, the finish stage, the lane's GDS, views and sign-off
-had not ended at the hand-in. The second round changed 18 cells, undid 10
-resizes and routed 24 nets again, as in run R6.
+The second round also repeated run R6's: 18 cells new or resized, 10
+resizes undone, 24 nets routed again, and setup from -0.403 to -0.545 ns
+(TNS -5.188 ns), in 3,769 s, so it again left setup worse than it found
+it. The finish stage, the lane's GDS, views and sign-off had not ended at
+the hand-in.
 
 Sign-off's slack, power and IR groups were run as a probe on the first
 round's database (a copy of the lane's configuration that names it),

@@ -63,11 +63,12 @@ and no sign-off yet.
   flow's view). Its top routed with no marker and ended its finish stage
   with no antenna net, but the top's first ECO round started its detailed
   route from 28,177 markers (run R6: 12,810) and was stopped as not
-  converging, so no top sign-off was made. Probes on the run's databases
+  converging, so no top sign-off was made. Its lane's second ECO round
+  again took setup from -0.403 to -0.545 ns. Probes on the run's databases
   found the lane's `shift` miss above, the lane's IR drop at ss_100C_1v60
   within its limit (0.047%), and an idle power ratio of 12.92% at
-  ss_100C_1v60 (top before its ECO, lane after its route). The lane's second ECO round, finish and sign-off had not ended at the
-  hand-in.
+  ss_100C_1v60 (top before its ECO, lane after its route). The lane's
+  finish and sign-off had not ended at the hand-in.
 
 **Release 1.1** is commit 091dae3. Its figures come from run R5, a `make
 -j3 signoff` of a fresh clone of that commit with an empty `build/`, which
@@ -182,7 +183,7 @@ The targets of the requirements are compared with the measured results of
 release 1.1 (run R5 on commit 091dae3, flow of abc2e29) in the following
 table; where a figure comes from another run, the row names it (see
 `runs/README.md`). R6 is the clean run of commit 2a6611b, which had
-ended the lane's sign-off but not the top's at the hand-in. T11 stands for sign-off runs and own checks on run R5's
+ended the lane's sign-off but not the top's at the hand-in, and R7 the clean run of commit 3f4b801 with the mended top RTL, whose figures are probes on databases that are not final. T11 stands for sign-off runs and own checks on run R5's
 databases with the commits after the release. The SRAM has a typical-only
 Liberty, so every figure through a bank is an estimate.
 
@@ -211,7 +212,7 @@ Liberty, so every figure through a bank is an estimate.
 | Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns) | R5; T11 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 1,309 markers after 12 detailed-route passes, 990 and 667 after the two ECO rounds, 608 after the finish stage's load repair; in sign-off 169 rule violations (drc), 137 shorts (routing) and 38 lvs shorts, at x 100 to 300 um; 283 antenna nets, since the finish stage runs no antenna round. Run R6 (padded placement): 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; 54 rule violations, 59 shorts, 31 lvs shorts, 266 antenna nets | R5; R6 |
 | Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`) | R5 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off | R5; T11; R6 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): no sign-off run ended; the top's first ECO round was stopped at 28,177 markers | R5; T11; R6; R7 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
 the clean runs R1 and R2, are given in their records.
