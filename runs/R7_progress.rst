@@ -136,6 +136,9 @@ The round as in the flow (6 threads)        835          28,177 (12,968
                                                          in the report)
 The round without the port-0 upsizing       440          7,907 (3,033 in
 (6 threads)                                              the report)
+The round with no cell free to move beside  585          28,124 (12,927
+the changed ones (``TOP_ECO_ROOM_UM=0``, 6               in the report)
+threads)
 =========================================== ============ ===============
 
 The report of the round as in the flow puts 12,330 of its 12,968 markers
@@ -148,7 +151,10 @@ pins, from a ``buf_4`` at 778, 1,085 um). Of the 835 nets routed again,
 619 touch that area and 181 are over 500 um long (213,383 um of
 half-perimeter in all). Without the port-0 upsizing the round changes 178
 cells and routes 440 nets again, and the centre still holds 2,717 of the
-3,033 markers. The centre therefore has too little room at the detailed
+3,033 markers. With no other cell free to move, the round changes 252
+cells and routes 585 nets again, and starts from as many markers as in
+the flow, so the moves of legalization are not the cause. The centre
+therefore has too little room at the detailed
 level for a reroute of a few hundred nets, although the global route saw
 no congested gcell there. What makes run R5's centre route again without
 a marker, and runs R6 and R7's not, was not found, and no fix was tried
