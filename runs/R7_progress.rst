@@ -172,3 +172,11 @@ ratio of 12.92% against the limit of 15%; at tt_025C_1v80 run R5 gave
 extracted, and the netlist's outputs equalled the RTL's in all three
 windows. The figure is not a sign-off figure, since neither database is
 final.
+
+Sign-off's power and IR groups were run as a probe on the top's finish
+database, with the lane's early views and its final GDS (a copy of the
+top's configuration that names the early views): 29.34 mW on the
+workload at ss_100C_1v60, with the lanes and banks only as their views
+state, and a static IR drop of 0.060% on VPWR (0.956 mV) and 0.053% on
+VGND (0.846 mV) against 2%. With the lane's 0.047% the two levels give
+0.107% against 3%.

@@ -65,8 +65,8 @@ and no sign-off yet.
   route from 28,177 markers (run R6: 12,810) and was stopped as not
   converging, so no top sign-off was made. Its lane's second ECO round
   again took setup from -0.403 to -0.545 ns. Probes on the run's databases
-  found the lane's `shift` miss above, the lane's IR drop at ss_100C_1v60
-  within its limit (0.047%), and an idle power ratio of 12.92% at
+  found the lane's `shift` miss above, the IR drop at ss_100C_1v60 within
+  its limits (lane 0.047%, top 0.060%), and an idle power ratio of 12.92% at
   ss_100C_1v60 (top before its ECO, lane after its route). The lane's
   finish and sign-off had not ended at the hand-in.
 
@@ -205,7 +205,7 @@ Liberty, so every figure through a bank is an estimate.
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% (sign-off's coverage group) | R5 |
 | Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) Probe at ss_100C_1v60, the requirements' corner now set in the limits: 12.92%, 4.87 mW idle against 37.73 mW, on run R7's top finish database (before its ECO) and lane route database, not final | R5; R7 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.747 mV, VGND), sign-off's ir group as a probe on run R7's first lane ECO database; the top was not measured at that corner | R5; R7 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.747 mV, VGND), sign-off's ir group as a probe on run R7's first lane ECO database; top 0.060% (0.956 mV, VPWR), the ir group as a probe on run R7's top finish database with the lane's early views and final GDS, 0.107% with both added | R5; R7 |
 | Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
