@@ -41,8 +41,19 @@ in 3,834 s.
 The second round also repeated run R6's: 18 cells new or resized, 10
 resizes undone, 24 nets routed again, and setup from -0.403 to -0.545 ns
 (TNS -5.188 ns), in 3,769 s, so it again left setup worse than it found
-it. The finish stage, the lane's GDS, views and sign-off had not ended at
-the hand-in.
+it. The finish stage repeated run R6's too (223 markers, setup -0.255 ns
+in the flow's view, 3,395 s).
+
+The lane's sign-off (``make signoff-lane-run`` inside the run, 11.4
+minutes) ended SIGNOFF OPEN with 20 groups passing, every failure on the
+pending list, and the figures of run R6 in ``func``: setup -0.255 ns (11
+endpoints), output setup -0.068 ns, port skew 0.472 ns, 59 shorts, 31 lvs
+shorts, 266 antenna nets, 54 drc violations (m1.2 36, m2.2 17, m1.7 1),
+and the slew and load pins of ``fw_addr[0]``'s flop. Every item of
+``shift`` passes, ``scan_en`` to ``scan_out[1]`` by +0.507 ns at
+ss_100C_1v60: the finish stage's load repair had sized ``scan_out_gate_1``
+to ``and2_2`` (114 fF at a 0.91 ns slew). Power is 11.98 mW and the IR
+drop 0.047% (VGND, 0.749 mV) at ss_100C_1v60.
 
 Sign-off's slack, power and IR groups were run as a probe on the first
 round's database (a copy of the lane's configuration that names it),
@@ -69,7 +80,7 @@ port buffer. The input's 20 ns and the chain end's 25 ns leave the lane
 4.6 ns of the 50 ns period for that path, and it takes 5.0 ns. The lane's
 flow times ``scan_en`` at the functional period with setup repair kept
 off it, so no stage has sized that gate for this path. It is listed as a
-miss; a lane ECO that sizes the chain-end gates was not run.
+miss on that database. On the final lane it passes (below).
 
 3 Top
 =====

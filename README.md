@@ -48,12 +48,11 @@ and no sign-off yet.
   second budget from `ring_clk` with the crossing cut (dd6c66c) met them,
   but sign-off's constrained group refused the cut, since a crossing must
   keep a bound of at most one core period, so it was taken out again and
-  the miss is listed in `signoff/pending`. The lane misses it too:
-  sign-off's slack group on run R7's first lane ECO database gives -0.422
-  ns in `shift` from `scan_en` to `scan_out[1]`, through a chain-end gate
-  (`and2_1`) that drives 128 fF at a 1.93 ns slew, since the lane's flow
-  keeps setup repair off `scan_en`. That is listed as a miss in
-  `signoff/pending`; no lane ECO has been run for it. The port budget check
+  the miss is listed in `signoff/pending`. The lane meets it: its
+  sign-off in run R7 passes every item of `shift`, `scan_en` at worst by
+  +0.507 ns to `scan_out[1]` at ss_100C_1v60, through a chain-end gate that
+  the finish stage's load repair sized to `and2_2` (on the first ECO
+  round's database, with the `and2_1`, it missed by 0.422 ns). The port budget check
   compares the reset and test inputs in `shift` as well (94dcf75).
 - Sign-off's power and IR groups and the idle power check take the
   requirements' corner, ss_100C_1v60, from the limits.
@@ -64,11 +63,12 @@ and no sign-off yet.
   with no antenna net, but the top's first ECO round started its detailed
   route from 28,177 markers (run R6: 12,810) and was stopped as not
   converging, so no top sign-off was made. Its lane's second ECO round
-  again took setup from -0.403 to -0.545 ns. Probes on the run's databases
-  found the lane's `shift` miss above, the IR drop at ss_100C_1v60 within
-  its limits (lane 0.047%, top 0.060%), and an idle power ratio of 12.92% at
-  ss_100C_1v60 (top before its ECO, lane after its route). The lane's
-  finish and sign-off had not ended at the hand-in.
+  again took setup from -0.403 to -0.545 ns, and the lane's sign-off
+  repeated run R6's (SIGNOFF OPEN, 20 groups pass, every miss on the
+  pending list) with `shift` and the power corner now included: IR drop
+  0.047% at ss_100C_1v60. Probes on the top's finish database gave an IR
+  drop of 0.060% and, with the lane's route database, an idle power ratio
+  of 12.92% at ss_100C_1v60.
 
 **Release 1.1** is commit 091dae3. Its figures come from run R5, a `make
 -j3 signoff` of a fresh clone of that commit with an empty `build/`, which
@@ -189,7 +189,7 @@ Liberty, so every figure through a bank is an estimate.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.258 ns in `func` at ss_100C_1v60 (`in_valid` to `u_rep2/_7319_/GATE`, 7 of 6,058 endpoints), +2.241 ns at tt_025C_1v80, +20.757 ns in `shift`; hold +0.055 ns at worst (ff_n40C_1v95); clock slew 119.7 ps; port skew 0.348 ns against 0.3 ns (`sts_resync_rep[0]`, 20 of 2,993 port registers over). Release 1.0: setup +0.032 ns, port skew 0.157 ns. Run R6: setup -0.255 ns (11 endpoints), output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`), port skew 0.472 ns. Run R7 (probe on its first lane ECO database, `scan_en` free in `shift`): output setup -0.422 ns in `shift`, `scan_en` to `scan_out[1]` | R5; R6; R7 |
+| Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.258 ns in `func` at ss_100C_1v60 (`in_valid` to `u_rep2/_7319_/GATE`, 7 of 6,058 endpoints), +2.241 ns at tt_025C_1v80, +20.757 ns in `shift`; hold +0.055 ns at worst (ff_n40C_1v95); clock slew 119.7 ps; port skew 0.348 ns against 0.3 ns (`sts_resync_rep[0]`, 20 of 2,993 port registers over). Release 1.0: setup +0.032 ns, port skew 0.157 ns. Run R6: setup -0.255 ns (11 endpoints), output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`), port skew 0.472 ns. Run R7 (`scan_en` free in `shift`): as run R6 in `func`; `shift` passes, `scan_en` to `scan_out[1]` +0.507 ns | R5; R6; R7 |
 | Core clock, top | as above, in every mode and corner | sign-off through the lane's views: setup -0.151 ns in `func` (`str_valid` to `u_lane_se/in_valid`, 2 endpoints) and -0.198 ns in `shift` (`rst_n` through the reset tree, 44 endpoints), recovery -0.133 ns in `shift` (29 endpoints), all at ss_100C_1v60; hold +0.071 ns at worst; clock slew 134.9 ps (at most 150), port skew 0.235 ns (at most 0.5). Flat timing with the four lanes' routed netlist and SPEF: setup -0.017 ns in `func` at ss_100C_1v60, hold -0.179, -0.114 and -0.065 ns at the three corners (2 endpoints each), 3 slew pins in the lanes (`make check-flat-timing`) | R5 |
 | Core clock, top, with 862650f | as above | on run R5's databases after the fourth final ECO round: slack passes, 45 of 45 items; electrical fails on 4 slew pins at 1.516 ns and one load pin at 199.1 fF against 198.7 fF, left by the round's reroute; a fifth round repaired them, its sign-off did not end | T11 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R5 |
@@ -205,14 +205,14 @@ Liberty, so every figure through a bank is an estimate.
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% (sign-off's coverage group) | R5 |
 | Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) Probe at ss_100C_1v60, the requirements' corner now set in the limits: 12.92%, 4.87 mW idle against 37.73 mW, on run R7's top finish database (before its ECO) and lane route database, not final | R5; R7 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.747 mV, VGND), sign-off's ir group as a probe on run R7's first lane ECO database; top 0.060% (0.956 mV, VPWR), the ir group as a probe on run R7's top finish database with the lane's early views and final GDS, 0.107% with both added | R5; R7 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.749 mV, VGND), run R7's lane sign-off; top 0.060% (0.956 mV, VPWR), the ir group as a probe on run R7's top finish database with the lane's early views and final GDS, 0.107% with both added | R5; R7 |
 | Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
 | Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns) | R5; T11 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 1,309 markers after 12 detailed-route passes, 990 and 667 after the two ECO rounds, 608 after the finish stage's load repair; in sign-off 169 rule violations (drc), 137 shorts (routing) and 38 lvs shorts, at x 100 to 300 um; 283 antenna nets, since the finish stage runs no antenna round. Run R6 (padded placement): 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; 54 rule violations, 59 shorts, 31 lvs shorts, 266 antenna nets | R5; R6 |
 | Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`) | R5 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): no sign-off run ended; the top's first ECO round was stopped at 28,177 markers | R5; T11; R6; R7 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): lane SIGNOFF OPEN, 20 groups pass (routing, antenna, drc, lvs, slack, clocks, electrical open, as in run R6); no top sign-off, since the top's first ECO round was stopped at 28,177 markers | R5; T11; R6; R7 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
 the clean runs R1 and R2, are given in their records.
@@ -401,11 +401,10 @@ ones.
   them needs a budget from `ring_clk` that sign-off accepts beside the
   crossing bound, or a scan enable of chain 20 that is taken from the ring
   side; neither exists yet.
-* In `shift` the lane misses the timing of `scan_en` to `scan_out[1]` by
-  0.422 ns (run R7, probe), through a chain-end `and2_1` that the flow
-  never sized for that path, since it keeps setup repair off `scan_en`. A
-  lane ECO that sizes the chain-end gates, or a flow mode that times
-  `scan_en` at the scan period, would close it; neither was run.
+* The lane's flow keeps setup repair off `scan_en`, so its `shift` timing
+  rests on the finish stage's load repair: in run R7 it sized the gate on
+  the worst path (`scan_en` to `scan_out[1]`), which then passed sign-off
+  by 0.507 ns and had missed by 0.422 ns before.
 * Run R6's lane sign-off found 12 slew and 3 load pins over their limits,
   the worst the `fw_addr[0]` flop's Q at 240 fF, and an output-setup miss
   from that flop to `rb_addr[0]`; a short that joins those nets is the

@@ -65,7 +65,7 @@ the run.
 | L22 | 2a6611b with `LANE_PAD_PIN_DENSITY=0.25` (trial D of run L20) | cfg_lane, 3,136 small gates in 151 bins padded by two sites | global route, first four detailed-route passes at 6 threads, then stopped | -0.040 (global route, flow) | -0.076 | +0.101 fast | 0 (summed 79.6% mean) | 30,165, 24,304, 22,582, 13,241 after the first four passes (trial C and run R6: 28,428, 21,918, 20,827, 10,989) | 179,447 | [L20](L20_pin_density.rst) |
 | L23 | 2a6611b with `LANE_GRT_ANTENNA_ITERATIONS=5` | cfg_lane, clock tree of run R6, antenna diodes at global route | global route: 887 diodes, then GRT-0232 in the incremental route after their legalization; no database | - | - | - | stopped (GRT-0232) | - | - | [R6](R6_progress.rst) |
 | R6 | 2a6611b | both levels, clean clone | `make -j3 signoff` from 16:45 UTC; lane placement and route as trial C of run L20; lane through both ECO rounds, finish, GDS, views and sign-off (SIGNOFF FAIL, 20 groups pass); top through its finish, then its first ECO round, whose route stood at 570 markers after 18 passes (469 after 15) when the records were written | -0.255 (lane, sign-off); -0.545 after the second lane ECO round, -0.405 after the first (flow) | -1.843 (lane, finish, flow) | +0.103 (lane, sign-off) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish | lane 179,556 (17,181 cells) | [R6](R6_progress.rst) |
-| R7 | 3f4b801 | both levels, clean clone, mended top RTL | `make -j3 signoff` from 16:05 UTC; lane as run R6 through its route (797 markers) and ECO rounds; top routed with no marker and finished with no antenna net; the top's first ECO round started from 28,177 markers and was stopped; probes: ECO variants on the top's finish database, lane slack, power and ir at ss_100C_1v60, idle power at ss_100C_1v60 (12.92%) | +0.414 (top, finish, flow); -0.405 after the first lane ECO round (flow); -0.422 in `shift` (lane probe, `scan_en` to `scan_out[1]`) | -4.920 (lane, first ECO round, flow) | +0.102 (lane probe); -0.006 fast (top, finish, flow) | 0 | lane 797 after the route, 393 after the first ECO round; top 0 after the route and the finish, 28,177 after the first pass of its first ECO round | lane 179,492 (17,178 cells) after its first ECO round | [R7](R7_progress.rst) |
+| R7 | 3f4b801 | both levels, clean clone, mended top RTL | `make -j3 signoff` from 16:05 UTC; lane as run R6 through its route (797 markers), ECO rounds, finish and sign-off (SIGNOFF OPEN, 20 groups pass; `shift` passes with `scan_en` free); top routed with no marker and finished with no antenna net; the top's first ECO round started from 28,177 markers and was stopped; probes: ECO variants on the top's finish database, lane slack, power and ir at ss_100C_1v60, idle power at ss_100C_1v60 (12.92%) | +0.414 (top, finish, flow); -0.405 after the first lane ECO round (flow); -0.255 (lane, sign-off, `func`); +0.507 in `shift` (lane, `scan_en` to `scan_out[1]`) | -4.920 (lane, first ECO round, flow) | +0.103 (lane, sign-off); -0.006 fast (top, finish, flow) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish, 28,177 after the first pass of its first ECO round | lane 179,492 (17,178 cells) after its first ECO round | [R7](R7_progress.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before run R3, after run R3 and after run R5 (with the commits after it, as
@@ -80,9 +80,9 @@ sign-off run.
 
 Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, of run R4's lane route and its global route's congestion (`R4_lane_route.png`, `R4_congestion.png`), of run L20's trial C congestion (`L20_C_congestion.png`) of run R5's final lane and top (`R5_lane_final.png`, `R5_top_final.png`), and of run R6's lane global route and final lane and run L22's global route (`R6_lane_congestion.png`, `R6_lane_final.png`, `L22_D_congestion.png`), and of run R7's top after its finish stage (`R7_top_finish.png`) are in `img/`.
 
-Run R7 reached no sign-off run. Its probe of the lane's slack group added
-the `shift` miss of `scan_en` to the `cfg_lane:slack` row, so the counts
-stay those after run R5.
+Run R7's lane sign-off failed on the groups of run R5 and R6, every one
+on the pending list, and no top sign-off ran, so the counts stay those
+after run R5.
 
 `signoff.csv` is written by `signoff run ... --record` and holds the
 figures of the recorded sign-off runs of release 1.1 (run R5 for both levels). Run R6's lane sign-off wrote its figures in the run's own clone, and they are given in its record.
