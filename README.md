@@ -20,8 +20,9 @@ lane of the same run, with its three replicas in red, green and blue, is
 
 **Current design.** The commits after release 1.1 change the top's RTL,
 the scan-mode constraints and the power corner, so the figures of release
-1.1 are not those of the current design, which has no complete layout
-and no sign-off yet.
+1.1 are not those of the current design. Its lane has been laid out and
+signed off again (SIGNOFF OPEN, run R7), but its top has no complete
+layout and no sign-off yet.
 
 - The sequencer clears `MODE` at the end of a single pass in the cycle in
   which it decides that end, so that a ring write of `CTRL` performed in
