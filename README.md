@@ -65,8 +65,8 @@ layout and no sign-off yet.
   route from 28,177 markers (run R6: 12,810) and was stopped as not
   converging, so no top sign-off was made. Its lane's second ECO round
   again took setup from -0.403 to -0.545 ns, and the lane's sign-off
-  repeated run R6's (SIGNOFF OPEN, 20 groups pass, every miss on the
-  pending list) with `shift` and the power corner now included: IR drop
+  gave run R6's figures, now SIGNOFF OPEN (20 groups pass, every miss on
+  the pending list), with `shift` and the power corner included: IR drop
   0.047% at ss_100C_1v60. Probes on the top's finish database gave an IR
   drop of 0.060% and, with the lane's route database, an idle power ratio
   of 12.92% at ss_100C_1v60.
