@@ -80,11 +80,26 @@ TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views_early
 # its own repair had made. The second round writes eco/round2.odb, and
 # final.odb holds the finish stage's result until make top-eco-final has
 # run: nothing reads final.odb in between.
+#
+# The finish stage's last detailed route can leave markers that its passes
+# no longer clear (run R7: 1,088), so the nets of its report's markers are
+# first taken up and routed again (clean.tcl), and round 1 starts from that
+# database. The report is that of the finish stage's last antenna round, or
+# the route stage's when the finish ran none.
 top-eco:
 	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/eco
+	@drc=$(TOP_BUILD)/route/drc.rpt; \
+	round=$$(grep -o 'after repair round [0-9]*' $(TOP_BUILD)/finish.log | tail -1 | awk '{print $$NF}'); \
+	if [ -n "$$round" ]; then drc=$(TOP_BUILD)/finish/drc_round$$round.rpt; fi; \
+	echo "eco: clearing the markers of $$drc"; \
+	TOP_CLEAN_DRC=$$drc TOP_CLEAN_REPORTS=$(TOP_BUILD)/eco/clean \
+	  TOP_INPUT=$(TOP_BUILD)/final.odb TOP_OUTPUT=$(TOP_BUILD)/eco/clean.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clean.tcl > $(TOP_BUILD)/clean.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/clean.log; exit 1; }
+	@grep '^clean:' $(TOP_BUILD)/clean.log
 	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round1 \
-	  TOP_INPUT=$(TOP_BUILD)/final.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round1.odb \
+	  TOP_INPUT=$(TOP_BUILD)/eco/clean.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round1.odb \
 	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(TOP_BUILD)/eco.log

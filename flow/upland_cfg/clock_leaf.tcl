@@ -13,6 +13,7 @@
 # are routed again.
 
 source flow/upland_cfg/setup.tcl
+source flow/upland_cfg/route_clean.tcl
 
 set input      [setting TOP_INPUT $build_dir/final.odb]
 set output     [setting TOP_OUTPUT $build_dir/eco/clock.odb]
@@ -127,13 +128,7 @@ dict for {name net} $touched {
 puts "clock_leaf: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-    set handle [open $report_dir/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set markers [route_clean $report_dir/drc.rpt [setting TOP_ECO_CLEAN_ROUNDS 3]]
 puts "clock_leaf: $markers router violations"
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

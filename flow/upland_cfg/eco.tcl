@@ -3,6 +3,7 @@
 #==============================================================================
 
 source flow/upland_cfg/setup.tcl
+source flow/upland_cfg/route_clean.tcl
 
 set sdc_file [setting TOP_SDC constraints/upland_cfg.sdc]
 set lane_views [setting TOP_LANE_VIEWS $views_dir]
@@ -261,13 +262,8 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-    set handle [open $report_dir/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set clean_rounds [setting TOP_ECO_CLEAN_ROUNDS 3]
+set markers [route_clean $report_dir/drc.rpt $clean_rounds]
 puts "eco: $markers router violations"
 
 #------------------------------------------------------------------------------
@@ -285,10 +281,12 @@ set violations [check_antennas -report_file $report_dir/antenna.rpt]
 for {set round 1} {$violations && $round <= [setting TOP_ECO_ANTENNA_ROUNDS 4]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
-    detailed_route -output_drc $report_dir/drc_round$round.rpt -droute_end_iter 64 -verbose 1
+    set markers [route_clean $report_dir/drc_round$round.rpt $clean_rounds]
+    puts "eco: $markers router violations after antenna repair $round"
     set violations [check_antennas -report_file $report_dir/antenna_round$round.rpt]
 }
 puts "eco: $violations antenna violations"
+puts "eco: $markers router violations left"
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
