@@ -75,39 +75,51 @@ top-gds: $(TOP_BUILD)/final.gds
 # it.
 TOP_ECO_LANE_VIEWS ?= build/cfg_lane/views_early
 
+# The finish stage's last detailed route can leave markers that its passes
+# no longer clear (run R7: 1,088), so round 1 starts from eco/clean.odb, in
+# which the nets of that route's markers are taken up and routed again
+# (clean.tcl). The report is that of the finish stage's last antenna round,
+# or the route stage's when the finish ran none. Sign-off's parasitics
+# (TOP_SPEF_DIR) are those of final.odb, not of the nets routed again here.
+$(eval $(call top_stamp,clean,$(TOP_COMMON) $(TOP_FLOW)/clean.tcl $(TOP_FLOW)/route_clean.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/finish.log $(wildcard $(TOP_BUILD)/finish/drc_round*.rpt $(TOP_BUILD)/route/drc.rpt),))
+
+$(TOP_BUILD)/eco/clean.odb: $(TOP_STAMPS)/clean.md5
+	@mkdir -p $(TOP_BUILD)/eco
+	@drc=$(TOP_BUILD)/route/drc.rpt; \
+	round=$$(grep -o 'after repair round [0-9]*' $(TOP_BUILD)/finish.log | tail -1 | awk '{print $$NF}'); \
+	if [ -n "$$round" ]; then drc=$(TOP_BUILD)/finish/drc_round$$round.rpt; fi; \
+	echo "clean: clearing the markers of $$drc"; \
+	TOP_CLEAN_DRC=$$drc TOP_CLEAN_REPORTS=$(TOP_BUILD)/eco/clean \
+	  TOP_INPUT=$(TOP_BUILD)/final.odb TOP_OUTPUT=$@ \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clean.tcl > $(TOP_BUILD)/clean.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/clean.log; exit 1; }
+	@grep '^clean:' $(TOP_BUILD)/clean.log
+
 # A second round repairs on the kit's extraction of the first round's
 # routes. Run T8's one round left 79 slew pins, most of them on nets that
 # its own repair had made. The second round writes eco/round2.odb, and
 # final.odb holds the finish stage's result until make top-eco-final has
 # run: nothing reads final.odb in between.
-#
-# The finish stage's last detailed route can leave markers that its passes
-# no longer clear (run R7: 1,088), so the nets of its report's markers are
-# first taken up and routed again (clean.tcl), and round 1 starts from that
-# database. The report is that of the finish stage's last antenna round, or
-# the route stage's when the finish ran none.
-top-eco:
+# TOP_ECO_EARLY_ROUNDS (0 to 2) sets how many of these rounds run. They
+# exist so that the top's repair runs while the lane is still routed; once
+# the lane's final views exist, 0 lets the final rounds start from
+# eco/clean.odb.
+TOP_ECO_EARLY_ROUNDS ?= 2
+top-eco: $(TOP_BUILD)/eco/clean.odb
 	@test -f $(TOP_BUILD)/final.odb || { echo "eco: $(TOP_BUILD)/final.odb is missing"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/eco
-	@drc=$(TOP_BUILD)/route/drc.rpt; \
-	round=$$(grep -o 'after repair round [0-9]*' $(TOP_BUILD)/finish.log | tail -1 | awk '{print $$NF}'); \
-	if [ -n "$$round" ]; then drc=$(TOP_BUILD)/finish/drc_round$$round.rpt; fi; \
-	echo "eco: clearing the markers of $$drc"; \
-	TOP_CLEAN_DRC=$$drc TOP_CLEAN_REPORTS=$(TOP_BUILD)/eco/clean \
-	  TOP_INPUT=$(TOP_BUILD)/final.odb TOP_OUTPUT=$(TOP_BUILD)/eco/clean.odb \
-	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clean.tcl > $(TOP_BUILD)/clean.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/clean.log; exit 1; }
-	@grep '^clean:' $(TOP_BUILD)/clean.log
-	TOP_SPEF_DIR=$(TOP_SPEF_DIR) TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round1 \
-	  TOP_INPUT=$(TOP_BUILD)/eco/clean.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round1.odb \
-	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
-	@grep '^eco:' $(TOP_BUILD)/eco.log
-	TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round2 \
-	  TOP_INPUT=$(TOP_BUILD)/eco/round1.odb TOP_OUTPUT=$(TOP_BUILD)/eco/round2.odb \
-	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_round2.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/eco_round2.log; exit 1; }
-	@grep '^eco:' $(TOP_BUILD)/eco_round2.log
+	@input=$(TOP_BUILD)/eco/clean.odb; \
+	for round in $$(seq 1 $(TOP_ECO_EARLY_ROUNDS)); do \
+	  log=$(TOP_BUILD)/eco_round$$round.log; [ $$round -eq 1 ] && log=$(TOP_BUILD)/eco.log; \
+	  echo "eco: round $$round on $$input"; \
+	  spef=""; [ $$round -eq 1 ] && spef="$(TOP_SPEF_DIR)"; \
+	  TOP_SPEF_DIR=$$spef TOP_LANE_VIEWS=$(TOP_ECO_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/round$$round \
+	    TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/eco/round$$round.odb \
+	    $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl > $$log 2>&1 \
+	    || { tail -30 $$log; exit 1; }; \
+	  grep '^eco:' $$log; \
+	  input=$(TOP_BUILD)/eco/round$$round.odb; \
+	done
 
 # The last round reads the routed lane's own views. The lane's inputs carry
 # about twice the capacitance there that its global-route views give (run
@@ -123,14 +135,17 @@ top-eco:
 # load pin at 199.1 fF against 198.7 fF, each seen by the next round's
 # extraction. A round after the third passes its database on unchanged
 # when that extraction shows nothing to repair, and the rounds stop there.
-# It reads eco/round2.odb, so it may run again, and writes final.odb.
+# It reads the last early round's database (eco/round2.odb, or
+# eco/clean.odb with no early round), so it may run again, and writes
+# final.odb.
+TOP_ECO_FINAL_INPUT ?= $(TOP_BUILD)/eco/$(if $(filter 0,$(TOP_ECO_EARLY_ROUNDS)),clean,round$(TOP_ECO_EARLY_ROUNDS)).odb
 TOP_ECO_FINAL_LANE_VIEWS ?= $(LANE_BUILD)/views
 TOP_ECO_FINAL_ROUNDS ?= 4
 top-eco-final:
-	@for file in $(TOP_BUILD)/eco/round2.odb $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP_ECO_FINAL_LANE_VIEWS)/cfg_lane_$(corner).lib); do \
+	@for file in $(TOP_ECO_FINAL_INPUT) $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP_ECO_FINAL_LANE_VIEWS)/cfg_lane_$(corner).lib); do \
 	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
 	TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/clock \
-	  TOP_INPUT=$(TOP_BUILD)/eco/round2.odb TOP_OUTPUT=$(TOP_BUILD)/eco/clock.odb \
+	  TOP_INPUT=$(TOP_ECO_FINAL_INPUT) TOP_OUTPUT=$(TOP_BUILD)/eco/clock.odb \
 	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clock_leaf.tcl > $(TOP_BUILD)/clock_leaf.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/clock_leaf.log; exit 1; }
 	@grep '^clock_leaf:' $(TOP_BUILD)/clock_leaf.log

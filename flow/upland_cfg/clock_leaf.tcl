@@ -14,6 +14,7 @@
 
 source flow/upland_cfg/setup.tcl
 source flow/upland_cfg/route_clean.tcl
+source flow/upland_cfg/guides.tcl
 
 set input      [setting TOP_INPUT $build_dir/final.odb]
 set output     [setting TOP_OUTPUT $build_dir/eco/clock.odb]
@@ -82,6 +83,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 remove_fillers
+set saved_guides [save_guides]
 global_route -start_incremental
 set resized {}
 dict for {name slews} $drivers {
@@ -127,6 +129,7 @@ dict for {name net} $touched {
 }
 puts "clock_leaf: [dict size $touched] nets routed again"
 global_route -end_incremental
+puts "clock_leaf: guides of [restore_guides $saved_guides $touched] untouched nets put back"
 global_connect
 set markers [route_clean $report_dir/drc.rpt [setting TOP_ECO_CLEAN_ROUNDS 3]]
 puts "clock_leaf: $markers router violations"

@@ -4,6 +4,7 @@
 
 source flow/upland_cfg/setup.tcl
 source flow/upland_cfg/route_clean.tcl
+source flow/upland_cfg/guides.tcl
 
 set sdc_file [setting TOP_SDC constraints/upland_cfg.sdc]
 set lane_views [setting TOP_LANE_VIEWS $views_dir]
@@ -116,6 +117,7 @@ foreach {layer adjustment} {met1 0.3 met2 0.15 met3 0.1 met4 0.05 met5 0.0} {
 # slew pins over the limit at the slow corner. With margins of 25% and 20%
 # the ECO changed 291 cells, and the detailed route of its first antenna
 # round still held one marker after 41 passes, so the margins stay at 10%.
+set saved_guides [save_guides]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -260,6 +262,7 @@ puts "eco: [dict size $touched] nets routed again"
 # -allow_congestion, that ECO ended with no marker but with nets of 700 fF
 # and 1.8 ns of clock slew, so a congested route stops the ECO.
 global_route -end_incremental
+puts "eco: guides of [restore_guides $saved_guides $touched] untouched nets put back"
 global_connect
 
 set clean_rounds [setting TOP_ECO_CLEAN_ROUNDS 3]
