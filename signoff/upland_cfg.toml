@@ -735,3 +735,19 @@ scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "ring reset pin, asserted asynchronously and released through u_rst_ring"
+
+# In shift, test_mode bypasses both synchronizers and each reset pin reaches
+# the reset pins of its flops directly, bounded by the shift SDC's maximum
+# delay of one core period; the tester holds it as a level across the shift
+# and capture cycles.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "core reset pin in scan mode: the synchronizer is bypassed, the tester holds the pin as a level through shift and capture, and the shift SDC bounds its paths to one core period"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+modes  = ["shift"]
+reason = "ring reset pin in scan mode: the synchronizer is bypassed, the tester holds the pin as a level through shift and capture, and the shift SDC bounds its paths to one core period"
