@@ -21,8 +21,10 @@ lane of the same run, with its three replicas in red, green and blue, is
 **Current design.** The commits after release 1.1 change the top's RTL,
 the scan-mode constraints and the power corner, so the figures of release
 1.1 are not those of the current design. Its lane has been laid out and
-signed off again (SIGNOFF OPEN, run R7), but its top has no complete
-layout and no sign-off yet.
+signed off again (SIGNOFF OPEN, run R7). Its top is routed with no
+marker through its clock leaf step (run R8), but its final ECO rounds had
+not ended at the hand-in, so it has no final layout and no sign-off of
+its own; a probe sign-off of the clock leaf database is given below.
 
 - The sequencer clears `MODE` at the end of a single pass in the cycle in
   which it decides that end, so that a ring write of `CTRL` performed in
@@ -70,6 +72,26 @@ layout and no sign-off yet.
   0.047% at ss_100C_1v60. Probes on the top's finish database gave an IR
   drop of 0.060% and, with the lane's route database, an idle power ratio
   of 12.92% at ss_100C_1v60.
+- Run R8 (`runs/R8_top_eco.rst`) continues run R7's build with the ECO
+  commits dddb904 and 128b9e1; the content stamps of the top's stages
+  through its finish equal run R7's. Run R7's finish stage had left 1,088
+  router markers in `final.odb` without counting them (its antenna rounds
+  stalled there for 48 passes), and the ECO's incremental global route
+  gave new guides to over 1,400 nets that a round had not touched, which
+  the router then routed again in the crowded centre of the die. The ECO
+  now first takes up and routes again the nets of the finish stage's
+  markers (`eco/clean.odb`, no marker left), puts back the guides of the
+  untouched nets after each incremental route, and takes up the nets of
+  any markers that a route leaves, up to three times. The clock leaf step
+  then routed with no marker (13 passes, 1,906 s). The first final round
+  (round 3) routed 959 nets again and was still in its detailed route at
+  the hand-in (249 markers after 13 passes). A sign-off of the clock leaf database, as a
+  probe before the final rounds' repair, passed 22 groups, among them
+  routing, clocks, power (77.48 mW) and IR (0.145% at ss_100C_1v60), and
+  gatesim (24 of 24 runs); it failed slack (-0.524 ns in `func`),
+  electrical (398 slew pins), antenna (9 nets), drc and lvs (the lane's),
+  and crossings, which b6cbe99 mends with entries for the resets in
+  `shift`.
 
 **Release 1.1** is commit 091dae3. Its figures come from run R5, a `make
 -j3 signoff` of a fresh clone of that commit with an empty `build/`, which
@@ -205,15 +227,15 @@ Liberty, so every figure through a bank is an estimate.
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,595 um2, goal at most 3,950,000) | R5 |
 | Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% (sign-off's coverage group) | R5 |
-| Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) Probe at ss_100C_1v60, the requirements' corner now set in the limits: 12.92%, 4.87 mW idle against 37.73 mW, on run R7's top finish database (before its ECO) and lane route database, not final | R5; R7 |
-| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.749 mV, VGND), run R7's lane sign-off; top 0.060% (0.956 mV, VPWR), the ir group as a probe on run R7's top finish database with the lane's early views and final GDS, 0.107% with both added | R5; R7 |
+| Idle power ratio | at most 15% | 11.47% at tt_025C_1v80: 5.39 mW idle against 46.97 mW with all four lanes scrubbing, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,377 s); the clock-gate edges agree between Verilator and Icarus on run R5's final databases in both windows (`make check-idle-activity`, 869 s) Probe at ss_100C_1v60, the requirements' corner now set in the limits: 12.92%, 4.87 mW idle against 37.73 mW, on run R7's top finish database (before its ECO) and lane route database; 12.91%, 4.875 mW against 37.770 mW, on run R8's top clock leaf database (before the final rounds) and the lane's final database; neither is final | R5; R7; R8 |
+| Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.043% (0.78 mV) and top 0.138% (2.49 mV) on the worse rail, 0.181% with both added (sign-off's static runs) (at tt_025C_1v80). At ss_100C_1v60: lane 0.047% (0.749 mV, VGND), run R7's lane sign-off; top 0.060% (0.956 mV, VPWR), the ir group as a probe on run R7's top finish database with the lane's early views and final GDS, 0.107% with both added; top 0.145% (2.32 mV, VGND) in run R8's probe sign-off of the clock leaf database with the routed lane's views, 0.192% with the lane's added | R5; R7; R8 |
 | Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
 | Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns) | R5; T11 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 1,309 markers after 12 detailed-route passes, 990 and 667 after the two ECO rounds, 608 after the finish stage's load repair; in sign-off 169 rule violations (drc), 137 shorts (routing) and 38 lvs shorts, at x 100 to 300 um; 283 antenna nets, since the finish stage runs no antenna round. Run R6 (padded placement): 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; 54 rule violations, 59 shorts, 31 lvs shorts, 266 antenna nets | R5; R6 |
-| Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`) | R5 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): lane SIGNOFF OPEN, 20 groups pass (routing, antenna, drc, lvs, slack, clocks, electrical open, as in run R6); no top sign-off, since the top's first ECO round was stopped at 28,177 markers | R5; T11; R6; R7 |
+| Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`). Run R7's finish stage left 1,088 markers, cleared in run R8 (0 after the clean step and the clock leaf step; routing passes in the probe sign-off) | R5; R8 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): lane SIGNOFF OPEN, 20 groups pass (routing, antenna, drc, lvs, slack, clocks, electrical open, as in run R6); no top sign-off, since the top's first ECO round was stopped at 28,177 markers. Run R8: probe sign-off of the top's clock leaf database (before the final rounds' repair) SIGNOFF FAIL, 22 groups pass; slack, electrical, antenna, crossings (mended since), drc and lvs (the lane's) fail, levels open; no sign-off of a final top | R5; T11; R6; R7; R8 |
 
 Earlier figures, such as those of the stage-by-stage runs L8 and T8 and of
 the clean runs R1 and R2, are given in their records.
@@ -278,7 +300,11 @@ and routed on the views that the lane writes after its global route
 routed (each step waits for the steps it needs, and make's `-j` sets how
 many run at once; run R5 used three). The top's last ECO round (`make top-eco-final`) waits for the routed
 lane's views, sizes the clock leaf drivers for the clock slew limit at the
-typical corner and repairs once more on those views. The top's sign-off and
+typical corner and repairs once more on those views. The top's ECO
+starts from `eco/clean.odb`, in which the nets of the finish stage's
+remaining router markers are routed again; `TOP_ECO_EARLY_ROUNDS=0`
+leaves out the two rounds on the lane's early views, which serve only
+while the lane is still routed (run R8 used it). The top's sign-off and
 own checks read the routed lane. The
 thread counts are part of the settings, since a detailed route repeats
 exactly only at the same count (8 for the lane, 6 for the top). Every
@@ -383,19 +409,15 @@ ones.
   -0.403 to -0.545 ns (`in_valid` through a `nand3_1` of 1.22 ns into a
   clock gate of `u_rep1`), so a round can still leave setup worse; no
   round rejects its own result yet.
-* The top's first ECO round does not converge on the layouts of runs R6
-  and R7. In run R6 it routed 693 nets again (run R5: 726, with no marker)
-  and its detailed route went from 12,810 markers after its first pass to
-  469 after its fifteenth and 570 after its eighteenth; release 1.1's ECO
-  script on the same database left 12,796 after the first pass too. In run
-  R7 it routed 835 nets again and started from 28,177, and was stopped.
-  Probes on run R7's finish database: routed again as it is, it has no
-  marker; the round puts 12,330 of the 12,968 markers of its report in the
-  die's centre (x 600 to 1,200 um, y 800 to 1,200 um), and without its
-  upsizing of 119 port-0 drivers it routes 440 nets again and still
-  starts from 7,907. The centre has too little room at the detailed level
-  for such a reroute, although the global route sees no congested gcell
-  there; what makes run R5's centre differ was not found.
+* The top's ECO rounds route slowly in the die's centre, where the spines
+  cross and the hub's cells fill every track: a single net taken up there
+  and routed again starts from about 100 shorts. Run R7's finish stage
+  left 1,088 markers, and the incremental global route of each round
+  rerouted over 1,400 untouched nets; both are mended (run R8), and the
+  routes now converge, but a round of about 1,000 nets still takes over
+  an hour of router passes at 6 threads, and the clock leaf step's 34 nets
+  took 32 minutes. Room in the centre (a lower density there, or cells of
+  the hub moved out) was not tried.
 * At the top, `scan_en`'s budget counts from `clk`, and its paths to the
   `ring_clk` side (chain 20 and its gates) cannot meet the crossing bound
   with the budget included (-35.764 ns at global route, run R7). Timing
