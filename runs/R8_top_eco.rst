@@ -141,6 +141,20 @@ ir              VGND 0.145% (2.32 mV), VPWR 0.126% (2.01 mV), at most 2%
 The slack, electrical and antenna misses are what the final rounds
 repair; the scan_en misses are the listed ``shift`` miss at the top.
 
+Two own checks ran on the clock leaf database as probes, with the lane's
+final database. ``make check-flat-timing`` (``FLAT_TOP_DB`` naming it):
+the top with the four lanes flat misses setup by 0.471 ns in ``func`` at
+ss_100C_1v60 (38 endpoints) and hold by 0.285, 0.138 and 0.073 ns at the
+three corners, with 489 slew pins at ss_100C_1v60 (115 inside the lanes);
+``shift`` shows the listed ``scan_en`` miss (-35.691 ns). ``make
+check-port-budgets``: 12 rows fail in ``func`` at ss_100C_1v60 (worst
+``in_valid`` at 9.295 ns against 8.0 ns) and 4 at ff_n40C_1v95 (worst
+-0.289 ns); in ``shift`` at ss_100C_1v60 the lanes' ``scan_en`` arrives
+at 27.165 to 28.378 ns against the lane's 20 ns budget, since the top's
+own input budget of ``scan_en`` is 20 ns as well and its tree adds about
+8 ns on the way to the lanes; ``shift`` at ff_n40C_1v95 passes. Both are
+figures from before the final rounds' repair.
+
 6 Idle power
 ============
 

@@ -232,7 +232,7 @@ Liberty, so every figure through a bank is an estimate.
 | Scan | every chain shifts | release 1.1: the check stopped in its chain tracer, at the AND gate that ends each chain. With c34e3bf, all 21 chains shift their length through run R5's routed top and lane, 14,108 scan flops (2,136 in the top, 2,993 in each lane), 215 s (`make check-scan-top`, Icarus) | R5; T11 |
 | Replica distinctness in the netlist (optional) | synthesis keeps the three replicas distinct | proved by k-induction on the synthesized lane netlist: an upset of any state registers of one replica stays in it and is repaired in the next cycle (`make check-netlist-proof`, 7.3 minutes) | P1, abdb48b; R5 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (`make check-reset-x`) and on the final netlists of both levels, 31 s (`make check-reset-x-netlist`) | R5 |
-| Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns) | R5; T11 |
+| Port budgets | one set of lane constraints in all four placements | misses in `func` at ss_100C_1v60: `in_valid` and `in_data` up to 0.901 ns and `rb_valid` up to 0.880 ns over 8.0 ns, `rst_n` up to 0.231 ns over 5.333 ns, `sts_resync_frame[0]` and `[7]` 0.392 and 0.208 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs before 0 ns, by up to 0.220 ns; in `shift` every chain output without a timed pin (`make check-port-budgets`). With the flow-mode lane views, on run R5's databases after the third final ECO round: `shift` passes (least margin 0.425 ns at ss_100C_1v60, 0.181 ns at ff_n40C_1v95); `func` 12 misses at ss_100C_1v60 (worst -0.934 ns) and 4 at ff_n40C_1v95 (worst -0.216 ns). Probe on run R8's top clock leaf database (before the final rounds' repair): `func` 12 misses at ss_100C_1v60 (worst `in_valid` -1.295 ns) and 4 at ff_n40C_1v95; in `shift` with `scan_en` free the lanes' `scan_en` arrives at up to 28.378 ns against their 20 ns budget | R5; T11; R8 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 1,309 markers after 12 detailed-route passes, 990 and 667 after the two ECO rounds, 608 after the finish stage's load repair; in sign-off 169 rule violations (drc), 137 shorts (routing) and 38 lvs shorts, at x 100 to 300 um; 283 antenna nets, since the finish stage runs no antenna round. Run R6 (padded placement): 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; 54 rule violations, 59 shorts, 31 lvs shorts, 266 antenna nets | R5; R6 |
 | Routing, top | no overflow, no DRC marker | no overflow, no router marker after the route (17 passes) and every ECO round; 2 antenna nets after the last ECO round (`sts_resync_frame[9]` and `[11]`). Run R7's finish stage left 1,088 markers, cleared in run R8 (0 after the clean step and the clock leaf step; routing passes in the probe sign-off) | R5; R8 |
 | Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF FAIL, 20 groups pass; drc, slack and clocks fail; routing, lvs, antenna and electrical are open. Top: SIGNOFF FAIL, 21 groups pass; gatesim, crossings, constrained, slack, antenna and drc fail, lvs and levels are open. On the same databases with the commits after the release, crossings and constrained pass, slack and antenna pass after the fourth final ECO round (electrical then fails on 5 pins), and the gatesim stand-in passes 24 of 24 runs. Run R6: lane SIGNOFF FAIL, 20 groups pass (drc, slack, clocks fail; routing, lvs, antenna, electrical open); no top sign-off. Run R7 (mended top RTL): lane SIGNOFF OPEN, 20 groups pass (routing, antenna, drc, lvs, slack, clocks, electrical open, as in run R6); no top sign-off, since the top's first ECO round was stopped at 28,177 markers. Run R8: probe sign-off of the top's clock leaf database (before the final rounds' repair) SIGNOFF FAIL, 22 groups pass; slack, electrical, antenna, crossings (mended since), drc and lvs (the lane's) fail, levels open; no sign-off of a final top | R5; T11; R6; R7; R8 |
@@ -424,6 +424,11 @@ ones.
   them needs a budget from `ring_clk` that sign-off accepts beside the
   crossing bound, or a scan enable of chain 20 that is taken from the ring
   side; neither exists yet.
+* The top's and the lane's `shift` budgets of `scan_en` are both 20 ns, so
+  the top's tree to the lanes (about 8 ns) has no budget of its own: on
+  run R8's clock leaf database the lanes' `scan_en` arrives at up to
+  28.378 ns against the lane's 20 ns (`make check-port-budgets` as a
+  probe). One of the two budgets has to change.
 * The lane's flow keeps setup repair off `scan_en`, so its `shift` timing
   rests on the finish stage's load repair: in run R7 it sized the gate on
   the worst path (`scan_en` to `scan_out[1]`), which then passed sign-off
