@@ -169,13 +169,21 @@ three windows. It is not the final database's figure.
 ======================
 
 At the hand-in the first final round was still in its detailed route,
-with 249 markers after 13 passes. The round's antenna repair, the later final rounds, the top's
-GDS, its sign-off and the own checks on a final top did not run, so the
-current design has no sign-off of its top. Stopping the session ends the
-round; ``make top-eco-final`` runs the clock leaf step and the rounds
-again from ``eco/clean.odb``, which the build keeps.
+with 216 markers after 16 passes (after the 12th: 264, 249, 242, 219,
+216), more than two and a half hours after it started. The round's antenna
+repair, the later final rounds, the top's GDS, its sign-off and the own
+checks on a final top did not run, so the current design has no sign-off
+of its top. Stopping the session ends the round; ``make top-eco-final``
+runs the clock leaf step and the rounds again from ``eco/clean.odb``,
+which the build keeps.
 
-Not tried: ending the router's passes earlier and taking up the nets of
-the markers left, which cleared the finish stage's stalled markers in 22
-passes, or giving the centre more room (a lower density there, or cells
-of the hub moved out).
+A probe repeated the round with its router passes ended after the 11th
+(a copy of ``route_clean.tcl`` with ``-droute_end_iter 10``), which gave
+the round's markers pass for pass (472), and then took up the 171 nets of
+those markers (20 clock nets) and routed them again: 3,987 markers after
+the first pass, then 2,384, 2,065 and 1,697, no faster than the round's
+own passes. Taking up the nets of the markers left therefore does not
+shorten a round in the centre.
+
+Not tried: giving the centre more room (a lower density there, or cells
+of the hub moved out), which would need the top placed and routed again.

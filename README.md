@@ -85,7 +85,7 @@ its own; a probe sign-off of the clock leaf database is given below.
   any markers that a route leaves, up to three times. The clock leaf step
   then routed with no marker (13 passes, 1,906 s). The first final round
   (round 3) routed 959 nets again and was still in its detailed route at
-  the hand-in (249 markers after 13 passes). A sign-off of the clock leaf database, as a
+  the hand-in (216 markers after 16 passes, over two and a half hours). A sign-off of the clock leaf database, as a
   probe before the final rounds' repair, passed 22 groups, among them
   routing, clocks, power (77.48 mW) and IR (0.145% at ss_100C_1v60), and
   gatesim (24 of 24 runs); it failed slack (-0.524 ns in `func`),
@@ -415,9 +415,12 @@ ones.
   left 1,088 markers, and the incremental global route of each round
   rerouted over 1,400 untouched nets; both are mended (run R8), and the
   routes now converge, but a round of about 1,000 nets still takes over
-  an hour of router passes at 6 threads, and the clock leaf step's 34 nets
-  took 32 minutes. Room in the centre (a lower density there, or cells of
-  the hub moved out) was not tried.
+  two and a half hours of router passes at 6 threads without ending (216
+  markers after 16 passes in run R8), and the clock leaf step's 34 nets
+  took 32 minutes. Ending the passes early and routing the leftover
+  markers' nets again did not go faster (a probe of run R8). Room in the
+  centre (a lower density there, or cells of the hub moved out) was not
+  tried; it needs the top placed and routed again.
 * At the top, `scan_en`'s budget counts from `clk`, and its paths to the
   `ring_clk` side (chain 20 and its gates) cannot meet the crossing bound
   with the budget included (-35.764 ns at global route, run R7). Timing

@@ -66,7 +66,7 @@ the run.
 | L23 | 2a6611b with `LANE_GRT_ANTENNA_ITERATIONS=5` | cfg_lane, clock tree of run R6, antenna diodes at global route | global route: 887 diodes, then GRT-0232 in the incremental route after their legalization; no database | - | - | - | stopped (GRT-0232) | - | - | [R6](R6_progress.rst) |
 | R6 | 2a6611b | both levels, clean clone | `make -j3 signoff` from 16:45 UTC; lane placement and route as trial C of run L20; lane through both ECO rounds, finish, GDS, views and sign-off (SIGNOFF FAIL, 20 groups pass); top through its finish, then its first ECO round, whose route stood at 570 markers after 18 passes (469 after 15) when the records were written | -0.255 (lane, sign-off); -0.545 after the second lane ECO round, -0.405 after the first (flow) | -1.843 (lane, finish, flow) | +0.103 (lane, sign-off) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish | lane 179,556 (17,181 cells) | [R6](R6_progress.rst) |
 | R7 | 3f4b801 | both levels, clean clone, mended top RTL | `make -j3 signoff` from 16:05 UTC; lane as run R6 through its route (797 markers), ECO rounds, finish and sign-off (SIGNOFF OPEN, 20 groups pass; `shift` passes with `scan_en` free); top routed with no marker and finished with no antenna net; the top's first ECO round started from 28,177 markers and was stopped; probes: ECO variants on the top's finish database, lane slack, power and ir at ss_100C_1v60, idle power at ss_100C_1v60 (12.92%) | +0.414 (top, finish, flow); -0.405 after the first lane ECO round (flow); -0.255 (lane, sign-off, `func`); +0.507 in `shift` (lane, `scan_en` to `scan_out[1]`) | -4.920 (lane, first ECO round, flow) | +0.103 (lane, sign-off); -0.006 fast (top, finish, flow) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish, 28,177 after the first pass of its first ECO round | lane 179,492 (17,178 cells) after its first ECO round | [R7](R7_progress.rst) |
-| R8 | dddb904, 128b9e1, b6cbe99 on run R7's build | upland_cfg, ECO of run R7's finish database | finish markers cleared (1,088 to 0, 522 nets); clock leaf step (34 nets, 0 markers after 13 passes); first final round routing 959 nets again, not ended at the hand-in (249 markers after 13 passes); probe sign-off of the clock leaf database SIGNOFF FAIL, 22 groups pass | -0.524 (probe sign-off, clock leaf database) | -0.613 | -0.016 removal tt (probe sign-off) | - | 0 after the clock leaf step | - | [R8](R8_top_eco.rst) |
+| R8 | dddb904, 128b9e1, b6cbe99 on run R7's build | upland_cfg, ECO of run R7's finish database | finish markers cleared (1,088 to 0, 522 nets); clock leaf step (34 nets, 0 markers after 13 passes); first final round routing 959 nets again, not ended at the hand-in (216 markers after 16 passes); probe sign-off of the clock leaf database SIGNOFF FAIL, 22 groups pass | -0.524 (probe sign-off, clock leaf database) | -0.613 | -0.016 removal tt (probe sign-off) | - | 0 after the clock leaf step | - | [R8](R8_top_eco.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before run R3, after run R3 and after run R5 (with the commits after it, as
