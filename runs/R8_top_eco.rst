@@ -44,7 +44,11 @@ pass, 1,288 after the fourth, 0 after the 22nd (28 minutes at 6 threads).
 The step ``eco/clean.odb`` (``clean.tcl``) does the same on the report of
 the finish stage's last antenna round and fails if a marker is left; it
 gave the probe's counts pass for pass and ended with no marker and 7
-antenna nets (1,755 s).
+antenna nets (1,755 s). It ran inside ``make top-eco`` of dddb904; when
+128b9e1 made it a step with a content stamp of its own, with
+``clean.tcl`` and ``route_clean.tcl`` unchanged, the stamp was written and
+the database's date was set by hand, so that make kept the database
+instead of making it again.
 
 3 Guides of the untouched nets
 ==============================
