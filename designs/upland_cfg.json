@@ -69,7 +69,7 @@
       "+test=partial +seed=8",
       "+test=ring +seed=9",
       "+test=modes +seed=10",
-      "+test=rate +seed=11",
+      "+test=testmode +seed=13",
       "+test=resets +seed=12"
     ]
   },

@@ -2217,15 +2217,8 @@ package tb_env_pkg;
       end
     endtask
 
-    task run_rate();
-      int first [4];
-      int frames [4] = '{8, 8, 8, 8};
-
-      start_run();
-      wait_init();
-      reg_write(REG_CTRL, 8'h01);
-      random_first(first);
-      load_frames(frames, first);
+    // One single pass at latencies 5, 7 and 6, each over a third of the frames
+    task rate_pass();
       for (int lane = 0; lane < 4; lane++)
         set_latency(lane, 5, 5);
       reg_write(REG_CTRL, 8'h02);
@@ -2242,6 +2235,18 @@ package tb_env_pkg;
       check_rate(7, 110, 190);
       check_rate(6, 210, 290);
       wait_scrub_done();
+    endtask
+
+    task run_rate();
+      int first [4];
+      int frames [4] = '{8, 8, 8, 8};
+
+      start_run();
+      wait_init();
+      reg_write(REG_CTRL, 8'h01);
+      random_first(first);
+      load_frames(frames, first);
+      rate_pass();
       pass("rate: read-back latencies 5, 7 and 6 in one pass");
     endtask
 
@@ -3200,6 +3205,81 @@ package tb_env_pkg;
     endtask
 
     // ========================================================================
+    // Run: core resets of minimum length in test mode
+    // ========================================================================
+    // The lanes take their lookup slots for a frame in an order set by the slot counter, which
+    // counts the bank clock. From the load on, that clock stops only for a fixed number of
+    // cycles where scrub starts, and continuous scrub keeps it running between passes, so the
+    // slot phase of a frame follows from the first str_ready after the reset. Each trial resets
+    // after the loaded frame of phase 0, so that every lane's lookup lies at the same offset
+    // from that frame's last read-back answer in all 16 trials.
+    task reset_after_lookup_frame(int offset, int first_frame);
+      int answered;
+      int frame = -1;
+      int phase;
+      int start = core_cycle;
+
+      answered = quadrant[0].frames_answered;
+      do begin
+        core_wait(1);
+        if (core_cycle - start > 20000) begin
+          fail($sformatf("frame %0d was not read back", first_frame));
+          return;
+        end
+        if (quadrant[0].frames_answered == answered)
+          continue;
+        answered = quadrant[0].frames_answered;
+        frame = quadrant[0].answer_frame;
+        phase = ((frame - (core_cycle - first_ready_cycle)) % 4 + 4) % 4;
+        if (frame > first_frame + 3) begin
+          fail($sformatf("no loaded frame from %0d on was read back at slot phase 0", first_frame));
+          return;
+        end
+      end while (frame < first_frame || phase != 0);
+
+      core_wait(offset);
+      core_reset_pulse(4);
+    endtask
+
+    // test_mode is high from power-on, so the reset synchronizers are bypassed and a reset of
+    // 4 rising edges of clk lasts exactly 4 edges inside the design too.
+    task run_testmode();
+      int frames [4] = '{4, 4, 4, 4};
+      int first [4]  = '{32, 32, 32, 32};
+      int latency;
+
+      start_run();
+      if (vif.test_mode !== 1'b1 || vif.scan_en !== 1'b0)
+        fail("test_mode is not high or scan_en is not low");
+      wait_init();
+
+      for (int offset = 0; offset < 16; offset++) begin
+        latency = 1 + offset % 5;
+        for (int lane = 0; lane < 4; lane++)
+          set_latency(lane, latency, latency);
+
+        // Load and one clean pass
+        reg_write(REG_CTRL, 8'h01);
+        load_frames(frames, first);
+        reg_write(REG_CTRL, 8'h03);
+        wait_passes(1, 40000, 1);
+        check_all();
+
+        // Reset in the second pass
+        reset_after_lookup_frame(offset, first[0]);
+        wait_init();
+        check_all();
+      end
+
+      // The bench is limited to twelve runs, so the scrub rates of the run rate are checked here
+      // in its place. test_mode changes nothing in them.
+      reg_write(REG_CTRL, 8'h01);
+      load_frames(frames, first);
+      rate_pass();
+      pass("testmode: core resets of 4 cycles at 16 successive cycles from the last read-back answer of a loaded frame, each followed by a load and a clean pass; read-back latencies 5, 7 and 6 in the last pass");
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
     task run();
@@ -3216,6 +3296,7 @@ package tb_env_pkg;
         "modes":    begin deadline_ns = 14.0e6; run_modes(); end
         "rate":     begin deadline_ns = 1.0e6; run_rate(); end
         "resets":   begin deadline_ns = 4.0e6; run_resets(); end
+        "testmode": begin deadline_ns = 12.0e6; run_testmode(); end
         default: finish($sformatf("BENCH FAIL unknown test %s", test_name));
       endcase
     endtask

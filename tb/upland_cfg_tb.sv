@@ -112,14 +112,21 @@ module upland_cfg_tb;
   // ==========================================================================
   // The resets fall 1 ps after time zero, the precision of the timescale, so that the fall is an
   // event of its own and acts on a random start state at once.
+  // test_mode is a static pin, so the run testmode holds it high from time zero. The other runs
+  // drive it low with the resets.
   initial begin
+    string run_name;
+    bit    static_test_mode;
+    static_test_mode = $value$plusargs("test=%s", run_name) && run_name == "testmode";
     ports.rst_n = 1'b1;
     ports.ring_rst_n = 1'b1;
+    if (static_test_mode)
+      ports.test_mode = 1'b1;
     #0.001;
     ports.rst_n = 1'b0;
     ports.ring_rst_n = 1'b0;
     ports.scan_en = 1'b0;
-    ports.test_mode = 1'b0;
+    ports.test_mode = static_test_mode;
     ports.scan_in = '0;
     ports.str_valid = 1'b0;
     ports.str_data = '0;
