@@ -456,7 +456,8 @@ Every run of the testbench begins with both resets. The testbench drives
 fall is an event of its own and acts on the start state of the design.
 ``rst_n`` rises after 4 rising edges of ``clk`` and ``ring_rst_n`` after 4
 rising edges of ``ring_clk``. Every later reset belongs to the run
-``resets``, which is made with two seeds. Both clocks run throughout.
+``resets``, which is made with two seeds, or to the run ``testmode``, which
+holds ``test_mode`` high from power-on. Both clocks run throughout.
 
 The cases that the requirements ask for are given in the following table, with
 the way the testbench applies each of them and what it checks.
@@ -510,6 +511,14 @@ Minimum length         ``rst_n`` for 4 rising edges of   The checks of the other
                        scrub, and in the handshake
                        sweep. Each alone once with
                        ``test_mode`` high.
+                       In run ``testmode``, with         In run ``testmode``, every
+                       ``test_mode`` high from power-on, assertion (the lookup latency
+                       ``rst_n`` for exactly 4 rising    among them), and a load and a
+                       edges of ``clk`` at 16 successive clean pass after each reset.
+                       cycles from the last read-back
+                       answer of a frame through its
+                       lookup and entry write, in every
+                       lane.
 Random start state     The first reset of every run,     ``str_ready``, the quadrant ports
                        both together. In the RTL runs    and ``ring_out_valid`` 1 ns after
                        the design starts from the        the fall, the port checks of

@@ -313,10 +313,30 @@ module cfg_xbar (
     a_rd_wr_row: assert property (@(posedge clk) disable iff (!rst_n)
       !(rd_req_valid && wr_port_en && (rd_req_row == wr_port_addr)));
 
-    // $past reads the module's outputs here, not the block's own registers,
-    // because Verilator 5.046 loses the history of a generate-local signal.
+    // A core reset in test mode lasts as few as 4 edges, so $past would
+    // reach a read from before it. The history is kept in registers that the
+    // reset clears. Synthesis leaves them out, since even unloaded they
+    // changed the mapped netlist.
+`ifndef SYNTHESIS
+    logic [3:0]      lookup_history;
+    logic [3:0][1:0] lookup_lane_history;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lookup_history      <= '0;
+        lookup_lane_history <= '0;
+      end else begin
+        lookup_history      <= {lookup_history[2:0], sram_rd_clk_en[b]};
+        lookup_lane_history <= {lookup_lane_history[2:0], sram_rd_addr[b][8:7]};
+      end
+    end
+
+    // The assertion reads the reset only to switch itself off.
+    /* verilator lint_off SYNCASYNCNET */
     a_lookup_bank: assert property (@(posedge clk) disable iff (!rst_n)
-      !$past(sram_rd_clk_en[b], 4) || lane_rd_valid[$past(sram_rd_addr[b][8:7], 4)]);
+      !lookup_history[3] || lane_rd_valid[lookup_lane_history[3]]);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
   end
 
@@ -382,8 +402,23 @@ module cfg_xbar (
     assign lane_rd_uncorr[i] = ret_uncorr;
     assign lane_rd_data[i]   = ret_data;
 
+    // Request history, cleared by the reset as lookup_history above
+`ifndef SYNTHESIS
+    logic [4:0] request_history;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_history <= '0;
+      end else begin
+        request_history <= {request_history[3:0], lane_rd_req[i]};
+      end
+    end
+
+    /* verilator lint_off SYNCASYNCNET */
     a_lookup_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-      ret_valid == $past(lane_rd_req[i], 5));
+      ret_valid == request_history[4]);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     a_return_lane: assert property (@(posedge clk) disable iff (!rst_n)
       !rd_corr_valid[ret_bank] || (rd_corr_lane[ret_bank] == 2'(i)));
