@@ -242,7 +242,11 @@ take their part. No drop analysis has been run yet on the grid.
 8 Placement
 ===========
 
-Global placement runs timing driven at a target density of 0.60. Before it,
+Global placement runs timing driven at a target density of 0.45. The hub's
+logic gathers where the spines cross, and at 0.60 the 50 um bins there held
+0.65 to 0.75 of cell area after the clock tree and repair, with up to 0.54
+signal pins per um2, while the hub column as a whole is about a third full.
+Before it,
 the registers of the lookup pipeline and of the ring are held in place
 beside the pins they serve, and they are legalized with the rest after it.
 They are found from those pins through buffers and inverters, so the script

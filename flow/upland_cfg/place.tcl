@@ -324,8 +324,12 @@ dict for {group count} $counts {
 # Global placement
 #------------------------------------------------------------------------------
 
+# The hub's cells gather where the spines cross. At a target density of 0.60
+# the 50 um bins there held 0.65 to 0.75 of cell area and up to 0.54 pins
+# per um2 after the tree and repair (run R8), and an ECO's reroute of a
+# few nets there took hours. The hub column as a whole is a third full.
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
-global_placement -density [setting TOP_PLACE_DENSITY 0.60] -pad_left 1 -pad_right 1 -timing_driven
+global_placement -density [setting TOP_PLACE_DENSITY 0.45] -pad_left 1 -pad_right 1 -timing_driven
 
 foreach inst $pinned { $inst setPlacementStatus PLACED }
 foreach entry $sram_drivers { [lindex $entry 0] setPlacementStatus PLACED }
