@@ -37,7 +37,9 @@ $(foreach name,$(filter TOP_FP_%,$(.VARIABLES)),$(eval export $(name)))
 #------------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# runs again on new content and not on a newer date.
+# runs again on new content and not on a newer date. A stage's output
+# depends on its stamp alone: a netlist synthesized again with the same
+# content runs nothing after it.
 # $(call top_stamp,NAME,FILES,TEXT)
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: top-always $(2)
@@ -118,19 +120,19 @@ $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_
 $(eval $(call top_stamp,pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floorplan.odb,))
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/image.py $(TOP_BUILD)/pdn.odb constraints/upland_cfg.sdc,))
 
-$(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.md5 $(TOP_BUILD)/synth.v $(TOP_VIEWS)/done
+$(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.md5
 	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/scan.log 2>&1 || { tail -20 $(TOP_BUILD)/scan.log; exit 1; }
 	grep '^scan:' $(TOP_BUILD)/scan.log
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_STAMPS)/floorplan.md5 $(TOP_BUILD)/scan.odb
+$(TOP_BUILD)/floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
 	grep '^floorplan:' $(TOP_BUILD)/floorplan.log
 
-$(TOP_BUILD)/pdn.odb: $(TOP_STAMPS)/pdn.md5 $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/pdn.odb: $(TOP_STAMPS)/pdn.md5
 	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -20 $(TOP_BUILD)/pdn.log; exit 1; }
 	grep '^pdn:' $(TOP_BUILD)/pdn.log
 
-$(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.md5 $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.md5
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	grep '^place:\|^chains:' $(TOP_BUILD)/place.log
 	klayout -zz -r $(TOP_FLOW)/image.py -rd def_path=$(TOP_BUILD)/placed.def -rd png_path=$(TOP_BUILD)/placed.png \

@@ -31,23 +31,23 @@ $(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/g
 $(eval $(call top_stamp_outside,finish,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_BUILD)/route.odb,$(TOP_LANE_LIBS),$(TOP_LANE_VIEWS)))
 $(eval $(call top_stamp_outside,gds,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def,$(wildcard $(TOP_LANE_GDS)),))
 
-$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.md5 $(TOP_BUILD)/placed.odb
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.md5
 	$(call top_back_openroad,$(TOP_FLOW)/cts.tcl,cts)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.md5 $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.md5
 	$(call top_back_openroad,$(TOP_FLOW)/global_route.tcl,global_route)
 
-$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.md5 $(TOP_BUILD)/global_route.odb
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.md5
 	$(call top_back_openroad,$(TOP_FLOW)/route.tcl,route)
 
-$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/finish.md5 $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/finish.md5
 	$(call top_back_openroad,$(TOP_FLOW)/finish.tcl,finish)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 
 # The lane's GDS is merged when the lane flow has streamed it. Without it
 # the top stops at its DEF.
-$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.md5 $(TOP_BUILD)/final.def
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.md5
 	@test -f $(TOP_LANE_GDS) || { echo "gds: $(TOP_LANE_GDS) is missing, the top ends at $(TOP_BUILD)/final.def"; exit 1; }
 	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $@ upland_cfg $(TOP_SRAM_GDS) $(TOP_LANE_GDS) \
 	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/gds.log; exit 1; }
