@@ -135,9 +135,10 @@ top-eco: $(TOP_BUILD)/eco/clean.odb
 # load pin at 199.1 fF against 198.7 fF, each seen by the next round's
 # extraction. A round after the third passes its database on unchanged
 # when that extraction shows nothing to repair, and the rounds stop there.
-# It reads the last early round's database (eco/round2.odb, or
-# eco/clean.odb with no early round), so it may run again, and writes
-# final.odb.
+# The last round's database then goes through eco_fix.tcl, which moves the
+# clock pin of a late scan chain head up its branch. It reads the
+# last early round's database (eco/round2.odb, or eco/clean.odb with no
+# early round), so it may run again, and writes final.odb.
 TOP_ECO_FINAL_INPUT ?= $(TOP_BUILD)/eco/$(if $(filter 0,$(TOP_ECO_EARLY_ROUNDS)),clean,round$(TOP_ECO_EARLY_ROUNDS)).odb
 TOP_ECO_FINAL_LANE_VIEWS ?= $(LANE_BUILD)/views
 TOP_ECO_FINAL_ROUNDS ?= 4
@@ -161,7 +162,14 @@ top-eco-final:
 	  input=$(TOP_BUILD)/eco/round$$round.odb; \
 	  if grep -q '^eco: nothing to repair' $(TOP_BUILD)/eco_round$$round.log; then break; fi; \
 	done; \
-	cp $$input $(TOP_BUILD)/final.odb && cp $${input%.odb}.def $(TOP_BUILD)/final.def && cp $${input%.odb}.v $(TOP_BUILD)/final.v
+	echo "eco_fix: on $$input"; \
+	TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) TOP_ECO_REPORTS=$(TOP_BUILD)/eco/fix \
+	  TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/eco/fix.odb \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco_fix.tcl > $(TOP_BUILD)/eco_fix.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_fix.log; exit 1; }
+	@grep '^eco_fix:' $(TOP_BUILD)/eco_fix.log
+	cp $(TOP_BUILD)/eco/fix.odb $(TOP_BUILD)/final.odb && cp $(TOP_BUILD)/eco/fix.def $(TOP_BUILD)/final.def \
+	  && cp $(TOP_BUILD)/eco/fix.v $(TOP_BUILD)/final.v
 
 #------------------------------------------------------------------------------
 # Reports
