@@ -7,7 +7,8 @@
 # sits at the end of a deep gated branch is clocked later than the others
 # (run R9: u_log.waiting[152] 0.76 ns after the mean of the port registers,
 # against 0.5 ns), so its clock pin moves up its branch to an earlier net of
-# the same gated clock.
+# the same gated clock, and the next flop of its chain gets a delay cell on
+# its SCD pin for hold.
 
 source flow/upland_cfg/setup.tcl
 source flow/upland_cfg/route_clean.tcl
@@ -87,6 +88,9 @@ foreach head $heads {
 }
 
 remove_fillers
+set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set saved_guides [save_guides]
 global_route -start_incremental
 set touched {}
@@ -121,8 +125,37 @@ dict for {clock entries} $arrivals {
             dict set touched $name [db_net $name]
         }
         puts "eco_fix: $head clock from [get_full_name $net] to [get_full_name $target]"
+
+        # The head now launches earlier, so the next flop of its chain gets a
+        # delay cell on its SCD pin (run R9 without it: hold -0.037 ns at
+        # ff_n40C_1v95 from u_log.waiting[152] to u_log.waiting[150]/SCD).
+        set q_net [get_nets -of_objects [get_pins $head/Q]]
+        foreach load [get_pins -of_objects $q_net -filter "direction == input"] {
+            if {[get_property $load lib_pin_name] ne "SCD"} continue
+            lassign [[db_inst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+            insert_buffer -buffer_cell $hold_cell -load_pins $load \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold -net_name eco_hold_net
+            dict set touched [get_full_name $q_net] [db_net [get_full_name $q_net]]
+            dict set touched [get_full_name [get_nets -of_objects $load]] [db_net [get_full_name [get_nets -of_objects $load]]]
+            puts "eco_fix: $hold_cell ahead of [get_full_name $load]"
+        }
     }
 }
+
+# New cells alone may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
 #------------------------------------------------------------------------------
 # Route
