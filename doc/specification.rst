@@ -625,6 +625,22 @@ The following checks were added for survivors of the draw.
 * The sweep of every state bit counts the cycles in which ``str_ready`` is low
   while the stream has words. There must be none, because every single upset
   is outvoted before it reaches ``in_room``.
+* The run ``inject`` ends with a second single pass of 16 trials. In each
+  trial all four lanes read back a frame with one flipped bit at a fixed
+  latency of 3 cycles. They end it in the same cycle and take their bank
+  slots in four successive cycles, so their four mismatch events also fall in
+  four successive cycles. A replica injection with ``COUNT`` 1 at a read-back
+  of the next frame adds events in two successive cycles, and its trigger word
+  steps from 4 to 19 over the trials. A cycle with two events is followed by
+  a cycle with one or two more wherever the first replica event falls from one
+  cycle before the first mismatch to the cycle of the last, which with the
+  RTL as it stands is the case for words 10 to 14. Under the batch rule of
+  section 3.5 only the trial whose two replica events fall in the cycles of
+  the first two mismatches overflows, and it loses the fourth mismatch. Every
+  other trial must leave all six records, compared with the model as a set,
+  with ``LOG_OVERFLOW`` clear. Exactly one trial must set ``LOG_OVERFLOW`` and
+  leave five records with the mismatch of one lane missing. The four lanes
+  must read both frames from the same cycles.
 
 The survivors that no test at the ports can catch are given in the following
 table with the reason.

@@ -494,6 +494,15 @@ package cfg_model_pkg;
              (record[21:13] == item.frame_a || record[21:13] == item.frame_b);
     endfunction
 
+    // The latest expected record of the kind, lane and frame, taken out when the log dropped it
+    function void forget_expected(int kind, int lane, int frame);
+      for (int e = expected.size() - 1; e >= 0; e--)
+        if (expected[e].kind == 4'(kind) && expected[e].lane == 2'(lane) && expected[e].frame_a == 9'(frame)) begin
+          expected.delete(e);
+          return;
+        end
+    endfunction
+
     function void clear_log();
       expected.delete();
       received.delete();

@@ -1743,7 +1743,122 @@ package tb_env_pkg;
       drain_log();
       check_log(1);
       wait_scrub_done();
+
+      // Two log events in one cycle and more in the next, over a second pass
+      batch_sweep(4, 19, 16, 28);
       pass($sformatf("inject: %0d injections triggered", injection_hits));
+    endtask
+
+    // ========================================================================
+    // Two log events in one core cycle, then more in the next
+    // ========================================================================
+    // Every lane reads the same corrupted frame at one fixed latency, so the four lanes end it
+    // in one cycle and take their lookups in four successive cycles, one per bank slot. Their
+    // mismatch events then fill cycles M to M + 3 whatever the slot counter holds. A replica
+    // injection with COUNT 1, triggered at a read-back of the next frame, adds events in
+    // cycles R and R + 1, and its word steps R across M one cycle per trial.
+    //
+    // From R = M - 1 to R = M + 3 a cycle with two events is followed by one with more. Both
+    // batch registers are then in use with a new event waiting only at R = M, where the fourth
+    // mismatch is dropped. Exactly one trial of the sweep must therefore lose one mismatch
+    // record and set LOG_OVERFLOW, and every other trial must keep all six records.
+    task batch_sweep(int first_word, int last_word, int first_frame, int stride);
+      int          bits [3];
+      int          frame;
+      int          lane;
+      int          word;
+      int          missing;
+      int          overflows;
+      logic [2:0]  mask;
+      logic [7:0]  value;
+      logic [31:0] record;
+      logic [31:0] records [$];
+      bit          seen [4];
+
+      reg_write(REG_CTRL, 8'h01);
+      for (int trial = 0; trial <= last_word - first_word; trial++)
+        for (int l = 0; l < 4; l++)
+          add_packet(l, first_frame + stride * trial, 1);
+      queue_stream();
+      wait_load_done();
+      for (int l = 0; l < 4; l++)
+        set_latency(l, 3, 3);
+      written.delete();
+      reg_write(REG_CTRL, 8'h02);
+
+      overflows = 0;
+      for (int trial = 0; trial <= last_word - first_word; trial++) begin
+        frame = first_frame + stride * trial;
+        word = first_word + trial;
+        lane = trial % 4;
+        mask = 3'(1 << (trial % 3));
+        for (int l = 0; l < 4; l++)
+          quadrant[l].set_corrupt(frame, $urandom_range(WORDS - 2, 0), 32'h1 << $urandom_range(31, 0));
+
+        // Arming ahead of the next frame
+        pick_bits(bits);
+        reg_update(REG_INJR_LANE, {1'b0, mask, 2'b00, 2'(lane)});
+        reg_update(8'(REG_INJR_BIT0 + trial % 3), 8'(bits[trial % 3]));
+        reg_update(REG_INJR_FRLO, 8'(frame + 1));
+        reg_update(REG_INJR_FRHI, {7'b0, 1'((frame + 1) >> 8)});
+        reg_update(REG_INJR_WORD, 8'(word));
+        rearm_injection(lane, mask, frame + 1, word, 1'b0, 1, 1'b1);
+        if (quadrant[lane].next_frame > frame) begin
+          fail($sformatf("lane %0d read frame %0d before the batch trial at frame %0d was armed",
+                         lane, quadrant[lane].next_frame, frame + 1));
+          return;
+        end
+        wait_injection();
+
+        // Lockstep of the four lanes
+        for (int l = 0; l < 4; l++)
+          if (quadrant[l].frame_start[frame] != quadrant[0].frame_start[frame] ||
+              quadrant[l].frame_start[frame + 1] != quadrant[l].frame_start[frame] + WORDS)
+            fail($sformatf("lane %0d read frames %0d and %0d from cycles %0d and %0d, lane 0 from %0d",
+                           l, frame, frame + 1, quadrant[l].frame_start[frame],
+                           quadrant[l].frame_start[frame + 1], quadrant[0].frame_start[frame]));
+
+        // Records of the trial
+        wait_scrub_frame(lane, frame + 2);
+        records.delete();
+        do begin
+          pop_record(record);
+          if (record != '0) begin
+            model.add_received(record);
+            records.push_back(record);
+          end
+        end while (record != '0);
+        reg_read(REG_STATUS, value);
+
+        // An overflow drops one mismatch, of the lane whose slot came last
+        if (value[STATUS_LOG_OVERFLOW]) begin
+          overflows++;
+          seen = '{0, 0, 0, 0};
+          foreach (records[i])
+            if (records[i] == cfg_code::log_record(KIND_MISMATCH, records[i][23:22], frame, 8'h01))
+              seen[records[i][23:22]] = 1;
+          missing = 4 - (seen[0] + seen[1] + seen[2] + seen[3]);
+          if (records.size() != 5 || missing != 1)
+            fail($sformatf("batch trial at frame %0d word %0d set LOG_OVERFLOW with %0d records and %0d mismatches missing, expected 5 and 1",
+                           frame + 1, word, records.size(), missing));
+          for (int l = 0; l < 4; l++)
+            if (!seen[l])
+              model.forget_expected(KIND_MISMATCH, l, frame);
+          reg_write(REG_LOG_CTRL, 8'h01);
+          reg_read(REG_STATUS, value);
+        end else if (records.size() != 6)
+          fail($sformatf("batch trial at frame %0d word %0d left %0d log records without LOG_OVERFLOW, expected 6",
+                         frame + 1, word, records.size()));
+        if (value[STATUS_LOG_OVERFLOW] || value[STATUS_LOG_NONEMPTY])
+          fail($sformatf("STATUS reads 0x%02h after the batch trial at frame %0d word %0d",
+                         value, frame + 1, word));
+        check_log(1);
+      end
+      for (int l = 0; l < 4; l++)
+        set_latency(l, 1, 7);
+      wait_scrub_done();
+      if (overflows != 1)
+        fail($sformatf("LOG_OVERFLOW set in %0d batch trials, expected exactly one", overflows));
     endtask
 
     // ========================================================================
