@@ -138,7 +138,9 @@ top-eco: $(TOP_BUILD)/eco/clean.odb
 # The last round's database then goes through eco_fix.tcl, which moves the
 # clock pin of a late scan chain head up its branch. It reads the
 # last early round's database (eco/round2.odb, or eco/clean.odb with no
-# early round), so it may run again, and writes final.odb.
+# early round), so it may run again, and writes final.odb. Its log ends
+# with the clock pin slew of final.odb at the typical corner on the kit's
+# extraction, with the net and driver of each flop pin over the limit.
 TOP_ECO_FINAL_INPUT ?= $(TOP_BUILD)/eco/$(if $(filter 0,$(TOP_ECO_EARLY_ROUNDS)),clean,round$(TOP_ECO_EARLY_ROUNDS)).odb
 TOP_ECO_FINAL_LANE_VIEWS ?= $(LANE_BUILD)/views
 TOP_ECO_FINAL_ROUNDS ?= 4
@@ -170,6 +172,11 @@ top-eco-final:
 	@grep '^eco_fix:' $(TOP_BUILD)/eco_fix.log
 	cp $(TOP_BUILD)/eco/fix.odb $(TOP_BUILD)/final.odb && cp $(TOP_BUILD)/eco/fix.def $(TOP_BUILD)/final.def \
 	  && cp $(TOP_BUILD)/eco/fix.v $(TOP_BUILD)/final.v
+	TOP_DB=$(TOP_BUILD)/final.odb TOP_CLOCK_SLEW_ROUTED=1 TOP_LANE_VIEWS=$(TOP_ECO_FINAL_LANE_VIEWS) \
+	  TOP_CLOCK_SLEW_REPORTS=$(TOP_BUILD)/eco/clock_slew \
+	  $(TOP_BACK_OPENROAD) $(TOP_FLOW)/clock_slew.tcl > $(TOP_BUILD)/clock_slew_final.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/clock_slew_final.log; exit 1; }
+	@grep '^clock_slew:' $(TOP_BUILD)/clock_slew_final.log
 
 #------------------------------------------------------------------------------
 # Reports
