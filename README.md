@@ -56,7 +56,14 @@ layout of the current design, made by runs R7 (lane) and R9 (top).
   corners, clocks, electrical, routing, crossings, constrained, power, ir,
   gatesim (24 of 24 runs), bench, mutants and coverage. Open are slack in
   `shift` (the `scan_en` miss on the `ring_clk` side, below), antenna (one
-  net), and drc, lvs and levels, which rest on the lane.
+  net), and drc, lvs and levels, which rest on the lane. Run R9 built the
+  top on the routed lane's views from placement on, which `make signoff`
+  does not do. A clean `make signoff` of 0b6b9a5 builds it on the lane's
+  early views and fails clocks on one pin, `u_log.waiting[62]$_DFF_P_/CLK`
+  at 354.72 ps at tt_025C_1v80 against 150 ps. That run was not repeated
+  here. Run T12 repeated its steps up to the final ECO, which it ran on the
+  lane's early views, and there the pin reads 87.8 ps and the group passes,
+  so the cause is not found (`runs/T12_clock_slew.rst`).
 - **Own checks** on the final databases of both levels: the four-state reset
   of the final netlists, the lookup bound, the scan shift through all 21
   chains, replica separation alone and in the four placements, the floorplan
@@ -80,7 +87,7 @@ typical-only Liberty, so every figure through a bank is an estimate.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 13.333 ns at ss_100C_1v60 | sign-off: setup -0.255 ns in `func` (`in_valid` to `u_rep2/_7323_/GATE`, 11 of 6,058 endpoints) and output setup -0.068 ns (`fw_addr[0]` to `rb_addr[0]`); `shift` passes, `scan_en` to `scan_out[1]` by +0.507 ns; hold +0.103 ns at worst; port skew 0.472 ns against 0.3 ns (`sts_resync_rep[2]`, 12 of 2,993 port registers over) | R7, R9 |
-| Core clock, top | as above, in every mode and corner | sign-off: `func` passes at every corner, setup +0.369 ns at ss_100C_1v60 (`str_valid` to `u_lane_se/in_valid`), hold +0.058 ns at ff_n40C_1v95, removal +0.142 ns at ff_n40C_1v95; clock slew 132.35 ps at tt_025C_1v80 (at most 150), port skew 0.264 ns (at most 0.5). `shift` misses setup from `scan_en` to the `ring_clk` side, -18.280 ns to 128 SCE pins and -36.037 ns to `scan_out[20]`, and meets every other item. Flat timing with the four lanes' routed netlist and SPEF (`make check-flat-timing`): `func` setup +0.440 ns in the top's own paths and the lane's -0.254 ns; hold -0.030 and -0.012 ns at ss_100C_1v60 and tt_025C_1v80 from `scan_in[18]` to the head of its chain (+0.278 ns in sign-off, whose port delays count from another reference register), +0.004 ns at ff_n40C_1v95; 49 slew and 12 load pins, all inside the lanes | R9 |
+| Core clock, top | as above, in every mode and corner | sign-off: `func` passes at every corner, setup +0.369 ns at ss_100C_1v60 (`str_valid` to `u_lane_se/in_valid`), hold +0.058 ns at ff_n40C_1v95, removal +0.142 ns at ff_n40C_1v95; clock slew 132.35 ps at tt_025C_1v80 (at most 150), port skew 0.264 ns (at most 0.5). The top that a clean `make signoff` of 0b6b9a5 builds misses the clock slew limit at one pin, 354.72 ps at `u_log.waiting[62]$_DFF_P_/CLK` (run T12, cause not found). `shift` misses setup from `scan_en` to the `ring_clk` side, -18.280 ns to 128 SCE pins and -36.037 ns to `scan_out[20]`, and meets every other item. Flat timing with the four lanes' routed netlist and SPEF (`make check-flat-timing`): `func` setup +0.440 ns in the top's own paths and the lane's -0.254 ns; hold -0.030 and -0.012 ns at ss_100C_1v60 and tt_025C_1v80 from `scan_in[18]` to the head of its chain (+0.278 ns in sign-off, whose port delays count from another reference register), +0.004 ns at ff_n40C_1v95; 49 slew and 12 load pins, all inside the lanes | R9 |
 | Stream throughput (`bench_load_gbps`) | at least 9.6 Gb/s | 9.600 | sign-off bench, R9 |
 | Full device scrub (`bench_scrub_cycles`) | at most 33,000 cycles | 32,773 | sign-off bench, R9 |
 | Golden lookup | at most 6 cycles, equal for every lane and bank | exactly 6 for all 16 pairs in the routed netlists of both levels (`make check-lookup-bound`), and asserted in RTL | R9 |
@@ -91,8 +98,8 @@ typical-only Liberty, so every figure through a bank is an estimate.
 | Channel between lanes | at most 30 um | 20.24 um (`make top-check-floorplan`) | R9 |
 | Spine tracks | under 60% | 32.6% from the netlist, about 55% once placed; not measured again on run R9's placement | T3, T4 |
 | Die outline | set at RTL freeze | 1786.18 x 2197.76 um (3,925,595 um2, goal at most 3,950,000) | R9 |
-| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20; top 26 of 30 and 18 of 20 (sign-off's mutants group); the seven mutants left are given with their reasons in the specification, section 4.5 | R9 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 97.8% and 97.5% of lines and branches (sign-off's coverage group) | R9 |
+| Mutants | 85% of 30, 70% of 20 | lane 29 of 30 and 20 of 20 (run R9); top 26 of 30 and 18 of 20 (sign-off's mutants group, run B4); the seven mutants left are given with their reasons in the specification, section 4.5 | R9, B4 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (run R9), top 99.3% and 99.4% of lines and branches (run B4) (sign-off's coverage group) | R9, B4 |
 | Idle power ratio | at most 15% | 13.19%: 5.025 mW idle against 38.094 mW with all four lanes scrubbing at ss_100C_1v60, from the Icarus replay of the bench's idle and workload runs on the final netlists, SRAM macros excluded (`make check-idle-power`, 2,026 s) | R9 |
 | Static IR drop | at most 3% per rail (1% lane, 2% top) | lane 0.047% (0.749 mV, VGND), top 0.145% (2.32 mV, VGND), 0.192% with both added (sign-off's static runs at ss_100C_1v60) | R9 |
 | Scan | every chain shifts | all 21 chains shift their length through the routed top and lane (`make check-scan-top`, Icarus, 288 s) | R9 |
@@ -101,7 +108,7 @@ typical-only Liberty, so every figure through a bank is an estimate.
 | Port budgets | one set of lane constraints in all four placements | `make check-port-budgets` fails 22 rows. In `func` at ss_100C_1v60: `rb_valid` up to 0.443 ns and `in_valid` up to 0.236 ns after their 8.0 ns, `rb_data` up to 0.089 ns and four status outputs up to 0.424 ns before their 0 ns minimum; at ff_n40C_1v95 four status outputs up to 0.221 ns before it. In `shift` at ss_100C_1v60 the lanes' `scan_en` arrives 3.245 to 5.531 ns after its 20 ns budget; `shift` at ff_n40C_1v95 passes | R9 |
 | Routing, lane | no overflow, no DRC marker | no overflow at global route; 797 markers after 12 detailed-route passes, 393 and 308 after the two ECO rounds, 223 after the finish; in sign-off 54 rule violations (drc), 59 shorts (routing), 31 lvs shorts and 266 antenna nets, at x 150 to 300 um | R7 |
 | Routing, top | no overflow, no DRC marker | no overflow; no router marker after the route (12 passes), the finish, every ECO round and the last ECO step; 1 antenna net (`core_rst_n`, met1 ratio 714.96 against 400) | R9 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 21 groups pass; routing, antenna, drc, lvs, slack, clocks and electrical open. Top: SIGNOFF OPEN, 25 groups pass; slack (`shift` only), antenna (1 net), drc, lvs and levels open. No group fails at either level | R9 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Lane: SIGNOFF OPEN, 21 groups pass; routing, antenna, drc, lvs, slack, clocks and electrical open. Top: SIGNOFF OPEN, 25 groups pass; slack (`shift` only), antenna (1 net), drc, lvs and levels open. No group fails at either level in run R9. The top of a clean `make signoff` of 0b6b9a5 also misses the clock slew limit (clocks, listed in `signoff/pending`) | R9, T12 |
 
 ## Documents
 
@@ -165,7 +172,8 @@ many run at once; run R5 used three). The top's last ECO rounds (`make top-eco-f
 lane's views, size the clock leaf drivers for the clock slew limit at the
 typical corner, repair on those views in up to four rounds and end with
 `eco_fix.tcl`, which moves the clock pin of a late scan chain head up its
-branch. The top's ECO starts from `eco/clean.odb`, in which the nets of
+branch, and then report the clock pin slew of `final.odb` at the typical
+corner on the kit's extraction (`clock_slew.tcl`). The top's ECO starts from `eco/clean.odb`, in which the nets of
 the finish stage's remaining router markers are routed again;
 `TOP_ECO_EARLY_ROUNDS=0` leaves out the two rounds on the lane's early
 views, which serve only while the lane is still routed. Once the lane's
@@ -273,6 +281,14 @@ are the main ones.
   reset edge when the lane's reset is already low (`tool:` row in
   `signoff/pending`); `make check-gatesim-lanes` stands in, with the lanes
   as their routed netlists. In run R9 the group itself passed 24 of 24 runs, and the stand-in passed too; the cause is unchanged, so the row and its stand-in stay.
+* The top that a clean `make signoff` builds misses the clock slew limit
+  at one flop, `u_log.waiting[62]$_DFF_P_/CLK` at 354.72 ps at
+  tt_025C_1v80 (commit 0b6b9a5). Run T12 found the pin at 87.8 ps after
+  every step that it could repeat, with the final ECO on the lane's early
+  views, so the miss arises in the final ECO on the routed lane's views or
+  in the sign-off of that database, and its cause is not found. `make
+  top-eco-final` now ends with a report of each flop clock pin over the
+  limit with its net and driver.
 * A clean `make -j3 signoff` takes longer than a session: run R5 took 6
   hours 44 minutes, 5.7 of them in the lane's clock tree to finish, and
   runs R6 and R7 did not end. On the lane's final views, run R9's top

@@ -68,17 +68,19 @@ the run.
 | R7 | 3f4b801 | both levels, clean clone, mended top RTL | `make -j3 signoff` from 16:05 UTC; lane as run R6 through its route (797 markers), ECO rounds, finish and sign-off (SIGNOFF OPEN, 20 groups pass; `shift` passes with `scan_en` free); top routed with no marker and finished with no antenna net; the top's first ECO round started from 28,177 markers and was stopped; probes: ECO variants on the top's finish database, lane slack, power and ir at ss_100C_1v60, idle power at ss_100C_1v60 (12.92%) | +0.414 (top, finish, flow); -0.405 after the first lane ECO round (flow); -0.255 (lane, sign-off, `func`); +0.507 in `shift` (lane, `scan_en` to `scan_out[1]`) | -4.920 (lane, first ECO round, flow) | +0.103 (lane, sign-off); -0.006 fast (top, finish, flow) | 0 | lane 797 after the route, 393 and 308 after the ECO rounds, 223 after the finish; sign-off 54 drc, 59 shorts, 31 lvs shorts, 266 antenna nets; top 0 after the route and the finish, 28,177 after the first pass of its first ECO round | lane 179,492 (17,178 cells) after its first ECO round | [R7](R7_progress.rst) |
 | R8 | dddb904, 128b9e1, b6cbe99 on run R7's build | upland_cfg, ECO of run R7's finish database | finish markers cleared (1,088 to 0, 522 nets); clock leaf step (34 nets, 0 markers after 13 passes); first final round routing 959 nets again, not ended at the hand-in (216 markers after 16 passes); probe sign-off of the clock leaf database SIGNOFF FAIL, 22 groups pass | -0.524 (probe sign-off, clock leaf database) | -0.613 | -0.016 removal tt (probe sign-off) | - | 0 after the clock leaf step | - | [R8](R8_top_eco.rst) |
 | R9 | 21d5251, 566ca02, a78e942 on run R7's lane | upland_cfg laid out again at density 0.45 on the routed lane's views; lane signed off again | synthesis to GDS, final ECO rounds, last ECO step, sign-off and own checks; top SIGNOFF OPEN, 25 groups pass, none fails; lane SIGNOFF OPEN, 21 groups pass | +0.369 (sign-off, `func`), +0.440 (flat timing, top); `shift`: the listed `scan_en` miss (-36.037, sign-off) | 0 in `func` | +0.058 fast (sign-off); -0.030 slow in flat timing (an input path) | 0 | 0 after the route (12 passes), the finish and every ECO step; 1 antenna net | 148,753 after the finish | [R9](R9_top_density.rst) |
+| B4 | e0df31a | upland_cfg RTL | bench with the log batch trials in the run `inject`, mutants, coverage; the bench on a copy with the mutant of `cfg_log.sv` line 126 | - | - | - | - | - | - | [B4](B4_log_batches.rst) |
+| T12 | 0b6b9a5 and e0df31a (same flow files) | upland_cfg from a clean checkout with the steps of `make signoff`, final ECO on the lane's early views | lane to its early views; top through its finish and both early ECO rounds; final ECO (clock leaf step, rounds 3 to 6, last ECO step) on the lane's early views; sign-off's clocks group alone (PASS, 134.47 ps); lane route started and stopped | +1.104 (top, finish, flow); +0.931 (round 6, flow) | 0 | +0.052 fast (finish), +0.045 fast (round 6) | 0 | 0 after the route, the finish and every ECO round | 147,952 after the finish (16,809 cells) | [T12](T12_clock_slew.rst) |
 
 The rows of `signoff/pending` are counted by class in the following table,
 before run R3, after run R3, after run R5 (with the commits after it, as
-measured in run T11) and after run R9. Runs L10 to L21, B3, I1, T10 and R4 reached no
+measured in run T11), after run R9 and after run T12. Runs L10 to L21, B3, I1, T10 and R4 reached no
 sign-off run.
 
-| Class | Before run R3 (22b9f69) | After run R3 | After run R5 (and T11) | After run R9 |
-|---|---|---|---|---|
-| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 4: routing, lvs, antenna, electrical | 7: routing, drc, lvs, antenna, electrical, slack, clocks | 7: routing, drc, lvs, antenna, electrical, slack, clocks |
-| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels | 6: gatesim (tool), slack, antenna, drc, lvs, levels; crossings and constrained closed by run T11 | 6: gatesim (tool; the group itself passes), slack (`shift` only), antenna, drc, lvs, levels |
-| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same | 2: flat timing, port budgets; netlist reset and idle activity pass on run R5's databases; the top's scan shift failed in run R5 and passes in run T11 | 2: flat timing, port budgets |
+| Class | Before run R3 (22b9f69) | After run R3 | After run R5 (and T11) | After run R9 | After run T12 |
+|---|---|---|---|---|---|
+| `cfg_lane` sign-off groups | 5: routing, drc, lvs, antenna, electrical | 4: routing, lvs, antenna, electrical | 7: routing, drc, lvs, antenna, electrical, slack, clocks | 7: routing, drc, lvs, antenna, electrical, slack, clocks | 7: the same |
+| `upland_cfg` sign-off groups | 4: electrical, drc, lvs, levels | 2: lvs, levels | 6: gatesim (tool), slack, antenna, drc, lvs, levels; crossings and constrained closed by run T11 | 6: gatesim (tool; the group itself passes), slack (`shift` only), antenna, drc, lvs, levels | 7: those of run R9 and clocks (clock slew of the top that `make signoff` of 0b6b9a5 built) |
+| Own checks | 4: flat timing, port budgets, netlist reset, idle activity | 4: the same | 2: flat timing, port budgets; netlist reset and idle activity pass on run R5's databases; the top's scan shift failed in run R5 and passes in run T11 | 2: flat timing, port budgets | 2: the same |
 
 Pictures of the placed levels from runs L2 and T1, of the three lane attempts of run L7 (`L7_attempt*`), and of the final lane (`cfg_lane_final.png`, replicas in red, green and blue) and the top after its last ECO round (`upland_cfg_final.png`), both of run R3, of run R4's lane route and its global route's congestion (`R4_lane_route.png`, `R4_congestion.png`), of run L20's trial C congestion (`L20_C_congestion.png`) of run R5's final lane and top (`R5_lane_final.png`, `R5_top_final.png`), and of run R6's lane global route and final lane and run L22's global route (`R6_lane_congestion.png`, `R6_lane_final.png`, `L22_D_congestion.png`), and of run R7's top after its finish stage (`R7_top_finish.png`) are in `img/`.
 
