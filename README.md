@@ -153,7 +153,8 @@ first miss:
    shift simulation through the placed lane's four chains
    (`make check-scan-lane`).
 
-A clean run takes about 15 to 18 minutes on this machine.
+A clean run takes about 20 minutes on this machine (19 minutes 44 seconds
+on commit 0ca13de).
 
 The stages of each level are make targets, each saving a database under
 `build/LEVEL/`. `build/` should be a link to a cache folder outside the
